@@ -1,0 +1,210 @@
+Agrimony-FlitRx interface
+=========================
+
+This document gives what is seen at the pins of ``flitrx``: the ports, the
+registers, the resets, and the outcome wherever two requests meet on one
+address or resource. Cycle numbers follow the specification: the cycle in
+which a beat is on the pins is the cycle at whose end the block samples it.
+Every input is sampled on the rising edge of its clock and every output is
+driven from a flop of its clock domain.
+
+Ports
+-----
+
+=========================  =====  ==========  ========================================
+port                       dir    clock       meaning
+=========================  =====  ==========  ========================================
+``clk``                    in                 core clock, 1.0 GHz
+``rst_n``                  in     async       core reset, active low
+``phy_valid``              in     clk         a beat is on ``phy_data``
+``phy_start``              in     clk         the beat is beat 0 of a flit
+``phy_data[511:0]``        in     clk         the beat, byte j on bits 8j+7:8j
+``io_valid``               out    clk         a CXL.io transfer is offered
+``io_ready``               in     clk         the transaction layer takes it
+``io_data[255:0]``         out    clk         slot 0 of the transfer on bits 127:0
+``io_keep[1:0]``           out    clk         slot i is present (low bits first)
+``io_seq[9:0]``            out    clk         the transfer's flit sequence number
+``io_committed``           out    clk         the flit's status has gone out
+``io_status_valid``        out    clk         a flit status
+``io_status_seq[9:0]``     out    clk         its sequence number
+``io_status_cancel``       out    clk         1: cancel, 0: commit
+``cache_*``                                   as ``io_*``
+``mem_*``                                     as ``io_*`` with ``mem_data[511:0]``,
+                                              ``mem_keep[3:0]``
+``tx_retry_valid``         out    clk         one-cycle retry request
+``tx_retry_seq[9:0]``      out    clk         the sequence number to replay from
+``tx_credit_io_slots[2:0]``  out  clk         slot credits returned this cycle
+``tx_credit_io_flits``     out    clk         one flit credit returned this cycle
+``tx_credit_cache_*``,                        as for CXL.io
+``tx_credit_mem_*``
+``reg_clk``                in                 register port clock, 250 MHz
+``reg_rst_n``              in     async       register port reset, active low
+``reg_req``                in     reg_clk     request (four-phase)
+``reg_write``              in     reg_clk     1: write, 0: read
+``reg_addr[7:0]``          in     reg_clk     byte address, word aligned
+``reg_wdata[31:0]``        in     reg_clk     write data
+``reg_ack``                out    reg_clk     acknowledge (four-phase)
+``reg_rdata[31:0]``        out    reg_clk     read data, valid while ``reg_ack`` is high
+``reg_irq``                out    reg_clk     interrupt, level
+``scan_en``                in                 scan shift enable, clock gates' test enable
+``scan_in[15:0]``          in                 scan chain inputs
+``scan_out[15:0]``         out                scan chain outputs (low in the RTL)
+=========================  =====  ==========  ========================================
+
+Channel outputs
+---------------
+
+A transfer moves when ``valid`` and ``ready`` are both high at a rising
+edge. Once offered, a transfer stays on the port unchanged until it is
+taken, with one exception: in the cycle in which a cancel status for flit
+``n`` is on the port (``status_valid`` high, ``status_cancel`` high,
+``status_seq = n``), every queued transfer of flit ``n`` with ``committed =
+0`` is withdrawn, the one being offered included. In that cycle the port
+offers the next queued transfer, or none. ``ready`` may be low for any
+number of cycles.
+
+A transfer carries consecutive slots of one flit, slot 0 of the transfer
+being the oldest. The keep mask has its set bits at the bottom. Slots of a
+channel leave in the order in which their halves were released, which is
+sequence order, and within a half in slot order.
+
+The status of flit ``n`` is on all three channels in the same cycle, F+6,
+for one cycle, whatever ``ready`` is. Every transfer of flit ``n`` offered
+before that cycle has ``committed = 0``. Every transfer of flit ``n``
+offered in that cycle or later has ``committed = 1``, and is never
+withdrawn. The status applies to the uncommitted transfers of flit ``n``
+taken before the status cycle.
+
+The transaction layer is expected to hold uncommitted transfers until their
+status and then keep them (commit) or drop them (cancel).
+
+Transmit side
+-------------
+
+``tx_retry_valid`` is high for one cycle, in F+6 of the flit that caused
+it, and ``tx_retry_seq`` is the number to replay from. The transmitter then
+sends that flit and those after it again, without spending credits for
+them a second time. Retries can repeat: every uncorrectable flit that
+arrives while the block awaits a number raises the retry again for that
+number.
+
+Credits are returned on ``tx_credit_<ch>_slots`` (0 to 7 slots a cycle) and
+``tx_credit_<ch>_flits`` (0 or 1 a cycle). After the core reset the block
+first returns its initial credits on the same ports, starting in the third
+cycle after the reset ends: per channel, the region's slots less four
+(1,020 for CXL.io and CXL.cache and 2,044 for CXL.mem at 16 banks, that is
+64 x NUM_BANKS - 4 and 128 x NUM_BANKS - 4) and 64 flit credits. A
+transmitter spends one slot credit for each data slot that it sends and one
+flit credit for each flit and channel that the flit carries slots of.
+
+Register port
+-------------
+
+The register port is a four-phase handshake in the ``reg_clk`` domain. The
+requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable, the block raises ``reg_ack`` (with ``reg_rdata`` for a
+read), the requester lowers ``reg_req`` and the block lowers ``reg_ack``.
+The inputs must not change while ``reg_req`` is high. An access takes
+effect in the ``clk`` domain, so ``reg_ack`` follows ``reg_req`` after about
+two ``reg_clk`` cycles plus three ``clk`` cycles.
+
+Registers
+~~~~~~~~~
+
+=======  ===============  ======  ===============================================
+address  name             access  contents
+=======  ===============  ======  ===============================================
+0x00     ``ID``           RO      ``0x464C5258``
+0x04     ``IRQ_ENABLE``   RW      bits 6:0, one per counter
+0x08     ``IRQ_STATUS``   RW1C    bits 6:0, set when a counter reaches its
+                                  threshold
+0x0C     ``EXPECTED_SEQ`` RO      bits 9:0: the tracker's expected sequence
+                                  number; bit 16: discard mode
+0x10     ``CRC_FAIL``     RW      halves that failed their CRC on the live path
+0x14     ``CORRECTED``    RW      flits with a valid correction
+0x18     ``UNCORRECTABLE`` RW     uncorrectable flits, including sequence gaps
+0x1C     ``RETRY``        RW      retry requests raised
+0x20     ``CANCEL``       RW      cancel statuses sent
+0x24     ``SEQ_DROP``     RW      halves dropped for their sequence number
+0x28     ``PROTOCOL``     RW      framing and descriptor errors
+0x30     ``THRESHOLD_0``  RW      bits 15:0, the threshold of ``CRC_FAIL``
+0x34 ..  ``THRESHOLD_1``  RW      thresholds of the counters at 0x14 to 0x28,
+0x48     .. ``_6``                in that order
+=======  ===============  ======  ===============================================
+
+Counters are 16 bits wide (bits 31:16 read zero) and saturate at
+``0xFFFF``. Unmapped addresses read zero and ignore writes, and so do the
+unused bits of every register. Counter ``k`` sets ``IRQ_STATUS`` bit ``k``
+in the cycle in which an increment makes it equal to a non-zero
+``THRESHOLD_k``. ``reg_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is
+non-zero, seen in the ``reg_clk`` domain two to three ``reg_clk`` cycles
+after the change.
+
+Collisions
+~~~~~~~~~~
+
+==========================================  =======================================
+requests in one ``clk`` cycle               outcome
+==========================================  =======================================
+counter write and an increment              the counter takes the written value plus
+                                            the increment
+``IRQ_STATUS`` write-one-to-clear and a     the bit stays set
+threshold reached on the same bit
+threshold write and an increment that       compared against the old threshold
+reaches it
+two increments of one counter               never happen: each counter counts at
+                                            most one event a cycle
+==========================================  =======================================
+
+Collisions at the other resources
+---------------------------------
+
+=================================================  =============================================
+requests that meet                                 outcome
+=================================================  =============================================
+a cancel of flit ``n`` and the transfer of an      the transfer is withdrawn; it was
+uncommitted transfer of ``n`` in the same cycle    offered but is not taken, even with ready high
+a cancel of ``n`` and a committed transfer of      the committed transfer is offered and
+``n`` (a reissued half, or an older flit ``n``)    taken as usual
+a commit of ``n`` and a transfer of ``n``          the transfer already carries committed = 1
+in the status cycle
+a credit return and a rewind                       a rewind needs no credit back: slot credits
+                                                   return only for committed flits
+a bank read and a bank write in one bank           the write wins; the read is made later
+two channels' reads in one bank                    the channel granted first wins; the grant
+                                                   order rotates every cycle
+a retry request and a status of another flit       both are sent; the ports are independent
+=================================================  =============================================
+
+Resets
+------
+
+=============  ======================  ===============================================
+reset          minimum length          clears
+=============  ======================  ===============================================
+``rst_n``      16 ``clk`` cycles       the whole ``clk`` domain: pipeline, tracker,
+                                       pointers, descriptors, credits, counters,
+                                       thresholds, interrupt status
+``reg_rst_n``  4 ``reg_clk`` cycles    the ``reg_clk`` domain: handshake state,
+                                       ``reg_ack``, ``reg_rdata``, ``reg_irq``
+=============  ======================  ===============================================
+
+Each reset is synchronized inside by two flops and then held for the rest
+of the minimum length, so a shorter pulse may be missed. The lengths cover
+the synchronizer, the pipeline, and the handshake towards the other clock.
+
+While ``rst_n`` is low, and for two cycles after it rises, the block ignores
+``phy_*``, ``io_ready``, ``cache_ready`` and ``mem_ready``, drives every
+``valid``, ``status_valid``, ``tx_retry_valid`` and credit output low, and
+holds register requests. A register request made during the core reset is
+served after it. Sequence numbers restart at zero, and the transmitter is
+expected to be reset with the block.
+
+While ``reg_rst_n`` is low, and for two ``reg_clk`` cycles after it rises,
+``reg_ack`` and ``reg_irq`` are low and ``reg_req`` is ignored. A request
+that was in progress is abandoned on the register side: the core completes
+a write that it has already taken, and drops the acknowledge. The core
+domain goes on with traffic untouched.
+
+A ``reg_req`` that is already high when a reset ends is taken as a new
+request.

@@ -1,0 +1,580 @@
+Agrimony-FlitRx specification
+=============================
+
+Agrimony-FlitRx is the receive flit layer of one x8 CXL 3 host port. It takes
+256-byte latency-optimized flits from the logical PHY as four 512-bit beats,
+checks each 128-byte half on its own CRC, corrects failed halves with the
+flit's FEC, and unpacks the 16-byte slots into a banked receive buffer that
+feeds the CXL.io, CXL.cache and CXL.mem outputs. It is one flat block in
+ASAP7 at 1.0 GHz with NUM_BANKS receive-buffer macros and eight shadow-queue
+macros. The top module is ``flitrx``.
+
+This document is the plan that the RTL, the reference model and the
+testbench are written from. The ports, registers and the outcome of every
+collision seen at the ports are in the interface document. Cycle numbers
+below count from the cycle in which a beat is on the pins: the input
+register captures it at the end of that cycle.
+
+Flit format
+-----------
+
+A flit is 256 bytes, delivered as four beats. Beat ``b`` carries flit bytes
+``64b`` to ``64b+63``, with byte ``j`` of the beat on ``phy_data[8j+7:8j]``.
+``phy_start`` is asserted with beat 0, and the four beats of a flit arrive in
+four consecutive cycles with ``phy_valid`` high. Idle cycles only fall
+between flits.
+
+Half ``h`` is beats ``2h`` and ``2h+1``, that is flit bytes ``128h`` to
+``128h+127``. We number the bytes of a half ``k = 0 .. 127``. A half holds
+eight 16-byte slots, slot ``s`` being half bytes ``16s`` to ``16s+15``.
+Slot 0 is the control slot and slots 1 to 7 are data slots. Slots 0 to 3
+travel in beat ``2h`` and slots 4 to 7 in beat ``2h+1``.
+
+Control slot
+~~~~~~~~~~~~
+
+============  =====================================================
+half byte     contents
+============  =====================================================
+0             sequence number bits 7:0
+1             bits 1:0: sequence number bits 9:8; bits 7:2 zero
+2             run A: bits 1:0 channel, bits 4:2 length, bits 7:5 zero
+3             run B: same layout as run A
+4, 5          CRC-16, byte 4 holds bits 7:0 and byte 5 bits 15:8
+6 to 11       half 1: the six FEC check bytes; half 0: zero
+12 to 15      zero
+============  =====================================================
+
+Channel codes are 0 (none), 1 (CXL.io), 2 (CXL.cache) and 3 (CXL.mem). Both
+halves carry the flit's sequence number, so either half can be released on
+its own.
+
+Run descriptor
+~~~~~~~~~~~~~~
+
+Run A starts at slot 1 and run B follows it directly. Unused slots come last
+and are zero. A descriptor is valid when it has one of these forms:
+
+* no run: both channels 0 and both lengths 0 (an empty half);
+* one run: run A of any channel with length 1 to 7, run B channel 0 and
+  length 0;
+* two runs: run A and run B of channels 2 and 3, in either order, each of
+  length 1 to 4.
+
+So a half carries CXL.io alone, or CXL.cache and CXL.mem. A half with a good
+CRC and a descriptor of any other form is released as an empty half and
+counted as a descriptor error.
+
+CRC
+~~~
+
+Each half carries a CRC-16 with the polynomial ``0x8BB7``
+(``x^16+x^15+x^11+x^9+x^8+x^7+x^5+x^4+x^2+x+1``), initial value zero, no
+reflection and no final inversion. The message is the 128 bytes of the
+half in order, most significant bit of each byte first, with half bytes 4 to
+11 taken as zero, so neither the CRC field nor the FEC field is covered.
+Because the initial value is zero the CRC is linear in the data, which the
+hardware uses twice: each beat's contribution is computed on its own, and
+the CRC of a corrected half is checked from the received half's remainder
+and the located error bytes alone (see Replay engine).
+
+The *remainder* of a received half is the computed CRC XOR the received CRC
+field. The half passes when its remainder is zero.
+
+Worked examples are in ``tests/cases/crc_vectors.txt``, which the
+reference model writes: each line gives a half and its CRC.
+
+FEC
+~~~
+
+The FEC is three byte-interleaved codes over GF(2^8) with the primitive
+polynomial ``x^8+x^4+x^3+x^2+1`` (``0x11D``) and ``alpha = 0x02``. Flit byte
+``i`` belongs to code ``c = i mod 3`` at index ``q = i div 3``, so code 0
+has 86 bytes (q = 0 .. 85) and codes 1 and 2 have 85. For each code the
+syndromes are
+
+* ``S0 = XOR of every byte of the code``
+* ``S1 = XOR over q of alpha^q * byte(q)``
+
+over all 256 bytes of the flit, check bytes included. The six check bytes
+are flit bytes 134 to 139 (half 1 bytes 6 to 11). Each code owns two of
+them: code 2 owns bytes 134 and 137, code 0 owns 135 and 138, code 1 owns
+136 and 139. The transmitter first fills in both CRCs (with the FEC field at
+zero) and then chooses the check bytes so that all six syndromes are zero.
+
+Decoding, per code:
+
+================  ==============  ==============================================
+S0                S1              outcome
+================  ==============  ==============================================
+0                 0               no error
+non-zero          non-zero        ``p = log(S1/S0)``; if ``p`` is below the code's
+                                  length, byte ``q = p`` is corrected by XOR
+                                  with ``S0``, else uncorrectable
+0                 non-zero        uncorrectable
+non-zero          0               uncorrectable
+================  ==============  ==============================================
+
+The flit is uncorrectable if any code is. A correction of a check byte is
+legal and changes no data.
+
+Units and data flow
+-------------------
+
+======================  ==============================================================
+unit                    job
+======================  ==============================================================
+``rx_ingress``          PHY input register, beat index, flit index, framing
+``crc_check``           per-beat CRC contribution and per-half remainder, two stages
+``fec_syndrome``        S0 and S1 of the three codes, accumulated over four beats
+``fec_locator``         per code: error byte index, magnitude, uncorrectable
+``shadow_queue``        eight ``shadow_ram`` (``fakeregfile_64x64``), one 512-bit row a
+                        beat, 64 rows (16 flits)
+``replay_engine``       re-reads the beat stream from the shadow queue four cycles behind
+                        the live path, applies corrections, checks corrected halves
+``flit_tracker``        per-flit state of the 16-flit window, expected sequence number,
+                        release order, status, cancel and rewind, retry
+``write_xbar``          selects the live or replay half and writes up to four slots a
+                        cycle into NUM_BANKS banks
+``rxbuf``               NUM_BANKS ``rxbuf_bank`` (``fakeram_256x128``)
+``read_sched``          per-channel read pointers, flit boundaries, bank arbitration
+``read_xbar``           four 128-bit lanes, each selecting one bank, registered in the
+                        SRAM's own cycle
+``chan_out`` (x3)       transfer FIFO ending in the output register, forward path,
+                        committed flag, status, cancel withdrawal
+``credit_return``       flit descriptors, slot and flit credit returns, the guard
+``reg_port``            four-phase register port in the ``reg_clk`` domain
+``err_counters``        counters, thresholds and interrupt in the ``clk`` domain
+``clock_gate``          ICG, test enable on ``scan_en``
+``sync_2ff``            two-flop synchronizer
+``reset_sync``          reset synchronizer (synchronous reset out)
+======================  ==============================================================
+
+Every beat is written to the shadow queue in the cycle after it is on the
+pins. On the live path a half whose CRC passes and whose sequence number is
+the expected one is written to the receive buffer and released. A half that
+fails is held, and every half behind it is held too, because halves are
+released strictly in arrival order. The held halves are then written by the
+replay engine, exactly four cycles later than the live path would have
+written them.
+
+Live path timing
+~~~~~~~~~~~~~~~~
+
+The half's last beat is on the pins in cycle L. The flit's last beat is in
+cycle F, so half 0 has ``L = F-2`` and half 1 has ``L = F``.
+
+=======  =================================================================
+cycle    live path of a half
+=======  =================================================================
+L-1      beat ``2h`` on the pins
+L        beat ``2h+1`` on the pins
+L+1      CRC stage 1; both beats in registers; write crossbar register loaded
+         with write cycle A at the end of the cycle; shadow write of beat
+         ``2h+1``
+L+2      CRC stage 2 gives the remainder; write cycle A at the bank pins
+         (speculative); the release decision is registered at the end
+L+3      write cycle B at the bank pins; descriptor, pointers and credits
+         updated; forward of the first transfer into the output register
+L+4      first slot valid at the channel output
+=======  =================================================================
+
+Write cycle A holds run A of a two-run half, or the first
+``min(length, 4)`` slots of a one-run half. Write cycle B holds run B, or
+the rest of the single run (at most three slots). Each write cycle writes at
+most four consecutive slots of one channel, so it touches at most four
+consecutive banks.
+
+Cycle A is written before the CRC result, at the write pointer of the
+channel that the unchecked descriptor names, and does not move the pointer.
+If the half is not released the slots are simply overwritten later. The
+guard of four slots beyond every region's advertised credit keeps these
+writes away from unread slots (see Credits).
+
+Flit timing and status
+~~~~~~~~~~~~~~~~~~~~~~
+
+=======  =================================================================
+cycle    flit
+=======  =================================================================
+F        beat 3 on the pins
+F+1      syndromes final (registered at the end)
+F+2      locator (registered at the end): per code the byte index, beat,
+         lane, magnitude and uncorrectable; whether a correction touches
+         half 0
+F+3      flit decision: commit or cancel, retry, corrected-half CRC check;
+         registered at the end
+F+4      decision crosses the block (pipeline register)
+F+5      at the channel outputs' status registers; queued transfers of the
+         flit are committed or withdrawn at the end of the cycle;
+         ``tx_retry_valid`` is registered at the end
+F+6      ``*_status_valid`` on all three channels with the flit's sequence
+         number; ``tx_retry_valid`` with ``tx_retry_seq``
+=======  =================================================================
+
+So the cancel latency is 6 cycles (bound 7). A status is sent for every
+flit that the tracker processes, that is every flit that is not dropped for
+its sequence number (see Retry), on all three channels at once.
+
+Status and committed flag
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every transfer of flit ``n`` that is valid at an output before cycle F+6 of
+flit ``n`` carries ``committed = 0``. Every transfer of flit ``n`` that is
+valid at an output in cycle F+6 or later carries ``committed = 1``. The
+status in cycle F+6 applies only to the flit's uncommitted transfers that
+were accepted before cycle F+6:
+
+* commit: the transaction layer keeps them;
+* cancel: the transaction layer discards them.
+
+A cancel also withdraws every uncommitted transfer of the flit that is still
+queued, including the one in the output register: in cycle F+6 that
+register holds the next transfer instead (or nothing), although the previous
+one was offered and not accepted. This is the one exception to the
+valid/ready rule. Committed transfers of the same sequence number (an old
+flit of the same number, or the corrected half reissued after the cancel)
+are never withdrawn.
+
+Flit decision
+~~~~~~~~~~~~~
+
+The decision in F+3 uses the live CRC results of both halves, which halves
+were released, and the locator:
+
+=====================================  ===========================================
+case                                   outcome
+=====================================  ===========================================
+both halves passed and were released   commit
+a half failed, correctable, no change  commit; held halves are corrected and
+to a released half                     released by the replay engine
+correctable and the correction         cancel; the tracker rewinds the channel
+changes half 0, which was released     pointers to half 0's checkpoint and the
+                                       replay engine reissues the corrected half 0
+uncorrectable (locator), or the        commit of what was released (a released
+corrected-half CRC check fails         half passed its own CRC), retry request,
+                                       discard mode
+=====================================  ===========================================
+
+If the cancel case is followed by a failing corrected-half check, the
+status is still cancel (it is decided in F+3 from the locator alone), the
+reissue is not released, and the flit is retried with half 0 not committed.
+
+Replay engine
+~~~~~~~~~~~~~
+
+The replay engine reads each beat back from the shadow queue two cycles
+after it was on the pins (the row was written in the cycle before) and
+delays it so that a half reaches the write crossbar exactly four cycles
+after its live slot:
+
+=======  =================================================================
+cycle    replay path of a half
+=======  =================================================================
+L+2      shadow read address of beat ``2h+1``
+L+3      shadow read data, registered
+L+5      corrections applied to both beats; write crossbar register loaded
+L+6      write cycle A at the bank pins
+L+7      write cycle B; release; forward
+L+8      first slot valid at the channel output
+=======  =================================================================
+
+A failed half 0 is corrected in F+3 (= L+5 of half 0), the first cycle in
+which the locator is registered, so a lag of four is the least that serves
+every half, and one lag serves all of them. The corrected half's CRC is
+checked in F+3 without recomputing it: because the CRC is linear, the
+corrected half passes when its received remainder XOR the CRC of the error
+pattern is zero. The error pattern's CRC is the XOR, over the (at most
+three) located bytes of that half, of ``e(x) * W(k) mod G``, where ``e`` is
+the magnitude, ``k`` the byte of the half and ``W(k)`` a constant of 16 bits
+looked up by ``k``: ``x^(8*(127-k)+16) mod G`` for covered bytes,
+``x^(8*(k-4))`` for the CRC field bytes 4 and 5, and zero for bytes 6 to 11.
+
+Replay mode starts with the first half that fails its CRC on the live path.
+From then on every half goes through the replay path, four cycles late,
+until a half arrives whose live write cycle A comes after the last replay
+write cycle, which needs a gap of at least four idle cycles between two
+halves. That half and those behind it take the live path again. A half in
+replay mode that meets no other contention therefore reaches the output
+at L+8, which is the bound.
+
+Halves that passed on the live path are not checked again on the replay
+path. A replayed half that belongs to a flit in discard mode is not
+written.
+
+Cancel and rewind
+~~~~~~~~~~~~~~~~~
+
+When half 0 is released, the tracker records the write pointer of each
+channel that it wrote (the checkpoint). A cancel in F+3 rewinds each such
+channel's write pointer to the checkpoint and, where the read pointer has
+passed it, the read pointer too, and drops the half's descriptor entries.
+Nothing behind half 0 was released (half 1 failed, so replay mode holds it),
+so nothing else is lost. The replay engine reissues the corrected half 0
+in its own replay slot (write A in F+4, write B, release and forward in
+F+5, first slot at the output in F+6 with ``committed = 1``), then the
+corrected half 1 in F+6 and F+7. A rewind returns no credit, because a
+slot's credit is only returned once its flit is committed.
+
+Retry, discard and sequence numbers
+-----------------------------------
+
+The tracker keeps the expected sequence number ``E``. A half whose CRC
+passes (on the live path, or after correction) is compared with ``E``:
+
+* ``seq == E``: released (unless it is half 0 of the awaited flit and was
+  already committed before the retry, in which case it is dropped);
+* ``seq - E mod 1024`` in 1 to 511 (ahead): flits were lost; the flit is
+  treated as uncorrectable;
+* otherwise (behind, a duplicate): the half is dropped silently and counted.
+
+``E`` advances when half 1 of flit ``E`` has been decided. An uncorrectable
+flit raises ``tx_retry_valid`` with ``tx_retry_seq = E`` in F+6 and puts the
+tracker in discard mode, awaiting ``E``. In discard mode:
+
+* a flit whose halves pass with ``seq == E`` is processed normally, and
+  discard mode ends;
+* a flit whose halves pass with another number is dropped silently, with no
+  status;
+* a flit that fails and is corrected is processed if its corrected number is
+  ``E`` and dropped otherwise;
+* every uncorrectable flit raises the retry again, always for ``E``.
+
+So a second uncorrectable error on the replayed flit raises a second retry
+of the same number instead of stalling the link, and a damaged later flit
+can never request a later number. Duplicates from a second replay after
+recovery are behind ``E`` and are dropped.
+
+If half 0 of the uncorrectable flit had been released, it was committed, so
+the tracker marks the awaited flit's half 0 as committed and drops half 0 of
+the replayed flit. The flit's descriptors stay open across the retry (see
+Credits).
+
+Receive buffer
+--------------
+
+Each channel has its own circular queue of slots in a region of rows:
+
+=========  ======  ====================  ======================
+channel    rows    slots (16 banks)      advertised slot credit
+=========  ======  ====================  ======================
+CXL.io     0-63    1,024                 1,020
+CXL.cache  64-127  1,024                 1,020
+CXL.mem    128-255 2,048                 2,044
+=========  ======  ====================  ======================
+
+Slot ``k`` of a channel's queue lies in bank ``k mod NUM_BANKS`` at row
+``base + (k div NUM_BANKS) mod rows``. The pointers are kept as a bank and a
+row, so NUM_BANKS need not be a power of two. The region sizes scale with
+NUM_BANKS (64 x NUM_BANKS, 64 x NUM_BANKS and 128 x NUM_BANKS slots).
+
+Writes
+~~~~~~
+
+A write cycle writes ``n`` (1 to 4) consecutive slots at the channel's
+pointer. Slot lane ``j`` goes to bank ``(bank + j) mod NUM_BANKS``, at the
+pointer's row, or the next row where the lane wraps past the last bank. A
+write never meets another write, because one write cycle carries one
+channel.
+
+Reads
+~~~~~
+
+Each channel reads from its read pointer, at most 2 slots a cycle for
+CXL.io and CXL.cache and 4 for CXL.mem, and at most 4 slots a cycle in all
+(the read crossbar's four lanes). A read takes consecutive slots of one flit
+from consecutive banks, and only the leading slots whose banks are free: a
+read loses a bank to the write in the same cycle and to a read granted
+before it. The channel granted first rotates each cycle.
+
+=======  =================================================================
+cycle    bank read of a transfer
+=======  =================================================================
+D        read granted; bank address at the pins; a FIFO place reserved
+D+1      SRAM data, through the read crossbar into its register at the end
+D+2      into the channel's FIFO place at the end
+D+3      at the output if it is the FIFO's head
+=======  =================================================================
+
+Channel output
+~~~~~~~~~~~~~~
+
+Each channel output has a FIFO of four transfers, the head being the output
+register. A place is reserved when a read is granted or a transfer is
+forwarded, in slot order, and is filled when its data arrives, so
+transfers leave in slot order whatever their path. A transfer carries up to
+the port's width of consecutive slots of one flit (both halves may share
+it), the keep mask (one bit a slot, low bits first), the flit's sequence
+number and the committed flag.
+
+When a run is released and its first slot is the next slot to be read on
+that channel, with no place reserved, the first transfer of the run is taken
+from the write crossbar register into the output register in the cycle after
+its write (the forward path), so the first slot of a half never waits on a
+bank. The slots are still written to their banks. Every other slot is read
+through the read crossbar.
+
+Throughput
+~~~~~~~~~~
+
+A flit arrives every four cycles at most, and a channel can send one
+transfer a cycle. A run costs its slots divided by the port width, rounded
+up, and a channel's transfers per flit are the sum over the runs that it
+gets, where slots of both halves of one flit may share a transfer. The
+block holds one flit per four cycles when every channel needs at most three
+transfers per flit, which leaves a quarter of each port for reads lost to
+writes. A channel that needs more is throttled by its credits, so the link
+slows down and nothing is lost. The rule holds at every NUM_BANKS from 12 to
+16.
+
+Latency bounds
+~~~~~~~~~~~~~~
+
+A half's first slot reaches its channel output at most 8 cycles after the
+half's last beat, and the live path gives 4. The bound covers every half
+that meets no contention. Contention is an output that is not ready, an
+older slot of the same channel still queued at L, or a reissued half ahead
+in the write crossbar. A half that failed its own CRC waits for the FEC and
+is outside the bound. The cancel reaches the outputs 6 cycles after the
+flit's last beat (bound 7).
+
+Credits
+-------
+
+Credits are returned per channel, in slots and in flits, on
+``tx_credit_<ch>_slots`` (0 to 7 a cycle) and ``tx_credit_<ch>_flits`` (0 or
+1 a cycle). After reset the block advertises its initial credits over the
+same ports: the region's slots less four, and 64 flit credits, per channel.
+The transmitter starts from zero.
+
+* A slot's credit returns when the slot has been read (from a bank or
+  forwarded) and its flit is committed.
+* A flit credit returns once per flit and channel, when half 1 of the flit
+  has been released, every slot of the flit on that channel has been read,
+  and the flit is committed. The descriptor stays open until then, across a
+  retry, so a flit whose halves are released far apart still returns one
+  credit.
+
+Each channel keeps a queue of 64 flit descriptors (sequence number, slot
+count, complete, committed), written at release and read with the slots.
+The flit credits bound it, so it never overflows. The four slots of the
+guard are never advertised, so the speculative write cycle A can never
+overwrite an unread slot.
+
+Clocks, resets and test
+-----------------------
+
+=========  ============  =============  =============================
+clock      functional    scan shift     domain
+=========  ============  =============  =============================
+``clk``    1.0 GHz       100 MHz        everything but the register port
+``reg_clk`` 250 MHz      100 MHz        register port handshake, ``reg_irq``
+=========  ============  =============  =============================
+
+The clocks are asynchronous. ``rst_n`` and ``reg_rst_n`` are active low,
+asynchronous to their clocks and synchronized inside by ``reset_sync``; the
+logic behind them uses synchronous reset, because ASAP7's scan flops have no
+asynchronous reset. The minimum lengths and what each domain sees of the
+other's reset are in the interface document.
+
+Every flop is a scan flop, stitched by the flow into 16 chains (``scan_in``,
+``scan_out``, ``scan_en``), each within one clock domain. Register groups
+with an enable sit behind the ``clock_gate`` wrapper, whose test enable is
+``scan_en``. In the RTL the scan outputs are tied low.
+
+Memories
+--------
+
+================  ==================  =========  ===============  ==========================
+kit macro         use                 count      size (um)        model
+================  ==================  =========  ===============  ==========================
+fakeram_256x128   receive buffer bank NUM_BANKS  16.72 x 84.0     the project's own
+fakeregfile_64x64 shadow queue        8          8.36 x 28.0      the project's own
+================  ==================  =========  ===============  ==========================
+
+Both have typical Liberty only (218 ps clock to output, 50 ps setup and
+hold). Timing applies a 10% derate to them, and every figure that rests on
+these views is an estimate. The receive-buffer bank reads in the cycle after
+the address is at its pins and writes the whole word (the project's model
+replaces each word on a write). The shadow-queue macro has a write port and
+a read port on separate clocks, both tied to ``clk``; a read of the row
+written at the same edge returns the old word, which the replay engine never
+does.
+
+Unit boundaries
+---------------
+
+The units talk over the signals below. Widths are in bits; ``NB`` is
+NUM_BANKS. A pointer is ``{row[7:0], bank[3:0]}`` and names one slot. The
+shared types and constants are in ``flitrx_pkg``.
+
+Front end to tracker and write crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ======  ======  ==============================================
+signal                         width   cycle   meaning
+=============================  ======  ======  ==============================================
+``live_half_valid``            1       L+1     both beats of a half are in the input registers
+``live_half_index``            1       L+1     0 or 1
+``live_flit_slot``             4       L+1     the flit's shadow-queue index
+``live_beat_even``, ``_odd``   512     L+1     beats ``2h`` and ``2h+1``
+``live_crc_ok``                1       L+2     remainder zero (stage 2, not registered)
+``live_seq``, ``live_desc``    10, 16  L+2     from the control slot (bytes 0-3)
+``replay_half_valid``          1       L+5     the same half, four cycles later
+``replay_half_index``,         1, 4    L+5
+``replay_flit_slot``
+``replay_beat_even``, ``_odd`` 512     L+5     corrected beats
+``replay_seq``, ``replay_desc`` 10, 16 L+5     from the corrected control slot
+``fec_valid``                  1       F+3     the flit's locator result (registered)
+``fec_flit_slot``              4       F+3
+``fec_error``                  1       F+3     some code located an error
+``fec_uncorrectable``          1       F+3
+``fec_touches_half``           2       F+3     a correction lies in half 0 / half 1
+``fec_recheck_ok``             2       F+4     corrected half 0 / half 1 pass their CRC
+``flit_start_slot``, ``_valid`` 4, 1   F-2     a new flit's index (for the tracker's table)
+``framing_error``              1       any     event for the counters
+=============================  ======  ======  ==============================================
+
+Tracker and write crossbar to the read side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write crossbar registers drive the banks' write pins directly
+(``bank_we[NB]``, ``bank_waddr[NB][8]``, ``bank_wdata[NB][128]``), and
+``bank_we_next[NB]`` gives next cycle's write banks so that the read
+scheduler can avoid them. One cycle after each released write cycle the
+written piece is announced:
+
+=============================  ======  ==============================================
+signal                         width   meaning
+=============================  ======  ==============================================
+``piece_valid``                1       a released piece of 1 to 4 slots, written last cycle
+``piece_channel``              2       1 io, 2 cache, 3 mem
+``piece_count``                3       1 to 4
+``piece_ptr``                  12      pointer of its first slot
+``piece_seq``                  10      flit sequence number
+``piece_committed``            1       the flit's status has already been decided
+                                       (a reissued half, or a late replayed half)
+``piece_run_start``            1       first piece of a run
+``piece_slots``                4x128   the piece's slots in slot order, for the forward
+                                       path
+``flit_done``, ``flit_done_seq``  1, 10  half 1 of the flit is released or dropped: every
+                                       open descriptor of that number is complete
+``rewind_valid``               1       F+4 of a cancel
+``rewind_seq``                 10
+``rewind_mask``                3       channels that half 0 wrote (io, cache, mem)
+``rewind_ptr``                 3x12    each channel's checkpoint
+``status_valid``               1       F+5
+``status_seq``, ``status_cancel`` 10, 1
+=============================  ======  ==============================================
+
+The read side registers ``status_*`` into the channel outputs at the end of
+F+5, and commits or withdraws the queued transfers of that flit at the same
+edge. It applies a rewind at the end of F+4.
+
+Events to the counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+One-cycle pulses in the ``clk`` domain: ``event_crc_fail``,
+``event_corrected``, ``event_uncorrectable``, ``event_retry``,
+``event_cancel``, ``event_seq_drop`` and ``event_protocol``, with
+``expected_seq`` and ``discard_mode`` as levels.
