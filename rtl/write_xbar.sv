@@ -1,0 +1,431 @@
+// Write crossbar of the receive buffer.
+// A half is written in two cycles. Cycle A (run A, or the first four slots of a single run) goes
+// to the banks before the CRC result, at the pointer of the channel that the unchecked
+// descriptor names, and does not move the pointer. Cycle B (the rest) is written only when the
+// tracker releases the half, and every released write cycle is announced as a piece one cycle
+// later with its slots for the forward path.
+module write_xbar
+  import flitrx_pkg::*;
+#(
+  parameter int NUM_BANKS = 16
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+
+  input  logic [BEAT_BITS-1:0]                 live_beat_even,
+  input  logic [BEAT_BITS-1:0]                 live_beat_odd,
+  input  logic [BEAT_BITS-1:0]                 replay_beat_even,
+  input  logic [BEAT_BITS-1:0]                 replay_beat_odd,
+
+  input  logic                                 write_live_load,
+  input  logic                                 write_replay_load,
+  input  logic                                 write_cancel,
+  input  logic                                 write_release,
+  input  logic                                 write_release_replay,
+  input  logic                                 write_checkpoint,
+  input  logic [SEQ_BITS-1:0]                  write_release_seq,
+
+  output logic [NUM_BANKS-1:0]                 bank_we,
+  output logic [NUM_BANKS-1:0][7:0]            bank_waddr,
+  output logic [NUM_BANKS-1:0][SLOT_BITS-1:0]  bank_wdata,
+  output logic [NUM_BANKS-1:0]                 bank_we_next,
+
+  output logic                                 piece_valid,
+  output logic [1:0]                           piece_channel,
+  output logic [2:0]                           piece_count,
+  output logic [PTR_BITS-1:0]                  piece_ptr,
+  output logic [SEQ_BITS-1:0]                  piece_seq,
+  output logic                                 piece_committed,
+  output logic                                 piece_run_start,
+  output logic [3:0][SLOT_BITS-1:0]            piece_slots,
+
+  output logic [2:0]                           rewind_mask,
+  output logic [2:0][PTR_BITS-1:0]             rewind_ptr
+);
+
+  localparam logic [4:0] BANK_COUNT = 5'(NUM_BANKS);
+
+  typedef logic [3:0][SLOT_BITS-1:0] lanes_t;
+  typedef logic [NUM_BANKS-1:0][3:0] hits_t;
+
+  // Channel pointers are indexed 0 io, 1 cache, 2 mem.
+  function automatic logic [7:0] row_after(input logic [7:0] row, input logic [1:0] index);
+    logic [7:0] first;
+    logic [7:0] last;
+    case (index)
+      2'd0: begin
+        first = IO_ROW_BASE;
+        last = IO_ROW_BASE + 8'(IO_ROWS - 1);
+      end
+      2'd1: begin
+        first = CACHE_ROW_BASE;
+        last = CACHE_ROW_BASE + 8'(CACHE_ROWS - 1);
+      end
+      default: begin
+        first = MEM_ROW_BASE;
+        last = MEM_ROW_BASE + 8'(MEM_ROWS - 1);
+      end
+    endcase
+    return (row == last) ? first : row + 8'd1;
+  endfunction
+
+  function automatic logic [PTR_BITS-1:0] advance(input logic [PTR_BITS-1:0] pointer,
+                                                  input logic [2:0] count,
+                                                  input logic [1:0] index);
+    logic [4:0] bank;
+    logic [7:0] row;
+    bank = {1'b0, pointer_bank(pointer)} + {2'b00, count};
+    row = pointer_row(pointer);
+    if (bank >= BANK_COUNT) begin
+      bank = bank - BANK_COUNT;
+      row = row_after(row, index);
+    end
+    return {row, bank[3:0]};
+  endfunction
+
+  // lane j of a write cycle lands in bank (bank + j) mod NUM_BANKS
+  function automatic hits_t lane_hits(input logic [3:0] bank, input logic [2:0] count);
+    logic [4:0] target;
+    lane_hits = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      target = {1'b0, bank} + 5'(lane);
+      if (target >= BANK_COUNT) begin
+        target = target - BANK_COUNT;
+      end
+      if (3'(lane) < count) begin
+        lane_hits[target[3:0]][lane] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] lane_select(input lanes_t lanes, input logic [3:0] hit);
+    lane_select = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_select = lane_select | ({SLOT_BITS{hit[lane]}} & lanes[lane]);
+    end
+  endfunction
+
+  logic [2:0][PTR_BITS-1:0] write_ptr;
+  logic [2:0][PTR_BITS-1:0] checkpoint_ptr;
+  logic [2:0]               checkpoint_mask;
+
+  // ---------------------------------------------------------------------------------------
+  // Load: source half, descriptor, cycle A
+
+  logic                       load;
+  logic [BEAT_BITS-1:0]       source_even;
+  logic [BEAT_BITS-1:0]       source_odd;
+  logic [7:0][SLOT_BITS-1:0]  source_slot;
+
+  assign load = write_live_load || write_replay_load;
+  assign source_even = write_live_load ? live_beat_even : replay_beat_even;
+  assign source_odd = write_live_load ? live_beat_odd : replay_beat_odd;
+  assign source_slot = {source_odd, source_even};
+
+  logic [1:0] desc_a_channel;
+  logic [2:0] desc_a_length;
+  logic [1:0] desc_b_channel;
+  logic [2:0] desc_b_length;
+  logic       desc_zero_bits;
+  logic       desc_one_run;
+  logic       desc_two_runs;
+
+  assign desc_a_channel = source_slot[0][17:16];
+  assign desc_a_length = source_slot[0][20:18];
+  assign desc_b_channel = source_slot[0][25:24];
+  assign desc_b_length = source_slot[0][28:26];
+  assign desc_zero_bits = (source_slot[0][23:21] == 3'd0) && (source_slot[0][31:29] == 3'd0);
+  assign desc_one_run = desc_zero_bits && (desc_a_channel != CHANNEL_NONE) && (desc_a_length != 3'd0)
+                        && (desc_b_channel == CHANNEL_NONE) && (desc_b_length == 3'd0);
+  assign desc_two_runs = desc_zero_bits
+                         && (((desc_a_channel == CHANNEL_CACHE) && (desc_b_channel == CHANNEL_MEM))
+                             || ((desc_a_channel == CHANNEL_MEM) && (desc_b_channel == CHANNEL_CACHE)))
+                         && (desc_a_length != 3'd0) && (desc_a_length <= 3'd4)
+                         && (desc_b_length != 3'd0) && (desc_b_length <= 3'd4)
+                         && ({1'b0, desc_a_length} + {1'b0, desc_b_length} <= 4'd7);
+
+  // pointers as the load sees them: a cancel in this cycle already rewinds them
+  logic [2:0][PTR_BITS-1:0] view_ptr;
+  logic [2:0][PTR_BITS-1:0] view_ptr_plus4;
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      view_ptr[index] = (write_cancel && checkpoint_mask[index]) ? checkpoint_ptr[index] : write_ptr[index];
+      view_ptr_plus4[index] = advance(view_ptr[index], 3'd4, 2'(index));
+    end
+  end
+
+  logic [1:0]          load_a_index;
+  logic [1:0]          load_b_index;
+  logic [2:0]          load_a_count;
+  logic [2:0]          load_b_count;
+  logic [PTR_BITS-1:0] load_a_ptr;
+  logic [PTR_BITS-1:0] load_b_ptr;
+  lanes_t              load_a_lanes;
+  lanes_t              load_b_lanes;
+
+  // an empty or invalid descriptor writes nothing, so its index only has to stay in range
+  assign load_a_index = (desc_a_channel == CHANNEL_NONE) ? 2'd0 : desc_a_channel - 2'd1;
+  assign load_b_index = desc_two_runs ? desc_b_channel - 2'd1 : load_a_index;
+  assign load_a_count = desc_two_runs ? desc_a_length : (desc_one_run ? ((desc_a_length > 3'd4) ? 3'd4 : desc_a_length) : 3'd0);
+  assign load_b_count = desc_two_runs ? desc_b_length : (desc_one_run && (desc_a_length > 3'd4) ? desc_a_length - 3'd4 : 3'd0);
+  assign load_a_ptr = view_ptr[load_a_index];
+  assign load_b_ptr = desc_two_runs ? view_ptr[load_b_index] : view_ptr_plus4[load_a_index];
+  assign load_a_lanes = {source_slot[4], source_slot[3], source_slot[2], source_slot[1]};
+
+  // run B starts at slot 5 of a single run, or right behind run A
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      load_b_lanes[lane] = '0;
+    end
+    if (desc_one_run || (desc_a_length == 3'd4)) begin
+      load_b_lanes[0] = source_slot[5];
+      load_b_lanes[1] = source_slot[6];
+      load_b_lanes[2] = source_slot[7];
+    end else if (desc_a_length == 3'd3) begin
+      load_b_lanes[0] = source_slot[4];
+      load_b_lanes[1] = source_slot[5];
+      load_b_lanes[2] = source_slot[6];
+      load_b_lanes[3] = source_slot[7];
+    end else if (desc_a_length == 3'd2) begin
+      load_b_lanes[0] = source_slot[3];
+      load_b_lanes[1] = source_slot[4];
+      load_b_lanes[2] = source_slot[5];
+      load_b_lanes[3] = source_slot[6];
+    end else begin
+      load_b_lanes[0] = source_slot[2];
+      load_b_lanes[1] = source_slot[3];
+      load_b_lanes[2] = source_slot[4];
+      load_b_lanes[3] = source_slot[5];
+    end
+  end
+
+  // held half, read in the decision cycle and the cycle after
+  logic                held_clk;
+  logic                held_one_run;
+  logic                held_two_runs;
+  logic [1:0]          held_a_index;
+  logic [1:0]          held_b_index;
+  logic [2:0]          held_a_length;
+  logic [2:0]          held_a_count;
+  logic [2:0]          held_b_count;
+  logic [PTR_BITS-1:0] held_a_ptr;
+  logic [PTR_BITS-1:0] held_b_ptr;
+  lanes_t              held_a_lanes;
+  lanes_t              held_b_lanes;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_one_run <= desc_one_run;
+    held_two_runs <= desc_two_runs;
+    held_a_index <= load_a_index;
+    held_b_index <= load_b_index;
+    held_a_length <= desc_a_length;
+    held_a_count <= load_a_count;
+    held_b_count <= load_b_count;
+    held_a_ptr <= load_a_ptr;
+    held_b_ptr <= load_b_ptr;
+    held_a_lanes <= load_a_lanes;
+    held_b_lanes <= load_b_lanes;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Decision: cycle B, pointers, checkpoint
+
+  logic                decide;
+  logic                release_now;
+  logic [PTR_BITS-1:0] a_next;
+  logic [PTR_BITS-1:0] b_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decide <= 1'b0;
+    end else begin
+      decide <= load;
+    end
+  end
+
+  assign release_now = decide && write_release;
+
+  // run A moves its channel by its whole length, run B of two runs moves the other channel
+  assign a_next = advance(held_a_ptr, held_a_length, held_a_index);
+  assign b_next = advance(held_b_ptr, held_b_count, held_b_index);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr[0] <= {IO_ROW_BASE, 4'd0};
+      write_ptr[1] <= {CACHE_ROW_BASE, 4'd0};
+      write_ptr[2] <= {MEM_ROW_BASE, 4'd0};
+    end else begin
+      for (int index = 0; index < 3; index++) begin
+        if (write_cancel && checkpoint_mask[index]) begin
+          write_ptr[index] <= checkpoint_ptr[index];
+        end else if (release_now && held_two_runs && (held_b_index == 2'(index))) begin
+          write_ptr[index] <= b_next;
+        end else if (release_now && (held_one_run || held_two_runs) && (held_a_index == 2'(index))) begin
+          write_ptr[index] <= a_next;
+        end
+      end
+    end
+  end
+
+  logic [2:0] written_mask;
+
+  always_comb begin
+    written_mask = '0;
+    if (held_one_run || held_two_runs) begin
+      written_mask[held_a_index] = 1'b1;
+    end
+    if (held_two_runs) begin
+      written_mask[held_b_index] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checkpoint_mask <= '0;
+    end else if (release_now && write_checkpoint) begin
+      checkpoint_mask <= written_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_now && write_checkpoint) begin
+      checkpoint_ptr <= write_ptr;
+    end
+  end
+
+  assign rewind_mask = checkpoint_mask;
+  assign rewind_ptr = checkpoint_ptr;
+
+  // ---------------------------------------------------------------------------------------
+  // Bank write registers
+
+  // Cycle A (load) and cycle B (decision) never meet, so one rotation serves both.
+  lanes_t              write_lanes;
+  logic [PTR_BITS-1:0] write_start;
+  logic [1:0]          write_index;
+  logic [2:0]          write_count;
+  hits_t               write_hits;
+
+  assign write_lanes = load ? load_a_lanes : held_b_lanes;
+  assign write_start = load ? load_a_ptr : held_b_ptr;
+  assign write_index = load ? load_a_index : held_b_index;
+  assign write_count = load ? load_a_count : held_b_count;
+  assign write_hits = lane_hits(pointer_bank(write_start), write_count);
+
+  logic [NUM_BANKS-1:0]                bank_load;
+  logic [NUM_BANKS-1:0][7:0]           bank_addr_next;
+  logic [NUM_BANKS-1:0][SLOT_BITS-1:0] bank_data_next;
+
+  // The data registers load on cycle B's banks whether or not the half is released, which
+  // keeps the CRC result off the clock-gate enables. Only bank_we waits for the release.
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bank_load[bank] = (load || decide) && (|write_hits[bank]);
+      bank_we_next[bank] = (load || release_now) && (|write_hits[bank]);
+      bank_data_next[bank] = lane_select(write_lanes, write_hits[bank]);
+      bank_addr_next[bank] = (4'(bank) < pointer_bank(write_start)) ? row_after(pointer_row(write_start), write_index) : pointer_row(write_start);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_we <= '0;
+    end else begin
+      bank_we <= bank_we_next;
+    end
+  end
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+    logic                 bank_clk;
+    logic [7:0]           addr;
+    logic [SLOT_BITS-1:0] data;
+
+    clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (bank_load[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      addr <= bank_addr_next[bank];
+      data <= bank_data_next[bank];
+    end
+
+    assign bank_waddr[bank] = addr;
+    assign bank_wdata[bank] = data;
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Piece announcement, one cycle after each released write cycle
+
+  logic                b_pending;
+  logic [SEQ_BITS-1:0] b_pending_seq;
+  logic                b_pending_committed;
+  logic                piece_a_next;
+  logic                piece_next;
+
+  assign piece_a_next = release_now && (held_a_count != 3'd0);
+  assign piece_next = piece_a_next || b_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_pending <= 1'b0;
+      piece_valid <= 1'b0;
+    end else begin
+      b_pending <= release_now && (held_b_count != 3'd0);
+      piece_valid <= piece_next;
+    end
+    b_pending_seq <= write_release_seq;
+    b_pending_committed <= write_release_replay;
+  end
+
+  logic piece_clk;
+
+  clock_gate u_piece_gate (
+    .clk         (clk),
+    .enable      (piece_next),
+    .test_enable (scan_en),
+    .gated_clk   (piece_clk)
+  );
+
+  always_ff @(posedge piece_clk) begin
+    if (piece_a_next) begin
+      piece_channel <= held_a_index + 2'd1;
+      piece_count <= held_a_count;
+      piece_ptr <= held_a_ptr;
+      piece_seq <= write_release_seq;
+      piece_committed <= write_release_replay;
+      piece_run_start <= 1'b1;
+      piece_slots <= held_a_lanes;
+    end else begin
+      piece_channel <= held_b_index + 2'd1;
+      piece_count <= held_b_count;
+      piece_ptr <= held_b_ptr;
+      piece_seq <= b_pending_seq;
+      piece_committed <= b_pending_committed;
+      piece_run_start <= held_two_runs;
+      piece_slots <= held_b_lanes;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Schedule checks: one source a cycle, and no load while a half is being decided. A load
+  // may meet the previous half's B piece, which reads the held registers before they change.
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(write_live_load && write_replay_load));
+  assert property (@(posedge clk) disable iff (!rst_n) load |-> !decide);
+  assert property (@(posedge clk) disable iff (!rst_n) write_release |-> decide);
+  assert property (@(posedge clk) disable iff (!rst_n) !(piece_a_next && b_pending));
+  assert property (@(posedge clk) disable iff (!rst_n) write_cancel |-> !release_now);
+
+endmodule
