@@ -26,25 +26,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "flitrx_tb",
-    "files": ["model/flitrx_model_pkg.sv", "tb/flitrx_tb.sv"],
+    "files": [
+      "model/flitrx_model_pkg.sv",
+      "tb/flitrx_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/crc_vectors.txt"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=clean_mix"]
+    "plusargs": [
+      "+test=clean_mix +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=crc_errors +seed=3",
+      "+test=retry +seed=4",
+      "+test=seq_wrap +seed=5",
+      "+test=resets +seed=6 +reg_period_ns=4.3",
+      "+test=registers +seed=7",
+      "+test=workload +seed=8",
+      "+test=mem_stream +seed=9",
+      "+test=bank_conflict +seed=10",
+      "+test=replay_rate +seed=11",
+      "+test=full_region +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/flitrx_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_flit", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_flit",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
