@@ -59,7 +59,7 @@ and are zero. A descriptor is valid when it has one of these forms:
 * one run: run A of any channel with length 1 to 7, run B channel 0 and
   length 0;
 * two runs: run A and run B of channels 2 and 3, in either order, each of
-  length 1 to 4.
+  length 1 to 4 and together at most 7.
 
 So a half carries CXL.io alone, or CXL.cache and CXL.mem. A half with a good
 CRC and a descriptor of any other form is released as an empty half and
@@ -245,7 +245,7 @@ were released, and the locator:
 =====================================  ===========================================
 case                                   outcome
 =====================================  ===========================================
-both halves passed and were released   commit
+both halves passed and were released   commit, whatever the locator says
 a half failed, correctable, no change  commit; held halves are corrected and
 to a released half                     released by the replay engine
 correctable and the correction         cancel; the tracker rewinds the channel
@@ -255,6 +255,11 @@ uncorrectable (locator), or the        commit of what was released (a released
 corrected-half CRC check fails         half passed its own CRC), retry request,
                                        discard mode
 =====================================  ===========================================
+
+The FEC acts only on a flit with a failed half. A flit whose halves both
+passed and were released is committed even if its syndromes are not zero,
+because nothing is held that a correction could serve, so a cancel always
+finds half 1 unreleased.
 
 If the cancel case is followed by a failing corrected-half check, the
 status is still cancel (it is decided in F+3 from the locator alone), the
@@ -329,7 +334,8 @@ passes (on the live path, or after correction) is compared with ``E``:
 * otherwise (behind, a duplicate): the half is dropped silently and counted.
 
 ``E`` advances when half 1 of flit ``E`` has been decided. An uncorrectable
-flit raises ``tx_retry_valid`` with ``tx_retry_seq = E`` in F+6 and puts the
+flit, or one ahead of ``E``, is given the number ``E`` for its status and
+raises ``tx_retry_valid`` with ``tx_retry_seq = E`` in F+6 and puts the
 tracker in discard mode, awaiting ``E``. In discard mode:
 
 * a flit whose halves pass with ``seq == E`` is processed normally, and
@@ -338,7 +344,8 @@ tracker in discard mode, awaiting ``E``. In discard mode:
   status;
 * a flit that fails and is corrected is processed if its corrected number is
   ``E`` and dropped otherwise;
-* every uncorrectable flit raises the retry again, always for ``E``.
+* every uncorrectable flit raises the retry again, always for ``E``, even if
+  one of its halves passed with another number.
 
 So a second uncorrectable error on the replayed flit raises a second retry
 of the same number instead of stalling the link, and a damaged later flit
@@ -459,7 +466,10 @@ Each channel keeps a queue of 64 flit descriptors (sequence number, slot
 count, complete, committed), written at release and read with the slots.
 The flit credits bound it, so it never overflows. The four slots of the
 guard are never advertised, so the speculative write cycle A can never
-overwrite an unread slot.
+overwrite an unread slot. Note that with 16 banks the flit credits bind
+first on CXL.io and CXL.cache (64 flits of at most 14 slots are 896 slots,
+under the 1,020 slot credits), so a full region needs 12 to 14 banks or
+CXL.mem.
 
 Clocks, resets and test
 -----------------------
