@@ -85,8 +85,13 @@ Transmit side
 it, and ``tx_retry_seq`` is the number to replay from. The transmitter then
 sends that flit and those after it again, without spending credits for
 them a second time. Retries can repeat: every uncorrectable flit that
-arrives while the block awaits a number raises the retry again for that
-number.
+arrives while the block awaits a number, and every flit ahead of that
+number, raises the retry again for that number. So the flits already in
+flight behind a failed one each repeat the request. A transmitter that gets
+a request for the replay it has already scheduled keeps that replay's start,
+and one that gets it during the replay may start again from the number.
+Either way the link recovers, because flits behind the awaited number are
+dropped.
 
 Credits are returned on ``tx_credit_<ch>_slots`` (0 to 7 slots a cycle) and
 ``tx_credit_<ch>_flits`` (0 or 1 a cycle). After the core reset the block

@@ -340,15 +340,18 @@ tracker in discard mode, awaiting ``E``. In discard mode:
 
 * a flit whose halves pass with ``seq == E`` is processed normally, and
   discard mode ends;
-* a flit whose halves pass with another number is dropped silently, with no
-  status;
+* a flit whose halves pass with a number behind ``E`` is dropped silently,
+  with no status;
+* a flit whose halves pass with a number ahead of ``E`` shows that the
+  replayed flit ``E`` itself was lost, so it raises the retry for ``E``
+  again, like an uncorrectable flit;
 * a flit that fails and is corrected is processed if its corrected number is
   ``E`` and dropped otherwise;
 * every uncorrectable flit raises the retry again, always for ``E``, even if
   one of its halves passed with another number.
 
-So a second uncorrectable error on the replayed flit raises a second retry
-of the same number instead of stalling the link, and a damaged later flit
+So a second uncorrectable error on the replayed flit, or its loss, raises
+another retry of the same number instead of stalling the link, and a damaged later flit
 can never request a later number. Duplicates from a second replay after
 recovery are behind ``E`` and are dropped.
 

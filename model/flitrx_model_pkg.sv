@@ -737,6 +737,10 @@ package flitrx_model_pkg;
         report_error($sformatf("retry for sequence number %0d, which was never sent", seq));
         return;
       end
+      // a repeated request for the replay already pending keeps its start
+      if (restart_pending && restart_index == flit_index) begin
+        return;
+      end
       restart_pending = 1;
       restart_at = cycle + source.range(retry_delay_low, retry_delay_high);
       restart_index = flit_index;
@@ -1144,7 +1148,7 @@ package flitrx_model_pkg;
       half0_released = half0_live && live_seq[0] == expected && !half0_committed;
       gap = 0;
       for (int h = 0; h < 2; h++) begin
-        if (!path[h] && crc_ok[h] && !discard && ahead(live_seq[h])) begin
+        if (!path[h] && crc_ok[h] && ahead(live_seq[h])) begin
           gap = 1;
         end
       end
@@ -1153,7 +1157,7 @@ package flitrx_model_pkg;
         if (half_seq(corrected[1]) != flit_seq) begin
           report_error($sformatf("model: arrival %0d carries two sequence numbers", result.arrival));
         end
-        if (!discard && ahead(flit_seq)) begin
+        if (ahead(flit_seq)) begin
           gap = 1;
         end
       end

@@ -1,10 +1,9 @@
-// Channel output: a FIFO of four transfer places whose head is the output register.
-// Places are reserved in slot order by a bank read grant or a forward and filled when
-// their data arrives, so transfers leave in slot order whatever their path. Place 0 is
-// the output register; when its transfer leaves, the oldest other place moves into it,
-// together with a reservation that is still waiting for bank data. The flit status is
-// registered at the end of F+5 and, at the same edge, commits or withdraws the queued
-// uncommitted transfers of that flit.
+// Channel output: a FIFO of four transfer places whose head (place 0) is the output register.
+// Places are reserved in slot order by a bank grant or a forward and filled when the data
+// arrives, so transfers leave in slot order whatever their path. When the head leaves, the
+// oldest other place moves into it, even if it still waits for bank data. The flit status is
+// registered at the end of F+5, and at that edge the queued uncommitted transfers of the flit
+// are committed or withdrawn.
 module chan_out #(
   parameter int PORT_SLOTS = 2
 ) (
@@ -24,7 +23,7 @@ module chan_out #(
   input  logic [PORT_SLOTS*128-1:0]     forward_data,
   input  logic [PORT_SLOTS*128-1:0]     fill_data,
 
-  // flit status from the tracker (status_* of the unit boundaries, F+5)
+  // flit status from the tracker, in F+5
   input  logic                          flit_status_valid,
   input  logic [9:0]                    flit_status_seq,
   input  logic                          flit_status_cancel,
@@ -53,7 +52,7 @@ module chan_out #(
   logic [3:0][3:0]             ahead;
   logic                        out_valid;
 
-  // reads in flight: granted last cycle, and granted two cycles ago (data now)
+  // reads in flight, granted last cycle and two cycles ago
   logic                        flight_valid;
   logic [1:0]                  flight_place;
   logic                        arrive_valid;
@@ -148,7 +147,7 @@ module chan_out #(
   assign head_moves = (leave | ~busy[0]) & (|survive);
   assign head_empty = (leave | ~busy[0]) & ~(|survive);
 
-  // a new transfer goes to the head when nothing is left ahead of it, else to the lowest free place
+  // a new transfer goes to the head when nothing is ahead of it, else to the lowest free place
   always_comb begin
     free_pick = '0;
     for (int place = 3; place >= 1; place--) begin

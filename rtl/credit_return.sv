@@ -1,9 +1,8 @@
-// Flit descriptors and credit returns, one descriptor queue of 64 flits per channel.
-// A flit's first piece on a channel opens its entry, later pieces of the same number add
-// slots, the status commits it and a rewind drops it again. The read side reads the entry
-// at the read index; slot credits follow running totals of announced, read and committed
-// slots, and a flit credit is returned when the oldest entry is complete, committed and
-// read. The initial credits go out first, from the second cycle out of reset.
+// Flit descriptors and credit returns, with a queue of 64 flit entries per channel.
+// A flit's first piece on a channel opens its entry, later pieces add slots, the status
+// commits it and a rewind drops it. Slot credits follow running totals of announced, read
+// and committed slots, and a flit credit goes back when the oldest entry is complete,
+// committed and read. The initial credits go out first, from the second cycle out of reset.
 module credit_return #(
   parameter int NUM_BANKS = 16
 ) (
@@ -80,7 +79,7 @@ module credit_return #(
     logic [5:0]  part_index;
     logic [3:0]  part_prefix;
 
-    // read position: entry, announced slots left in it, slots held back behind them
+    // read position, with its announced and held-back slots
     logic [5:0]  read_index;
     logic [3:0]  read_left;
     logic [3:0]  read_hold;
@@ -131,7 +130,7 @@ module credit_return #(
     assign prev_index = tail - 6'd1;
     assign next_index = read_index + 6'd1;
 
-    // array writes: a new entry, or more slots on the tail
+    // array writes for a new entry or more slots on the tail
     logic        entry_write;
     logic [9:0]  write_seq;
     logic [3:0]  write_count;
@@ -177,7 +176,7 @@ module credit_return #(
       end
     end
 
-    // oldest entry: flit credit once complete, committed and read
+    // flit credit of the oldest entry
     logic head_ready;
 
     assign head_ready = ~empty & entry_committed[head] & ((head != tail) | tail_complete) &
@@ -378,7 +377,7 @@ module credit_return #(
       end
     end
 
-    // credits: slots read and committed, at most seven a cycle, after the initial ones
+    // credit outputs, at most seven slots a cycle, initial credits first
     assign read_lead = read_total - commit_total;
     assign readable_total = (read_lead < 13'sd0) ? read_total : commit_total;
     assign due = readable_total - credited_total;

@@ -1,8 +1,9 @@
 // Error counters, thresholds and interrupt status, with the core side of the
 // register handshake. A request is taken once its synchronized level is seen
 // with the acknowledge low. The held address and data are sampled in that
-// cycle, the access is made in the next one, and the acknowledge is raised
-// with the read data. The acknowledge drops when the request level does.
+// cycle, the address is decoded in the next one, and the access is made in
+// the third, which raises the acknowledge with the read data. The acknowledge
+// drops when the request level does.
 module err_counters
   import flitrx_pkg::*;
 (
@@ -45,6 +46,7 @@ module err_counters
 
   logic                     request_seen;
   logic                     take;
+  logic                     decode_pending;
   logic                     access_pending;
   logic                     capture_clk;
   logic [7:0]               access_address;
@@ -58,6 +60,11 @@ module err_counters
   logic                     protocol_pending;
   logic [COUNTERS-1:0][15:0] counter;
   logic [COUNTERS-1:0][15:0] threshold;
+  logic [COUNTERS-1:0]      counter_select;
+  logic [COUNTERS-1:0]      threshold_select;
+  logic                     irq_enable_select;
+  logic                     irq_status_select;
+  logic                     select_clk;
   logic [COUNTERS-1:0]      counter_write;
   logic [COUNTERS-1:0]      threshold_write;
   logic [COUNTERS-1:0]      reached;
@@ -73,14 +80,16 @@ module err_counters
     .data_out(request_seen)
   );
 
-  assign take = rst_n & request_seen & ~acknowledge_level & ~access_pending;
+  assign take = rst_n & request_seen & ~acknowledge_level & ~decode_pending & ~access_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      decode_pending <= 1'b0;
       access_pending <= 1'b0;
       acknowledge_level <= 1'b0;
     end else begin
-      access_pending <= take;
+      decode_pending <= take;
+      access_pending <= decode_pending;
       if (access_pending) begin
         acknowledge_level <= 1'b1;
       end else if (!request_seen) begin
@@ -102,15 +111,26 @@ module err_counters
     access_wdata <= wdata_hold;
   end
 
-  assign write_strobe = access_pending & access_write;
+  // address decode, registered ahead of the access
+  clock_gate u_select_gate (
+    .clk        (clk),
+    .enable     (decode_pending),
+    .test_enable(scan_en),
+    .gated_clk  (select_clk)
+  );
 
-  // address decode
-  always_comb begin
+  always_ff @(posedge select_clk) begin
     for (int index = 0; index < COUNTERS; index++) begin
-      counter_write[index] = write_strobe && (access_address == ADDRESS_COUNTER + 8'(4 * index));
-      threshold_write[index] = write_strobe && (access_address == ADDRESS_THRESHOLD + 8'(4 * index));
+      counter_select[index] <= access_address == ADDRESS_COUNTER + 8'(4 * index);
+      threshold_select[index] <= access_address == ADDRESS_THRESHOLD + 8'(4 * index);
     end
+    irq_enable_select <= access_address == ADDRESS_IRQ_ENABLE;
+    irq_status_select <= access_address == ADDRESS_IRQ_STATUS;
   end
+
+  assign write_strobe = access_pending & access_write;
+  assign counter_write = {COUNTERS{write_strobe}} & counter_select;
+  assign threshold_write = {COUNTERS{write_strobe}} & threshold_select;
 
   // Framing and descriptor errors share the protocol counter, so one of two
   // that coincide is carried over to the next cycle.
@@ -142,8 +162,11 @@ module err_counters
 
     assign base = counter_write[index] ? access_wdata : counter[index];
     assign saturated = base == 16'hFFFF;
-    assign reached[index] = increment[index] && !saturated && (base + 16'd1 == threshold[index])
-                     && (threshold[index] != 16'd0);
+
+    // The threshold side of the compare comes from registers only, which
+    // keeps the incrementer off the path to IRQ_STATUS.
+    assign reached[index] = increment[index] && (threshold[index] != 16'd0)
+                            && (base == threshold[index] - 16'd1);
 
     clock_gate u_counter_gate (
       .clk        (clk),
@@ -186,10 +209,10 @@ module err_counters
   always_comb begin
     irq_enable_next = irq_enable;
     irq_status_next = irq_status;
-    if (write_strobe && access_address == ADDRESS_IRQ_ENABLE) begin
+    if (write_strobe && irq_enable_select) begin
       irq_enable_next = access_wdata[6:0];
     end
-    if (write_strobe && access_address == ADDRESS_IRQ_STATUS) begin
+    if (write_strobe && irq_status_select) begin
       irq_status_next = irq_status & ~access_wdata[6:0];
     end
     irq_status_next = irq_status_next | reached;

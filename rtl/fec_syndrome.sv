@@ -1,13 +1,10 @@
 // S0 and S1 of the three interleaved codes, accumulated over the four beats.
-// Within a beat the lanes fall into three classes (lane mod 3), and each
-// class is reduced with local powers alpha^(lane div 3). The class that a
-// code uses moves by one at every beat, so the accumulators rotate by one
-// place per beat and after beat 3 they are back in code order. S1 is kept
-// normalized to the current beat, which only needs a constant multiply on the
-// accumulator beside the reduction tree, so the output is alpha^-64 * S1.
-// The logs of S0 and S1 are looked up here, in the cycle that ends the
-// syndromes, as one-hot residues mod 17, 5 and 3 of the log (255 = 17*5*3),
-// so that the locator's cycle starts with them in registers.
+// Each beat is reduced per lane class (lane mod 3) with local powers
+// alpha^(lane div 3). A code's class moves by one every beat, so the
+// accumulators rotate one place per beat and end in code order after beat 3.
+// S1 is kept normalized to the current beat, which makes the output
+// alpha^-64 * S1. The logs of both syndromes are looked up here as one-hot
+// residues mod 17, 5 and 3 (255 = 17*5*3), so the locator starts from registers.
 module fec_syndrome
   import flitrx_pkg::*;
 (

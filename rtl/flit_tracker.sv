@@ -64,13 +64,12 @@ module flit_tracker
   output logic                 discard_mode
 );
 
-  // sequence classes of a half that passed its check
+  // sequence classes
   localparam logic [1:0] CLASS_MATCH = 2'd0;
   localparam logic [1:0] CLASS_COMMITTED = 2'd1;
   localparam logic [1:0] CLASS_AHEAD = 2'd2;
   localparam logic [1:0] CLASS_DROP = 2'd3;
 
-  // A committed half 0 of the awaited flit is only dropped for half 0, never for half 1.
   function automatic logic [1:0] classify(input logic [SEQ_BITS-1:0] seq,
                                           input logic [SEQ_BITS-1:0] expected,
                                           input logic discard,
@@ -80,7 +79,9 @@ module flit_tracker
     if (distance == '0) begin
       return committed ? CLASS_COMMITTED : CLASS_MATCH;
     end
-    if (!discard && !distance[SEQ_BITS-1]) begin
+    // Ahead in discard mode too: the replayed flit E itself was lost, and only a new retry
+    // for E can restart the link.
+    if (!distance[SEQ_BITS-1]) begin
       return CLASS_AHEAD;
     end
     return CLASS_DROP;
@@ -113,7 +114,7 @@ module flit_tracker
   logic [2:0]          replay_age;
   logic                cancel_armed;
 
-  // per-flit table, one entry a shadow-queue flit
+  // per-flit table
   logic [FLIT_SLOTS-1:0]               table_live_ok0;
   logic [FLIT_SLOTS-1:0]               table_live_ok1;
   logic [FLIT_SLOTS-1:0]               table_decided0;
@@ -124,7 +125,7 @@ module flit_tracker
   logic [FLIT_SLOTS-1:0]               table_half1;
 
   // ---------------------------------------------------------------------------------------
-  // Stage L1 (live L+1): live or replay path, sequence class
+  // Stage L1 (L+1): path and class
 
   logic       live_path_free;
   logic [1:0] live1_class;
@@ -155,7 +156,7 @@ module flit_tracker
   end
 
   // ---------------------------------------------------------------------------------------
-  // Stage L2 (live L+2): live release decision
+  // Stage L2 (L+2): live release
 
   logic       live2_checked;
   logic       live_release;
@@ -171,8 +172,7 @@ module flit_tracker
   assign live_fail_on_live = live2_valid && live2_on_live && !live_crc_ok;
   assign live_desc_error = live_release && !descriptor_valid(live_desc);
 
-  // Every half not decided here is replayed: one that was sent to the replay path at L+1 and
-  // one that failed its live CRC. The delay line brings the choice to L+5 as a register.
+  // replay delay line, L+3 to L+5
   logic       replay3_valid;
   logic       replay3_index;
   logic       replay3_needed;
@@ -208,7 +208,7 @@ module flit_tracker
   end
 
   // ---------------------------------------------------------------------------------------
-  // Stage F3 (F+3): cancel decision, sequence class of the flit
+  // Stage F3 (F+3): cancel and class
 
   logic                cancel_now;
   logic [SEQ_BITS-1:0] fec_seq;
@@ -217,10 +217,9 @@ module flit_tracker
   assign cancel_now = fec_valid && cancel_armed && fec_error && !fec_uncorrectable && fec_touches_half[0];
   assign write_cancel = cancel_now;
 
-  // Half 0 is replayed in this cycle with its corrections, so unless it was decided live its
-  // number comes from the replay path. The tracker state does not change between here and F+4.
+  // Half 0 is on the replay path in this cycle, corrected. E and the modes hold until F+4.
   assign fec_seq = table_decided0[fec_flit_slot] ? table_seq0[fec_flit_slot] : replay_seq;
-  assign fec_class = table_decided0[fec_flit_slot] ? table_class0[fec_flit_slot] : classify(fec_seq, expected, discard, committed_half0);
+  assign fec_class = table_decided0[fec_flit_slot] ? table_class0[fec_flit_slot] : classify(replay_seq, expected, discard, committed_half0);
 
   logic                flit4_valid;
   logic                flit4_cancel;
@@ -258,8 +257,9 @@ module flit_tracker
   end
 
   // ---------------------------------------------------------------------------------------
-  // Stage F4 (F+4): flit decision with the corrected-half checks
+  // Stage F4 (F+4): flit decision
 
+  logic fec_active;
   logic checked0;
   logic checked1;
   logic class_awaited;
@@ -273,17 +273,17 @@ module flit_tracker
   logic replay_release0;
   logic drop_half0;
 
-  // a half is good when its live CRC passed and no correction touched it, or when the
-  // corrected half passes its check
+  // corrected-half checks
+  assign fec_active = !flit4_live_ok0 || !flit4_live_ok1;
   assign checked0 = flit4_touches[0] ? fec_recheck_ok[0] : flit4_live_ok0;
   assign checked1 = flit4_touches[1] ? fec_recheck_ok[1] : flit4_live_ok1;
   assign class_awaited = (flit4_class == CLASS_MATCH) || (flit4_class == CLASS_COMMITTED);
 
-  // A flit whose halves were both released live is committed whatever the locator says. Any
-  // other flit that is uncorrectable, fails a check or shows lost flits asks for E again,
-  // whatever number it carries, and only a good flit with another number is dropped.
+  // The locator only counts for a flit with a failed half. A flit that is uncorrectable,
+  // fails a check or shows lost flits asks for E again whatever number it carries, and only
+  // a good flit with another number is dropped.
   assign both_live = flit4_decided0 && flit4_decided1 && class_awaited;
-  assign flit_bad = !both_live && (flit4_uncorrectable || !checked0 || !checked1 || (flit4_class == CLASS_AHEAD));
+  assign flit_bad = !both_live && ((fec_active && (flit4_uncorrectable || !checked0 || !checked1)) || (flit4_class == CLASS_AHEAD));
   assign flit_good = !flit_bad && class_awaited;
   assign flit_dropped = !flit_bad && !class_awaited;
   assign need_replay0 = (!flit4_decided0 && (flit4_class == CLASS_MATCH)) || flit4_cancel;
@@ -291,8 +291,7 @@ module flit_tracker
   assign flit_retry = flit4_valid && flit_bad;
   assign replay_release0 = flit4_valid && flit_good && need_replay0;
 
-  // Drops are counted here, half 1 of a dropped flit one cycle later. A committed half 0 on
-  // the replay path of a flit that goes bad again is not counted, because it was never checked.
+  // A committed half 0 is not counted as dropped when it was replayed and the flit is bad.
   assign drop_half0 = flit4_valid && (flit_dropped || ((flit4_class == CLASS_COMMITTED) && (flit_good || flit4_decided0)));
 
   // status to the read side at F+5
@@ -317,7 +316,7 @@ module flit_tracker
   end
 
   // ---------------------------------------------------------------------------------------
-  // Stage F5 (F+5): retry register, on the pins at F+6
+  // Stage F5 (F+5): retry
 
   logic                retry5_valid;
   logic [SEQ_BITS-1:0] retry5_seq;
@@ -335,7 +334,7 @@ module flit_tracker
   end
 
   // ---------------------------------------------------------------------------------------
-  // Stage R5 (replay L+5): replay load
+  // Stage R5 (L+5): replay load
 
   // Half 1 is replayed at F+5, the cycle after its flit's decision, so the decision reaches
   // the load through a register instead of the table. Half 0 is loaded before its decision.
@@ -369,7 +368,7 @@ module flit_tracker
   end
 
   // ---------------------------------------------------------------------------------------
-  // Stage R6 (replay L+6): replay release decision
+  // Stage R6 (L+6): replay release
 
   logic replay_release1;
   logic replay_release;
@@ -414,8 +413,8 @@ module flit_tracker
     end
   end
 
-  // A half sent to the replay path at L+1 holds the live path for six more halves' worth of
-  // cycles, a half failing at L+2 likewise, so live write cycle A never meets a replay write.
+  // The live path resumes only six cycles after the last replayed half's L, so that live
+  // cycle A never meets a replay write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_age <= 3'd7;
@@ -428,12 +427,12 @@ module flit_tracker
     end
   end
 
-  // cancel candidate: half 0 released live, half 1 not
+  // cancel candidate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cancel_armed <= 1'b0;
     end else if (live2_valid && live2_index) begin
-      cancel_armed <= live2_on_live && table_released0[live2_slot] && !live_release;
+      cancel_armed <= live2_on_live && table_released0[live2_slot] && !live_crc_ok;
     end else if (fec_valid) begin
       cancel_armed <= 1'b0;
     end
@@ -480,7 +479,7 @@ module flit_tracker
   end
 
   // ---------------------------------------------------------------------------------------
-  // flit_done, three cycles after half 1's release so that it follows the half's last piece
+  // flit_done, after the last piece
 
   logic [2:0]               done_valid;
   logic [2:0][SEQ_BITS-1:0] done_seq;
@@ -501,6 +500,9 @@ module flit_tracker
   // Counter events
 
   logic drop_pending;
+  logic valid_correction;
+
+  assign valid_correction = flit4_error && !flit4_uncorrectable && checked0 && checked1;
 
   // Descriptor errors only: the counters add the framing errors themselves.
   always_ff @(posedge clk) begin
@@ -516,7 +518,7 @@ module flit_tracker
     end else begin
       event_protocol <= live_desc_error || replay_desc_error;
       event_crc_fail <= live2_valid && !live_crc_ok;
-      event_corrected <= flit4_valid && !flit_bad && flit4_error;
+      event_corrected <= flit4_valid && valid_correction && (flit4_class != CLASS_AHEAD);
       event_uncorrectable <= flit_retry;
       event_retry <= retry5_valid;
       event_cancel <= flit4_valid && flit4_cancel;
@@ -529,7 +531,7 @@ module flit_tracker
   assign discard_mode = discard;
 
   // ---------------------------------------------------------------------------------------
-  // Checks of the schedule that the front end and the replay engine keep
+  // schedule checks
 
   assert property (@(posedge clk) disable iff (!rst_n) write_live_load |-> !write_replay_load);
   assert property (@(posedge clk) disable iff (!rst_n) replay5_valid |-> replay_half_valid);

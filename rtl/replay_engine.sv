@@ -1,10 +1,11 @@
 // Replay path. Every beat is read back from the shadow queue in the cycle
-// after its write, registered, and split into an even and an odd hold
-// register, so that each half is presented again in L+5 with the locator's
-// corrections XORed in. Half 0 of a flit reaches L+5 in the same cycle as
-// the flit's fec_valid (F+3) and half 1 two cycles after it, which is how
-// a replayed half is matched to its locator result. The CRC of a corrected
-// half is checked from its saved live remainder and the error bytes alone.
+// after its write and parked in an even or an odd hold register, so each half
+// is presented again in L+5 with the locator's corrections XORed in. Half 0
+// reaches L+5 in the cycle of its flit's fec_valid (F+3) and half 1 two
+// cycles later, and that fixed spacing is how a replayed half finds its
+// locator result. A corrected half's CRC is checked from its saved live
+// remainder and the error bytes alone: the error CRCs are registered in F+3
+// and folded into the remainders in F+4.
 module replay_engine
   import flitrx_pkg::*;
 (
@@ -134,8 +135,10 @@ module replay_engine
   logic [2:0][15:0]     code_error_crc;
   logic [2:0][15:0]     code_error_crc_q;
   logic                 recheck_clk;
-  logic                 fec_valid_d1;
-  logic                 fec_valid_d2;
+  logic                 flit_failed;
+  logic                 correct_now;
+  logic                 correct_d1;
+  logic                 correct_d2;
   logic                 apply;
   logic [2:0][7:0]      even_magnitude;
   logic [2:0][7:0]      odd_magnitude;
@@ -217,17 +220,22 @@ module replay_engine
   assign replay_flit_slot = flit_slot_delay[4];
 
   // corrections
+  // The FEC serves only a flit with a failed half. Both remainders of the flit are saved by F+3,
+  // and the next flit's half 0 overwrites its own only at the end of F+4.
+  assign flit_failed = (saved_remainder[0] != 16'd0) | (saved_remainder[1] != 16'd0);
+  assign correct_now = fec_valid & flit_failed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fec_valid_d1 <= 1'b0;
-      fec_valid_d2 <= 1'b0;
+      correct_d1 <= 1'b0;
+      correct_d2 <= 1'b0;
     end else begin
-      fec_valid_d1 <= fec_valid;
-      fec_valid_d2 <= fec_valid_d1;
+      correct_d1 <= correct_now;
+      correct_d2 <= correct_d1;
     end
   end
 
-  assign apply = replay_half_index ? fec_valid_d2 : fec_valid;
+  assign apply = replay_half_index ? correct_d2 : correct_now;
 
   always_comb begin
     for (int code = 0; code < 3; code++) begin

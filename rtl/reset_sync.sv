@@ -1,11 +1,4 @@
 // Reset synchronizer with a synchronous reset output
-//
-// The kit's scan flops have no asynchronous reset, so the first flop samples
-// the raw reset like any data input and the second one resolves it. Both the
-// assertion and the release are therefore seen two clock edges late, and a
-// raw pulse shorter than a clock period can be missed. The raw reset must be
-// held for the minimum lengths in the interface document (section Resets),
-// 16 clk cycles for rst_n and 4 reg_clk cycles for reg_rst_n.
 module reset_sync (
   input  logic clk,
   input  logic raw_rst_n,
@@ -15,6 +8,10 @@ module reset_sync (
   logic first_stage;
   logic second_stage;
 
+  // The kit's scan flops have no asynchronous reset, so the first flop
+  // samples the raw reset like data. Assertion and release are both seen two
+  // edges late, so the raw reset must be held for the minimum lengths of the
+  // Agrimony-FlitRx interface, section Resets (16 clk, 4 reg_clk cycles).
   always_ff @(posedge clk) begin
     first_stage <= raw_rst_n;
     second_stage <= first_stage;

@@ -1,9 +1,4 @@
 // One shadow-queue macro, both ports on clk
-//
-// The Liberty view of fakeregfile_64x64 gives wen_in and ren_in no function
-// and the same internal power whether wen_in is high or low, so it does not
-// settle their polarity. We drive both as active-high enables, as the pin
-// names say, and wmask_in as a per-bit write enable that is all ones.
 module shadow_ram (
   input  logic        clk,
   input  logic        write_enable,
@@ -14,6 +9,10 @@ module shadow_ram (
   output logic [63:0] read_data
 );
 
+  // The Liberty view gives wen_in and ren_in no function and the same
+  // internal power with wen_in high or low, so it does not settle their
+  // polarity. We drive both as active-high enables, as the pin names say, and
+  // wmask_in as a per-bit write enable held at all ones.
   fakeregfile_64x64 u_macro (
     .wclk     (clk),
     .wen_in   (write_enable),

@@ -49,7 +49,7 @@ module write_xbar
   typedef logic [3:0][SLOT_BITS-1:0] lanes_t;
   typedef logic [NUM_BANKS-1:0][3:0] hits_t;
 
-  // Channel pointers are indexed 0 io, 1 cache, 2 mem.
+  // pointer index: 0 io, 1 cache, 2 mem
   function automatic logic [7:0] row_after(input logic [7:0] row, input logic [1:0] index);
     logic [7:0] first;
     logic [7:0] last;
@@ -84,7 +84,7 @@ module write_xbar
     return {row, bank[3:0]};
   endfunction
 
-  // lane j of a write cycle lands in bank (bank + j) mod NUM_BANKS
+  // lane to bank rotation
   function automatic hits_t lane_hits(input logic [3:0] bank, input logic [2:0] count);
     logic [4:0] target;
     lane_hits = '0;
@@ -111,7 +111,7 @@ module write_xbar
   logic [2:0]               checkpoint_mask;
 
   // ---------------------------------------------------------------------------------------
-  // Load: source half, descriptor, cycle A
+  // Load: cycle A
 
   logic                       load;
   logic [BEAT_BITS-1:0]       source_even;
@@ -145,7 +145,7 @@ module write_xbar
                          && (desc_b_length != 3'd0) && (desc_b_length <= 3'd4)
                          && ({1'b0, desc_a_length} + {1'b0, desc_b_length} <= 4'd7);
 
-  // pointers as the load sees them: a cancel in this cycle already rewinds them
+  // pointers seen by the load, cancel included
   logic [2:0][PTR_BITS-1:0] view_ptr;
   logic [2:0][PTR_BITS-1:0] view_ptr_plus4;
 
@@ -165,7 +165,7 @@ module write_xbar
   lanes_t              load_a_lanes;
   lanes_t              load_b_lanes;
 
-  // an empty or invalid descriptor writes nothing, so its index only has to stay in range
+  // runs of the descriptor
   assign load_a_index = (desc_a_channel == CHANNEL_NONE) ? 2'd0 : desc_a_channel - 2'd1;
   assign load_b_index = desc_two_runs ? desc_b_channel - 2'd1 : load_a_index;
   assign load_a_count = desc_two_runs ? desc_a_length : (desc_one_run ? ((desc_a_length > 3'd4) ? 3'd4 : desc_a_length) : 3'd0);
@@ -174,7 +174,7 @@ module write_xbar
   assign load_b_ptr = desc_two_runs ? view_ptr[load_b_index] : view_ptr_plus4[load_a_index];
   assign load_a_lanes = {source_slot[4], source_slot[3], source_slot[2], source_slot[1]};
 
-  // run B starts at slot 5 of a single run, or right behind run A
+  // run B lanes
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       load_b_lanes[lane] = '0;
@@ -201,7 +201,7 @@ module write_xbar
     end
   end
 
-  // held half, read in the decision cycle and the cycle after
+  // held half
   logic                held_clk;
   logic                held_one_run;
   logic                held_two_runs;
@@ -237,7 +237,7 @@ module write_xbar
   end
 
   // ---------------------------------------------------------------------------------------
-  // Decision: cycle B, pointers, checkpoint
+  // Decision: pointers and checkpoint
 
   logic                decide;
   logic                release_now;
@@ -254,7 +254,7 @@ module write_xbar
 
   assign release_now = decide && write_release;
 
-  // run A moves its channel by its whole length, run B of two runs moves the other channel
+  // pointers after release
   assign a_next = advance(held_a_ptr, held_a_length, held_a_index);
   assign b_next = advance(held_b_ptr, held_b_count, held_b_index);
 
@@ -366,16 +366,20 @@ module write_xbar
   end
 
   // ---------------------------------------------------------------------------------------
-  // Piece announcement, one cycle after each released write cycle
+  // Piece announcement
 
   logic                b_pending;
   logic [SEQ_BITS-1:0] b_pending_seq;
   logic                b_pending_committed;
   logic                piece_a_next;
   logic                piece_next;
+  logic                piece_load;
 
+  // As for the banks, the piece fields load without waiting for the release. The next half
+  // may load in the cycle of a B piece, which still reads the held registers before they change.
   assign piece_a_next = release_now && (held_a_count != 3'd0);
   assign piece_next = piece_a_next || b_pending;
+  assign piece_load = (decide && (held_a_count != 3'd0)) || b_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -393,13 +397,13 @@ module write_xbar
 
   clock_gate u_piece_gate (
     .clk         (clk),
-    .enable      (piece_next),
+    .enable      (piece_load),
     .test_enable (scan_en),
     .gated_clk   (piece_clk)
   );
 
   always_ff @(posedge piece_clk) begin
-    if (piece_a_next) begin
+    if (decide) begin
       piece_channel <= held_a_index + 2'd1;
       piece_count <= held_a_count;
       piece_ptr <= held_a_ptr;
@@ -419,13 +423,12 @@ module write_xbar
   end
 
   // ---------------------------------------------------------------------------------------
-  // Schedule checks: one source a cycle, and no load while a half is being decided. A load
-  // may meet the previous half's B piece, which reads the held registers before they change.
+  // schedule checks
 
   assert property (@(posedge clk) disable iff (!rst_n) !(write_live_load && write_replay_load));
   assert property (@(posedge clk) disable iff (!rst_n) load |-> !decide);
   assert property (@(posedge clk) disable iff (!rst_n) write_release |-> decide);
-  assert property (@(posedge clk) disable iff (!rst_n) !(piece_a_next && b_pending));
+  assert property (@(posedge clk) disable iff (!rst_n) !(decide && b_pending));
   assert property (@(posedge clk) disable iff (!rst_n) write_cancel |-> !release_now);
 
 endmodule
