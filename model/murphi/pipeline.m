@@ -168,7 +168,7 @@ begin
 end;
 
 
--- Small helpers
+-- Small functions
 
 function distance(origin: sequence; target: sequence): sequence;
 begin
