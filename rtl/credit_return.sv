@@ -81,6 +81,7 @@ module credit_return #(
 
     // read position, with its announced and held-back slots
     logic [5:0]  read_index;
+    logic [5:0]  next_index;
     logic [3:0]  read_left;
     logic [3:0]  read_hold;
 
@@ -112,7 +113,6 @@ module credit_return #(
     logic        retire;
     logic [5:0]  open_index;
     logic [5:0]  prev_index;
-    logic [5:0]  next_index;
 
     assign my_piece = piece_valid & (piece_channel == 2'(channel + 1));
     assign empty = occupancy == 7'd0;
@@ -122,13 +122,14 @@ module credit_return #(
     assign starts_partial = appends & tail_committed & ~piece_commit;
     assign commit_tail = status_commit & ~empty & (tail_seq == status_seq);
     assign commit_prev = status_commit & prev_valid & (prev_seq == status_seq);
+    // flit_done must not come before the flit's last piece, or that piece would open a
+    // second entry after the first one had returned its flit credit
     assign done_tail = flit_done & ~empty & (flit_done_seq == tail_seq);
     assign done_new = flit_done & (flit_done_seq == piece_seq);
     assign drop = rewind_valid & rewind_mask[channel] & ~empty & (tail_seq == rewind_seq);
     assign drop_read = drop & (read_index == tail);
     assign open_index = tail + 6'd1;
     assign prev_index = tail - 6'd1;
-    assign next_index = read_index + 6'd1;
 
     // array writes for a new entry or more slots on the tail
     logic        entry_write;
@@ -253,7 +254,7 @@ module credit_return #(
     logic       move_choice [5];
     logic [3:0] read_left_next;
     logic [3:0] read_hold_next;
-    logic [5:0] read_index_next;
+    logic       read_move;
 
     assign read_is_tail = read_index == tail;
     assign read_append = appends & read_is_tail;
@@ -304,12 +305,12 @@ module credit_return #(
       end
       read_left_next = left_choice[0];
       read_hold_next = hold_choice[0];
-      read_index_next = move_choice[0] ? next_index : read_index;
+      read_move = move_choice[0];
       for (int count = 1; count < 5; count++) begin
         if (grant_count[channel] == 3'(count)) begin
           read_left_next = left_choice[count];
           read_hold_next = hold_choice[count];
-          read_index_next = move_choice[count] ? next_index : read_index;
+          read_move = move_choice[count];
         end
       end
     end
@@ -317,14 +318,19 @@ module credit_return #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_index <= 6'd63;
+        next_index <= 6'd0;
         read_left <= 4'd0;
         read_hold <= 4'd0;
       end else if (drop_read) begin
         read_index <= prev_index;
+        next_index <= tail;
         read_left <= 4'd0;
         read_hold <= 4'd0;
       end else begin
-        read_index <= read_index_next;
+        if (read_move) begin
+          read_index <= next_index;
+          next_index <= next_index + 6'd1;
+        end
         read_left <= read_left_next;
         read_hold <= read_hold_next;
       end
