@@ -38,8 +38,8 @@ model:
 signoff-function:
 	signoff run signoff/flitrx.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
-signoff-early: $(BUILD)/flitrx/3_place.odb
-	signoff run signoff/flitrx.toml --early $(BUILD)/flitrx/3_place.odb --out $(BUILD)/signoff/early
+signoff-early: $(BUILD)/flitrx/3_1_global.odb
+	signoff run signoff/flitrx.toml --early $(BUILD)/flitrx/3_1_global.odb --out $(BUILD)/signoff/early
 
 -include flow/flow.mk
 

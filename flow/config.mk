@@ -1,0 +1,42 @@
+# Flow settings of flitrx, by stage
+export DESIGN_NAME = flitrx
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export THREADS ?= 4
+
+# Synthesis
+export CLOCK_PERIOD_PS = 1000
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Floorplan: a 2:1 rectangle whose lower right corner (notch) belongs to the transmit flit layer.
+# DIE_WIDTH_UM stays empty until RTL freeze, and the outline is then derived from the netlist's area.
+export CORE_UTILIZATION = 0.48
+export DIE_WIDTH_UM =
+export NOTCH_WIDTH_SHARE = 0.4
+export NOTCH_HEIGHT_SHARE = 0.5
+export CORE_MARGIN_UM = 2.16
+
+# Macros
+export BANK_MASTER = fakeram_256x128
+export BANK_PATTERN = *u_rxbuf*
+export SHADOW_MASTER = fakeregfile_64x64
+export SHADOW_PATTERN = *u_shadow_queue*
+export BANK_PAIRS_LEFT = 5
+export BANK_PAIR_PITCH_UM = 44
+export BANK_ROW_GAP_UM = 3
+export SHADOW_ROW_Y_UM = 14
+export SHADOW_CHANNEL_UM = 6
+export MACRO_HALO_UM = 1.08
+
+# Placement and repair
+export REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN*
+export PLACE_DENSITY = 0.62
+export FANOUT_LIMIT = 32
+export FANOUT_GROUP = 24
+export FANOUT_BUFFER = BUFx4_ASAP7_75t_L
+export REPAIR_TNS_PERCENT = 10
+export REPAIR_ITERATIONS = 1000
+export TAP_DISTANCE_UM = 25
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

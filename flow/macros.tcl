@@ -1,0 +1,68 @@
+# Macro placement: banks in facing pairs above the front end, shadow queue behind the PHY pins
+set halo $::env(MACRO_HALO_UM)
+
+# Macros of one master whose instance name matches, in name order (bank and beat-bit order)
+proc macros_of {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Place one facing pair from its left edge: the left macro is mirrored, so both pin edges face the channel
+proc place_pair {left right x y channel} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [expr {[[[$block findInst $left] getMaster] getWidth] / double($dbu)}]
+  place_macro -macro_name $left -location [list $x $y] -orientation MY
+  place_macro -macro_name $right -location [list [expr {$x + $width + $channel}] $y] -orientation R0
+  return [expr {$width * 2 + $channel}]
+}
+
+set banks [macros_of $::env(BANK_MASTER) $::env(BANK_PATTERN)]
+set shadows [macros_of $::env(SHADOW_MASTER) $::env(SHADOW_PATTERN)]
+puts "macros: [llength $banks] banks, [llength $shadows] shadow queue macros"
+
+# Banks: one row just above the notch, the first pairs over the left part and the rest over the notch.
+# Pairs stand back to back with their halos touching, so the pitch less two banks and two halos is the pin channel.
+set bank_master [[$block findInst [lindex $banks 0]] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set pitch $::env(BANK_PAIR_PITCH_UM)
+set bank_channel [expr {$pitch - 2 * $bank_width - 2 * $halo}]
+set bank_y [expr {$notch_y + $::env(BANK_ROW_GAP_UM)}]
+set pairs [expr {[llength $banks] / 2}]
+set left_pairs [expr {min($::env(BANK_PAIRS_LEFT), $pairs)}]
+set notch_pairs [expr {$pairs - $left_pairs}]
+set left_start [expr {$margin + ($notch_x - $margin - $left_pairs * $pitch) / 2 + $halo}]
+set notch_start [expr {$notch_x + ($core_right - $notch_x - $notch_pairs * $pitch) / 2 + $halo}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  if {$pair < $left_pairs} {
+    set x [expr {$left_start + $pair * $pitch}]
+  } else {
+    set x [expr {$notch_start + ($pair - $left_pairs) * $pitch}]
+  }
+  place_pair [lindex $banks [expr {2 * $pair}]] [lindex $banks [expr {2 * $pair + 1}]] $x $bank_y $bank_channel
+}
+
+# Shadow queue: pair k holds beat bits 128k to 128k+127 and stands centred under those PHY pins
+set shadow_master [[$block findInst [lindex $shadows 0]] getMaster]
+set shadow_width [expr {[$shadow_master getWidth] / double($dbu)}]
+set shadow_channel $::env(SHADOW_CHANNEL_UM)
+set bits_per_pair [expr {[llength [pins_named phy_data*]] * 2 / [llength $shadows]}]
+for {set pair 0} {$pair < [llength $shadows] / 2} {incr pair} {
+  set first [[[lindex [[$block findBTerm "phy_data\[[expr {$pair * $bits_per_pair}]\]"] getBPins] 0] getBBox] xCenter]
+  set last [[[lindex [[$block findBTerm "phy_data\[[expr {($pair + 1) * $bits_per_pair - 1}]\]"] getBPins] 0] getBBox] xCenter]
+  set centre [expr {($first + $last) / 2.0 / $dbu}]
+  set x [expr {$centre - $shadow_width - $shadow_channel / 2.0}]
+  place_pair [lindex $shadows [expr {2 * $pair}]] [lindex $shadows [expr {2 * $pair + 1}]] $x $::env(SHADOW_ROW_Y_UM) $shadow_channel
+}
+
+# Keep-outs: no cells within a halo of any macro
+foreach name [concat $banks $shadows] {
+  set box [[$block findInst $name] getBBox]
+  create_blockage -region [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+    [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+}

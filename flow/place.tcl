@@ -1,0 +1,262 @@
+# Placement stage: scan flops, global placement, chain stitching, repair and legal placement
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set stage_start [clock seconds]
+
+# Scan flops
+# The kit's DFFHQN and SDFH differ only in SE and SI, but odb refuses swapMaster across a different pin count,
+# so every flop is rebuilt under its own name. SE goes to scan_en, and SI is tied by the stitching below.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  dict for {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+set unswapped [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF|^ASYNC}]]
+puts "place: $swapped flops swapped to scan flops, $unswapped left"
+
+# Global placement
+global_placement -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+puts "place: global placement done after [expr {[clock seconds] - $stage_start}] s"
+
+# Clock root of a register clock net, through clock gates and buffers
+proc clock_root {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The register or port behind a data pin, through inverters and buffers
+proc data_source {net} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName]]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      return [list cell $driver]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [list cell ""]
+}
+
+# Scan flops by clock domain, with their place
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict set domain_of $inst [clock_root [[$inst findITerm CLK] getNet]]
+  lassign [$inst getLocation] x y
+  dict lappend domains [dict get $domain_of $inst] [list $inst $x $y]
+}
+
+# A first synchronizer stage samples another domain's register or a reset pin. No chain may end on one,
+# because its scan-out path would then carry a metastable value.
+proc first_stage {inst} {
+  global domain_of
+  lassign [data_source [[$inst findITerm D] getNet]] kind source
+  if {$kind eq "port"} {
+    return [expr {$source in {rst_n reg_rst_n}}]
+  }
+  return [expr {$source ne "" && [dict exists $domain_of $source] && [dict get $domain_of $source] ne [dict get $domain_of $inst]}]
+}
+
+# Chains
+# Chains 0 to 14 take the clk domain in horizontal bands from south to north, and chain 15 the reg_clk domain.
+# Each chain runs east along the lower half of its band and back west along the upper half, so it starts
+# and ends near the scan pins on the west edge.
+set chains {}
+set core_flops [lsort -integer -index 2 [dict get $domains clk]]
+set bands 15
+set band_size [expr {int(ceil([llength $core_flops] / double($bands)))}]
+for {set band 0} {$band < $bands} {incr band} {
+  lappend chains [lrange $core_flops [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
+}
+lappend chains [lsort -integer -index 2 [dict get $domains reg_clk]]
+foreach domain [dict keys $domains] {
+  if {$domain ni {clk reg_clk}} {
+    puts "place: [llength [dict get $domains $domain]] scan flops on clock '$domain' are left out of the chains"
+  }
+}
+
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set flops [lindex $chains $chain]
+  set half [expr {[llength $flops] / 2}]
+  set order [concat [lsort -integer -index 1 [lrange $flops 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 1 [lrange $flops $half end]]]
+  set order [lmap entry $order {lindex $entry 0}]
+  set last [expr {[llength $order] - 1}]
+  while {$last > 0 && [first_stage [lindex $order $last]]} {
+    incr last -1
+  }
+  set order [concat [lrange $order 0 [expr {$last - 1}]] [lrange $order [expr {$last + 1}] end] [list [lindex $order $last]]]
+
+  # scan_in to the first SI, each QN to the next SI, the last QN to the buffer that drives scan_out
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    [$block findBTerm "scan_in\[$chain\]"] connect $previous
+  }
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    puts $chain_file "$chain [$flop getName]"
+  }
+  set output_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [[$iterm getInst] findITerm A] connect $previous
+    }
+  }
+  puts "place: chain $chain has [llength $order] flops"
+}
+close $chain_file
+
+# The global placement with its chains is the database that CI judges
+write_db $::env(RESULTS_DIR)/3_1_global.odb
+if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
+  puts "place: stopped after global placement and stitching"
+  exit
+}
+
+# High-fanout nets
+# Select lines, enables and scan_en reach hundreds to 16,000 pins. Left to repair_design they give slews of
+# microseconds, and every repair then re-times huge cones (over an hour at 93,000 cells). So each such net
+# first gets a tree of buffers, one for every group of nearby loads, split by location.
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_loads [lrange $sorted $half end] $limit]]
+}
+
+proc buffer_net {net limit} {
+  global block fanout_buffers
+  set master [[ord::get_db] findMaster $::env(FANOUT_BUFFER)]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  while {[llength $loads] > $limit} {
+    set inputs {}
+    foreach group [split_loads $loads $limit] {
+      incr fanout_buffers
+      set buffer [odb::dbInst_create $block $master "fanout_buffer_$fanout_buffers"]
+      set branch [odb::dbNet_create $block "fanout_net_$fanout_buffers"]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $branch
+      }
+      [$buffer findITerm Y] connect $branch
+      [$buffer findITerm A] connect $net
+      lappend inputs [list [$buffer findITerm A] $x $y]
+    }
+    set loads $inputs
+  }
+}
+
+set fanout_buffers 0
+set fanout_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set fanout 0
+  set clock_net 0
+  foreach iterm [$net getITerms] {
+    incr fanout [$iterm isInputSignal]
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set clock_net 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in {clk reg_clk}} {
+      set clock_net 1
+    }
+  }
+  if {$fanout > $::env(FANOUT_LIMIT) && !$clock_net} {
+    buffer_net $net $::env(FANOUT_GROUP)
+    incr fanout_nets
+  }
+}
+puts "place: $fanout_nets high-fanout nets buffered with $fanout_buffers buffers"
+
+# Repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+puts "place: repair_design done after [expr {[clock seconds] - $stage_start}] s"
+report_worst_slack -max
+report_tns
+repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS_PERCENT) -max_iterations $::env(REPAIR_ITERATIONS)
+puts "place: repair done after [expr {[clock seconds] - $stage_start}] s"
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+write_db $::env(RESULTS_DIR)/3_place.odb
+puts "place: placement done after [expr {[clock seconds] - $stage_start}] s"
+
+# Reports at SS
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+report_design_area

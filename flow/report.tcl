@@ -1,0 +1,39 @@
+# Timing and area report of a stage's database at SS
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# Worst endpoints with their start point and the number of cells between the two registers
+puts "worst paths: slack (ps), cells, start, end"
+foreach path_end [find_timing_paths -path_delay max -group_path_count $::env(REPORT_PATHS) -endpoint_path_count 1 -sort_by_slack] {
+  set cells 0
+  set start ""
+  foreach pin [[$path_end path] pins] {
+    if {$start eq ""} {
+      set start [get_full_name $pin]
+    }
+    if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+      incr cells
+    }
+  }
+  puts [format "  %8.1f %3d %s -> %s" [sta::time_sta_ui [$path_end slack]] [expr {$cells - 1}] $start [get_full_name [$path_end pin]]]
+}
+
+# Area, utilization over the L core, Vt share
+report_design_area
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} {
+    continue
+  }
+  incr cells
+  incr slvt [string match *_SL [$master getName]]
+}
+puts [format "cells: %d standard cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]

@@ -1,0 +1,15 @@
+# Routing stage (first cut, not yet run by make)
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin 0 -hold_margin 10
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -output_drc $::env(RESULTS_DIR)/route_drc.rpt
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R}
+global_connect
+write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,52 @@
+# Session setup shared by every stage
+set platform $::env(PLATFORM_DIR)
+set lib_dir $::env(LIB_DIR)
+set_thread_count $::env(THREADS)
+source $platform/liberty_suppressions.tcl
+
+# Physical views
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/$::env(BANK_MASTER).lef
+read_lef $platform/lef/$::env(SHADOW_MASTER).lef
+
+# Corners: SS for setup, FF for hold. The SRAMs have only a typical view, which serves both.
+define_corners ss ff
+foreach corner {ss ff} {
+  set tag [string toupper $corner]
+  foreach vt {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/$::env(BANK_MASTER).lib
+  read_liberty -corner $corner $platform/lib/NLDM/$::env(SHADOW_MASTER).lib
+}
+
+# Design: the netlist for the floorplan, else the previous stage's database
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_verilog $::env(SYNTH_NETLIST)
+  link_design $::env(DESIGN_NAME)
+}
+
+# The flow leaves scan_en free so that placement and repair also see the shift paths. The CI checks read
+# each mode's constraints as they stand.
+if {![info exists ::check_mode]} {
+  set ::flow_scan_free 1
+}
+read_sdc $::env(SDC_FILE)
+
+# Parasitics estimates. The kit gives M8 and M9 no resistance, and clock nets are routed on M5.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+set_wire_rc -clock -layer M5
+
+# Cells that repair must not pick
+set_dont_use [get_lib_cells [concat {*}[lmap pattern $::env(REPAIR_DONT_USE) {list */$pattern}]]]
