@@ -58,4 +58,4 @@ seen").
 At NUM_BANKS = 12 (``make bench-banks12``, same commit), 11 of the 12 runs
 pass. ``test=full_region`` fails: 55 of 75 flits are processed while CXL.io
 is full, so the sender is not stopped by the CXL.io credits where the run
-expects it. This is listed in tb/pending.
+expects it. This is listed in signoff/pending.
