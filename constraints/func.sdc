@@ -70,6 +70,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # Resets
 # rst_n and reg_rst_n are asynchronous and only reach the first stage of reset_sync, so each has a bound
 # in place of a budget and no hold check.
+# The clock of each reset's input delay only names the domain that samples it, since the timer
+# counts an endpoint reached from an unclocked port as unconstrained.
+set_input_delay {*}$core_edge 0 [get_ports rst_n]
+set_input_delay {*}$register_edge 0 [get_ports reg_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports reg_rst_n]

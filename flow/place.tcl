@@ -33,6 +33,11 @@ foreach inst [$block getInsts] {
 set unswapped [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF|^ASYNC}]]
 puts "place: $swapped flops swapped to scan flops, $unswapped left"
 
+# The rebuilt flops join the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
 # Global placement
 global_placement -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 puts "place: global placement done after [expr {[clock seconds] - $stage_start}] s"
@@ -156,6 +161,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 close $chain_file
 
 # The global placement with its chains is the database that CI judges
+global_connect
 write_db $::env(RESULTS_DIR)/3_1_global.odb
 if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
   puts "place: stopped after global placement and stitching"

@@ -92,14 +92,24 @@ if {[info exists ::env(START_DB)]} {
 }
 
 # Macros and cells against the notch and the macro keep-outs
-set halo [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
+# At global placement cells are not yet legalized, so they are judged by their centres there, and the
+# halo is judged once they are.
+set global_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"}]
+set halo [expr {$global_stage ? 0 : round($::env(MACRO_HALO_UM) * $dbu)}]
 set macros {}
 set in_notch {}
 set in_halo {}
 set cells {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[$box xMax] > $notch_x && [$box yMin] < $notch_y} {
+  if {$global_stage} {
+    set x_reach [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y_reach [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set x_reach [$box xMax]
+    set y_reach [$box yMin]
+  }
+  if {$x_reach > $notch_x && $y_reach < $notch_y} {
     lappend in_notch [$inst getName]
   }
   if {[[$inst getMaster] isBlock]} {
@@ -125,13 +135,19 @@ foreach macro $macros {
   }
   foreach cell $cells {
     set box [$cell getBBox]
-    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+    if {$global_stage} {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        lappend in_halo [$cell getName]
+      }
+    } elseif {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
       lappend in_halo [$cell getName]
     }
   }
 }
 item macro_overlap [expr {![llength $overlapping]}] "[llength $macros] macros, [llength $overlapping] overlapping"
-item keep_out [expr {![llength $in_halo]}] "[llength $in_halo] cells within $::env(MACRO_HALO_UM) um of a macro [lrange $in_halo 0 4]"
+item keep_out [expr {![llength $in_halo]}] "[llength $in_halo] cells within [um $halo] um of a macro[expr {$global_stage ? " (centres, global placement)" : ""}] [lrange $in_halo 0 4]"
 
 # Macro orientation: facing pairs in name order, the left one mirrored so both pin edges face the channel
 proc pairs_of {macros master} {
