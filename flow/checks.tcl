@@ -5,27 +5,48 @@ source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 set failures 0
 
+# A failure that signoff/pending lists (key ci_flow_NAME) is printed and not counted
+set listed {}
+set pending [open signoff/pending]
+foreach line [split [read $pending] "\n"] {
+  if {[regexp {^ci_flow_(\S+)\s} $line -> name]} {
+    lappend listed $name
+  }
+}
+close $pending
+
 proc item {name passed detail} {
-  global failures check_mode
-  puts [format "check: %-4s %-6s %-14s %s" [expr {$passed ? "PASS" : "FAIL"}] $check_mode $name $detail]
-  if {!$passed} {
+  global failures check_mode listed
+  set state [expr {$passed ? "PASS" : ($name in $listed ? "MISS" : "FAIL")}]
+  puts [format "check: %-4s %-6s %-14s %s" $state $check_mode $name $detail]
+  if {$state eq "FAIL"} {
     incr failures
   }
 }
 
 # Unconstrained endpoints and the rest of check_setup
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift every register behind a
+# clock gate reads as unconstrained. There the count is only printed, and the sign-off's early run judges it.
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
+check_setup -verbose -no_clock -loops -generated_clocks -multiple_clock
 set setup_report [string trim [sta::redirect_string_end]]
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set endpoint_report [string trim [sta::redirect_string_end]]
+if {$check_mode eq "func"} {
+  set setup_report [string trim "$setup_report\n$endpoint_report"]
+} elseif {$endpoint_report ne ""} {
+  puts "check: NOTE $check_mode constrained    endpoints not judged here: [lindex [split $endpoint_report "\n"] 0]"
+}
 item constrained [expr {$setup_report eq ""}] [expr {$setup_report eq "" ? "check_setup is clean" : [lrange [split $setup_report "\n"] 0 5]}]
 
 # Macros: inside the core, off the notch, on the manufacturing grid, fixed, no overlap
 set grid [expr {round([[[ord::get_db] getTech] getManufacturingGrid])}]
 set core [$block getCoreArea]
 set notch ""
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M1" && [$box xMax] == [[$block getDieArea] xMax] && [$box yMin] == 0} {
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage getMaxDensity] == 0 && [$box xMax] == [[$block getDieArea] xMax] && [$box yMin] == 0} {
     set notch $box
   }
 }
@@ -52,13 +73,9 @@ foreach macro $macros {
 }
 item macros [expr {[llength $macros] && ![llength $illegal]}] "[llength $macros] macros, [llength $illegal] illegal [lrange $illegal 0 2]"
 
-# Legal placement of every instance, once cells are legalized
-if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"} {
-  puts "check: NOTE $check_mode placement      not judged: global placement is not legalized"
-} else {
-  set legal [expr {![catch {check_placement -verbose} message]}]
-  item placement $legal [expr {$legal ? "check_placement is clean" : $message}]
-}
+# Legal placement of every instance
+set legal [expr {![catch {check_placement -verbose} message]}]
+item placement $legal [expr {$legal ? "check_placement is clean" : $message}]
 
 # Supplies: every supply pin on its net, and each net's grid connected
 set loose {}

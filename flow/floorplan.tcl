@@ -71,9 +71,13 @@ foreach row [$block getRows] {
   }
 }
 create_blockage -region [list $notch_x 0 $die_width $notch_y]
+
+# The routing obstruction stops 0.1 um short of the notch top, because the first row above the notch has its
+# VSS rail on that edge and pdngen drops every via that touches an obstruction.
+set rail_clearance 0.1
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] [expr {round($notch_x * $dbu)}] 0 \
-    [expr {round($die_width * $dbu)}] [expr {round($notch_y * $dbu)}]
+  odb::dbObstruction_create $block [$tech findLayer $layer] $notch_x_dbu 0 [expr {round($die_width * $dbu)}] \
+    [expr {round(($notch_y - $rail_clearance) * $dbu)}]
 }
 
 # Pins and macros

@@ -160,7 +160,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 close $chain_file
 
-# The global placement with its chains is the database that CI judges
+# The global placement with its chains, legalized, is the database that CI judges
+if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
+  detailed_placement
+}
 global_connect
 write_db $::env(RESULTS_DIR)/3_1_global.odb
 if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
@@ -249,13 +252,16 @@ repair_design
 puts "place: repair_design done after [expr {[clock seconds] - $stage_start}] s"
 report_worst_slack -max
 report_tns
-repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS_PERCENT) -max_iterations $::env(REPAIR_ITERATIONS)
-puts "place: repair done after [expr {[clock seconds] - $stage_start}] s"
+if {$::env(PLACE_REPAIR_TIMING)} {
+  repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS_PERCENT)
+  puts "place: repair_timing done after [expr {[clock seconds] - $stage_start}] s"
+}
 
 # Legal placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 write_db $::env(RESULTS_DIR)/3_place.odb
 puts "place: placement done after [expr {[clock seconds] - $stage_start}] s"

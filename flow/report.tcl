@@ -8,19 +8,17 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# Worst endpoints with their start point and the number of cells between the two registers
+# Worst endpoints with their start point and the number of cells on the path, clock tree included
 puts "worst paths: slack (ps), cells, start, end"
 foreach path_end [find_timing_paths -path_delay max -group_path_count $::env(REPORT_PATHS) -endpoint_path_count 1 -sort_by_slack] {
   set cells 0
-  set start ""
-  foreach pin [[$path_end path] pins] {
-    if {$start eq ""} {
-      set start [get_full_name $pin]
-    }
+  set pins [[$path_end path] pins]
+  foreach pin $pins {
     if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
       incr cells
     }
   }
+  set start [get_full_name [get_property $path_end startpoint]]
   puts [format "  %8.1f %3d %s -> %s" [sta::time_sta_ui [$path_end slack]] [expr {$cells - 1}] $start [get_full_name [$path_end pin]]]
 }
 

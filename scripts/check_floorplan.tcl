@@ -29,27 +29,29 @@ proc um {value} {
   return [format %.3f [expr {$value / double($dbu)}]]
 }
 
-# Outline and notch. The notch is the signal obstruction in the die's lower right corner.
+# Outline and notch. The notch is the hard placement blockage in the die's lower right corner.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set notch ""
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "M1" && [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage getMaxDensity] == 0 && [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]} {
     set notch $box
   }
 }
-item notch [expr {$notch ne ""}] [expr {$notch eq "" ? "no obstruction in the lower right corner" : \
+item notch [expr {$notch ne ""}] [expr {$notch eq "" ? "no placement blockage in the lower right corner" : \
   "x [um [$notch xMin]] to [um [$notch xMax]], y [um [$notch yMin]] to [um [$notch yMax]]"}]
 if {$notch eq ""} {
   exit 1
 }
 set notch_x [$notch xMin]
 set notch_y [$notch yMax]
+
+# Signal layers blocked over the notch, up to the rail clearance at its top
 set notch_layers {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box xMin] == $notch_x && [$box yMax] == $notch_y} {
+  if {[$box xMin] <= $notch_x && [$box xMax] >= [$die xMax] && [$box yMin] <= 0 && [$box yMax] >= $notch_y - $dbu / 5} {
     lappend notch_layers [[$box getTechLayer] getName]
   }
 }
