@@ -36,9 +36,12 @@ domain.
 Timing after placement
 ----------------------
 
-``repair_design`` and one pass of ``repair_timing`` at 10% of the violating
-endpoints, then legalization, took 337 s after a global placement of about
-100 s. The result is far from the target of -50 ps:
+Buffer trees on high-fanout nets, ``repair_design`` and legalization, with
+setup repair off (``PLACE_REPAIR_TIMING = 0``), took 337 s including a global
+placement of about 100 s. An earlier run of the same RTL with
+``repair_timing`` at 10% of the violating endpoints took 34 minutes and went
+from -2.08 to -0.80 ns (noted in the flow settings; its log was not kept).
+The result is far from the target of -50 ps:
 
 .. code-block:: text
 

@@ -8,7 +8,9 @@ into a 16-bank receive buffer that feeds the CXL.io, CXL.cache and CXL.mem
 outputs, with retry, credits and a register port. It is one flat block in
 ASAP7 at 1.0 GHz with 24 SRAM macros in an L-shaped outline.
 
-LAYOUT_PICTURE
+![Placed layout: the L outline with the notch at the lower right, 16 receive-buffer banks in facing pairs, the shadow queue near the south edge](runs/2026-12-24_global_place.png)
+
+The legalized global placement of the CI stage (run record 2026-12-24 placement, RTL of commit 25acb8d).
 
 The design is not signed off. This landing holds the specification, the
 protocol models, the full RTL with its testbench, the constraints, and the
@@ -19,7 +21,19 @@ come next.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-TARGET_ROWS
+| clock `clk` | 1.0 GHz at SS | WNS -2.10 ns after placement without setup repair (-0.80 ns in an earlier run with 34 min of repair); not routed | placement record, 25acb8d |
+| slot latency (bench) | at most 8 cycles | 8 (4 on the live path) | function record, ea5b2b6 |
+| cancel latency (bench) | at most 7 cycles | 6 | function record, ea5b2b6 |
+| cycles per flit (workload) | 4.0 | 4.00 | function record, ea5b2b6 |
+| bench runs | all pass | 12 of 12; 11 of 12 at NUM_BANKS = 12 | function record, ea5b2b6 |
+| coverage | 90% of lines and branches | 98.9% lines, 98.3% branches | function record, ea5b2b6 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | function record, ea5b2b6 |
+| cells | about 50,000 (ceiling 150,000 at synthesis) | 87,419 at synthesis (NUM_BANKS = 16); 83,501 at 12 | placement record, 25acb8d |
+| macros | 24 | 16 banks, 8 shadow-queue macros | placement record, 25acb8d |
+| outline | L, 2:1 with a 40% x 50% notch, 48% start | 442.8 x 221.4 um, notch 177.12 x 110.7 um, L core 76,195 um2, 47.9% | placement record, 25acb8d |
+| SLVT share | at most 25% | 0% at placement | placement record, 25acb8d |
+| scan | full scan, 16 chains | 16,155 scan flops in 16 chains, stitched at placement; shift simulation not written | placement record, 25acb8d |
+| hold at FF, IR, DRC, LVS, power | as the specification | not run: no clock tree or routing yet | |
 
 ## What is closed and what is open
 
