@@ -100,3 +100,12 @@ check-floorplan-bad: $(RESULTS)/3_1_global.odb
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/flow/bad/check.log 2>&1; then \
 	  echo "check-floorplan-bad: the check passed a pin on the wrong edge"; exit 1; fi
 	grep -E "FAIL pin_sides .*reg_ack" $(BUILD)/flow/bad/check.log
+
+# Layout picture of the placed design, drawn by flow/picture.py from a DEF
+PICTURE ?= $(RESULTS)/3_place.png
+picture: $(RESULTS)/3_place.odb
+	printf 'read_db %s\nwrite_def %s\n' $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.def | $(OPENROAD) > $(RESULTS)/picture.log 2>&1
+	klayout -zz -r flow/picture.py -rd def=$(RESULTS_DIR)/3_place.def -rd png=$(abspath $(PICTURE))
+	ls -l $(PICTURE)
+
+.PHONY: picture

@@ -66,10 +66,29 @@ Checks of the CI stage
 
 On the legalized global placement, in both modes: check_setup clean (after
 the resets got their input delays), 24 macros legal, check_placement clean,
-every supply pin on its net, VDD connected. VSS is not: 11 cells of the
-first row above the notch sit on a VSS rail sliver at y = 110.7 um that the
-grid does not reach (PSM-0038, PSM-0039). It is listed as ``ci_flow_grid_VSS``
-in signoff/pending, so CI reports it as a listed miss.
+every supply pin on its net, VDD connected. VSS was not: 11 cells of the
+first row above the notch sat on a VSS rail at y = 110.7 um that the grid did
+not reach (PSM-0038, PSM-0039), because the notch's routing obstruction ended
+exactly on that rail and pdngen drops every via that touches an obstruction.
+The obstruction now stops 0.1 um below the notch top. On the placed database
+of the same floorplan (3_place.odb) the CI checks then read, in the
+functional mode:
+
+.. code-block:: text
+
+   check: PASS func   constrained    check_setup is clean
+   check: PASS func   macros         24 macros, 0 illegal
+   check: PASS func   placement      check_placement is clean
+   check: PASS func   supply_pins    0 supply pins off their net
+   check: PASS func   grid_VDD       check_power_grid is clean
+   check: PASS func   grid_VSS       check_power_grid is clean
+
+The early sign-off on the same database passed lock, placement (taps),
+exceptions, constrained and sdc in 4 min 9 s (SIGNOFF PARTIAL), and
+``make check-floorplan`` passed all 16 items (utilization 47.9% at the
+floorplan, 16 chains covering all 16,155 scan flops, 67 SLVT cells of
+101,343). ``make check-floorplan-bad`` moves reg_ack to the north edge in a
+copy of the DEF, and the check fails there on ``pin_sides``.
 
 What failed on the way
 ----------------------
@@ -78,9 +97,11 @@ What failed on the way
   iteration 0 with 97,658 nets left: select lines, enables and ``scan_en``
   with up to 16,000 loads. Buffer trees by location for every net of more
   than 32 loads, built ahead of ``repair_design``, brought it to 277 s.
-* Earlier runs of detailed placement failed with DPL-0036 (1,000 cells not
-  placed). In the run above, with the buffer trees and the floorplan of the
-  same day, legalization is clean; the cause was not isolated.
+* Earlier runs of detailed placement failed with DPL-0036 (836 cells not
+  placed, after ten minutes of diamond search). The cause was the partial
+  placement blockages (50% density) over the banks' pin channels: on the same
+  global placement without them, legalization took 3 s. The channels now
+  carry no blockage, and legalization of the repaired design takes about 40 s.
 * The CI checks first failed on 32,310 supply pins off their nets: the flops
   rebuilt by the scan swap were not connected to VDD and VSS.
 

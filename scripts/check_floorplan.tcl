@@ -249,13 +249,24 @@ foreach cell $cells {
 }
 item scan_flops [expr {![llength $plain]}] "$scan_flops scan flops, [llength $plain] plain flops [lrange $plain 0 2]"
 
-proc next_scan_pin {net} {
+# Scan inputs and ports that a net reaches, through the buffers and inverters that repair puts in
+proc scan_reach {net {depth 0}} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    lappend found [list port [$bterm getName]]
+  }
   foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
-      return $iterm
+      lappend found [list flop $inst]
+    } elseif {$depth < 8 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend found {*}[scan_reach [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
     }
   }
-  return ""
+  return $found
 }
 set chains 0
 set chained 0
@@ -263,18 +274,16 @@ set lengths {}
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
-  set iterm [expr {$net eq "NULL" ? "" : [next_scan_pin $net]}]
-  while {$iterm ne "" && $length <= $scan_flops} {
-    incr length
-    set net [[[$iterm getInst] findITerm QN] getNet]
-    set iterm [next_scan_pin $net]
-  }
   set reaches 0
-  foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
-    set driven [[$iterm getInst] findITerm Y]
-    if {$driven ne "NULL" && [$driven getNet] eq [[$block findBTerm "scan_out\[$chain\]"] getNet]} {
-      set reaches 1
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    set reach [scan_reach $net]
+    set next [lsearch -inline -index 0 $reach flop]
+    if {$next eq ""} {
+      set reaches [expr {[lsearch -exact $reach [list port "scan_out\[$chain\]"]] >= 0}]
+      break
     }
+    incr length
+    set net [[[lindex $next 1] findITerm QN] getNet]
   }
   if {$length > 0 && $reaches} {
     incr chains
