@@ -88,7 +88,9 @@ exceptions, constrained and sdc in 4 min 9 s (SIGNOFF PARTIAL), and
 ``make check-floorplan`` passed all 16 items (utilization 47.9% at the
 floorplan, 16 chains covering all 16,155 scan flops, 67 SLVT cells of
 101,343). ``make check-floorplan-bad`` moves reg_ack to the north edge in a
-copy of the DEF, and the check fails there on ``pin_sides``.
+copy of the DEF, and the check fails there on ``pin_sides``. The CI stage
+(legalized global placement) on a clean clone of commit 5a2be1b reads the
+same six PASS lines in the functional mode, VSS included.
 
 What failed on the way
 ----------------------

@@ -49,11 +49,11 @@ final netlist), the project's own scripts for scan shift, four-state
 reset, SLVT share and clock slew, the size against the planned 50,000
 cells, and the items in the run records under runs/.
 
-Two limits of CI are stated here too. The VSS grid check of the CI stage
-fails on 11 cells above the notch; it is listed in `signoff/pending` as
-`ci_flow_grid_VSS`, and CI prints it as a miss without failing. The
-floorplan check judges the cells of the CI stage against the notch and the
-macros by their centres, so it does not yet hold the 1.08 um halo.
+One limit of CI is stated here too. The floorplan check judges the cells of
+the CI stage against the notch and the macros by their centres, so it does
+not yet hold the 1.08 um halo. A failure of the CI stage's checks that
+`signoff/pending` lists under `ci_flow_NAME` is printed as a miss and not
+counted; no such row is open now.
 
 ## Using it
 
