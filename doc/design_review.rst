@@ -29,7 +29,7 @@ First round
        both halves. Each channel has a transfer FIFO so that reads run ahead.
        The specification states the throughput rule in transfers per channel
        per flit.
-     - ``test=workload``, ``test=mem_only``, the pipeline model, and the
+     - ``test=workload``, ``test=mem_stream``, the pipeline model, and the
        workload at NUM_BANKS = 12 (``make bench-banks12``)
    * - R2
      - With cache_ready held low, about 1,376 one-slot runs fit in the region,
@@ -46,7 +46,7 @@ First round
      - moderate
      - The first transfer of a newly released run is forwarded from the write
        crossbar register into the output register.
-     - ``test=clean_mix`` (the directed alignment) and ``slot_latency`` over
+     - ``test=bank_conflict`` (the directed alignment) and ``slot_latency`` over
        every covered half
    * - R4
      - The speculative write of a replayed, already committed half 0 lands on
@@ -64,7 +64,8 @@ First round
      - Every transfer carries a committed flag, a status applies only to the
        flit's uncommitted transfers already taken, and a cancel withdraws the
        flit's queued uncommitted transfers.
-     - ``test=cancel`` and ``test=seq_wrap``, the message model
+     - ``test=crc_errors`` (the cancel case) and ``test=seq_wrap``, the
+       message model
    * - R6
      - In replay mode every later half is written late, so its first slot
        misses the bound.
@@ -72,8 +73,8 @@ First round
      - The replay path runs exactly four cycles behind the live path, which
        with the forward path gives L+8, and the specification states when
        replay mode ends.
-     - ``test=crc_half1`` (full rate, correctable error in half 1, latency
-       over the following halves)
+     - ``test=replay_rate`` (full rate, correctable error in half 1,
+       latency over the following halves)
    * - R7
      - A two-by-two cluster of the kit's banks does not fit over the notch.
      - serious
@@ -91,7 +92,8 @@ First round
      - moderate, no change to the limits
      - The sign-off command computes no Vt share, so the project's own script
        measures it on the final netlist.
-     - the SLVT-share script (not written yet, listed as open)
+     - the ``slvt_share`` item of ``make check-floorplan`` on the placed
+       design; the run on the final netlist waits for routing
 
 Second round
 ------------
@@ -114,7 +116,7 @@ Second round
      - In discard mode every uncorrectable flit raises the retry again, always
        for the awaited number, and good flits with other numbers are dropped
        silently, duplicates of a second replay included.
-     - ``test=uncorrectable``, the message model
+     - ``test=retry``, the message model
    * - C2
      - After 1,024 flits of other channels a stalled channel still holds a
        committed transfer of flit 5 when a new flit 5 is cancelled, and the
@@ -132,7 +134,7 @@ Second round
        grant to acceptance, with places reserved at grant. The specification
        states that one flit per four cycles holds for up to three transfers
        per channel per flit, and that more is throttled by credits.
-     - ``test=mem_only`` (sustained CXL.mem within the rule)
+     - ``test=mem_stream`` (sustained CXL.mem within the rule)
    * - C4
      - After a failed half 0, correction starts in F+3 and a beat-serial CRC
        check puts the next half's first slot at L+9.
@@ -141,7 +143,7 @@ Second round
        located error bytes, so the replay path writes it in F+4 and every
        half in replay mode reaches the output at L+8. A reissued half's
        committed transfer survives the cancel in the same cycle.
-     - ``test=crc_half0``, ``test=cancel``
+     - ``test=crc_errors``, ``test=replay_rate``
    * - C5
      - A flit whose halves are released a retry apart returns two flit
        credits, and the descriptor queue later overflows.
@@ -149,4 +151,4 @@ Second round
      - One flit credit per flit and channel, returned only after half 1 is
        released and every slot of the flit on that channel is read and
        committed. The descriptor stays open across the retry.
-     - ``test=uncorrectable`` (credit count)
+     - ``test=retry`` (credit count)
