@@ -5,21 +5,10 @@ source [file dirname [info script]]/setup.tcl
 set block [ord::get_db_block]
 set failures 0
 
-# A failure that signoff/pending lists (key ci_flow_NAME) is printed and not counted
-set listed {}
-set pending [open signoff/pending]
-foreach line [split [read $pending] "\n"] {
-  if {[regexp {^ci_flow_(\S+)\s} $line -> name]} {
-    lappend listed $name
-  }
-}
-close $pending
-
 proc item {name passed detail} {
-  global failures check_mode listed
-  set state [expr {$passed ? "PASS" : ($name in $listed ? "MISS" : "FAIL")}]
-  puts [format "check: %-4s %-6s %-14s %s" $state $check_mode $name $detail]
-  if {$state eq "FAIL"} {
+  global failures check_mode
+  puts [format "check: %-4s %-6s %-14s %s" [expr {$passed ? "PASS" : "FAIL"}] $check_mode $name $detail]
+  if {!$passed} {
     incr failures
   }
 }

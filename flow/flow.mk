@@ -78,7 +78,7 @@ ci-flow: $(RESULTS)/3_1_global.odb
 	  INPUT_DB=$(RESULTS_DIR)/3_1_global.odb CHECK_STAGE=global CHECK_MODE=$$mode SDC_FILE=$(abspath constraints/$$mode.sdc) \
 	    $(OPENROAD) flow/checks.tcl > $(RESULTS)/checks_$$mode.log 2>&1; status=$$?; \
 	  grep -E "^check:" $(RESULTS)/checks_$$mode.log; \
-	  if grep -E "STA-0[0-9]{3}.*not found" $(RESULTS)/checks_$$mode.log | grep -v "STA-1111"; then echo "check: FAIL $$mode: a constraint matches nothing"; status=1; fi; \
+	  if grep -E "STA-0[0-9]{3}.*not found" $(RESULTS)/checks_$$mode.log ; then echo "check: FAIL $$mode: a constraint matches nothing"; status=1; fi; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 

@@ -51,9 +51,7 @@ cells, and the items in the run records under runs/.
 
 One limit of CI is stated here too. The floorplan check judges the cells of
 the CI stage against the notch and the macros by their centres, so it does
-not yet hold the 1.08 um halo. A failure of the CI stage's checks that
-`signoff/pending` lists under `ci_flow_NAME` is printed as a miss and not
-counted; no such row is open now.
+not yet hold the 1.08 um halo.
 
 ## Using it
 
