@@ -88,7 +88,13 @@ check-floorplan: $(RESULTS)/3_1_global.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(RESULTS)/check_floorplan.log 2>&1; status=$$?; \
 	  grep "^check_floorplan:" $(RESULTS)/check_floorplan.log; exit $$status
 
-.PHONY: synth floorplan global-place place ci-flow check-floorplan check-floorplan-bad FORCE
+# Timing report of a stage's database (default: placement)
+REPORT_DB ?= $(RESULTS)/3_place.odb
+report: $(REPORT_DB)
+	INPUT_DB=$(abspath $(REPORT_DB)) $(OPENROAD) flow/report.tcl > $(RESULTS)/report.log 2>&1 || { tail -20 $(RESULTS)/report.log; exit 1; }
+	grep -A40 "^failing groups" $(RESULTS)/report.log | head -40
+
+.PHONY: synth floorplan global-place place report ci-flow check-floorplan check-floorplan-bad FORCE
 FORCE:
 
 # The floorplan check must fail on a copy of the placed design with one pin on the wrong edge

@@ -1,5 +1,10 @@
 # Timing and area report of a stage's database at SS
 set flow_dir [file dirname [info script]]
+
+# With SCAN_HELD the functional constraints hold scan_en at 0, as sign-off does
+if {[info exists ::env(SCAN_HELD)] && $::env(SCAN_HELD)} {
+  set ::check_mode func
+}
 source $flow_dir/setup.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -20,6 +25,25 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count $::env(REP
   }
   set start [get_full_name [get_property $path_end startpoint]]
   puts [format "  %8.1f %3d %s -> %s" [sta::time_sta_ui [$path_end slack]] [expr {$cells - 1}] $start [get_full_name [$path_end pin]]]
+}
+
+# Failing endpoints grouped by start and end register, bit indices folded
+set groups {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  regsub -all {\[[0-9]+\]} [get_full_name [$path_end pin]] {[*]} end_group
+  regsub -all {\[[0-9]+\]} [get_full_name [get_property $path_end startpoint]] {[*]} start_group
+  set slack [sta::time_sta_ui [$path_end slack]]
+  set key "$start_group -> $end_group"
+  if {[dict exists $groups $key]} {
+    lassign [dict get $groups $key] worst count
+    dict set groups $key [list [expr {min($worst, $slack)}] [expr {$count + 1}]]
+  } else {
+    dict set groups $key [list $slack 1]
+  }
+}
+puts "failing groups: worst slack (ps), endpoints, start -> end"
+foreach entry [lsort -real -index 0 [lmap {key value} $groups {list {*}$value $key}]] {
+  puts [format "  %8.1f %5d %s" {*}$entry]
 }
 
 # Area, utilization over the L core, Vt share
