@@ -36,6 +36,8 @@ module flit_tracker
 
   output logic                 write_live_load,
   output logic                 write_replay_load,
+  output logic                 write_replay_half0,
+  output logic                 write_replay_rewind,
   output logic                 write_cancel,
   output logic                 write_release,
   output logic                 write_release_replay,
@@ -337,7 +339,10 @@ module flit_tracker
   // Stage R5 (L+5): replay load
 
   // Half 1 is replayed at F+5, the cycle after its flit's decision, so the decision reaches
-  // the load through a register instead of the table. Half 0 is loaded before its decision.
+  // the load through a register instead of the table. Half 0 is loaded at F+3, before its
+  // decision. A released half 0 whose flit may still be cancelled is loaded at its checkpoint
+  // on the armed cancel alone, and the cancel only gates its bank write, which keeps the
+  // locator off the write crossbar's pointer and lane logic.
   logic half1_allowed;
   logic replay5_load0;
   logic replay5_load1;
@@ -346,9 +351,11 @@ module flit_tracker
     half1_allowed <= flit_good && need_replay1;
   end
 
-  assign replay5_load0 = !replay5_index && (replay5_needed || cancel_now);
+  assign replay5_load0 = !replay5_index && (replay5_needed || cancel_armed);
   assign replay5_load1 = replay5_index && replay5_needed && half1_allowed;
   assign write_replay_load = replay5_valid && replay_half_valid && (replay5_load0 || replay5_load1);
+  assign write_replay_half0 = replay5_valid && replay_half_valid && replay5_load0;
+  assign write_replay_rewind = replay5_valid && replay_half_valid && !replay5_index && !replay5_needed && cancel_armed;
 
   logic                 replay6_loaded;
   logic                 replay6_half1_due;
@@ -540,5 +547,6 @@ module flit_tracker
   assert property (@(posedge clk) disable iff (!rst_n) replay_release0 |-> replay6_loaded && !replay6_half1_due);
   assert property (@(posedge clk) disable iff (!rst_n) replay_release1 |-> replay6_loaded);
   assert property (@(posedge clk) disable iff (!rst_n) !(live_release && replay_release));
+  assert property (@(posedge clk) disable iff (!rst_n) cancel_now |-> write_replay_rewind);
 
 endmodule

@@ -257,6 +257,8 @@ module flitrx
 
   logic                write_live_load;
   logic                write_replay_load;
+  logic                write_replay_half0;
+  logic                write_replay_rewind;
   logic                write_cancel;
   logic                write_release;
   logic                write_release_replay;
@@ -304,6 +306,8 @@ module flitrx
     .flit_start_slot      (flit_start_slot),
     .write_live_load      (write_live_load),
     .write_replay_load    (write_replay_load),
+    .write_replay_half0   (write_replay_half0),
+    .write_replay_rewind  (write_replay_rewind),
     .write_cancel         (write_cancel),
     .write_release        (write_release),
     .write_release_replay (write_release_replay),
@@ -356,6 +360,8 @@ module flitrx
     .replay_beat_odd      (replay_beat_odd),
     .write_live_load      (write_live_load),
     .write_replay_load    (write_replay_load),
+    .write_replay_half0   (write_replay_half0),
+    .write_replay_rewind  (write_replay_rewind),
     .write_cancel         (write_cancel),
     .write_release        (write_release),
     .write_release_replay (write_release_replay),

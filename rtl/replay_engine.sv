@@ -131,6 +131,7 @@ module replay_engine
   logic [4:1]           half_index_delay;
   logic [4:1][3:0]      flit_slot_delay;
   logic [1:0][15:0]     saved_remainder;
+  logic [1:0]           saved_failed;
   logic [1:0][15:0]     corrected_remainder;
   logic [2:0][15:0]     code_error_crc;
   logic [2:0][15:0]     code_error_crc_q;
@@ -222,7 +223,7 @@ module replay_engine
   // corrections
   // The FEC serves only a flit with a failed half. Both remainders of the flit are saved by F+3,
   // and the next flit's half 0 overwrites its own only at the end of F+4.
-  assign flit_failed = (saved_remainder[0] != 16'd0) | (saved_remainder[1] != 16'd0);
+  assign flit_failed = |saved_failed;
   assign correct_now = fec_valid & flit_failed;
 
   always_ff @(posedge clk) begin
@@ -268,6 +269,7 @@ module replay_engine
   always_ff @(posedge clk) begin
     if (half_valid_delay[1]) begin
       saved_remainder[half_index_delay[1]] <= live_remainder;
+      saved_failed[half_index_delay[1]] <= live_remainder != 16'd0;
     end
   end
 

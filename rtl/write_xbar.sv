@@ -3,7 +3,8 @@
 // to the banks before the CRC result, at the pointer of the channel that the unchecked
 // descriptor names, and does not move the pointer. Cycle B (the rest) is written only when the
 // tracker releases the half, and every released write cycle is announced as a piece one cycle
-// later with its slots for the forward path.
+// later with its slots for the forward path. The write register holds the four lanes unrotated
+// with a lane select per bank, and the rotation to the banks sits between it and the macros.
 module write_xbar
   import flitrx_pkg::*;
 #(
@@ -20,6 +21,8 @@ module write_xbar
 
   input  logic                                 write_live_load,
   input  logic                                 write_replay_load,
+  input  logic                                 write_replay_half0,
+  input  logic                                 write_replay_rewind,
   input  logic                                 write_cancel,
   input  logic                                 write_release,
   input  logic                                 write_release_replay,
@@ -145,13 +148,13 @@ module write_xbar
                          && (desc_b_length != 3'd0) && (desc_b_length <= 3'd4)
                          && ({1'b0, desc_a_length} + {1'b0, desc_b_length} <= 4'd7);
 
-  // pointers seen by the load, cancel included
+  // pointers seen by the load, the checkpoint for a half 0 that a cancel may reissue
   logic [2:0][PTR_BITS-1:0] view_ptr;
   logic [2:0][PTR_BITS-1:0] view_ptr_plus4;
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
-      view_ptr[index] = (write_cancel && checkpoint_mask[index]) ? checkpoint_ptr[index] : write_ptr[index];
+      view_ptr[index] = (write_replay_rewind && checkpoint_mask[index]) ? checkpoint_ptr[index] : write_ptr[index];
       view_ptr_plus4[index] = advance(view_ptr[index], 3'd4, 2'(index));
     end
   end
@@ -308,12 +311,13 @@ module write_xbar
   // ---------------------------------------------------------------------------------------
   // Bank write registers
 
-  // Cycle A (load) and cycle B (decision) never meet, so one rotation serves both.
+  // Cycle A (load) and cycle B (decision) never meet, so one register serves both.
   lanes_t              write_lanes;
   logic [PTR_BITS-1:0] write_start;
   logic [1:0]          write_index;
   logic [2:0]          write_count;
   hits_t               write_hits;
+  logic                write_spare;
 
   assign write_lanes = load ? load_a_lanes : held_b_lanes;
   assign write_start = load ? load_a_ptr : held_b_ptr;
@@ -321,18 +325,17 @@ module write_xbar
   assign write_count = load ? load_a_count : held_b_count;
   assign write_hits = lane_hits(pointer_bank(write_start), write_count);
 
-  logic [NUM_BANKS-1:0]                bank_load;
-  logic [NUM_BANKS-1:0][7:0]           bank_addr_next;
-  logic [NUM_BANKS-1:0][SLOT_BITS-1:0] bank_data_next;
+  // A reissued half 0 writes only when the cancel comes, in the same cycle.
+  assign write_spare = write_replay_rewind && !write_cancel;
 
-  // The data registers load on cycle B's banks whether or not the half is released, which
-  // keeps the CRC result off the clock-gate enables. Only bank_we waits for the release.
+  // The read scheduler sees every bank busy behind a replayed half 0, whose lanes follow
+  // the locator's correction of its descriptor and come too late for the grant.
+  logic [NUM_BANKS-1:0] bank_hit;
+
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      bank_load[bank] = (load || decide) && (|write_hits[bank]);
-      bank_we_next[bank] = (load || release_now) && (|write_hits[bank]);
-      bank_data_next[bank] = lane_select(write_lanes, write_hits[bank]);
-      bank_addr_next[bank] = (4'(bank) < pointer_bank(write_start)) ? row_after(pointer_row(write_start), write_index) : pointer_row(write_start);
+      bank_hit[bank] = (load || release_now) && (|write_hits[bank]);
+      bank_we_next[bank] = bank_hit[bank] || write_replay_half0;
     end
   end
 
@@ -340,29 +343,42 @@ module write_xbar
     if (!rst_n) begin
       bank_we <= '0;
     end else begin
-      bank_we <= bank_we_next;
+      bank_we <= bank_hit & {NUM_BANKS{!write_spare}};
     end
   end
 
-  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
-    logic                 bank_clk;
-    logic [7:0]           addr;
-    logic [SLOT_BITS-1:0] data;
+  // The lanes load on cycle B whether or not the half is released, which keeps the CRC
+  // result off the clock-gate enable. Only bank_we waits for the release.
+  logic                 lanes_clk;
+  lanes_t               lanes_q;
+  hits_t                hits_q;
+  logic [7:0]           row_q;
+  logic [7:0]           row_wrap_q;
+  logic [NUM_BANKS-1:0] wrap_q;
 
-    clock_gate u_bank_gate (
-      .clk         (clk),
-      .enable      (bank_load[bank]),
-      .test_enable (scan_en),
-      .gated_clk   (bank_clk)
-    );
+  clock_gate u_lanes_gate (
+    .clk         (clk),
+    .enable      (load || decide),
+    .test_enable (scan_en),
+    .gated_clk   (lanes_clk)
+  );
 
-    always_ff @(posedge bank_clk) begin
-      addr <= bank_addr_next[bank];
-      data <= bank_data_next[bank];
+  always_ff @(posedge lanes_clk) begin
+    lanes_q <= write_lanes;
+    hits_q <= write_hits;
+    row_q <= pointer_row(write_start);
+    row_wrap_q <= row_after(pointer_row(write_start), write_index);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      wrap_q[bank] <= 4'(bank) < pointer_bank(write_start);
     end
+  end
 
-    assign bank_waddr[bank] = addr;
-    assign bank_wdata[bank] = data;
+  // rotation to the banks
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bank_wdata[bank] = lane_select(lanes_q, hits_q[bank]);
+      bank_waddr[bank] = wrap_q[bank] ? row_wrap_q : row_q;
+    end
   end
 
   // ---------------------------------------------------------------------------------------
@@ -430,5 +446,7 @@ module write_xbar
   assert property (@(posedge clk) disable iff (!rst_n) write_release |-> decide);
   assert property (@(posedge clk) disable iff (!rst_n) !(decide && b_pending));
   assert property (@(posedge clk) disable iff (!rst_n) write_cancel |-> !release_now);
+  assert property (@(posedge clk) disable iff (!rst_n) write_cancel |-> write_replay_rewind);
+  assert property (@(posedge clk) disable iff (!rst_n) write_replay_rewind |-> write_replay_load && write_replay_half0);
 
 endmodule
