@@ -360,7 +360,7 @@ module flit_tracker
   logic                 replay6_loaded;
   logic                 replay6_half1_due;
   logic                 replay6_half1;
-  logic [DESC_BITS-1:0] replay6_desc;
+  logic                 replay6_desc_invalid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -371,7 +371,7 @@ module flit_tracker
       replay6_half1_due <= replay5_valid && replay5_index && replay5_needed;
     end
     replay6_half1 <= table_half1[replay5_slot];
-    replay6_desc <= replay_desc;
+    replay6_desc_invalid <= !descriptor_valid(replay_desc);
   end
 
   // ---------------------------------------------------------------------------------------
@@ -383,7 +383,7 @@ module flit_tracker
 
   assign replay_release1 = replay6_half1_due && replay6_half1;
   assign replay_release = replay_release1 || replay_release0;
-  assign replay_desc_error = replay_release && !descriptor_valid(replay6_desc);
+  assign replay_desc_error = replay_release && replay6_desc_invalid;
 
   assign write_release = live_release || replay_release;
   assign write_release_replay = replay_release;
