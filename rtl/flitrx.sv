@@ -100,6 +100,8 @@ module flitrx
   logic [BEAT_BITS-1:0] live_beat_odd;
   logic [SEQ_BITS-1:0]  live_seq;
   logic [DESC_BITS-1:0] live_desc;
+  logic [DESC_BITS-1:0] live_desc_early;
+  logic                 live_desc_early_valid;
   logic                 flit_start_valid;
   logic [3:0]           flit_start_slot;
   logic                 framing_error;
@@ -122,6 +124,8 @@ module flitrx
     .live_beat_odd    (live_beat_odd),
     .live_seq         (live_seq),
     .live_desc        (live_desc),
+    .live_desc_early  (live_desc_early),
+    .live_desc_early_valid (live_desc_early_valid),
     .flit_start_valid (flit_start_valid),
     .flit_start_slot  (flit_start_slot),
     .framing_error    (framing_error)
@@ -354,6 +358,8 @@ module flitrx
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
+    .live_desc_early      (live_desc_early),
+    .live_desc_early_valid (live_desc_early_valid),
     .live_beat_even       (live_beat_even),
     .live_beat_odd        (live_beat_odd),
     .replay_beat_even     (replay_beat_even),

@@ -29,6 +29,8 @@ module rx_ingress
   output logic [BEAT_BITS-1:0] live_beat_odd,
   output logic [SEQ_BITS-1:0]  live_seq,
   output logic [DESC_BITS-1:0] live_desc,
+  output logic [DESC_BITS-1:0] live_desc_early,
+  output logic                 live_desc_early_valid,
 
   // cycle F-2
   output logic                 flit_start_valid,
@@ -128,6 +130,8 @@ module rx_ingress
   assign live_beat_odd = beat_data;
   assign live_seq = hold_data[SEQ_BITS-1:0];
   assign live_desc = hold_data[31:16];
+  assign live_desc_early = beat_data[31:16];
+  assign live_desc_early_valid = beat_valid & ~beat_index[0];
 
   assign flit_start_valid = beat_valid & (beat_index == 2'd0);
   assign flit_start_slot = beat_slot;

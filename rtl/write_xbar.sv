@@ -14,6 +14,8 @@ module write_xbar
   input  logic                                 rst_n,
   input  logic                                 scan_en,
 
+  input  logic [DESC_BITS-1:0]                 live_desc_early,
+  input  logic                                 live_desc_early_valid,
   input  logic [BEAT_BITS-1:0]                 live_beat_even,
   input  logic [BEAT_BITS-1:0]                 live_beat_odd,
   input  logic [BEAT_BITS-1:0]                 replay_beat_even,
@@ -51,6 +53,45 @@ module write_xbar
 
   typedef logic [3:0][SLOT_BITS-1:0] lanes_t;
   typedef logic [NUM_BANKS-1:0][3:0] hits_t;
+
+  typedef struct packed {
+    logic       one_run;
+    logic       two_runs;
+    logic [1:0] a_index;
+    logic [1:0] b_index;
+    logic [2:0] a_length;
+    logic [2:0] a_count;
+    logic [2:0] b_count;
+  } runs_t;
+
+  // runs of a run descriptor (bytes 2 and 3 of the control slot)
+  function automatic runs_t decode_runs(input logic [DESC_BITS-1:0] desc);
+    logic [1:0] a_channel;
+    logic [2:0] a_length;
+    logic [1:0] b_channel;
+    logic [2:0] b_length;
+    logic       zero_bits;
+    runs_t      result;
+    a_channel = desc[1:0];
+    a_length = desc[4:2];
+    b_channel = desc[9:8];
+    b_length = desc[12:10];
+    zero_bits = (desc[7:5] == 3'd0) && (desc[15:13] == 3'd0);
+    result.one_run = zero_bits && (a_channel != CHANNEL_NONE) && (a_length != 3'd0)
+                     && (b_channel == CHANNEL_NONE) && (b_length == 3'd0);
+    result.two_runs = zero_bits
+                      && (((a_channel == CHANNEL_CACHE) && (b_channel == CHANNEL_MEM))
+                          || ((a_channel == CHANNEL_MEM) && (b_channel == CHANNEL_CACHE)))
+                      && (a_length != 3'd0) && (a_length <= 3'd4)
+                      && (b_length != 3'd0) && (b_length <= 3'd4)
+                      && ({1'b0, a_length} + {1'b0, b_length} <= 4'd7);
+    result.a_index = (a_channel == CHANNEL_NONE) ? 2'd0 : a_channel - 2'd1;
+    result.b_index = result.two_runs ? b_channel - 2'd1 : result.a_index;
+    result.a_length = a_length;
+    result.a_count = result.two_runs ? a_length : (result.one_run ? ((a_length > 3'd4) ? 3'd4 : a_length) : 3'd0);
+    result.b_count = result.two_runs ? b_length : ((result.one_run && (a_length > 3'd4)) ? a_length - 3'd4 : 3'd0);
+    return result;
+  endfunction
 
   // pointer index: 0 io, 1 cache, 2 mem
   function automatic logic [7:0] row_after(input logic [7:0] row, input logic [1:0] index);
@@ -126,27 +167,21 @@ module write_xbar
   assign source_odd = write_live_load ? live_beat_odd : replay_beat_odd;
   assign source_slot = {source_odd, source_even};
 
-  logic [1:0] desc_a_channel;
-  logic [2:0] desc_a_length;
-  logic [1:0] desc_b_channel;
-  logic [2:0] desc_b_length;
-  logic       desc_zero_bits;
-  logic       desc_one_run;
-  logic       desc_two_runs;
+  // The live descriptor is decoded in the cycle of its beat, one cycle ahead of the load.
+  runs_t live_runs;
+  runs_t replay_runs;
+  runs_t runs;
 
-  assign desc_a_channel = source_slot[0][17:16];
-  assign desc_a_length = source_slot[0][20:18];
-  assign desc_b_channel = source_slot[0][25:24];
-  assign desc_b_length = source_slot[0][28:26];
-  assign desc_zero_bits = (source_slot[0][23:21] == 3'd0) && (source_slot[0][31:29] == 3'd0);
-  assign desc_one_run = desc_zero_bits && (desc_a_channel != CHANNEL_NONE) && (desc_a_length != 3'd0)
-                        && (desc_b_channel == CHANNEL_NONE) && (desc_b_length == 3'd0);
-  assign desc_two_runs = desc_zero_bits
-                         && (((desc_a_channel == CHANNEL_CACHE) && (desc_b_channel == CHANNEL_MEM))
-                             || ((desc_a_channel == CHANNEL_MEM) && (desc_b_channel == CHANNEL_CACHE)))
-                         && (desc_a_length != 3'd0) && (desc_a_length <= 3'd4)
-                         && (desc_b_length != 3'd0) && (desc_b_length <= 3'd4)
-                         && ({1'b0, desc_a_length} + {1'b0, desc_b_length} <= 4'd7);
+  always_ff @(posedge clk) begin
+    if (live_desc_early_valid) begin
+      live_runs <= decode_runs(live_desc_early);
+    end
+  end
+
+  assign replay_runs = decode_runs(replay_beat_even[31:16]);
+  // Live and replay loads never meet, so the runs take the replay load as their select and
+  // stay off the live load's fan-out to the lanes.
+  assign runs = write_replay_load ? replay_runs : live_runs;
 
   // pointers seen by the load, the checkpoint for a half 0 that a cancel may reissue
   logic [2:0][PTR_BITS-1:0] view_ptr;
@@ -169,12 +204,12 @@ module write_xbar
   lanes_t              load_b_lanes;
 
   // runs of the descriptor
-  assign load_a_index = (desc_a_channel == CHANNEL_NONE) ? 2'd0 : desc_a_channel - 2'd1;
-  assign load_b_index = desc_two_runs ? desc_b_channel - 2'd1 : load_a_index;
-  assign load_a_count = desc_two_runs ? desc_a_length : (desc_one_run ? ((desc_a_length > 3'd4) ? 3'd4 : desc_a_length) : 3'd0);
-  assign load_b_count = desc_two_runs ? desc_b_length : (desc_one_run && (desc_a_length > 3'd4) ? desc_a_length - 3'd4 : 3'd0);
+  assign load_a_index = runs.a_index;
+  assign load_b_index = runs.b_index;
+  assign load_a_count = runs.a_count;
+  assign load_b_count = runs.b_count;
   assign load_a_ptr = view_ptr[load_a_index];
-  assign load_b_ptr = desc_two_runs ? view_ptr[load_b_index] : view_ptr_plus4[load_a_index];
+  assign load_b_ptr = runs.two_runs ? view_ptr[load_b_index] : view_ptr_plus4[load_a_index];
   assign load_a_lanes = {source_slot[4], source_slot[3], source_slot[2], source_slot[1]};
 
   // run B lanes
@@ -182,16 +217,16 @@ module write_xbar
     for (int lane = 0; lane < 4; lane++) begin
       load_b_lanes[lane] = '0;
     end
-    if (desc_one_run || (desc_a_length == 3'd4)) begin
+    if (runs.one_run || (runs.a_length == 3'd4)) begin
       load_b_lanes[0] = source_slot[5];
       load_b_lanes[1] = source_slot[6];
       load_b_lanes[2] = source_slot[7];
-    end else if (desc_a_length == 3'd3) begin
+    end else if (runs.a_length == 3'd3) begin
       load_b_lanes[0] = source_slot[4];
       load_b_lanes[1] = source_slot[5];
       load_b_lanes[2] = source_slot[6];
       load_b_lanes[3] = source_slot[7];
-    end else if (desc_a_length == 3'd2) begin
+    end else if (runs.a_length == 3'd2) begin
       load_b_lanes[0] = source_slot[3];
       load_b_lanes[1] = source_slot[4];
       load_b_lanes[2] = source_slot[5];
@@ -226,11 +261,11 @@ module write_xbar
   );
 
   always_ff @(posedge held_clk) begin
-    held_one_run <= desc_one_run;
-    held_two_runs <= desc_two_runs;
+    held_one_run <= runs.one_run;
+    held_two_runs <= runs.two_runs;
     held_a_index <= load_a_index;
     held_b_index <= load_b_index;
-    held_a_length <= desc_a_length;
+    held_a_length <= runs.a_length;
     held_a_count <= load_a_count;
     held_b_count <= load_b_count;
     held_a_ptr <= load_a_ptr;
@@ -311,7 +346,8 @@ module write_xbar
   // ---------------------------------------------------------------------------------------
   // Bank write registers
 
-  // Cycle A (load) and cycle B (decision) never meet, so one register serves both.
+  // Cycle A (load) and cycle B (decision) never meet, so one register serves both. The
+  // pointer side selects on the decision register, which keeps it off the load's fan-out.
   lanes_t              write_lanes;
   logic [PTR_BITS-1:0] write_start;
   logic [1:0]          write_index;
@@ -320,9 +356,9 @@ module write_xbar
   logic                write_spare;
 
   assign write_lanes = load ? load_a_lanes : held_b_lanes;
-  assign write_start = load ? load_a_ptr : held_b_ptr;
-  assign write_index = load ? load_a_index : held_b_index;
-  assign write_count = load ? load_a_count : held_b_count;
+  assign write_start = decide ? held_b_ptr : load_a_ptr;
+  assign write_index = decide ? held_b_index : load_a_index;
+  assign write_count = decide ? held_b_count : load_a_count;
   assign write_hits = lane_hits(pointer_bank(write_start), write_count);
 
   // A reissued half 0 writes only when the cancel comes, in the same cycle.
