@@ -33,6 +33,7 @@ export PLACE_DENSITY = 0.62
 export FANOUT_LIMIT = 32
 export FANOUT_GROUP = 24
 export FANOUT_BUFFER = BUFx4_ASAP7_75t_L
+export FANOUT_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 # Setup repair at placement took 34 minutes on the first RTL (WNS -2.08 to -0.80 ns), so it stays off until the
 # RTL is pipelined, and timing repair waits for the clock tree.
 export PLACE_REPAIR_TIMING = 0

@@ -174,7 +174,8 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
 # High-fanout nets
 # Select lines, enables and scan_en reach hundreds to 16,000 pins. Left to repair_design they give slews of
 # microseconds, and every repair then re-times huge cones (over an hour at 93,000 cells). So each such net
-# first gets a tree of buffers, one for every group of nearby loads, split by location.
+# first gets a tree of buffers, one for every group of nearby loads, split by location. The levels above
+# the leaves drive buffers spread over the die, so they take a stronger buffer.
 proc split_loads {loads limit} {
   if {[llength $loads] <= $limit} {
     return [list $loads]
@@ -190,6 +191,7 @@ proc split_loads {loads limit} {
 proc buffer_net {net limit} {
   global block fanout_buffers
   set master [[ord::get_db] findMaster $::env(FANOUT_BUFFER)]
+  set trunk_master [[ord::get_db] findMaster $::env(FANOUT_TRUNK_BUFFER)]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -216,6 +218,7 @@ proc buffer_net {net limit} {
       lappend inputs [list [$buffer findITerm A] $x $y]
     }
     set loads $inputs
+    set master $trunk_master
   }
 }
 
