@@ -321,6 +321,16 @@ F+5, first slot at the output in F+6 with ``committed = 1``), then the
 corrected half 1 in F+6 and F+7. A rewind returns no credit, because a
 slot's credit is only returned once its flit is committed.
 
+The locator's result comes too late in F+3 to steer the write crossbar, so
+a released half 0 whose half 1 failed (the cancel is then armed) is loaded
+into the write crossbar in F+3 at its checkpoint whatever the locator says.
+The cancel only enables the bank writes of that cycle, so without a cancel
+the load writes nothing. For the same reason the read scheduler treats
+every bank as written in the cycle after any replayed half 0 is loaded,
+since that half's lanes follow a descriptor that the correction may
+change. A replayed half 0 always follows a failed CRC, so this costs reads
+only while the link recovers.
+
 Retry, discard and sequence numbers
 -----------------------------------
 
@@ -385,7 +395,11 @@ A write cycle writes ``n`` (1 to 4) consecutive slots at the channel's
 pointer. Slot lane ``j`` goes to bank ``(bank + j) mod NUM_BANKS``, at the
 pointer's row, or the next row where the lane wraps past the last bank. A
 write never meets another write, because one write cycle carries one
-channel.
+channel. The write register holds the four lanes as they come, with a
+one-hot lane select, a wrap flag for every bank and both rows, and the
+rotation to the banks lies between that register and the macros. This
+keeps the pointer arithmetic out of the 2,048 data bits and needs 608 flops
+in place of 2,176.
 
 Reads
 ~~~~~

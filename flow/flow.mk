@@ -115,3 +115,10 @@ picture: $(RESULTS)/3_place.odb
 	ls -l $(PICTURE)
 
 .PHONY: picture
+
+# Bump sites for the drop analysis, from the power grid of the floorplan (committed with this generator)
+bumps: $(RESULTS)/2_floorplan.odb
+	INPUT_DB=$(RESULTS_DIR)/2_floorplan.odb BUMPS_FILE=$(abspath signoff/bumps.toml) $(OPENROAD) flow/bumps.tcl > $(RESULTS)/bumps.log 2>&1 || { tail -5 $(RESULTS)/bumps.log; exit 1; }
+	grep "^bumps:" $(RESULTS)/bumps.log
+
+.PHONY: bumps

@@ -1,4 +1,4 @@
-include = "signoff/flitrx.limits.toml"
+include = ["signoff/flitrx.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4
 
