@@ -152,3 +152,33 @@ Second round
        released and every slot of the flit on that channel is read and
        committed. The descriptor stays open across the retry.
      - ``test=retry`` (credit count)
+
+Changes from timing closure
+---------------------------
+
+Placement showed paths that the plan's pipeline could not meet at 1.0 GHz.
+Where the fix changed what the block does, it is recorded here with the
+report that gave its reason. These changes have not had a second reading
+of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Half 0 is replayed in F+3, the locator's first registered cycle, and
+       its corrected run descriptor then steers the write pointers and lanes
+       in the same cycle (fec_valid to the write register, 0.59 ns short at
+       placement without repair, run 2026-12-24 place 2).
+     - serious
+     - Half 0's descriptor is decoded as received, a cycle ahead. A flit
+       whose correction touches flit bytes 2 and 3 is retried and counted as
+       uncorrectable. Half 1's descriptor is still corrected. The message
+       model already covers a retry after any correctable pattern, so it
+       was not run again.
+     - ``test=crc_errors``, ``test=full_region`` (descriptor error pattern)

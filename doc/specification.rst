@@ -251,9 +251,9 @@ to a released half                     released by the replay engine
 correctable and the correction         cancel; the tracker rewinds the channel
 changes half 0, which was released     pointers to half 0's checkpoint and the
                                        replay engine reissues the corrected half 0
-uncorrectable (locator), or the        commit of what was released (a released
-corrected-half CRC check fails         half passed its own CRC), retry request,
-                                       discard mode
+uncorrectable (locator), a correction  commit of what was released (a released
+of half 0's run descriptor, or the     half passed its own CRC), retry request,
+corrected-half CRC check fails         discard mode
 =====================================  ===========================================
 
 The FEC acts only on a flit with a failed half. A flit whose halves both
@@ -264,6 +264,15 @@ finds half 1 unreleased.
 If the cancel case is followed by a failing corrected-half check, the
 status is still cancel (it is decided in F+3 from the locator alone), the
 reissue is not released, and the flit is retried with half 0 not committed.
+
+Half 0 is replayed in F+3, the cycle in which the locator's result first
+stands in a register, and its run descriptor (flit bytes 2 and 3) steers the
+write crossbar's pointers and lanes in that same cycle. There is no time to
+correct and decode it there, so the write crossbar decodes half 0's
+descriptor as received, one cycle ahead, and a flit whose correction
+touches those two bytes is retried instead. Such a flit counts as
+uncorrectable, not as corrected. Half 1's descriptor is corrected and
+decoded in F+4, one cycle ahead of its replay, like every other byte.
 
 Replay engine
 ~~~~~~~~~~~~~
@@ -325,11 +334,8 @@ The locator's result comes too late in F+3 to steer the write crossbar, so
 a released half 0 whose half 1 failed (the cancel is then armed) is loaded
 into the write crossbar in F+3 at its checkpoint whatever the locator says.
 The cancel only enables the bank writes of that cycle, so without a cancel
-the load writes nothing. For the same reason the read scheduler treats
-every bank as written in the cycle after any replayed half 0 is loaded,
-since that half's lanes follow a descriptor that the correction may
-change. A replayed half 0 always follows a failed CRC, so this costs reads
-only while the link recovers.
+the load writes nothing. The read scheduler counts those banks as written
+either way, which costs reads only in the rare cycle of an armed cancel.
 
 Retry, discard and sequence numbers
 -----------------------------------

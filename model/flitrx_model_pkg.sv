@@ -1140,7 +1140,16 @@ package flitrx_model_pkg;
       end
       result.replay_path = path;
 
+      // A correction of half 0's run descriptor (flit bytes 2 and 3) is not applied: the flit
+      // asks for a retry like an uncorrectable one.
       bad_fec = fec.uncorrectable;
+      if (crc_ok != 2'b11) begin
+        for (int i = 0; i < fec.located; i++) begin
+          if (fec.located_byte[i] == 2 || fec.located_byte[i] == 3) begin
+            bad_fec = 1;
+          end
+        end
+      end
       bad_recheck = !bad_fec && (!recheck_ok[0] || !recheck_ok[1]);
 
       // half 0 on the live path, decided in F

@@ -30,13 +30,13 @@ module flit_tracker
   input  logic                 fec_uncorrectable,
   input  logic [1:0]           fec_touches_half,
   input  logic [1:0]           fec_recheck_ok,
+  input  logic                 fec_desc_touched,
 
   input  logic                 flit_start_valid,
   input  logic [3:0]           flit_start_slot,
 
   output logic                 write_live_load,
   output logic                 write_replay_load,
-  output logic                 write_replay_half0,
   output logic                 write_replay_rewind,
   output logic                 write_cancel,
   output logic                 write_release,
@@ -236,6 +236,7 @@ module flit_tracker
   logic                flit4_released0;
   logic [1:0]          flit4_class;
   logic [SEQ_BITS-1:0] flit4_seq;
+  logic                flit4_desc_touched;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -256,6 +257,7 @@ module flit_tracker
     flit4_released0 <= table_released0[fec_flit_slot];
     flit4_class <= fec_class;
     flit4_seq <= fec_seq;
+    flit4_desc_touched <= fec_desc_touched;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -282,10 +284,12 @@ module flit_tracker
   assign class_awaited = (flit4_class == CLASS_MATCH) || (flit4_class == CLASS_COMMITTED);
 
   // The locator only counts for a flit with a failed half. A flit that is uncorrectable,
-  // fails a check or shows lost flits asks for E again whatever number it carries, and only
-  // a good flit with another number is dropped.
+  // fails a check, needs a correction of half 0's run descriptor or shows lost flits asks
+  // for E again whatever number it carries, and only a good flit with another number is
+  // dropped.
   assign both_live = flit4_decided0 && flit4_decided1 && class_awaited;
-  assign flit_bad = !both_live && ((fec_active && (flit4_uncorrectable || !checked0 || !checked1)) || (flit4_class == CLASS_AHEAD));
+  assign flit_bad = !both_live && ((fec_active && (flit4_uncorrectable || flit4_desc_touched || !checked0 || !checked1))
+                                   || (flit4_class == CLASS_AHEAD));
   assign flit_good = !flit_bad && class_awaited;
   assign flit_dropped = !flit_bad && !class_awaited;
   assign need_replay0 = (!flit4_decided0 && (flit4_class == CLASS_MATCH)) || flit4_cancel;
@@ -354,7 +358,6 @@ module flit_tracker
   assign replay5_load0 = !replay5_index && (replay5_needed || cancel_armed);
   assign replay5_load1 = replay5_index && replay5_needed && half1_allowed;
   assign write_replay_load = replay5_valid && replay_half_valid && (replay5_load0 || replay5_load1);
-  assign write_replay_half0 = replay5_valid && replay_half_valid && replay5_load0;
   assign write_replay_rewind = replay5_valid && replay_half_valid && !replay5_index && !replay5_needed && cancel_armed;
 
   logic                 replay6_loaded;
@@ -509,7 +512,7 @@ module flit_tracker
   logic drop_pending;
   logic valid_correction;
 
-  assign valid_correction = flit4_error && !flit4_uncorrectable && checked0 && checked1;
+  assign valid_correction = flit4_error && !flit4_uncorrectable && !flit4_desc_touched && checked0 && checked1;
 
   // Descriptor errors only: the counters add the framing errors themselves.
   always_ff @(posedge clk) begin

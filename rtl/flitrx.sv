@@ -227,6 +227,8 @@ module flitrx
   logic [SEQ_BITS-1:0]  replay_seq;
   logic [DESC_BITS-1:0] replay_desc;
   logic [1:0]           fec_recheck_ok;
+  logic [DESC_BITS-1:0] replay_desc_next;
+  logic                 fec_desc_touched;
 
   replay_engine u_replay_engine (
     .clk                (clk),
@@ -253,6 +255,8 @@ module flitrx
     .replay_beat_odd    (replay_beat_odd),
     .replay_seq         (replay_seq),
     .replay_desc        (replay_desc),
+    .replay_desc_next   (replay_desc_next),
+    .fec_desc_touched   (fec_desc_touched),
     .fec_recheck_ok     (fec_recheck_ok)
   );
 
@@ -261,7 +265,6 @@ module flitrx
 
   logic                write_live_load;
   logic                write_replay_load;
-  logic                write_replay_half0;
   logic                write_replay_rewind;
   logic                write_cancel;
   logic                write_release;
@@ -306,11 +309,11 @@ module flitrx
     .fec_uncorrectable    (fec_uncorrectable),
     .fec_touches_half     (fec_touches_half),
     .fec_recheck_ok       (fec_recheck_ok),
+    .fec_desc_touched     (fec_desc_touched),
     .flit_start_valid     (flit_start_valid),
     .flit_start_slot      (flit_start_slot),
     .write_live_load      (write_live_load),
     .write_replay_load    (write_replay_load),
-    .write_replay_half0   (write_replay_half0),
     .write_replay_rewind  (write_replay_rewind),
     .write_cancel         (write_cancel),
     .write_release        (write_release),
@@ -364,9 +367,9 @@ module flitrx
     .live_beat_odd        (live_beat_odd),
     .replay_beat_even     (replay_beat_even),
     .replay_beat_odd      (replay_beat_odd),
+    .replay_desc_next     (replay_desc_next),
     .write_live_load      (write_live_load),
     .write_replay_load    (write_replay_load),
-    .write_replay_half0   (write_replay_half0),
     .write_replay_rewind  (write_replay_rewind),
     .write_cancel         (write_cancel),
     .write_release        (write_release),

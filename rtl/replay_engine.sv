@@ -44,6 +44,11 @@ module replay_engine
   output logic [SEQ_BITS-1:0]  replay_seq,
   output logic [DESC_BITS-1:0] replay_desc,
 
+  // descriptor of the half replayed in the next cycle, corrected for half 1 only
+  output logic [DESC_BITS-1:0] replay_desc_next,
+  // a correction of this flit touches half 0's run descriptor (F+3)
+  output logic                 fec_desc_touched,
+
   // cycle F+4, from F+4 logic, not registered
   output logic [1:0]           fec_recheck_ok
 );
@@ -259,6 +264,32 @@ module replay_engine
         | ({8{fec_code_half_byte_hot[lane % 3][64 + lane]}} & odd_magnitude[lane % 3]);
     end
   end
+
+  // Half 1's corrections are known a cycle before its load, so its descriptor is corrected
+  // and decoded ahead. Half 0 loads in the locator's own cycle and takes its descriptor as
+  // received, which is why a correction there makes the flit ask for a retry.
+  logic            apply_next;
+  logic [2:0][7:0] next_magnitude;
+  logic [15:0]     next_desc_mask;
+
+  assign apply_next = half_index_delay[3] & correct_d1;
+
+  always_comb begin
+    for (int code = 0; code < 3; code++) begin
+      next_magnitude[code] = {8{apply_next & fec_code_beat_hot[code][2]}} & fec_code_magnitude[code];
+    end
+  end
+
+  assign next_desc_mask[7:0] = ({8{fec_code_half_byte_hot[2][2]}} & next_magnitude[2])
+                             | ({8{fec_code_half_byte_hot[1][2]}} & next_magnitude[1]);
+  assign next_desc_mask[15:8] = ({8{fec_code_half_byte_hot[0][3]}} & next_magnitude[0])
+                              | ({8{fec_code_half_byte_hot[2][3]}} & next_magnitude[2]);
+  assign replay_desc_next = even_beat[31:16] ^ next_desc_mask;
+
+  assign fec_desc_touched = (fec_code_beat_hot[2][0] & fec_code_half_byte_hot[2][2] & (|fec_code_magnitude[2]))
+                          | (fec_code_beat_hot[1][0] & fec_code_half_byte_hot[1][2] & (|fec_code_magnitude[1]))
+                          | (fec_code_beat_hot[0][0] & fec_code_half_byte_hot[0][3] & (|fec_code_magnitude[0]))
+                          | (fec_code_beat_hot[2][0] & fec_code_half_byte_hot[2][3] & (|fec_code_magnitude[2]));
 
   assign replay_beat_even = even_beat ^ even_mask;
   assign replay_beat_odd = odd_beat ^ odd_mask;

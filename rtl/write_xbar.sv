@@ -20,10 +20,10 @@ module write_xbar
   input  logic [BEAT_BITS-1:0]                 live_beat_odd,
   input  logic [BEAT_BITS-1:0]                 replay_beat_even,
   input  logic [BEAT_BITS-1:0]                 replay_beat_odd,
+  input  logic [DESC_BITS-1:0]                 replay_desc_next,
 
   input  logic                                 write_live_load,
   input  logic                                 write_replay_load,
-  input  logic                                 write_replay_half0,
   input  logic                                 write_replay_rewind,
   input  logic                                 write_cancel,
   input  logic                                 write_release,
@@ -167,7 +167,7 @@ module write_xbar
   assign source_odd = write_live_load ? live_beat_odd : replay_beat_odd;
   assign source_slot = {source_odd, source_even};
 
-  // The live descriptor is decoded in the cycle of its beat, one cycle ahead of the load.
+  // Both descriptors are decoded one cycle ahead of the load.
   runs_t live_runs;
   runs_t replay_runs;
   runs_t runs;
@@ -176,9 +176,9 @@ module write_xbar
     if (live_desc_early_valid) begin
       live_runs <= decode_runs(live_desc_early);
     end
+    replay_runs <= decode_runs(replay_desc_next);
   end
 
-  assign replay_runs = decode_runs(replay_beat_even[31:16]);
   // Live and replay loads never meet, so the runs take the replay load as their select and
   // stay off the live load's fan-out to the lanes.
   assign runs = write_replay_load ? replay_runs : live_runs;
@@ -361,17 +361,13 @@ module write_xbar
   assign write_count = decide ? held_b_count : load_a_count;
   assign write_hits = lane_hits(pointer_bank(write_start), write_count);
 
-  // A reissued half 0 writes only when the cancel comes, in the same cycle.
+  // A reissued half 0 writes only when the cancel comes, in the same cycle. The read
+  // scheduler still counts its banks as written.
   assign write_spare = write_replay_rewind && !write_cancel;
-
-  // The read scheduler sees every bank busy behind a replayed half 0, whose lanes follow
-  // the locator's correction of its descriptor and come too late for the grant.
-  logic [NUM_BANKS-1:0] bank_hit;
 
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      bank_hit[bank] = (load || release_now) && (|write_hits[bank]);
-      bank_we_next[bank] = bank_hit[bank] || write_replay_half0;
+      bank_we_next[bank] = (load || release_now) && (|write_hits[bank]);
     end
   end
 
@@ -379,7 +375,7 @@ module write_xbar
     if (!rst_n) begin
       bank_we <= '0;
     end else begin
-      bank_we <= bank_hit & {NUM_BANKS{!write_spare}};
+      bank_we <= bank_we_next & {NUM_BANKS{!write_spare}};
     end
   end
 
@@ -483,6 +479,6 @@ module write_xbar
   assert property (@(posedge clk) disable iff (!rst_n) !(decide && b_pending));
   assert property (@(posedge clk) disable iff (!rst_n) write_cancel |-> !release_now);
   assert property (@(posedge clk) disable iff (!rst_n) write_cancel |-> write_replay_rewind);
-  assert property (@(posedge clk) disable iff (!rst_n) write_replay_rewind |-> write_replay_load && write_replay_half0);
+  assert property (@(posedge clk) disable iff (!rst_n) write_replay_rewind |-> write_replay_load);
 
 endmodule
