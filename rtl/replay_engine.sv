@@ -4,8 +4,8 @@
 // reaches L+5 in the cycle of its flit's fec_valid (F+3) and half 1 two
 // cycles later, and that fixed spacing is how a replayed half finds its
 // locator result. A corrected half's CRC is checked from its saved live
-// remainder and the error bytes alone: the error CRCs are registered in F+3
-// and folded into the remainders in F+4.
+// remainder and the error bytes alone, in F+3, and the result is registered
+// for the flit decision in F+4.
 module replay_engine
   import flitrx_pkg::*;
 (
@@ -49,7 +49,7 @@ module replay_engine
   // a correction of this flit touches half 0's run descriptor (F+3)
   output logic                 fec_desc_touched,
 
-  // cycle F+4, from F+4 logic, not registered
+  // corrected-half checks, registered at the end of F+3
   output logic [1:0]           fec_recheck_ok
 );
 
@@ -139,7 +139,6 @@ module replay_engine
   logic [1:0]           saved_failed;
   logic [1:0][15:0]     corrected_remainder;
   logic [2:0][15:0]     code_error_crc;
-  logic [2:0][15:0]     code_error_crc_q;
   logic                 recheck_clk;
   logic                 flit_failed;
   logic                 correct_now;
@@ -304,10 +303,22 @@ module replay_engine
     end
   end
 
-  // corrected-half check: error CRCs in F+3, folded into the remainders in F+4
+  // corrected-half check: error CRCs folded into the remainders in F+3, result registered
   always_comb begin
     for (int code = 0; code < 3; code++) begin
       code_error_crc[code] = error_crc(byte_weight(fec_code_half_byte_hot[code]), fec_code_magnitude[code]);
+    end
+  end
+
+  always_comb begin
+    corrected_remainder = saved_remainder;
+    for (int code = 0; code < 3; code++) begin
+      if (fec_code_beat_hot[code][1:0] != 2'b00) begin
+        corrected_remainder[0] = corrected_remainder[0] ^ code_error_crc[code];
+      end
+      if (fec_code_beat_hot[code][3:2] != 2'b00) begin
+        corrected_remainder[1] = corrected_remainder[1] ^ code_error_crc[code];
+      end
     end
   end
 
@@ -319,22 +330,8 @@ module replay_engine
   );
 
   always_ff @(posedge recheck_clk) begin
-    code_error_crc_q <= code_error_crc;
+    fec_recheck_ok[0] <= corrected_remainder[0] == 16'd0;
+    fec_recheck_ok[1] <= corrected_remainder[1] == 16'd0;
   end
-
-  always_comb begin
-    corrected_remainder = saved_remainder;
-    for (int code = 0; code < 3; code++) begin
-      if (fec_code_beat_hot[code][1:0] != 2'b00) begin
-        corrected_remainder[0] = corrected_remainder[0] ^ code_error_crc_q[code];
-      end
-      if (fec_code_beat_hot[code][3:2] != 2'b00) begin
-        corrected_remainder[1] = corrected_remainder[1] ^ code_error_crc_q[code];
-      end
-    end
-  end
-
-  assign fec_recheck_ok[0] = corrected_remainder[0] == 16'd0;
-  assign fec_recheck_ok[1] = corrected_remainder[1] == 16'd0;
 
 endmodule
