@@ -88,9 +88,10 @@ check-floorplan: $(RESULTS)/3_1_global.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(RESULTS)/check_floorplan.log 2>&1; status=$$?; \
 	  grep "^check_floorplan:" $(RESULTS)/check_floorplan.log; exit $$status
 
-# Timing report of a stage's database (default: placement)
+# Timing report of a stage's database as it stands (default: placement); it rebuilds nothing
 REPORT_DB ?= $(RESULTS)/3_place.odb
-report: $(REPORT_DB)
+report:
+	test -f $(REPORT_DB)
 	INPUT_DB=$(abspath $(REPORT_DB)) $(OPENROAD) flow/report.tcl > $(RESULTS)/report.log 2>&1 || { tail -20 $(RESULTS)/report.log; exit 1; }
 	grep -A40 "^failing groups" $(RESULTS)/report.log | head -40
 
