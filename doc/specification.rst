@@ -334,8 +334,7 @@ The locator's result comes too late in F+3 to steer the write crossbar, so
 a released half 0 whose half 1 failed (the cancel is then armed) is loaded
 into the write crossbar in F+3 at its checkpoint whatever the locator says.
 The cancel only enables the bank writes of that cycle, so without a cancel
-the load writes nothing. The read scheduler counts those banks as written
-either way, which costs reads only in the rare cycle of an armed cancel.
+the load writes nothing.
 
 Retry, discard and sequence numbers
 -----------------------------------
@@ -401,7 +400,11 @@ A write cycle writes ``n`` (1 to 4) consecutive slots at the channel's
 pointer. Slot lane ``j`` goes to bank ``(bank + j) mod NUM_BANKS``, at the
 pointer's row, or the next row where the lane wraps past the last bank. A
 write never meets another write, because one write cycle carries one
-channel. The write register holds the four lanes as they come, with a
+channel. The read scheduler learns each write cycle's banks in the cycle
+before it, from the pointers alone. It counts a cycle B as a write whether
+or not the half is released, and a reissued half 0 whether or not the
+cancel comes, so neither the CRC result nor the locator reaches its grant.
+A read lost this way is only late. The write register holds the four lanes as they come, with a
 one-hot lane select, a wrap flag for every bank and both rows, and the
 rotation to the banks lies between that register and the macros. This
 keeps the pointer arithmetic out of the 2,048 data bits and needs 608 flops

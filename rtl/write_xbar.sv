@@ -361,13 +361,17 @@ module write_xbar
   assign write_count = decide ? held_b_count : load_a_count;
   assign write_hits = lane_hits(pointer_bank(write_start), write_count);
 
-  // A reissued half 0 writes only when the cancel comes, in the same cycle. The read
-  // scheduler still counts its banks as written.
+  // A reissued half 0 writes only when the cancel comes, and cycle B only when the half is
+  // released, both in the same cycle. The read scheduler counts those banks as written
+  // either way, which keeps the CRC result and the locator off its grant.
   assign write_spare = write_replay_rewind && !write_cancel;
+
+  logic [NUM_BANKS-1:0] bank_hit;
 
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      bank_we_next[bank] = (load || release_now) && (|write_hits[bank]);
+      bank_hit[bank] = |write_hits[bank];
+      bank_we_next[bank] = (load || decide) && bank_hit[bank];
     end
   end
 
@@ -375,7 +379,7 @@ module write_xbar
     if (!rst_n) begin
       bank_we <= '0;
     end else begin
-      bank_we <= bank_we_next & {NUM_BANKS{!write_spare}};
+      bank_we <= bank_hit & {NUM_BANKS{(load && !write_spare) || release_now}};
     end
   end
 
