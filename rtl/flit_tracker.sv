@@ -390,7 +390,9 @@ module flit_tracker
 
   assign write_release = live_release || replay_release;
   assign write_release_replay = replay_release;
-  assign write_checkpoint = live_release && !live2_index;
+  // The checkpoint is taken for every half 0 on the live path, released or not. Only a
+  // released one can be cancelled, and the next half 0 comes after that flit's cancel.
+  assign write_checkpoint = live2_valid && live2_on_live && !live2_index;
   assign write_release_seq = expected;
 
   // ---------------------------------------------------------------------------------------

@@ -329,13 +329,13 @@ module write_xbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checkpoint_mask <= '0;
-    end else if (release_now && write_checkpoint) begin
+    end else if (decide && write_checkpoint) begin
       checkpoint_mask <= written_mask;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (release_now && write_checkpoint) begin
+    if (decide && write_checkpoint) begin
       checkpoint_ptr <= write_ptr;
     end
   end
