@@ -3,8 +3,15 @@
 // alpha^(lane div 3). A code's class moves by one every beat, so the
 // accumulators rotate one place per beat and end in code order after beat 3.
 // S1 is kept normalized to the current beat, which makes the output
-// alpha^-64 * S1. The logs of both syndromes are looked up here as one-hot
-// residues mod 17, 5 and 3 (255 = 17*5*3), so the locator starts from registers.
+// alpha^-64 * S1. The logs of both syndromes leave as one-hot residues mod 17,
+// 5 and 3 (255 = 17*5*3), so the locator starts from registers.
+//
+// We never look the logs up from the 8-bit value. The beat trees deliver every
+// syndrome as S = a*y + b over GF(16), with a and b read off in the basis
+// beta^i*y, beta^i (beta = alpha^17, y^16 = y+1). The residue mod 17 is then
+// set by which of the 17 lines b = r*a (or a = 0) holds S, which takes only
+// linear tests, and the residues mod 5 and 3 follow from the norm
+// S^17 = b^2 + ab + lambda*a^2 through a 4-bit table.
 module fec_syndrome
   import flitrx_pkg::*;
 (
@@ -82,28 +89,245 @@ module fec_syndrome
     return rows;
   endfunction
 
-  // one-hot residues {mod 17, mod 5, mod 3} of log(x) + offset
-  function automatic logic [255:0][24:0] residue_table(input int offset);
-    logic [255:0][24:0] table_value;
+  localparam logic [7:0] BETA = alpha_power(17);
+
+  // y with y^16 = y + 1, so that y^2 + y = lambda lies in GF(16)
+  function automatic logic [7:0] find_y();
     logic [7:0] power;
-    int         exponent;
-    table_value = '0;
-    power = 8'd1;
-    for (int log_value = 0; log_value < 255; log_value++) begin
-      exponent = (log_value + offset) % 255;
-      table_value[power][8 + exponent % 17] = 1'b1;
-      table_value[power][3 + exponent % 5] = 1'b1;
-      table_value[power][exponent % 3] = 1'b1;
-      power = gf_multiply(power, 8'h02);
+    for (int candidate = 2; candidate < 256; candidate++) begin
+      power = 8'(candidate);
+      for (int step = 0; step < 4; step++) begin
+        power = gf_multiply(power, power);
+      end
+      if (power == (8'(candidate) ^ 8'd1)) begin
+        return 8'(candidate);
+      end
     end
-    return table_value;
+    return 8'd0;
   endfunction
 
-  localparam logic [255:0][24:0] S0_RESIDUE = residue_table(0);
-  localparam logic [255:0][24:0] S1_RESIDUE = residue_table(64);
+  localparam logic [7:0] Y = find_y();
+  localparam logic [7:0] LAMBDA = gf_multiply(Y, Y) ^ Y;
 
-  localparam logic [2:0][7:0][BEAT_BITS-1:0] S0_ROWS = {s0_rows(2), s0_rows(1), s0_rows(0)};
-  localparam logic [2:0][7:0][BEAT_BITS-1:0] S1_ROWS = {s1_rows(2), s1_rows(1), s1_rows(0)};
+  // coordinates 0-3 are a (basis beta^i * y), 4-7 are b (basis beta^i)
+  function automatic logic [7:0][7:0] basis_table();
+    logic [7:0][7:0] basis;
+    logic [7:0] power;
+    power = 8'd1;
+    for (int index = 0; index < 4; index++) begin
+      basis[index] = gf_multiply(power, Y);
+      basis[4 + index] = power;
+      power = gf_multiply(power, BETA);
+    end
+    return basis;
+  endfunction
+
+  localparam logic [7:0][7:0] BASIS = basis_table();
+
+  function automatic logic [7:0] from_coordinates(input logic [7:0] coordinates);
+    logic [7:0] value;
+    value = '0;
+    for (int index = 0; index < 8; index++) begin
+      if (coordinates[index]) begin
+        value = value ^ BASIS[index];
+      end
+    end
+    return value;
+  endfunction
+
+  // row k: the bits of S whose XOR is coordinate k
+  function automatic logic [7:0][7:0] coordinate_rows();
+    logic [7:0][7:0] rows;
+    logic [7:0] value;
+    rows = '0;
+    for (int coordinates = 0; coordinates < 256; coordinates++) begin
+      value = from_coordinates(8'(coordinates));
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        if (value == (8'd1 << bit_index)) begin
+          for (int index = 0; index < 8; index++) begin
+            rows[index][bit_index] = coordinates[index];
+          end
+        end
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [7:0][7:0] COORDINATE_ROWS = coordinate_rows();
+
+  // GF(16) element in b coordinates (only valid for x in GF(16))
+  function automatic logic [3:0] subfield_coordinates(input logic [7:0] value);
+    logic [3:0] result;
+    for (int index = 0; index < 4; index++) begin
+      result[index] = ^(value & COORDINATE_ROWS[4 + index]);
+    end
+    return result;
+  endfunction
+
+  // the beat trees read off coordinates directly
+  function automatic logic [7:0][BEAT_BITS-1:0] coordinate_beat_rows(input logic [7:0][BEAT_BITS-1:0] rows);
+    logic [7:0][BEAT_BITS-1:0] result;
+    result = '0;
+    for (int index = 0; index < 8; index++) begin
+      for (int row = 0; row < 8; row++) begin
+        if (COORDINATE_ROWS[index][row]) begin
+          result[index] = result[index] ^ rows[row];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // line tests: functional k of b + r*a, as a mask over the coordinates
+  function automatic logic [15:0][3:0][7:0] line_rows();
+    logic [15:0][3:0][7:0] rows;
+    logic [7:0] ratio;
+    logic [7:0] power;
+    logic [3:0] product;
+    rows = '0;
+    for (int r = 0; r < 16; r++) begin
+      ratio = 8'd0;
+      power = 8'd1;
+      for (int index = 0; index < 4; index++) begin
+        if (r[index]) begin
+          ratio = ratio ^ power;
+        end
+        power = gf_multiply(power, BETA);
+      end
+      power = 8'd1;
+      for (int index = 0; index < 4; index++) begin
+        product = subfield_coordinates(gf_multiply(ratio, power));
+        for (int k = 0; k < 4; k++) begin
+          rows[r][k][index] = product[k];
+        end
+        power = gf_multiply(power, BETA);
+      end
+      for (int k = 0; k < 4; k++) begin
+        rows[r][k][4 + k] = 1'b1;
+      end
+    end
+    return rows;
+  endfunction
+
+  // log(y + r) mod 17 for the line of ratio r
+  function automatic logic [15:0][4:0] line_residues();
+    logic [15:0][4:0] residues;
+    logic [7:0] ratio;
+    logic [7:0] power;
+    logic [7:0] target;
+    for (int r = 0; r < 16; r++) begin
+      ratio = 8'd0;
+      power = 8'd1;
+      for (int index = 0; index < 4; index++) begin
+        if (r[index]) begin
+          ratio = ratio ^ power;
+        end
+        power = gf_multiply(power, BETA);
+      end
+      target = Y ^ ratio;
+      power = 8'd1;
+      residues[r] = '0;
+      for (int exponent = 0; exponent < 255; exponent++) begin
+        if (power == target) begin
+          residues[r] = 5'(exponent % 17);
+        end
+        power = gf_multiply(power, 8'h02);
+      end
+    end
+    return residues;
+  endfunction
+
+  localparam logic [15:0][3:0][7:0] LINE_ROWS = line_rows();
+  localparam logic [15:0][4:0] LINE_RESIDUE = line_residues();
+
+  // norm b^2 + ab + lambda*a^2, products of the GF(16) basis
+  function automatic logic [3:0][3:0][3:0] product_table();
+    logic [3:0][3:0][3:0] products;
+    logic [7:0] left;
+    logic [7:0] right;
+    left = 8'd1;
+    for (int i = 0; i < 4; i++) begin
+      right = 8'd1;
+      for (int j = 0; j < 4; j++) begin
+        products[i][j] = subfield_coordinates(gf_multiply(left, right));
+        right = gf_multiply(right, BETA);
+      end
+      left = gf_multiply(left, BETA);
+    end
+    return products;
+  endfunction
+
+  function automatic logic [3:0][3:0] square_table(input logic [7:0] factor);
+    logic [3:0][3:0] squares;
+    logic [7:0] power;
+    power = 8'd1;
+    for (int i = 0; i < 4; i++) begin
+      squares[i] = subfield_coordinates(gf_multiply(factor, gf_multiply(power, power)));
+      power = gf_multiply(power, BETA);
+    end
+    return squares;
+  endfunction
+
+  localparam logic [3:0][3:0][3:0] PRODUCT = product_table();
+  localparam logic [3:0][3:0] B_SQUARE = square_table(8'd1);
+  localparam logic [3:0][3:0] A_SQUARE = square_table(LAMBDA);
+
+  function automatic logic [3:0] norm(input logic [7:0] coordinates);
+    logic [3:0] result;
+    result = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        result = result ^ ({4{coordinates[i] & coordinates[4 + j]}} & PRODUCT[i][j]);
+      end
+      result = result ^ ({4{coordinates[4 + i]}} & B_SQUARE[i]);
+      result = result ^ ({4{coordinates[i]}} & A_SQUARE[i]);
+    end
+    return result;
+  endfunction
+
+  // log over beta of a norm, which equals log(S) mod 15
+  function automatic logic [15:0][3:0] norm_log_table();
+    logic [15:0][3:0] logs;
+    logic [7:0] power;
+    logs = '0;
+    power = 8'd1;
+    for (int exponent = 0; exponent < 15; exponent++) begin
+      logs[subfield_coordinates(power)] = 4'(exponent);
+      power = gf_multiply(power, BETA);
+    end
+    return logs;
+  endfunction
+
+  localparam logic [15:0][3:0] NORM_LOG = norm_log_table();
+
+  // one-hot {mod 17, mod 5, mod 3} of log(S) + offset, all zero for S = 0
+  function automatic logic [24:0] residues(input logic [7:0] coordinates, input int offset);
+    logic [24:0] result;
+    logic        a_zero;
+    logic        b_zero;
+    logic [3:0]  norm_value;
+    result = '0;
+    a_zero = coordinates[3:0] == 4'd0;
+    b_zero = coordinates[7:4] == 4'd0;
+    for (int r = 0; r < 16; r++) begin
+      result[8 + (int'(LINE_RESIDUE[r]) + offset) % 17] = !a_zero && !(^(LINE_ROWS[r][0] & coordinates))
+                                                    && !(^(LINE_ROWS[r][1] & coordinates))
+                                                    && !(^(LINE_ROWS[r][2] & coordinates))
+                                                    && !(^(LINE_ROWS[r][3] & coordinates));
+    end
+    result[8 + offset % 17] = a_zero && !b_zero;
+    norm_value = norm(coordinates);
+    for (int value = 1; value < 16; value++) begin
+      result[3 + (int'(NORM_LOG[value]) + offset) % 5] |= norm_value == 4'(value);
+      result[(int'(NORM_LOG[value]) + offset) % 3] |= norm_value == 4'(value);
+    end
+    return result;
+  endfunction
+
+  localparam logic [2:0][7:0][BEAT_BITS-1:0] S0_COORDINATE_ROWS = {
+    coordinate_beat_rows(s0_rows(2)), coordinate_beat_rows(s0_rows(1)), coordinate_beat_rows(s0_rows(0))};
+  localparam logic [2:0][7:0][BEAT_BITS-1:0] S1_COORDINATE_ROWS = {
+    coordinate_beat_rows(s1_rows(2)), coordinate_beat_rows(s1_rows(1)), coordinate_beat_rows(s1_rows(0))};
 
   // From one beat to the next a code's first index moves on by 22 when it
   // sat in class 2 and by 21 otherwise
@@ -114,16 +338,19 @@ module fec_syndrome
   logic [2:0][7:0] class_s1;
   logic [2:0][7:0] rotated_s0;
   logic [2:0][7:0] rotated_s1;
+  logic [2:0][7:0] sum_s0;
+  logic [2:0][7:0] sum_s1;
   logic [2:0][7:0] next_s0;
   logic [2:0][7:0] next_s1;
+  logic            first_beat;
   logic            syndrome_clk;
 
-  // per-class reduction
+  // per-class reduction, in coordinates
   always_comb begin
     for (int lane_class = 0; lane_class < 3; lane_class++) begin
-      for (int row = 0; row < 8; row++) begin
-        class_s0[lane_class][row] = ^(beat_data & S0_ROWS[lane_class][row]);
-        class_s1[lane_class][row] = ^(beat_data & S1_ROWS[lane_class][row]);
+      for (int index = 0; index < 8; index++) begin
+        class_s0[lane_class][index] = ^(beat_data & S0_COORDINATE_ROWS[lane_class][index]);
+        class_s1[lane_class][index] = ^(beat_data & S1_COORDINATE_ROWS[lane_class][index]);
       end
     end
   end
@@ -138,6 +365,27 @@ module fec_syndrome
     rotated_s1[2] = gf_multiply(syndrome_s1_scaled[0], ALPHA_MINUS_22);
   end
 
+  // The residues and zero flags take the sum without looking at beat_index.
+  // They are only read after beat 3, which always follows beats 0 to 2 of the
+  // same flit, and this keeps beat_index out of the deepest cone.
+  always_comb begin
+    for (int code = 0; code < 3; code++) begin
+      for (int index = 0; index < 8; index++) begin
+        sum_s0[code][index] = class_s0[code][index] ^ (^(rotated_s0[code] & COORDINATE_ROWS[index]));
+        sum_s1[code][index] = class_s1[code][index] ^ (^(rotated_s1[code] & COORDINATE_ROWS[index]));
+      end
+    end
+  end
+
+  assign first_beat = beat_index == 2'd0;
+
+  always_comb begin
+    for (int code = 0; code < 3; code++) begin
+      next_s0[code] = from_coordinates(class_s0[code]) ^ (rotated_s0[code] & {8{~first_beat}});
+      next_s1[code] = from_coordinates(class_s1[code]) ^ (rotated_s1[code] & {8{~first_beat}});
+    end
+  end
+
   clock_gate u_syndrome_gate (
     .clk        (clk),
     .enable     (beat_valid),
@@ -145,22 +393,15 @@ module fec_syndrome
     .gated_clk  (syndrome_clk)
   );
 
-  always_comb begin
-    for (int code = 0; code < 3; code++) begin
-      next_s0[code] = (beat_index == 2'd0) ? class_s0[code] : rotated_s0[code] ^ class_s0[code];
-      next_s1[code] = (beat_index == 2'd0) ? class_s1[code] : rotated_s1[code] ^ class_s1[code];
-    end
-  end
-
   always_ff @(posedge syndrome_clk) begin
     syndrome_s0 <= next_s0;
     syndrome_s1_scaled <= next_s1;
     syndrome_slot <= beat_slot;
     for (int code = 0; code < 3; code++) begin
-      syndrome_s0_zero[code] <= next_s0[code] == 8'd0;
-      syndrome_s1_zero[code] <= next_s1[code] == 8'd0;
-      syndrome_s0_residue[code] <= S0_RESIDUE[next_s0[code]];
-      syndrome_s1_residue[code] <= S1_RESIDUE[next_s1[code]];
+      syndrome_s0_zero[code] <= sum_s0[code] == 8'd0;
+      syndrome_s1_zero[code] <= sum_s1[code] == 8'd0;
+      syndrome_s0_residue[code] <= residues(sum_s0[code], 0);
+      syndrome_s1_residue[code] <= residues(sum_s1[code], 64);
     end
   end
 
