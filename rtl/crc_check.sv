@@ -1,6 +1,6 @@
 // Live CRC-16 of each half. Stage 1 reduces the beat in the input register to
 // its own 16-bit contribution, computed as if it were the half's odd beat
-// (bytes 4 to 11 are zeroed when the beat is even). In the next cycle the even
+// (bytes 4 to 11 count only when the beat is odd). In the next cycle the even
 // beat's contribution is moved up by x^512 and the received CRC field is
 // added, so stage 2 in L+2 only XORs two registers into the remainder.
 module crc_check
@@ -60,7 +60,8 @@ module crc_check
   // half bytes 4 to 11 are outside the CRC
   localparam logic [BEAT_BITS-1:0] UNCOVERED = {{(BEAT_BITS - 96){1'b0}}, {64{1'b1}}, 32'd0};
 
-  logic [BEAT_BITS-1:0] covered_data;
+  logic [15:0]          always_part;
+  logic [15:0]          odd_part;
   logic [15:0]          beat_crc;
   logic [15:0]          beat_crc_q;
   logic [15:0]          field_q;
@@ -68,13 +69,16 @@ module crc_check
   logic [15:0]          even_part_q;
 
   // stage 1
-  assign covered_data = beat_odd ? beat_data : (beat_data & ~UNCOVERED);
-
+  // Bytes 4 to 11 get their own trees and beat_odd gates only their sums, so
+  // the select, which fans out across the block, meets just the last XOR.
   always_comb begin
     for (int row = 0; row < 16; row++) begin
-      beat_crc[row] = ^(covered_data & BEAT_ROWS[row]);
+      always_part[row] = ^(beat_data & BEAT_ROWS[row] & ~UNCOVERED);
+      odd_part[row] = ^(beat_data & BEAT_ROWS[row] & UNCOVERED);
     end
   end
+
+  assign beat_crc = always_part ^ ({16{beat_odd}} & odd_part);
 
   always_ff @(posedge clk) begin
     beat_crc_q <= beat_crc;
