@@ -4,7 +4,8 @@
 // rotation of each residue and every position q of the code is then matched
 // by one AND of three residue bits. The one-hot bytes and beats, the byte
 // index and the flags all come from OR trees over these matches, with no
-// carry chain anywhere.
+// carry chain anywhere. Results that fan out to more than one unit leave
+// from a register of their own for each consumer.
 module fec_locator (
   input  logic             clk,
   input  logic             rst_n,
@@ -36,7 +37,18 @@ module fec_locator (
   output logic [2:0][5:0]  fec_code_lane,
   output logic [2:0][3:0]  fec_code_beat_hot,
   output logic [2:0][127:0] fec_code_half_byte_hot,
-  output logic [2:0][7:0]  fec_code_magnitude
+  output logic [2:0][7:0]  fec_code_magnitude,
+
+  // fec_valid for the replay engine, and for the tracker its slot one-hot and
+  // the cancel condition (error, correctable, a correction in half 0)
+  output logic             fec_replay_valid,
+  output logic [15:0]      fec_flit_slot_hot,
+  output logic             fec_corrects_half0,
+
+  // per-code copies for the correction masks of the replayed beats
+  output logic [2:0][3:0]  fec_write_beat_hot,
+  output logic [2:0][127:0] fec_write_half_byte_hot,
+  output logic [2:0][7:0]  fec_write_magnitude
 );
 
   localparam int POSITIONS = 86;
@@ -62,6 +74,8 @@ module fec_locator (
   logic [2:0]                correct;
   logic [2:0]                uncorrectable;
   logic                      locator_clk;
+  logic                      write_clk;
+  logic                      replay_idle;
 
   // residues of log(S1/S0)
   always_comb begin
@@ -125,6 +139,18 @@ module fec_locator (
     end
   end
 
+  // The replay engine's copy is stored inverted, because synthesis merges
+  // two flops with the same input and reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_idle <= 1'b1;
+    end else begin
+      replay_idle <= ~syndrome_valid;
+    end
+  end
+
+  assign fec_replay_valid = ~replay_idle;
+
   clock_gate u_locator_gate (
     .clk        (clk),
     .enable     (syndrome_valid | ~rst_n),
@@ -139,11 +165,14 @@ module fec_locator (
       fec_touches_half <= 2'b00;
       fec_code_correct <= 3'b000;
       fec_code_uncorrectable <= 3'b000;
+      fec_corrects_half0 <= 1'b0;
     end else begin
       fec_error <= |correct;
       fec_uncorrectable <= |uncorrectable;
       fec_touches_half <= {|(beat_hot[0][3:2] | beat_hot[1][3:2] | beat_hot[2][3:2]),
                            |(beat_hot[0][1:0] | beat_hot[1][1:0] | beat_hot[2][1:0])};
+      fec_corrects_half0 <= |correct & ~|uncorrectable
+                            & |(beat_hot[0][1:0] | beat_hot[1][1:0] | beat_hot[2][1:0]);
       fec_code_correct <= correct;
       fec_code_uncorrectable <= uncorrectable;
     end
@@ -151,11 +180,38 @@ module fec_locator (
 
   always_ff @(posedge locator_clk) begin
     fec_flit_slot <= syndrome_slot;
+    fec_flit_slot_hot <= 16'd1 << syndrome_slot;
     fec_code_byte <= flit_byte;
     fec_code_beat_hot <= beat_hot;
     fec_code_half_byte_hot <= half_byte_hot;
     fec_code_magnitude <= syndrome_s0;
   end
+
+  // Each copy has its own gate, which also keeps synthesis from merging it
+  // with the registers above.
+  clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (syndrome_valid),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    fec_write_beat_hot <= beat_hot;
+    fec_write_half_byte_hot <= half_byte_hot;
+    fec_write_magnitude <= syndrome_s0;
+  end
+
+  // copies against their originals
+  assert property (@(posedge clk) disable iff (!rst_n) fec_replay_valid == fec_valid);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   fec_valid |-> fec_flit_slot_hot == 16'd1 << fec_flit_slot);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   fec_valid |-> fec_corrects_half0 == (fec_error && !fec_uncorrectable && fec_touches_half[0]));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   fec_valid |-> fec_write_beat_hot == fec_code_beat_hot
+                                 && fec_write_half_byte_hot == fec_code_half_byte_hot
+                                 && fec_write_magnitude == fec_code_magnitude);
 
   // fields of the registered byte
   always_comb begin

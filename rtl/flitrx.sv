@@ -173,7 +173,8 @@ module flitrx
   logic [2:0][127:0] fec_code_half_byte_hot;
   logic [2:0][7:0]   fec_code_magnitude;
 
-  // The per-code index, byte, beat and lane outputs are not used by the replay engine.
+  // The per-code index, byte, beat and lane outputs are not used by the replay engine. The copies
+  // for the replay engine, the correction masks and the tracker stay open until those units take them.
   fec_locator u_fec_locator (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
@@ -198,7 +199,13 @@ module flitrx
     .fec_code_lane          (),
     .fec_code_beat_hot      (fec_code_beat_hot),
     .fec_code_half_byte_hot (fec_code_half_byte_hot),
-    .fec_code_magnitude     (fec_code_magnitude)
+    .fec_code_magnitude     (fec_code_magnitude),
+    .fec_replay_valid       (),
+    .fec_flit_slot_hot      (),
+    .fec_corrects_half0     (),
+    .fec_write_beat_hot     (),
+    .fec_write_half_byte_hot (),
+    .fec_write_magnitude    ()
   );
 
   logic                 shadow_read_enable;
