@@ -67,8 +67,6 @@ module chan_out #(
   logic                        alloc_commit;
   logic [PORT_SLOTS-1:0]       alloc_keep;
 
-  assign place_free = ~&busy;
-
   always_comb begin
     for (int place = 0; place < 4; place++) begin
       status_match[place] = busy[place] & ~place_committed[place] & flit_status_valid & (place_seq[place] == flit_status_seq);
@@ -244,9 +242,19 @@ module chan_out #(
 
   assign busy_next = take ? {rest_busy[1], head_busy[1]} : {rest_busy[0], head_busy[0]};
 
+  // place_free (not all places busy) leaves from its own register, for the scheduler far away
+  logic [1:0] free_next;
+
+  always_comb begin
+    for (int leaves = 0; leaves < 2; leaves++) begin
+      free_next[leaves] = ~&{rest_busy[leaves], head_busy[leaves]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
+      place_free <= 1'b1;
       filled <= '0;
       place_seq <= '0;
       place_keep <= '0;
@@ -262,6 +270,7 @@ module chan_out #(
       status_cancel <= 1'b0;
     end else begin
       busy <= busy_next;
+      place_free <= take ? free_next[1] : free_next[0];
       filled <= filled_next;
       place_seq <= seq_next;
       place_keep <= keep_next;
