@@ -60,10 +60,10 @@ module chan_out #(
 
   // status sweep
   logic [3:0]                  status_match;
-  logic [3:0]                  withdraw;
+  (* keep *) logic [3:0]       withdraw;
   logic [3:0]                  commit_now;
   logic                        alloc_match;
-  logic                        alloc_take;
+  (* keep *) logic             alloc_take;
   logic                        alloc_commit;
   logic [PORT_SLOTS-1:0]       alloc_keep;
 
@@ -139,23 +139,24 @@ module chan_out #(
   end
 
   // The ready input arrives late in the cycle, so every next state is prepared twice, for a
-  // head that stays and for one that leaves, and ready only picks one of the two.
-  logic       take;
+  // head that stays and for one that leaves, and ready only picks one of the two. The kept
+  // nets hold that form through synthesis.
+  (* keep *) logic take;
   logic       vacate_early;
-  logic       wait_fill;
+  (* keep *) logic wait_fill;
 
   assign take = out_valid & ready;
   assign vacate_early = ~busy[0] | withdraw[0];
   assign wait_fill = busy[0] & ~filled[0] & ~withdraw[0];
 
-  logic [1:0]                  head_busy;
-  logic [1:0]                  head_filled;
-  logic [1:0][9:0]             head_seq;
-  logic [1:0][PORT_SLOTS-1:0]  head_keep;
-  logic [1:0]                  head_committed;
-  logic [1:0][3:1]             rest_busy;
-  logic [1:0][1:0]             flight_target;
-  logic [1:0][1:0]             arrive_target;
+  (* keep *) logic [1:0]                 head_busy;
+  (* keep *) logic [1:0]                 head_filled;
+  (* keep *) logic [1:0][9:0]            head_seq;
+  (* keep *) logic [1:0][PORT_SLOTS-1:0] head_keep;
+  (* keep *) logic [1:0]                 head_committed;
+  (* keep *) logic [1:0][3:1]            rest_busy;
+  (* keep *) logic [1:0][1:0]            flight_target;
+  (* keep *) logic [1:0][1:0]            arrive_target;
 
   always_comb begin
     for (int leaves = 0; leaves < 2; leaves++) begin
@@ -243,7 +244,7 @@ module chan_out #(
   assign busy_next = take ? {rest_busy[1], head_busy[1]} : {rest_busy[0], head_busy[0]};
 
   // place_free (not all places busy) leaves from its own register, for the scheduler far away
-  logic [1:0] free_next;
+  (* keep *) logic [1:0] free_next;
 
   always_comb begin
     for (int leaves = 0; leaves < 2; leaves++) begin
@@ -289,10 +290,20 @@ module chan_out #(
 
   // Place data. The data inputs never depend on ready or on the allocation, only the gate
   // enables do. A place that is free or still waiting may load data that is never used.
+  // fill_pick copies busy for the data selects of places 1 to 3, so that their wide fanout
+  // stays off the control logic. It has no reset, which also keeps synthesis from merging it
+  // with busy: nothing loads place data in the first cycle out of reset.
+  logic [3:1] fill_pick;
+
+  always_ff @(posedge clk) begin
+    fill_pick <= busy_next[3:1];
+  end
+
   logic [DATA_BITS-1:0] data_next [4];
   logic [3:0]           data_load;
-  logic [3:1]           head_from;
-  logic                 head_from_fill;
+  (* keep *) logic [3:1] head_from;
+  (* keep *) logic       head_from_fill;
+  (* keep *) logic       head_from_forward;
 
   always_comb begin
     head_from_fill = wait_fill;
@@ -306,7 +317,8 @@ module chan_out #(
         end
       end
     end
-    data_next[0] = (wait_fill | any_survivor) ? '0 : forward_data;
+    head_from_forward = ~wait_fill & ~any_survivor;
+    data_next[0] = head_from_forward ? forward_data : '0;
     if (head_from_fill) begin
       data_next[0] = data_next[0] | fill_data;
     end
@@ -317,7 +329,7 @@ module chan_out #(
     end
     data_load[0] = ~(out_valid & ~ready & ~withdraw[0]);
     for (int place = 1; place < 4; place++) begin
-      data_next[place] = busy[place] ? fill_data : forward_data;
+      data_next[place] = fill_pick[place] ? fill_data : forward_data;
       data_load[place] = arrive_at[place] | (alloc_valid & alloc_forward & free_pick[place]);
     end
   end

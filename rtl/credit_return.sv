@@ -30,7 +30,7 @@ module credit_return #(
   // read side (index 0 io, 1 cache, 2 mem)
   input  logic [2:0][2:0]               grant_count,
   input  logic [2:0][2:0]               forward_count,
-  output logic [2:0][3:0]               desc_left,
+  output logic [2:0][3:0]               desc_left,        // bit s: more than s slots left
   output logic [2:0][9:0]               desc_seq,
   output logic [2:0]                    desc_committed,
 
@@ -259,7 +259,8 @@ module credit_return #(
     logic       move_choice [2][5];
     logic [3:0] read_left_next;
     logic [3:0] read_hold_next;
-    logic       read_move;
+    logic [3:0] read_more_next;
+    (* keep *) logic read_move;
 
     assign read_is_tail = read_index == tail;
     assign read_append = appends & read_is_tail;
@@ -313,18 +314,39 @@ module credit_return #(
       end
     end
 
+    // The late selects are kept as nets of their own, so that synthesis leaves them in the
+    // last gates before the registers instead of folding them into the early logic.
+    (* keep *) logic       pick;
+    (* keep *) logic [4:0] count_is;
+    (* keep *) logic [4:0][3:0] left_at;
+    (* keep *) logic [4:0][3:0] hold_at;
+    (* keep *) logic [4:0][3:0] more_at;
+    (* keep *) logic [4:0] move_at;
+
+    assign pick = piece_commit;
+
     always_comb begin
-      logic pick;
-      pick = piece_commit;
-      read_left_next = left_choice[pick][0];
-      read_hold_next = hold_choice[pick][0];
-      read_move = move_choice[pick][0];
-      for (int count = 1; count < 5; count++) begin
-        if (grant_count[channel] == 3'(count)) begin
-          read_left_next = left_choice[pick][count];
-          read_hold_next = hold_choice[pick][count];
-          read_move = move_choice[pick][count];
+      for (int count = 0; count < 5; count++) begin
+        count_is[count] = grant_count[channel] == 3'(count);
+        left_at[count] = (drop_read | ~rst_n) ? 4'd0 : left_choice[pick][count];
+        hold_at[count] = (drop_read | ~rst_n) ? 4'd0 : hold_choice[pick][count];
+        move_at[count] = ~drop_read & rst_n & move_choice[pick][count];
+        for (int slot = 0; slot < 4; slot++) begin
+          more_at[count][slot] = left_at[count] > 4'(slot);
         end
+      end
+    end
+
+    always_comb begin
+      read_left_next = '0;
+      read_hold_next = '0;
+      read_more_next = '0;
+      read_move = 1'b0;
+      for (int count = 0; count < 5; count++) begin
+        read_left_next = read_left_next | (left_at[count] & {4{count_is[count]}});
+        read_hold_next = read_hold_next | (hold_at[count] & {4{count_is[count]}});
+        read_more_next = read_more_next | (more_at[count] & {4{count_is[count]}});
+        read_move = read_move | (move_at[count] & count_is[count]);
       end
     end
 
@@ -359,38 +381,51 @@ module credit_return #(
     assign committed_at_prev = entry_committed[prev_index] | commit_prev;
 
     // A drop of the entry being read leaves the read position on the new tail, whose number
-    // is prev_seq, as the tail register takes it.
-    always_ff @(posedge clk) begin
+    // is prev_seq, as the tail register takes it. Reset and drop are folded into both
+    // candidates, so read_move picks last.
+    logic [5:0] index_stay;
+    logic [5:0] index_move;
+    logic [5:0] next_stay;
+    logic [5:0] next_move;
+    logic [9:0] seq_stay;
+    logic [9:0] seq_move;
+    logic       committed_stay;
+    logic       committed_move;
+    logic [3:0] read_more;
+
+    always_comb begin
+      index_stay = read_index;
+      index_move = next_index;
+      next_stay = next_index;
+      next_move = next_index + 6'd1;
+      seq_stay = seq_at_read;
+      seq_move = seq_at_next;
+      committed_stay = committed_at_read;
+      committed_move = committed_at_next;
       if (!rst_n) begin
-        read_index <= 6'd63;
-        next_index <= 6'd0;
-        read_left <= 4'd0;
-        read_hold <= 4'd0;
-        read_seq <= '0;
-        read_committed <= 1'b0;
+        index_stay = 6'd63;
+        next_stay = 6'd0;
+        seq_stay = '0;
+        committed_stay = 1'b0;
       end else if (drop_read) begin
-        read_index <= prev_index;
-        next_index <= tail;
-        read_left <= 4'd0;
-        read_hold <= 4'd0;
-        read_seq <= prev_seq;
-        read_committed <= committed_at_prev;
-      end else begin
-        if (read_move) begin
-          read_index <= next_index;
-          next_index <= next_index + 6'd1;
-          read_seq <= seq_at_next;
-          read_committed <= committed_at_next;
-        end else begin
-          read_seq <= seq_at_read;
-          read_committed <= committed_at_read;
-        end
-        read_left <= read_left_next;
-        read_hold <= read_hold_next;
+        index_stay = prev_index;
+        next_stay = tail;
+        seq_stay = prev_seq;
+        committed_stay = committed_at_prev;
       end
     end
 
-    assign desc_left[channel] = read_left;
+    always_ff @(posedge clk) begin
+      read_index <= read_move ? index_move : index_stay;
+      next_index <= read_move ? next_move : next_stay;
+      read_seq <= read_move ? seq_move : seq_stay;
+      read_committed <= read_move ? committed_move : committed_stay;
+      read_left <= read_left_next;
+      read_hold <= read_hold_next;
+      read_more <= read_more_next;
+    end
+
+    assign desc_left[channel] = read_more;
     assign desc_seq[channel] = read_seq;
     assign desc_committed[channel] = (read_committed & ~empty) | (read_hold != 4'd0);
 

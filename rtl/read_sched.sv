@@ -28,7 +28,7 @@ module read_sched #(
   input  logic [2:0]                    rewind_mask,
   input  logic [2:0][11:0]              rewind_ptr,
 
-  // current read flit of each channel, from credit_return
+  // current read flit of each channel, from credit_return (desc_left bit s: more than s slots)
   input  logic [2:0][3:0]               desc_left,
   input  logic [2:0][9:0]               desc_seq,
   input  logic [2:0]                    desc_committed,
@@ -85,10 +85,11 @@ module read_sched #(
   logic [2:0][3:0]      write_conflict;
   logic [2:0]           rotation;
 
-  // slot j of each channel, and the row that each bank would be read at
+  // slot j of each channel, and the row that each bank would be read at. Nets marked keep
+  // stay in the netlist, so synthesis keeps the grant logic in the shallow form written here.
   logic [NB-1:0]        slot_hot [3][4];
   logic [7:0]           bank_row [3][NB];
-  logic [2:0][3:0]      base;
+  (* keep *) logic [2:0][3:0] base;
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
@@ -107,7 +108,7 @@ module read_sched #(
       logic run;
       run = place_free[channel];
       for (int slot = 0; slot < 4; slot++) begin
-        run = run & (slot < port_slots(channel)) & (desc_left[channel] > 4'(slot)) & ~write_conflict[channel][slot];
+        run = run & (slot < port_slots(channel)) & desc_left[channel][slot] & ~write_conflict[channel][slot];
         base[channel][slot] = run;
       end
     end
@@ -131,9 +132,9 @@ module read_sched #(
   // One grant chain per rotation, selected by the rotation register. A channel loses a bank
   // to every channel ahead of it that asks for the bank, granted or not, so each channel's
   // banks depend on the requests alone. Only the lane count runs down the chain.
-  logic [2:0][3:0]  chain_grant [3];
+  (* keep *) logic [2:0][3:0] chain_grant [3];
   logic [2:0][3:0]  chain_first [3];
-  logic [2:0][3:0]  grant;
+  (* keep *) logic [2:0][3:0] grant;
   logic [2:0][3:0]  first_lane;
 
   always_comb begin
@@ -282,11 +283,11 @@ module read_sched #(
   logic [2:0]      forward;
   logic [2:0][2:0] forward_slots;
   logic [2:0][2:0] advance;
-  logic [2:0][4:1] advance_by;
+  (* keep *) logic [2:0][4:1] advance_by;
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      forward[channel] = piece_valid & (piece_channel == 2'(channel + 1)) & piece_run_start & (piece_ptr == {ptr_row[channel], ptr_bank[channel]}) & (desc_left[channel] == 4'd0) & place_free[channel];
+      forward[channel] = piece_valid & (piece_channel == 2'(channel + 1)) & piece_run_start & (piece_ptr == {ptr_row[channel], ptr_bank[channel]}) & ~desc_left[channel][0] & place_free[channel];
       forward_slots[channel] = (piece_count > 3'(port_slots(channel))) ? 3'(port_slots(channel)) : piece_count;
       forward_count[channel] = forward[channel] ? forward_slots[channel] : 3'd0;
       grant_count[channel] = {grant[channel][3], grant[channel][1] & ~grant[channel][3], (grant[channel][0] & ~grant[channel][1]) | (grant[channel][2] & ~grant[channel][3])};
