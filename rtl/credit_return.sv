@@ -260,7 +260,6 @@ module credit_return #(
     logic [3:0] read_left_next;
     logic [3:0] read_hold_next;
     logic [3:0] read_more_next;
-    (* keep *) logic read_move;
 
     assign read_is_tail = read_index == tail;
     assign read_append = appends & read_is_tail;
@@ -315,40 +314,48 @@ module credit_return #(
     end
 
     // The late selects are kept as nets of their own, so that synthesis leaves them in the
-    // last gates before the registers instead of folding them into the early logic.
+    // last gates before the registers instead of folding them into the early logic. The
+    // grant count's low bit arrives last and picks between an odd and an even candidate.
     (* keep *) logic       pick;
-    (* keep *) logic [4:0] count_is;
     (* keep *) logic [4:0][3:0] left_at;
     (* keep *) logic [4:0][3:0] hold_at;
     (* keep *) logic [4:0][3:0] more_at;
     (* keep *) logic [4:0] move_at;
+    (* keep *) logic [1:0][3:0] left_half;
+    (* keep *) logic [1:0][3:0] hold_half;
+    (* keep *) logic [1:0][3:0] more_half;
+    (* keep *) logic [1:0] move_half;
+    logic [2:0] count;
 
     assign pick = piece_commit;
+    assign count = grant_count[channel];
 
     always_comb begin
-      for (int count = 0; count < 5; count++) begin
-        count_is[count] = grant_count[channel] == 3'(count);
-        left_at[count] = (drop_read | ~rst_n) ? 4'd0 : left_choice[pick][count];
-        hold_at[count] = (drop_read | ~rst_n) ? 4'd0 : hold_choice[pick][count];
-        move_at[count] = ~drop_read & rst_n & move_choice[pick][count];
+      for (int slots = 0; slots < 5; slots++) begin
+        left_at[slots] = (drop_read | ~rst_n) ? 4'd0 : left_choice[pick][slots];
+        hold_at[slots] = (drop_read | ~rst_n) ? 4'd0 : hold_choice[pick][slots];
+        move_at[slots] = ~drop_read & rst_n & move_choice[pick][slots];
         for (int slot = 0; slot < 4; slot++) begin
-          more_at[count][slot] = left_at[count] > 4'(slot);
+          more_at[slots][slot] = left_at[slots] > 4'(slot);
         end
       end
     end
 
+    // counts 1 and 3, then 0, 2 and 4
     always_comb begin
-      read_left_next = '0;
-      read_hold_next = '0;
-      read_more_next = '0;
-      read_move = 1'b0;
-      for (int count = 0; count < 5; count++) begin
-        read_left_next = read_left_next | (left_at[count] & {4{count_is[count]}});
-        read_hold_next = read_hold_next | (hold_at[count] & {4{count_is[count]}});
-        read_more_next = read_more_next | (more_at[count] & {4{count_is[count]}});
-        read_move = read_move | (move_at[count] & count_is[count]);
-      end
+      left_half[1] = count[1] ? left_at[3] : left_at[1];
+      hold_half[1] = count[1] ? hold_at[3] : hold_at[1];
+      more_half[1] = count[1] ? more_at[3] : more_at[1];
+      move_half[1] = count[1] ? move_at[3] : move_at[1];
+      left_half[0] = count[2] ? left_at[4] : (count[1] ? left_at[2] : left_at[0]);
+      hold_half[0] = count[2] ? hold_at[4] : (count[1] ? hold_at[2] : hold_at[0]);
+      more_half[0] = count[2] ? more_at[4] : (count[1] ? more_at[2] : more_at[0]);
+      move_half[0] = count[2] ? move_at[4] : (count[1] ? move_at[2] : move_at[0]);
     end
+
+    assign read_left_next = count[0] ? left_half[1] : left_half[0];
+    assign read_hold_next = count[0] ? hold_half[1] : hold_half[0];
+    assign read_more_next = count[0] ? more_half[1] : more_half[0];
 
     // Sequence number and committed flag of the entry being read, kept in registers so that
     // the scheduler does not wait for a 64-way read of the array. Each follows the array's
@@ -381,8 +388,8 @@ module credit_return #(
     assign committed_at_prev = entry_committed[prev_index] | commit_prev;
 
     // A drop of the entry being read leaves the read position on the new tail, whose number
-    // is prev_seq, as the tail register takes it. Reset and drop are folded into both
-    // candidates, so read_move picks last.
+    // is prev_seq, as the tail register takes it. Reset and drop are folded into the
+    // candidates, so that the grant count picks last.
     logic [5:0] index_stay;
     logic [5:0] index_move;
     logic [5:0] next_stay;
@@ -415,11 +422,26 @@ module credit_return #(
       end
     end
 
+    // position registers, each picked by the count's low bit from the odd and even outcome
+    (* keep *) logic [1:0][5:0] index_half;
+    (* keep *) logic [1:0][5:0] next_half;
+    (* keep *) logic [1:0][9:0] seq_half;
+    (* keep *) logic [1:0]      committed_half;
+
+    always_comb begin
+      for (int odd = 0; odd < 2; odd++) begin
+        index_half[odd] = move_half[odd] ? index_move : index_stay;
+        next_half[odd] = move_half[odd] ? next_move : next_stay;
+        seq_half[odd] = move_half[odd] ? seq_move : seq_stay;
+        committed_half[odd] = move_half[odd] ? committed_move : committed_stay;
+      end
+    end
+
     always_ff @(posedge clk) begin
-      read_index <= read_move ? index_move : index_stay;
-      next_index <= read_move ? next_move : next_stay;
-      read_seq <= read_move ? seq_move : seq_stay;
-      read_committed <= read_move ? committed_move : committed_stay;
+      read_index <= count[0] ? index_half[1] : index_half[0];
+      next_index <= count[0] ? next_half[1] : next_half[0];
+      read_seq <= count[0] ? seq_half[1] : seq_half[0];
+      read_committed <= count[0] ? committed_half[1] : committed_half[0];
       read_left <= read_left_next;
       read_hold <= read_hold_next;
       read_more <= read_more_next;

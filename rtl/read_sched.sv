@@ -82,7 +82,7 @@ module read_sched #(
   logic [2:0][7:0]      ptr_row;
   logic [2:0][3:0]      ptr_bank;
   logic [2:0][NB-1:0]   ptr_hot;
-  logic [2:0][3:0]      write_conflict;
+  logic [2:0][3:0]      write_conflict;   // a write lands on slot s or on one before it
   logic [2:0]           rotation;
 
   // slot j of each channel, and the row that each bank would be read at. Nets marked keep
@@ -102,14 +102,16 @@ module read_sched #(
     end
   end
 
-  // leading slots a channel may read before other channels are counted
+  // leading slots a channel may read before other channels are counted. desc_left and
+  // write_conflict are both cumulative, so each slot is one gate from the registers.
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      logic run;
-      run = place_free[channel];
       for (int slot = 0; slot < 4; slot++) begin
-        run = run & (slot < port_slots(channel)) & desc_left[channel][slot] & ~write_conflict[channel][slot];
-        base[channel][slot] = run;
+        if (slot < port_slots(channel)) begin
+          base[channel][slot] = place_free[channel] & desc_left[channel][slot] & ~write_conflict[channel][slot];
+        end else begin
+          base[channel][slot] = 1'b0;
+        end
       end
     end
   end
@@ -366,7 +368,12 @@ module read_sched #(
       ptr_row <= row_next;
       ptr_bank <= bank_next;
       ptr_hot <= hot_next;
-      write_conflict <= conflict_next;
+      for (int channel = 0; channel < 3; channel++) begin
+        write_conflict[channel][0] <= conflict_next[channel][0];
+        write_conflict[channel][1] <= |conflict_next[channel][1:0];
+        write_conflict[channel][2] <= |conflict_next[channel][2:0];
+        write_conflict[channel][3] <= |conflict_next[channel][3:0];
+      end
       rotation <= {rotation[1:0], rotation[2]};
     end
   end
