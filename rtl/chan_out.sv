@@ -200,6 +200,18 @@ module chan_out #(
       // reads in flight follow their place into the head
       flight_target[leaves] = head_empty ? 2'd0 : free_index;
       arrive_target[leaves] = (vacate & oldest[flight_place]) ? 2'd0 : flight_place;
+
+      // reset, folded in here so that ready stays the last select
+      if (!rst_n) begin
+        head_busy[leaves] = 1'b0;
+        head_filled[leaves] = 1'b0;
+        head_seq[leaves] = '0;
+        head_keep[leaves] = '0;
+        head_committed[leaves] = 1'b0;
+        rest_busy[leaves] = '0;
+        flight_target[leaves] = '0;
+        arrive_target[leaves] = '0;
+      end
     end
   end
 
@@ -246,42 +258,48 @@ module chan_out #(
   // place_free (not all places busy) leaves from its own register, for the scheduler far away
   (* keep *) logic [1:0] free_next;
 
+  (* keep *) logic [1:0] valid_next;
+
   always_comb begin
     for (int leaves = 0; leaves < 2; leaves++) begin
-      free_next[leaves] = ~&{rest_busy[leaves], head_busy[leaves]};
+      free_next[leaves] = ~rst_n | ~&{rest_busy[leaves], head_busy[leaves]};
+      valid_next[leaves] = head_busy[leaves] & head_filled[leaves];
     end
+  end
+
+  // registers that ready picks, their reset already in the candidates
+  always_ff @(posedge clk) begin
+    busy <= busy_next;
+    place_free <= take ? free_next[1] : free_next[0];
+    filled[0] <= filled_next[0];
+    place_seq[0] <= seq_next[0];
+    place_keep[0] <= keep_next[0];
+    place_committed[0] <= committed_next[0];
+    out_valid <= take ? valid_next[1] : valid_next[0];
+    flight_place <= take ? flight_target[1] : flight_target[0];
+    arrive_place <= take ? arrive_target[1] : arrive_target[0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= '0;
-      place_free <= 1'b1;
-      filled <= '0;
-      place_seq <= '0;
-      place_keep <= '0;
-      place_committed <= '0;
+      filled[3:1] <= '0;
+      place_seq[3:1] <= '0;
+      place_keep[3:1] <= '0;
+      place_committed[3:1] <= '0;
       ahead <= '0;
-      out_valid <= 1'b0;
       flight_valid <= 1'b0;
-      flight_place <= '0;
       arrive_valid <= 1'b0;
-      arrive_place <= '0;
       status_valid <= 1'b0;
       status_seq <= '0;
       status_cancel <= 1'b0;
     end else begin
-      busy <= busy_next;
-      place_free <= take ? free_next[1] : free_next[0];
-      filled <= filled_next;
-      place_seq <= seq_next;
-      place_keep <= keep_next;
-      place_committed <= committed_next;
+      filled[3:1] <= filled_next[3:1];
+      place_seq[3:1] <= seq_next[3:1];
+      place_keep[3:1] <= keep_next[3:1];
+      place_committed[3:1] <= committed_next[3:1];
       ahead <= ahead_next;
-      out_valid <= busy_next[0] & filled_next[0];
       flight_valid <= alloc_take & ~alloc_forward;
-      flight_place <= take ? flight_target[1] : flight_target[0];
       arrive_valid <= flight_valid & ~withdraw[flight_place];
-      arrive_place <= take ? arrive_target[1] : arrive_target[0];
       status_valid <= flit_status_valid;
       status_seq <= flit_status_seq;
       status_cancel <= flit_status_cancel;
