@@ -79,10 +79,17 @@ proc placed_area {block} {
   return [expr {$area / ($dbu * $dbu)}]
 }
 
-# Utilization at the start, from the floorplan database
+# Utilization at the start, from the floorplan database, or at the end, from the final cells
 set now [expr {100.0 * [placed_area $block] / $l_area}]
-set target [expr {100.0 * $::env(CORE_UTILIZATION)}]
-if {[info exists ::env(START_DB)]} {
+set final_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
+if {$final_stage} {
+  # The ceiling is the global placement density: the L core as a whole can hold no more than the placer
+  # was allowed to pack anywhere.
+  set ceiling [expr {100.0 * $::env(PLACE_DENSITY)}]
+  item l_utilization [expr {$now <= $ceiling}] [format "%.1f%% of %.0f um2 in the final cells and macros (at most %.0f%%)" \
+    $now $l_area $ceiling]
+} elseif {[info exists ::env(START_DB)]} {
+  set target [expr {100.0 * $::env(CORE_UTILIZATION)}]
   set placed_db [ord::get_db]
   set start_db [odb::dbDatabase_create]
   odb::read_db $start_db $::env(START_DB)
@@ -314,7 +321,7 @@ item routing_layers [expr {$::env(MAX_ROUTING_LAYER) eq "M7" && ![llength $high]
 set slvt 0
 set logic 0
 foreach cell $cells {
-  if {[[$cell getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
+  if {[[$cell getMaster] getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
     continue
   }
   incr logic
