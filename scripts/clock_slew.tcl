@@ -42,7 +42,7 @@ dict for {clock pins} $tree_pins {
   set limit_text {}
   foreach edge {rise fall} {
     if {![dict exists $limits [list $clock $edge]]} {
-      lappend limit_text "no $edge limit"
+      lappend limit_text "no -clock_path limit for $edge"
       set missing 1
       continue
     }
@@ -61,8 +61,9 @@ dict for {clock pins} $tree_pins {
   if {!$passed} {
     incr failures
   }
-  puts [format "clock_slew: %s %s %s %s: %d pins, worst %.1f ps, %s, %d over" [expr {$passed ? "PASS" : "FAIL"}] $corner $mode \
-    $clock [llength $pins] [lindex $slews 0 0] [join $limit_text ", "] [llength $over]]
+  set verdict [expr {$missing ? "not judged" : "[llength $over] over"}]
+  puts [format "clock_slew: %s %s %s %s: %d pins, worst %.1f ps, %s, %s" [expr {$passed ? "PASS" : "FAIL"}] $corner $mode \
+    $clock [llength $pins] [lindex $slews 0 0] [join $limit_text ", "] $verdict]
   foreach entry [lrange [expr {[llength $over] ? $over : $slews}] 0 4] {
     puts [format "clock_slew:   %.1f ps %s at %s" {*}$entry]
   }

@@ -21,8 +21,16 @@ export PARASITICS SPEF_DIR CLOCK_SKEW_PS CLOCK_INSERTION_PS DETOUR_CELLS
   check-floorplan-final check-floorplan-final-bad clock-tree clock-tree-bad clock-slew clock-slew-bad \
   final-latency final-latency-bad
 
+# Sign-off first, since final-latency reads its gatesim logs. RUN_SIGNOFF=0 keeps an existing run.
+RUN_SIGNOFF ?= 1
+
 own-checks:
 	status=0; \
+	if [ "$(RUN_SIGNOFF)" = 1 ]; then \
+	  signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff_for_own_checks.log 2>&1 \
+	    || { echo "own-checks: sign-off exited with an error"; status=1; }; \
+	  tail -1 $(BUILD)/signoff_for_own_checks.log; \
+	fi; \
 	for target in scan-shift four-state-reset check-floorplan-final clock-tree clock-slew final-latency; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own-checks: FAIL $$target"; status=1; }; \
 	done; \

@@ -42,7 +42,7 @@ if {$weak eq "NULL" || ![$leaf swapMaster $weak]} {
   puts "weaken_clock: FAIL cannot swap [$leaf getName] to HB1xp67_ASAP7_75t_$vt"
   exit 1
 }
-puts "weaken_clock: [$leaf getName] ($old, $most register clock pins) is now HB1xp67_ASAP7_75t_$vt"
+puts "weaken_clock: [string map {\\ {}} [$leaf getName]] ($old, $most register clock pins) is now HB1xp67_ASAP7_75t_$vt"
 set leaf_net [[$leaf findITerm Y] getNet]
 puts "weaken_clock: leaf net [string map {\\ {}} [$leaf_net getName]]"
 set loads [open $::env(LOADS_FILE) w]
