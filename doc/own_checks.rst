@@ -119,8 +119,10 @@ tree's own delays. The limits are make variables, ``CLOCK_SKEW_PS`` (100)
 and ``CLOCK_INSERTION_PS`` (400).
 
 Parasitics come from our own extraction of the routed database with the
-kit's ``rcx_patterns.rules`` (``PARASITICS=extract``, the default) or from
-sign-off's SPEF of the corner (``PARASITICS=spef``). ``PARASITICS=placement``
+kit's ``rcx_patterns.rules`` (``PARASITICS=extract``, the default), made once
+per database because the kit has one rule set for every corner, or from
+sign-off's SPEF of the corner (``PARASITICS=spef``). The extraction refuses
+a database without wires, on which the extractor crashes. ``PARASITICS=placement``
 uses placement estimates, for trials on a database that is not routed, and
 every result line then says so.
 

@@ -26,7 +26,7 @@ read_liberty $platform/lib/NLDM/$::env(SHADOW_MASTER).lib
 read_db $::env(INPUT_DB)
 
 # Parasitics: sign-off's SPEF of the corner, else our own extraction. Placement estimates serve only to
-# develop on a database that is not routed yet, and say so in the log.
+# try the checks on a database that is not routed yet, and say so in the log.
 set parasitics $::env(PARASITICS)
 if {$parasitics eq "spef"} {
   set spef [glob -nocomplain $::env(SPEF_DIR)/*[string tolower $corner]*.spef]
@@ -36,8 +36,7 @@ if {$parasitics eq "spef"} {
   }
   read_spef [lindex $spef 0]
 } elseif {$parasitics eq "extract"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef $::env(SPEF_FILE)
 } elseif {$parasitics eq "placement"} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5

@@ -15,7 +15,8 @@ BAD_SLEW_LIMIT_PS ?= 100
 # SPEF_DIR) or placement (estimates, only to develop on a database before routing)
 PARASITICS ?= extract
 SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
-export PARASITICS SPEF_DIR CLOCK_SKEW_PS CLOCK_INSERTION_PS DETOUR_CELLS
+SPEF_FILE := $(abspath $(OWN)/clock/extracted.spef)
+export PARASITICS SPEF_DIR SPEF_FILE CLOCK_SKEW_PS CLOCK_INSERTION_PS DETOUR_CELLS
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad four-state-reset four-state-reset-bad \
   check-floorplan-final check-floorplan-final-bad clock-tree clock-tree-bad clock-slew clock-slew-bad \
@@ -142,7 +143,17 @@ TT_LIBS := $(foreach vt,LVT RVT SLVT,$(BUILD)/lib/asap7sc7p5t_SIMPLE_$(vt)_TT_nl
   $(BUILD)/lib/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib $(BUILD)/lib/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib \
   $(BUILD)/lib/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib)
 
-clock-tree: $(FINAL_STAMP) | $(LIB_FILES) $(TT_LIBS)
+# Our own extraction, once for all corners and modes
+$(OWN)/clock/extracted.spef: $(FINAL_STAMP)
+	mkdir -p $(@D)
+	INPUT_DB=$(abspath $(FINAL_DB)) SPEF_FILE=$(abspath $@).part $(OPENROAD) scripts/extract_parasitics.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -5 $(@D)/extract.log; exit 1; }
+	grep "^extract_parasitics:" $(@D)/extract.log
+	mv $@.part $@
+
+CLOCK_PARASITICS := $(if $(filter extract,$(PARASITICS)),$(OWN)/clock/extracted.spef)
+
+clock-tree: $(FINAL_STAMP) $(CLOCK_PARASITICS) | $(LIB_FILES) $(TT_LIBS)
 	mkdir -p $(OWN)/clock
 	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
@@ -152,7 +163,7 @@ clock-tree: $(FINAL_STAMP) | $(LIB_FILES) $(TT_LIBS)
 	done; \
 	exit $$status
 
-clock-slew: $(FINAL_STAMP) | $(LIB_FILES) $(TT_LIBS)
+clock-slew: $(FINAL_STAMP) $(CLOCK_PARASITICS) | $(LIB_FILES) $(TT_LIBS)
 	mkdir -p $(OWN)/clock
 	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
@@ -172,7 +183,7 @@ $(OWN)/clock_bad/weak.odb: $(FINAL_STAMP)
 	grep "^weaken_clock:" $(@D)/weaken.log
 
 # The detour's register must be the one with the longest insertion delay
-clock-tree-bad: $(OWN)/clock_bad/weak.odb | $(LIB_FILES) $(TT_LIBS)
+clock-tree-bad: $(OWN)/clock_bad/weak.odb $(CLOCK_PARASITICS) | $(LIB_FILES) $(TT_LIBS)
 	if CORNER=TT INPUT_DB=$(abspath $<) SDC_FILE=$(abspath constraints/func.sdc) WORK_DIR=$(abspath $(OWN)/clock_bad) \
 	    $(OPENROAD) scripts/clock_tree.tcl > $(OWN)/clock_bad/tree.log 2>&1; then \
 	  grep "^clock_tree:" $(OWN)/clock_bad/tree.log; echo "clock-tree-bad: the check passed a detour"; exit 1; fi
@@ -181,7 +192,7 @@ clock-tree-bad: $(OWN)/clock_bad/weak.odb | $(LIB_FILES) $(TT_LIBS)
 	  grep -F "clock_tree:   longest  $$detour" $(OWN)/clock_bad/tree.log
 
 # With a clock-path limit added to a copy of the SDC, loads of the weak buffer must be over it
-clock-slew-bad: $(OWN)/clock_bad/weak.odb | $(LIB_FILES) $(TT_LIBS)
+clock-slew-bad: $(OWN)/clock_bad/weak.odb $(CLOCK_PARASITICS) | $(LIB_FILES) $(TT_LIBS)
 	{ cat constraints/func.sdc; echo "set_max_transition -clock_path $(BAD_SLEW_LIMIT_PS) [all_clocks]"; } \
 	  > $(OWN)/clock_bad/func.sdc
 	if CORNER=TT INPUT_DB=$(abspath $<) SDC_FILE=$(abspath $(OWN)/clock_bad/func.sdc) WORK_DIR=$(abspath $(OWN)/clock_bad) \
