@@ -49,6 +49,9 @@ if {$parasitics eq "spef"} {
 
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Pin queries crash on a timing graph that is not built yet, which is the case after read_spef
+report_worst_slack -max
 if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6} {
   puts "clock_session: FAIL time unit is [sta::unit_scale time] s, not 1 ps"
   exit 1

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
   }
   set clock_pins 0
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       incr clock_pins
     }
   }
