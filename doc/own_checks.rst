@@ -158,11 +158,11 @@ copy of it with ``clock_tree_synthesis`` and placement estimates. These runs
 show that the scripts work and fail where they should. They do not sign
 anything off. Both simulations also pass on the netlist of the trial tree
 (118,723 instances with the clock buffers), where the clock reaches the
-flops through buffers and clock gates in zero delay. The extraction path of the clock checks was tried on the gcd
-example of the installed flow, routed as it comes: 35 registers, skew 1.9 ps
-and insertion 53 to 55 ps at TT, and 217 ps of skew with the detour
-register longest on its broken copy, whose weak buffer's loads reached 108 ps
-against an added 100 ps limit.
+flops through buffers and clock gates in zero delay. The extraction path of
+the clock checks was tried on the gcd example of the installed flow, routed
+as it comes: 35 registers, skew 1.9 ps and insertion 53 to 55 ps at TT, and
+217 ps of skew with the detour register longest on its broken copy, whose
+weak buffer's loads reached 108 ps against an added 100 ps limit.
 
 =========================  ====================================================  ==========================================  ========
 target                     on the trial input                                    on its broken copy                          time
@@ -198,3 +198,5 @@ What is not checked
 - The slew check overlaps sign-off's electrical check wherever the SDC sets a
   clock-path limit. It adds the demand that the limit exists, and every
   corner of both modes.
+- The skew and insertion limits are the defaults of the make variables. The
+  specification gives no clock-tree limits yet.
