@@ -156,13 +156,18 @@ No final database exists yet, so every check was tried on the placed
 database (``3_place.odb``) and the clock checks on a trial tree built on a
 copy of it with ``clock_tree_synthesis`` and placement estimates. These runs
 show that the scripts work and fail where they should. They do not sign
-anything off. Both simulations also pass on the netlist of the trial tree
-(118,723 instances with the clock buffers), where the clock reaches the
-flops through buffers and clock gates in zero delay. The extraction path of
-the clock checks was tried on the gcd example of the installed flow, routed
-as it comes: 35 registers, skew 1.9 ps and insertion 53 to 55 ps at TT, and
-217 ps of skew with the detour register longest on its broken copy, whose
-weak buffer's loads reached 108 ps against an added 100 ps limit.
+anything off. The first database of the clock-tree stage, with placement
+estimates, gives ``clk`` a skew of 186, 153 and 136 ps and insertion delays
+up to 610, 473 and 396 ps at SS, TT and FF, ``reg_clk`` at most 9 ps of
+skew, and a worst clock slew of 233 ps at TT. Its broken copy fails both
+clock checks as the trial tree's does. Both simulations also pass on the
+netlist of the trial tree (118,723 instances with the clock buffers), where
+the clock reaches the flops through buffers and clock gates in zero delay.
+The extraction path of the clock checks was tried on the gcd example of the
+installed flow, routed as it comes: 35 registers, skew 1.9 ps and insertion
+53 to 55 ps at TT, and 217 ps of skew with the detour register longest on
+its broken copy, whose weak buffer's loads reached 108 ps against an added
+100 ps limit.
 
 =========================  ====================================================  ==========================================  ========
 target                     on the trial input                                    on its broken copy                          time
