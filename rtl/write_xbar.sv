@@ -163,8 +163,10 @@ module write_xbar
   logic [7:0][SLOT_BITS-1:0]  source_slot;
 
   assign load = write_live_load || write_replay_load;
-  assign source_even = write_live_load ? live_beat_even : replay_beat_even;
-  assign source_odd = write_live_load ? live_beat_odd : replay_beat_odd;
+  // Live and replay loads never meet. The 1,024 data bits select on the replay load, and
+  // the runs and pointers on the live load, so that neither waits on the other's fan-out.
+  assign source_even = write_replay_load ? replay_beat_even : live_beat_even;
+  assign source_odd = write_replay_load ? replay_beat_odd : live_beat_odd;
   assign source_slot = {source_odd, source_even};
 
   // Both descriptors are decoded one cycle ahead of the load.
@@ -179,9 +181,7 @@ module write_xbar
     replay_runs <= decode_runs(replay_desc_next);
   end
 
-  // Live and replay loads never meet, so the runs take the replay load as their select and
-  // stay off the live load's fan-out to the lanes.
-  assign runs = write_replay_load ? replay_runs : live_runs;
+  assign runs = write_live_load ? live_runs : replay_runs;
 
   // pointers seen by the load, the checkpoint for a half 0 that a cancel may reissue
   logic [2:0][PTR_BITS-1:0] view_ptr;
@@ -278,6 +278,7 @@ module write_xbar
   // Decision: pointers and checkpoint
 
   logic                decide;
+  logic                decide_lanes;
   logic                release_now;
   logic [PTR_BITS-1:0] a_next;
   logic [PTR_BITS-1:0] b_next;
@@ -288,6 +289,12 @@ module write_xbar
     end else begin
       decide <= load;
     end
+  end
+
+  // A copy without reset selects the lanes, which are only written behind bank_we, so that
+  // the 512-bit select keeps off decide's own loads.
+  always_ff @(posedge clk) begin
+    decide_lanes <= load;
   end
 
   assign release_now = decide && write_release;
@@ -355,7 +362,7 @@ module write_xbar
   hits_t               write_hits;
   logic                write_spare;
 
-  assign write_lanes = load ? load_a_lanes : held_b_lanes;
+  assign write_lanes = decide_lanes ? held_b_lanes : load_a_lanes;
   assign write_start = decide ? held_b_ptr : load_a_ptr;
   assign write_index = decide ? held_b_index : load_a_index;
   assign write_count = decide ? held_b_count : load_a_count;
