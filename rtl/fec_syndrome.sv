@@ -1,17 +1,12 @@
 // S0 and S1 of the three interleaved codes, accumulated over the four beats.
 // Each beat is reduced per lane class (lane mod 3) with local powers
-// alpha^(lane div 3). A code's class moves by one every beat, so the
-// accumulators rotate one place per beat and end in code order after beat 3.
-// S1 is kept normalized to the current beat, which makes the output
-// alpha^-64 * S1. The logs of both syndromes leave as one-hot residues mod 17,
-// 5 and 3 (255 = 17*5*3), so the locator starts from registers.
-//
-// We never look the logs up from the 8-bit value. The beat trees deliver every
-// syndrome as S = a*y + b over GF(16), with a and b read off in the basis
-// beta^i*y, beta^i (beta = alpha^17, y^16 = y+1). The residue mod 17 is then
-// set by which of the 17 lines b = r*a (or a = 0) holds S, which takes only
-// linear tests, and the residues mod 5 and 3 follow from the norm
-// S^17 = b^2 + ab + lambda*a^2 through a 4-bit table.
+// alpha^(lane div 3), and the accumulators rotate one place per beat, so they
+// end in code order after beat 3 (S1 is kept as alpha^-64 * S1). The beat
+// trees give every syndrome as S = a*y + b over GF(16) (basis beta^i*y and
+// beta^i, beta = alpha^17, y^16 = y+1), which yields the one-hot residues of
+// log(S) mod 17, 5 and 3 without a 256-entry table: mod 17 from which line
+// b = r*a (or a = 0) holds S, mod 5 and 3 from the norm S^17 through a
+// 4-bit table.
 module fec_syndrome
   import flitrx_pkg::*;
 (
@@ -30,8 +25,8 @@ module fec_syndrome
   output logic [2:0][7:0]      syndrome_s0,
   output logic [2:0][7:0]      syndrome_s1_scaled,
 
-  // per code {mod 17, mod 5, mod 3} of log(S0) and log(S1), all zero for a
-  // zero syndrome
+  // decoded from F+1 registers: per code {mod 17, mod 5, mod 3} of log(S0)
+  // and log(S1), all zero for a zero syndrome
   output logic [2:0]           syndrome_s0_zero,
   output logic [2:0]           syndrome_s1_zero,
   output logic [2:0][24:0]     syndrome_s0_residue,
@@ -178,32 +173,65 @@ module fec_syndrome
     return result;
   endfunction
 
-  // line tests: functional k of b + r*a, as a mask over the coordinates
+  function automatic logic [7:0] subfield_value(input logic [3:0] coordinates);
+    logic [7:0] value;
+    logic [7:0] power;
+    value = 8'd0;
+    power = 8'd1;
+    for (int index = 0; index < 4; index++) begin
+      if (coordinates[index]) begin
+        value = value ^ power;
+      end
+      power = gf_multiply(power, BETA);
+    end
+    return value;
+  endfunction
+
+  // coordinates of four points that span line r
+  function automatic logic [15:0][3:0][7:0] line_generators();
+    logic [15:0][3:0][7:0] generators;
+    for (int line = 0; line < 16; line++) begin
+      for (int index = 0; index < 4; index++) begin
+        generators[line][index] = {subfield_coordinates(gf_multiply(subfield_value(4'(line)),
+                                                                    subfield_value(4'(1 << index)))),
+                                   4'(1 << index)};
+      end
+    end
+    return generators;
+  endfunction
+
+  localparam logic [15:0][3:0][7:0] LINE_GENERATORS = line_generators();
+
+  // Line r holds b = r*a and is tested by four independent functionals that
+  // vanish on it, the lightest ones found.
   function automatic logic [15:0][3:0][7:0] line_rows();
     logic [15:0][3:0][7:0] rows;
-    logic [7:0] ratio;
-    logic [7:0] power;
-    logic [3:0] product;
+    logic [255:0]          span;
+    logic [255:0]          shifted;
+    logic                  vanishes;
+    int                    found;
     rows = '0;
-    for (int r = 0; r < 16; r++) begin
-      ratio = 8'd0;
-      power = 8'd1;
-      for (int index = 0; index < 4; index++) begin
-        if (r[index]) begin
-          ratio = ratio ^ power;
+    for (int line = 0; line < 16; line++) begin
+      span = 256'd1;
+      found = 0;
+      for (int weight = 1; weight <= 8; weight++) begin
+        for (int mask = 1; mask < 256; mask++) begin
+          vanishes = $countones(8'(mask)) == weight;
+          for (int index = 0; index < 4; index++) begin
+            vanishes = vanishes && !(^(8'(mask) & LINE_GENERATORS[line][index]));
+          end
+          if (vanishes && found < 4 && !span[mask]) begin
+            rows[line][found] = 8'(mask);
+            shifted = '0;
+            for (int member = 0; member < 256; member++) begin
+              if (span[member]) begin
+                shifted[member ^ mask] = 1'b1;
+              end
+            end
+            span = span | shifted;
+            found++;
+          end
         end
-        power = gf_multiply(power, BETA);
-      end
-      power = 8'd1;
-      for (int index = 0; index < 4; index++) begin
-        product = subfield_coordinates(gf_multiply(ratio, power));
-        for (int k = 0; k < 4; k++) begin
-          rows[r][k][index] = product[k];
-        end
-        power = gf_multiply(power, BETA);
-      end
-      for (int k = 0; k < 4; k++) begin
-        rows[r][k][4 + k] = 1'b1;
       end
     end
     return rows;
@@ -300,23 +328,80 @@ module fec_syndrome
 
   localparam logic [15:0][3:0] NORM_LOG = norm_log_table();
 
-  // one-hot {mod 17, mod 5, mod 3} of log(S) + offset, all zero for S = 0
-  function automatic logic [24:0] residues(input logic [7:0] coordinates, input int offset);
-    logic [24:0] result;
-    logic        a_zero;
-    logic        b_zero;
-    logic [3:0]  norm_value;
+  function automatic logic [3:0] compress(input logic [7:0] value, input logic [7:0] mask);
+    logic [3:0] result;
+    int         position;
     result = '0;
-    a_zero = coordinates[3:0] == 4'd0;
-    b_zero = coordinates[7:4] == 4'd0;
-    for (int r = 0; r < 16; r++) begin
-      result[8 + (int'(LINE_RESIDUE[r]) + offset) % 17] = !a_zero && !(^(LINE_ROWS[r][0] & coordinates))
-                                                    && !(^(LINE_ROWS[r][1] & coordinates))
-                                                    && !(^(LINE_ROWS[r][2] & coordinates))
-                                                    && !(^(LINE_ROWS[r][3] & coordinates));
+    position = 0;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (mask[bit_index]) begin
+        if (position < 4) begin
+          result[position] = value[bit_index];
+        end
+        position++;
+      end
     end
-    result[8 + offset % 17] = a_zero && !b_zero;
-    norm_value = norm(coordinates);
+    return result;
+  endfunction
+
+  // S != 0 on line r is tested on four coordinates that the line maps one to
+  // one. Each line takes another set, which spreads the load of the test.
+  function automatic logic [15:0][7:0] qualifier_rows();
+    logic [15:0][7:0] rows;
+    logic [15:0]      span;
+    logic [15:0]      shifted;
+    logic [3:0]       projected;
+    int               count;
+    for (int line = 0; line < 16; line++) begin
+      rows[line] = 8'h0F;
+      count = 0;
+      for (int mask = 0; mask < 256; mask++) begin
+        if ($countones(8'(mask)) == 4) begin
+          span = 16'd1;
+          for (int index = 0; index < 4; index++) begin
+            projected = compress(LINE_GENERATORS[line][index], 8'(mask));
+            shifted = '0;
+            for (int member = 0; member < 16; member++) begin
+              if (span[member]) begin
+                shifted[member ^ int'(projected)] = 1'b1;
+              end
+            end
+            span = span | shifted;
+          end
+          if (&span) begin
+            if (count == 3 * line) begin
+              rows[line] = 8'(mask);
+            end
+            count++;
+          end
+        end
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [15:0][7:0] QUALIFIER_ROWS = qualifier_rows();
+
+  // one-hot log(S) + offset mod 17, all zero for S = 0
+  function automatic logic [16:0] line_residues_hot(input logic [7:0] coordinates, input int offset);
+    logic [16:0] result;
+    logic        on_line;
+    result = '0;
+    for (int r = 0; r < 16; r++) begin
+      on_line = |(coordinates & QUALIFIER_ROWS[r]);
+      for (int index = 0; index < 4; index++) begin
+        on_line = on_line && !(^(LINE_ROWS[r][index] & coordinates));
+      end
+      result[(int'(LINE_RESIDUE[r]) + offset) % 17] = on_line;
+    end
+    result[offset % 17] = coordinates[3:0] == 4'd0 && coordinates[7:4] != 4'd0;
+    return result;
+  endfunction
+
+  // one-hot {mod 5, mod 3} of log(S) + offset from the norm, all zero for S = 0
+  function automatic logic [7:0] norm_residues_hot(input logic [3:0] norm_value, input int offset);
+    logic [7:0] result;
+    result = '0;
     for (int value = 1; value < 16; value++) begin
       result[3 + (int'(NORM_LOG[value]) + offset) % 5] |= norm_value == 4'(value);
       result[(int'(NORM_LOG[value]) + offset) % 3] |= norm_value == 4'(value);
@@ -339,6 +424,10 @@ module fec_syndrome
   logic [2:0][7:0] rotated_s0;
   logic [2:0][7:0] rotated_s1;
   logic [2:0][7:0] sum_s0;
+  logic [2:0][16:0] residue_17_s0;
+  logic [2:0][16:0] residue_17_s1;
+  logic [2:0][3:0] norm_s0;
+  logic [2:0][3:0] norm_s1;
   logic [2:0][7:0] sum_s1;
   logic [2:0][7:0] next_s0;
   logic [2:0][7:0] next_s1;
@@ -400,8 +489,19 @@ module fec_syndrome
     for (int code = 0; code < 3; code++) begin
       syndrome_s0_zero[code] <= sum_s0[code] == 8'd0;
       syndrome_s1_zero[code] <= sum_s1[code] == 8'd0;
-      syndrome_s0_residue[code] <= residues(sum_s0[code], 0);
-      syndrome_s1_residue[code] <= residues(sum_s1[code], 64);
+      residue_17_s0[code] <= line_residues_hot(sum_s0[code], 0);
+      residue_17_s1[code] <= line_residues_hot(sum_s1[code], 64);
+      norm_s0[code] <= norm(sum_s0[code]);
+      norm_s1[code] <= norm(sum_s1[code]);
+    end
+  end
+
+  // The 4-bit table of the norm is read after the register, because the cone
+  // from the beat is the longest path of F+1 while the locator has room.
+  always_comb begin
+    for (int code = 0; code < 3; code++) begin
+      syndrome_s0_residue[code] = {residue_17_s0[code], norm_residues_hot(norm_s0[code], 0)};
+      syndrome_s1_residue[code] = {residue_17_s1[code], norm_residues_hot(norm_s1[code], 64)};
     end
   end
 
