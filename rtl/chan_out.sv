@@ -143,11 +143,9 @@ module chan_out #(
   // nets hold that form through synthesis.
   (* keep *) logic take;
   logic       vacate_early;
-  (* keep *) logic wait_fill;
 
   assign take = out_valid & ready;
   assign vacate_early = ~busy[0] | withdraw[0];
-  assign wait_fill = busy[0] & ~filled[0] & ~withdraw[0];
 
   (* keep *) logic [1:0]                 head_busy;
   (* keep *) logic [1:0]                 head_filled;
@@ -323,11 +321,41 @@ module chan_out #(
   (* keep *) logic       head_from_fill;
   (* keep *) logic       head_from_forward;
 
+  // The head's data selects work from their own copy of busy, so that they do not wait for
+  // the control logic's heavily loaded one. The copy reads all places busy during reset
+  // (nothing is valid then), which also keeps synthesis from merging it with busy.
+  logic [3:0] busy_copy;
+  logic [3:0] survive_copy;
+  logic [3:1] oldest_copy;
+  logic       wait_copy;
+
+  always_ff @(posedge clk) begin
+    busy_copy <= busy_next | {4{~rst_n}};
+  end
+
   always_comb begin
-    head_from_fill = wait_fill;
+    for (int place = 1; place < 4; place++) begin
+      survive_copy[place] = busy_copy[place] & ~withdraw[place];
+    end
+    survive_copy[0] = 1'b0;
+    for (int place = 1; place < 4; place++) begin
+      oldest_copy[place] = survive_copy[place];
+      for (int other = 1; other < 4; other++) begin
+        if (other != place) begin
+          if (survive_copy[other] & ahead[other][place]) begin
+            oldest_copy[place] = 1'b0;
+          end
+        end
+      end
+    end
+    wait_copy = busy_copy[0] & ~filled[0] & ~withdraw[0];
+  end
+
+  always_comb begin
+    head_from_fill = wait_copy;
     head_from = '0;
     for (int place = 1; place < 4; place++) begin
-      if (~wait_fill & oldest[place]) begin
+      if (~wait_copy & oldest_copy[place]) begin
         if (arrive_at[place]) begin
           head_from_fill = 1'b1;
         end else begin
@@ -335,7 +363,7 @@ module chan_out #(
         end
       end
     end
-    head_from_forward = ~wait_fill & ~any_survivor;
+    head_from_forward = ~wait_copy & ~|survive_copy;
     data_next[0] = head_from_forward ? forward_data : '0;
     if (head_from_fill) begin
       data_next[0] = data_next[0] | fill_data;

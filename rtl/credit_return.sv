@@ -324,7 +324,6 @@ module credit_return #(
     (* keep *) logic [1:0][3:0] left_half;
     (* keep *) logic [1:0][3:0] hold_half;
     (* keep *) logic [1:0][3:0] more_half;
-    (* keep *) logic [1:0] move_half;
     logic [2:0] count;
 
     assign pick = piece_commit;
@@ -346,11 +345,9 @@ module credit_return #(
       left_half[1] = count[1] ? left_at[3] : left_at[1];
       hold_half[1] = count[1] ? hold_at[3] : hold_at[1];
       more_half[1] = count[1] ? more_at[3] : more_at[1];
-      move_half[1] = count[1] ? move_at[3] : move_at[1];
       left_half[0] = count[2] ? left_at[4] : (count[1] ? left_at[2] : left_at[0]);
       hold_half[0] = count[2] ? hold_at[4] : (count[1] ? hold_at[2] : hold_at[0]);
       more_half[0] = count[2] ? more_at[4] : (count[1] ? more_at[2] : more_at[0]);
-      move_half[0] = count[2] ? move_at[4] : (count[1] ? move_at[2] : move_at[0]);
     end
 
     assign read_left_next = count[0] ? left_half[1] : left_half[0];
@@ -389,59 +386,36 @@ module credit_return #(
 
     // A drop of the entry being read leaves the read position on the new tail, whose number
     // is prev_seq, as the tail register takes it. Reset and drop are folded into the
-    // candidates, so that the grant count picks last.
-    logic [5:0] index_stay;
-    logic [5:0] index_move;
-    logic [5:0] next_stay;
-    logic [5:0] next_move;
-    logic [9:0] seq_stay;
-    logic [9:0] seq_move;
-    logic       committed_stay;
-    logic       committed_move;
-    logic [3:0] read_more;
+    // candidates, and each grant count gets its own, so that the count's bits pick last.
+    logic [16:0] position_stay;
+    logic [16:0] position_move;
+    logic [3:0]  read_more;
+
+    assign next_index = read_index + 6'd1;
 
     always_comb begin
-      index_stay = read_index;
-      index_move = next_index;
-      next_stay = next_index;
-      next_move = next_index + 6'd1;
-      seq_stay = seq_at_read;
-      seq_move = seq_at_next;
-      committed_stay = committed_at_read;
-      committed_move = committed_at_next;
+      position_stay = {read_index, seq_at_read, committed_at_read};
+      position_move = {next_index, seq_at_next, committed_at_next};
       if (!rst_n) begin
-        index_stay = 6'd63;
-        next_stay = 6'd0;
-        seq_stay = '0;
-        committed_stay = 1'b0;
+        position_stay = {6'd63, 10'd0, 1'b0};
       end else if (drop_read) begin
-        index_stay = prev_index;
-        next_stay = tail;
-        seq_stay = prev_seq;
-        committed_stay = committed_at_prev;
+        position_stay = {prev_index, prev_seq, committed_at_prev};
       end
     end
 
-    // position registers, each picked by the count's low bit from the odd and even outcome
-    (* keep *) logic [1:0][5:0] index_half;
-    (* keep *) logic [1:0][5:0] next_half;
-    (* keep *) logic [1:0][9:0] seq_half;
-    (* keep *) logic [1:0]      committed_half;
+    (* keep *) logic [4:0][16:0] position_at;
+    (* keep *) logic [1:0][16:0] position_half;
 
     always_comb begin
-      for (int odd = 0; odd < 2; odd++) begin
-        index_half[odd] = move_half[odd] ? index_move : index_stay;
-        next_half[odd] = move_half[odd] ? next_move : next_stay;
-        seq_half[odd] = move_half[odd] ? seq_move : seq_stay;
-        committed_half[odd] = move_half[odd] ? committed_move : committed_stay;
+      for (int slots = 0; slots < 5; slots++) begin
+        position_at[slots] = move_at[slots] ? position_move : position_stay;
       end
+      position_half[1] = count[1] ? position_at[3] : position_at[1];
+      position_half[0] = count[2] ? position_at[4] : (count[1] ? position_at[2] : position_at[0]);
     end
 
     always_ff @(posedge clk) begin
-      read_index <= count[0] ? index_half[1] : index_half[0];
-      next_index <= count[0] ? next_half[1] : next_half[0];
-      read_seq <= count[0] ? seq_half[1] : seq_half[0];
-      read_committed <= count[0] ? committed_half[1] : committed_half[0];
+      {read_index, read_seq, read_committed} <= count[0] ? position_half[1] : position_half[0];
       read_left <= read_left_next;
       read_hold <= read_hold_next;
       read_more <= read_more_next;
