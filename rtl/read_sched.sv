@@ -240,19 +240,13 @@ module read_sched #(
     for (int bank = 0; bank < NB; bank++) begin
       bank_re[bank] = bank_ask[0][bank] | bank_ask[1][bank] | bank_ask[2][bank];
       for (int order = 0; order < 3; order++) begin
-        int first;
-        int second;
-        int third;
-        first = order;
-        second = (order + 1) % 3;
-        third = (order + 2) % 3;
         if (rotation[order]) begin
-          if (bank_ask[first][bank]) begin
-            bank_raddr[bank] = bank_raddr[bank] | bank_row[first][bank];
-          end else if (bank_ask[second][bank]) begin
-            bank_raddr[bank] = bank_raddr[bank] | bank_row[second][bank];
+          if (bank_ask[order][bank]) begin
+            bank_raddr[bank] = bank_raddr[bank] | bank_row[order][bank];
+          end else if (bank_ask[(order + 1) % 3][bank]) begin
+            bank_raddr[bank] = bank_raddr[bank] | bank_row[(order + 1) % 3][bank];
           end else begin
-            bank_raddr[bank] = bank_raddr[bank] | bank_row[third][bank];
+            bank_raddr[bank] = bank_raddr[bank] | bank_row[(order + 2) % 3][bank];
           end
         end
       end
