@@ -478,10 +478,17 @@ module credit_return #(
     assign due_commit = commit_total - credited_total;
 
     always_comb begin
-      logic [12:0] due;
-      due = (read_lead < 13'sd0) ? due_read : due_commit;
-      due_all = due <= 13'd7;
-      due_out = due_all ? due[2:0] : 3'd7;
+      logic read_small;
+      logic commit_small;
+      read_small = due_read <= 13'd7;
+      commit_small = due_commit <= 13'd7;
+      if (read_lead < 13'sd0) begin
+        due_all = read_small;
+        due_out = read_small ? due_read[2:0] : 3'd7;
+      end else begin
+        due_all = commit_small;
+        due_out = commit_small ? due_commit[2:0] : 3'd7;
+      end
     end
 
     assign init_out = (init_slots > 12'd7) ? 3'd7 : init_slots[2:0];
