@@ -1,20 +1,94 @@
-# ECO round on the routed database (first cut, not yet run by make)
+# ECO round on the routed layout: repair from the extracted parasitics with unchanged cells held, then
+# incremental global and detailed route. It writes 6_eco.odb only when the repair changed the netlist.
+set ::clock_tree_built 1
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
+source $flow_dir/backend.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set stage_start [clock seconds]
 
-# Parasitics of the routed layout, one file a corner
+# Parasitics of the routed layout
 foreach corner {ss ff} {
-  read_spef -corner $corner $::env(SPEF_DIR)/$corner.spef
+  read_spef -corner $corner $::env(SPEF_DIR)/$::env(DESIGN_NAME).spef
+}
+report_stage_timing "eco: before"
+
+# Cells as they stand, to find what the repair touched
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair with unchanged cells held in place
+# Repair
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0 -hold_margin 10
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS_PERCENT) -max_passes $::env(GRT_SETUP_PASSES) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+set changed {}
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend unchanged $inst
+  }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL" && ![string match FILLER* [lindex [dict get $before $name] 0]] && \
+      ![string match DECAP* [lindex [dict get $before $name] 0]]} {
+    incr removed
+  }
+}
+puts "eco: [llength $changed] cells new or resized, $removed removed"
+if {![llength $changed] && !$removed} {
+  puts "eco: nothing to repair, no new database"
+  exit
+}
+
+# Legal placement that moves only new and resized cells
+foreach inst $unchanged {
+  $inst setPlacementStatus LOCKED
+}
 detailed_placement
-global_route -end_incremental
-detailed_route
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R}
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net whose pins changed or moved are drawn again
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_eco.rpt
+
+# Detailed route, fill and supplies
+filler_placement $::env(FILL_CELLS)
 global_connect
+detailed_route -output_drc $::env(RESULTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+global_connect
+check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_eco.odb
+puts "eco: 6_eco.odb written after [expr {[clock seconds] - $stage_start}] s"

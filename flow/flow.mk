@@ -115,3 +115,4 @@ picture: $(RESULTS)/3_place.odb
 	ls -l $(PICTURE)
 
 .PHONY: picture
+include flow/backend.mk

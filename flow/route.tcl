@@ -1,15 +1,59 @@
-# Routing stage (first cut, not yet run by make)
+# Routing stage: global route, repair on its parasitics, fill, detailed route
+set ::clock_tree_built 1
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
+source $flow_dir/backend.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_propagated_clock [all_clocks]
+set stage_start [clock seconds]
 
-global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt
+# Layer adjustments
+# Set here and not earlier, because the placer reads them as well and would inflate the cells.
+# M2 carries the cell pins' access and the rails' vias, so it keeps the most room.
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route
+# Without -allow_congestion the stage stops on overflow, after the congestion report is written.
+global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -congestion_iterations 50 -verbose
+puts "route: global route done after [expr {[clock seconds] - $stage_start}] s"
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 0 -hold_margin 10
-detailed_placement
+report_stage_timing "route: global route"
+
+# Repair on global-route parasitics, bounded as after the tree
+repair_design
 global_route -start_incremental
-global_route -end_incremental
-detailed_route -output_drc $::env(RESULTS_DIR)/route_drc.rpt
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R}
+legalize
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS_PERCENT) -max_passes $::env(GRT_SETUP_PASSES) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+puts "route: repair done after [expr {[clock seconds] - $stage_start}] s"
+report_stage_timing "route: after repair"
+check_placement -verbose
+
+if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
+  write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  puts "route: stopped after global route"
+  exit
+}
+
+# Fill and decap
+# Placed ahead of detailed routing, so the router sees them, because decap added after routing can break
+# the spacing to wires already drawn.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Detailed route
+detailed_route -output_drc $::env(RESULTS_DIR)/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+puts "route: detailed route done after [expr {[clock seconds] - $stage_start}] s"
 global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb
+puts "route: routing stage done after [expr {[clock seconds] - $stage_start}] s"

@@ -1,0 +1,71 @@
+# Reports and steps shared by the stages from the clock tree on
+
+# Detailed placement, with a wider search when the default one leaves cells unplaced (DPL-0036 after
+# thousands of hold buffers near the banks)
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "legalize: $message, again with a wider search"
+    detailed_placement -max_displacement {2000 400}
+  }
+}
+
+# Rising-edge arrival (ps) of clk at a pin, midway between early and late, one value a corner. This is the
+# measure of the SDC's port budgets (sourced from the sign-off SDC helper), so both read the same latency.
+proc clock_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk]} {
+    return {}
+  }
+  return [dict map {corner seconds} [dict get $times clk] {sta::time_sta_ui $seconds}]
+}
+
+# Mean, least and most of a list
+proc spread {values} {
+  if {![llength $values]} {
+    return "none"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [format "mean %6.1f  min %6.1f  max %6.1f  (%d pins)" $mean [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+# Skew and insertion: macro clock pins against the flops of the read crossbar and all flops of clk
+proc report_tree {label} {
+  puts "tree $label"
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
+  report_clock_latency -digits 1
+  set groups {macros {} read_xbar {} flops {}}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![string match SDFH* [get_property [get_lib_cells -of_objects [get_cells $cell]] name]]} {
+      continue
+    }
+    dict lappend groups flops $pin
+    if {[string match u_read_xbar.* $cell]} {
+      dict lappend groups read_xbar $pin
+    }
+  }
+  dict set groups macros [get_pins -quiet {*/clk */rclk */wclk}]
+  set arrivals {}
+  foreach {group pins} $groups {
+    foreach pin $pins {
+      dict for {corner time} [clock_arrival $pin] {
+        dict lappend arrivals "$corner $group" $time
+      }
+    }
+  }
+  dict for {key times} $arrivals {
+    puts [format "latency clk %-12s %s" $key [spread $times]]
+  }
+}
+
+# Slack summary of a stage: setup at SS, hold at FF, design rules, area
+proc report_stage_timing {stage} {
+  puts "$stage: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+  puts "$stage: hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps"
+  puts "$stage: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout violations"
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_design_area
+}
