@@ -24,8 +24,9 @@ export HOLD_MARGIN_PS = 15
 export HOLD_BUFFER_PERCENT ?= 5
 
 # Routing
-export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
-export DRT_END_ITERATION ?= 64
+export GRT_LAYER_ADJUSTMENTS = M2 0.3 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+export GRT_CONGESTION_ITERATIONS ?= 20
+export DRT_END_ITERATION ?= 40
 export FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R \
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 
@@ -56,7 +57,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Routing
 ROUTE_INPUTS = $(RESULTS)/4_cts.sha1 $(BACKEND_TCL) flow/route.tcl
-ROUTE_SETTINGS = $(GRT_LAYER_ADJUSTMENTS) $(GRT_REPAIR_TNS_PERCENT) $(GRT_SETUP_PASSES) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT) \
+ROUTE_SETTINGS = $(GRT_LAYER_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(GRT_REPAIR_TNS_PERCENT) $(GRT_SETUP_PASSES) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT) \
   $(DRT_END_ITERATION) $(FILL_CELLS)
 
 $(RESULTS)/5_route.sha1: $(RESULTS)/4_cts.odb FORCE
@@ -97,10 +98,10 @@ $(RESULTS)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(RESULTS)/final.gds: $(RESULTS)/final.odb $(RESULTS)/klayout.lyt
 	cd $(RESULTS_DIR) && /usr/bin/time -v -o $(RESULTS_DIR)/final.gds.time klayout -zz -rd design_name=$(DESIGN_NAME) \
-	  -rd in_def=final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=final.gds.part \
+	  -rd in_def=final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=final.part.gds \
 	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > final_gds.log 2>&1 || { tail -20 final_gds.log; exit 1; }
 	grep -E "ERROR|WARNING|All LEF cells|orphan" $(RESULTS)/final_gds.log | sort | uniq -c | head -20
-	mv $@.part $@
+	mv $(RESULTS)/final.part.gds $@
 	$(PEAK_MEMORY)
 
 final: $(RESULTS)/final.odb $(RESULTS)/final.gds

@@ -1,5 +1,13 @@
 # Reports and steps shared by the stages from the clock tree on
 
+# Hold repair within the buffer budget. Reaching the budget (RSZ-0060) ends the repair, not the stage.
+proc repair_hold {} {
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations \
+      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+    puts "repair_hold: $message"
+  }
+}
+
 # Detailed placement, with a wider search when the default one leaves cells unplaced (DPL-0036 after
 # thousands of hold buffers near the banks)
 proc legalize {} {

@@ -136,7 +136,7 @@ repair_design
 puts "cts: repair_design done after [expr {[clock seconds] - $stage_start}] s"
 repair_timing -setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS_PERCENT) -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp
 puts "cts: setup repair done after [expr {[clock seconds] - $stage_start}] s"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold
 puts "cts: hold repair done after [expr {[clock seconds] - $stage_start}] s"
 
 # Legal placement

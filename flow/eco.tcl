@@ -26,7 +26,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS_PERCENT) -max_passes $::env(GRT_SETUP_PASSES) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold
 
 set changed {}
 set unchanged {}

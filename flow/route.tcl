@@ -15,8 +15,21 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 }
 
 # Global route
-# Without -allow_congestion the stage stops on overflow, after the congestion report is written.
-global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -congestion_iterations 50 -verbose
+# The stage stops on overflow, after the congestion report and a database of the congested routes are
+# written for the map.
+global_route -congestion_report_file $::env(RESULTS_DIR)/congestion.rpt -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+  -allow_congestion -verbose
+set overflow 0
+if {[file exists $::env(RESULTS_DIR)/congestion.rpt]} {
+  set report [open $::env(RESULTS_DIR)/congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "route: $overflow congested global-route cells"
+if {$overflow} {
+  write_db $::env(RESULTS_DIR)/5_1_grt_congested.odb
+  error "global route overflows in $overflow cells, see congestion.rpt"
+}
 puts "route: global route done after [expr {[clock seconds] - $stage_start}] s"
 estimate_parasitics -global_routing
 report_stage_timing "route: global route"
@@ -28,7 +41,7 @@ legalize
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS_PERCENT) -max_passes $::env(GRT_SETUP_PASSES) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repair_timing.rpt
