@@ -78,6 +78,13 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/5_route.sha1 $(RESULTS)/4_cts.odb | $(LIB_FIL
 
 global-route: $(RESULTS)/5_1_grt.odb
 
+# Congestion map of a global route that overflowed, over the macros
+CONGESTION_PICTURE ?= $(RESULTS)/congestion.png
+congestion-map:
+	printf 'read_db %s\nwrite_def %s\n' $(RESULTS_DIR)/5_1_grt_congested.odb $(RESULTS_DIR)/5_1_grt_congested.def | openroad -exit -no_init > $(RESULTS)/congestion_map.log 2>&1
+	klayout -zz -r flow/congestion.py -rd def=$(RESULTS_DIR)/5_1_grt_congested.def -rd report=$(RESULTS_DIR)/congestion.rpt \
+	  -rd png=$(abspath $(CONGESTION_PICTURE)) | grep "^congestion:"
+
 # Final layout: database and DEF, then the netlist, parasitics and timing, then the GDS
 # FINAL_SOURCE is 5_route, or 6_eco once an ECO round has written one.
 FINAL_SOURCE ?= $(if $(wildcard $(RESULTS)/6_eco.odb),6_eco,5_route)
@@ -157,4 +164,4 @@ route-picture: $(RESULTS)/final.odb
 	klayout -zz -r flow/picture.py -rd def=$(RESULTS_DIR)/final.def -rd png=$(abspath $(PICTURE))
 	ls -l $(PICTURE)
 
-.PHONY: cts route global-route final eco views route-picture
+.PHONY: cts route global-route congestion-map final eco views route-picture
