@@ -123,3 +123,5 @@ bumps: $(RESULTS)/2_floorplan.odb
 	grep "^bumps:" $(RESULTS)/bumps.log
 
 .PHONY: bumps
+
+include flow/backend.mk

@@ -31,6 +31,7 @@ module flit_tracker
   input  logic [1:0]           fec_touches_half,
   input  logic [1:0]           fec_recheck_ok,
   input  logic                 fec_desc_touched,
+  input  logic                 fec_corrects_half0,
 
   input  logic                 flit_start_valid,
   input  logic [3:0]           flit_start_slot,
@@ -216,7 +217,7 @@ module flit_tracker
   logic [SEQ_BITS-1:0] fec_seq;
   logic [1:0]          fec_class;
 
-  assign cancel_now = fec_valid && cancel_armed && fec_error && !fec_uncorrectable && fec_touches_half[0];
+  assign cancel_now = fec_valid && cancel_armed && fec_corrects_half0;
   assign write_cancel = cancel_now;
 
   // Half 0 is on the replay path in this cycle, corrected. E and the modes hold until F+4.

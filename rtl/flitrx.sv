@@ -168,6 +168,11 @@ module flitrx
     .syndrome_s1_residue (syndrome_s1_residue)
   );
 
+  logic                 fec_replay_valid;
+  logic                 fec_corrects_half0;
+  logic [2:0][3:0]      fec_write_beat_hot;
+  logic [2:0][127:0]    fec_write_half_byte_hot;
+  logic [2:0][7:0]      fec_write_magnitude;
   logic              fec_valid;
   logic [3:0]        fec_flit_slot;
   logic              fec_error;
@@ -204,12 +209,12 @@ module flitrx
     .fec_code_beat_hot      (fec_code_beat_hot),
     .fec_code_half_byte_hot (fec_code_half_byte_hot),
     .fec_code_magnitude     (fec_code_magnitude),
-    .fec_replay_valid       (),
+    .fec_replay_valid       (fec_replay_valid),
     .fec_flit_slot_hot      (),
-    .fec_corrects_half0     (),
-    .fec_write_beat_hot     (),
-    .fec_write_half_byte_hot (),
-    .fec_write_magnitude    ()
+    .fec_corrects_half0     (fec_corrects_half0),
+    .fec_write_beat_hot     (fec_write_beat_hot),
+    .fec_write_half_byte_hot (fec_write_half_byte_hot),
+    .fec_write_magnitude    (fec_write_magnitude)
   );
 
   logic                 shadow_read_enable;
@@ -263,6 +268,10 @@ module flitrx
     .replay_seq         (replay_seq),
     .replay_desc        (replay_desc),
     .replay_desc_next   (replay_desc_next),
+    .fec_replay_valid   (fec_replay_valid),
+    .fec_write_beat_hot (fec_write_beat_hot),
+    .fec_write_half_byte_hot (fec_write_half_byte_hot),
+    .fec_write_magnitude (fec_write_magnitude),
     .fec_desc_touched   (fec_desc_touched),
     .fec_recheck_ok     (fec_recheck_ok)
   );
@@ -317,6 +326,7 @@ module flitrx
     .fec_touches_half     (fec_touches_half),
     .fec_recheck_ok       (fec_recheck_ok),
     .fec_desc_touched     (fec_desc_touched),
+    .fec_corrects_half0   (fec_corrects_half0),
     .flit_start_valid     (flit_start_valid),
     .flit_start_slot      (flit_start_slot),
     .write_live_load      (write_live_load),

@@ -35,6 +35,12 @@ module replay_engine
   input  logic [2:0][127:0]    fec_code_half_byte_hot,
   input  logic [2:0][7:0]      fec_code_magnitude,
 
+  // the locator's copies for the data masks
+  input  logic                 fec_replay_valid,
+  input  logic [2:0][3:0]      fec_write_beat_hot,
+  input  logic [2:0][127:0]    fec_write_half_byte_hot,
+  input  logic [2:0][7:0]      fec_write_magnitude,
+
   // replay half, cycle L+5
   output logic                 replay_half_valid,
   output logic                 replay_half_index,
@@ -228,7 +234,7 @@ module replay_engine
   // The FEC serves only a flit with a failed half. Both remainders of the flit are saved by F+3,
   // and the next flit's half 0 overwrites its own only at the end of F+4.
   assign flit_failed = |saved_failed;
-  assign correct_now = fec_valid & flit_failed;
+  assign correct_now = fec_replay_valid & flit_failed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -244,10 +250,10 @@ module replay_engine
 
   always_comb begin
     for (int code = 0; code < 3; code++) begin
-      even_magnitude[code] = {8{apply & fec_code_beat_hot[code][{replay_half_index, 1'b0}]}}
-                           & fec_code_magnitude[code];
-      odd_magnitude[code] = {8{apply & fec_code_beat_hot[code][{replay_half_index, 1'b1}]}}
-                          & fec_code_magnitude[code];
+      even_magnitude[code] = {8{apply & fec_write_beat_hot[code][{replay_half_index, 1'b0}]}}
+                           & fec_write_magnitude[code];
+      odd_magnitude[code] = {8{apply & fec_write_beat_hot[code][{replay_half_index, 1'b1}]}}
+                          & fec_write_magnitude[code];
     end
   end
 
@@ -256,11 +262,11 @@ module replay_engine
   always_comb begin
     for (int lane = 0; lane < 64; lane++) begin
       even_mask[8 * lane +: 8] =
-          ({8{fec_code_half_byte_hot[lane % 3][lane]}} & even_magnitude[lane % 3])
-        | ({8{fec_code_half_byte_hot[(lane + 2) % 3][lane]}} & even_magnitude[(lane + 2) % 3]);
+          ({8{fec_write_half_byte_hot[lane % 3][lane]}} & even_magnitude[lane % 3])
+        | ({8{fec_write_half_byte_hot[(lane + 2) % 3][lane]}} & even_magnitude[(lane + 2) % 3]);
       odd_mask[8 * lane +: 8] =
-          ({8{fec_code_half_byte_hot[(lane + 1) % 3][64 + lane]}} & odd_magnitude[(lane + 1) % 3])
-        | ({8{fec_code_half_byte_hot[lane % 3][64 + lane]}} & odd_magnitude[lane % 3]);
+          ({8{fec_write_half_byte_hot[(lane + 1) % 3][64 + lane]}} & odd_magnitude[(lane + 1) % 3])
+        | ({8{fec_write_half_byte_hot[lane % 3][64 + lane]}} & odd_magnitude[lane % 3]);
     end
   end
 
