@@ -66,3 +66,13 @@ foreach name [concat $banks $shadows] {
   create_blockage -region [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
     [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
 }
+
+# Bank row: no cells anywhere across its height. The banks block M1 to M4, so only M6 runs across the row,
+# and logic placed among the banks pulled the read data sideways over them (global route overflowed by
+# 4,611, 95% horizontal, in the bank row). The read crossbar then sits north of the row and the front
+# end south of it, and the bank data runs up and down the pin channels.
+if {$::env(BANK_ROW_BLOCKAGE)} {
+  set bank_top [expr {$bank_y + [$bank_master getHeight] / double($dbu)}]
+  create_blockage -region [list $margin [expr {$bank_y - $halo}] $core_right [expr {$bank_top + $halo}]]
+  puts [format "macros: bank row %.2f to %.2f um kept free of cells" [expr {$bank_y - $halo}] [expr {$bank_top + $halo}]]
+}
