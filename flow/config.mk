@@ -27,6 +27,7 @@ export SHADOW_ROW_Y_UM = 14
 export SHADOW_CHANNEL_UM = 6
 export MACRO_HALO_UM = 1.08
 export BANK_ROW_BLOCKAGE = 1
+export LEGAL_DISPLACEMENT_UM = 200 60
 
 # Placement and repair
 export REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN*

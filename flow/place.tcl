@@ -162,7 +162,7 @@ close $chain_file
 
 # The global placement with its chains, legalized, is the database that CI judges
 if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
-  detailed_placement
+  detailed_placement -max_displacement $::env(LEGAL_DISPLACEMENT_UM)
 }
 global_connect
 write_db $::env(RESULTS_DIR)/3_1_global.odb
@@ -261,7 +261,9 @@ if {$::env(PLACE_REPAIR_TIMING)} {
 }
 
 # Legal placement
-detailed_placement
+# Repair puts wire and port buffers inside the bank row's blockage, which is 86 um tall, so they may
+# have to move out by half of that.
+detailed_placement -max_displacement $::env(LEGAL_DISPLACEMENT_UM)
 optimize_mirroring
 check_placement -verbose
 global_connect
