@@ -16,6 +16,7 @@ help:
 	@echo "make model         Murphi protocol models (outside CI)"
 	@echo "make synth | floorplan | place   the flow through placement"
 	@echo "make ci            what CI runs"
+	@echo "make signoff       everything to GDS and views, the sign-off command and the own checks (hours)"
 
 # lint
 lint:
@@ -45,6 +46,14 @@ signoff-early: $(BUILD)/flitrx/3_1_global.odb
 -include scripts/scripts.mk
 
 ci: signoff-function ci-flow signoff-early check-floorplan check-floorplan-bad
+
+# The whole sign-off: every stage from a clean checkout to GDS and the hand-off views, then the sign-off
+# command and the project's own checks (own-checks runs the command first, into build/signoff/flitrx).
+# It takes hours and runs outside CI.
+signoff: final views
+	$(MAKE) own-checks
+
+.PHONY: signoff
 
 .PHONY: help lint bench model signoff-function signoff-early ci
 

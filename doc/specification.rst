@@ -500,6 +500,51 @@ first on CXL.io and CXL.cache (64 flits of at most 14 slots are 896 slots,
 under the 1,020 slot credits), so a full region needs 12 to 14 banks or
 CXL.mem.
 
+Floorplan
+---------
+
+The block is an L: a 2:1 rectangle whose lower-right corner (40% of the
+width and 50% of the height) belongs to the port's transmit flit layer. The
+outline was derived once, at RTL freeze, from the frozen RTL's synthesized
+area (commit e33d075: 80,922 cells, 11,556 um2 of cells and 24,344 um2 of
+macros) at 48% starting utilization of the L core with a 2.16 um core
+margin:
+
+===============================  ==============================
+die (bounding box)               439.074 x 219.510 um, 96,381 um2
+notch (lower right)              175.608 x 109.890 um
+L core                           74,869 um2
+starting utilization             48.0%
+===============================  ==============================
+
+The flow computes this outline from the netlist's area, so it is set in
+``flow/config.mk`` from now on and no longer follows the area.
+
+The data flow runs from south to north. The PHY pins (``phy_*``, ``clk``,
+``rst_n``) are on the south edge left of the notch, with the shadow queue's
+four facing pairs of register files just behind them in beat-bit order. The
+16 banks stand upright in facing pairs (one mirrored, so each pair's pins
+share an 8.4 um channel), five pairs over the left part and three over the
+notch, in one row from just above the notch's top edge. The whole height of
+that row is kept free of cells across the die: the banks block M1 to M4, so
+only M6 runs across the row, and cells placed among the banks drew the
+read data sideways over them (the first global route overflowed there). The
+front end, the tracker and the write crossbar's root lie south of the row,
+and the read crossbar, read scheduler and channel outputs north of it,
+along the north edge with the channel pins (CXL.io west, CXL.mem in the
+middle, CXL.cache east). Retry pins are on the notch's west inner edge, the
+credit pins on its top edge, and the register port and scan pins on the
+west edge.
+
+Signals use M2 to M7. The power grid has rails on M1 and M2 and straps on
+M5 to M9, with M8 and M9 at a 43.2 um pitch for each rail, and the macros'
+M4 supply pins are joined by M5 straps. The static drop is computed with
+the chip's bumps as the only sources. The chip's bump map is not known to
+this block, so the plan assumes a bump of each rail at every crossing of
+that rail's M9 and M8 straps: a 43.2 um square grid for each rail, which
+is the M8/M9 pitch (``make bumps`` writes these sites from the floorplan
+into ``signoff/bumps.toml``).
+
 Clocks, resets and test
 -----------------------
 
