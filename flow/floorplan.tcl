@@ -89,6 +89,23 @@ set halo $::env(MACRO_HALO_UM)
 tapcell -distance $::env(TAP_DISTANCE_UM) -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
+# Taps in the bank row would sit in its blockage, which holds no cell that needs them
+if {[info exists bank_row_band]} {
+  lassign $bank_row_band band_bottom band_top
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] > $band_bottom && [$box yMin] < $band_top} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "floorplan: $removed taps removed from the bank row"
+}
+
 # Power grid
 source $flow_dir/pdn.tcl
 

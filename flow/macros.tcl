@@ -73,6 +73,7 @@ foreach name [concat $banks $shadows] {
 # end south of it, and the bank data runs up and down the pin channels.
 if {$::env(BANK_ROW_BLOCKAGE)} {
   set bank_top [expr {$bank_y + [$bank_master getHeight] / double($dbu)}]
+  set bank_row_band [list [expr {round(($bank_y - $halo) * $dbu)}] [expr {round(($bank_top + $halo) * $dbu)}]]
   create_blockage -region [list $margin [expr {$bank_y - $halo}] $core_right [expr {$bank_top + $halo}]]
   puts [format "macros: bank row %.2f to %.2f um kept free of cells" [expr {$bank_y - $halo}] [expr {$bank_top + $halo}]]
 }
