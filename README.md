@@ -12,46 +12,53 @@ ASAP7 at 1.0 GHz with 24 SRAM macros in an L-shaped outline.
 
 The legalized global placement of the CI stage (run record 2026-12-24 placement, RTL of commit 25acb8d).
 
-The design is not signed off. This landing holds the specification, the
-protocol models, the full RTL with its testbench, the constraints, and the
-flow through placement. Clock tree, routing, GDS and the whole sign-off run
-come next.
+The design is not signed off. The RTL is frozen at commit e33d075 and the
+outline derived from it. The flow now runs to the clock tree and global
+route, and the routed layout, GDS and the whole sign-off run are still open.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS | WNS -2.10 ns after placement without setup repair (-0.80 ns in an earlier run with 34 min of repair); not routed | placement record, 25acb8d |
-| slot latency (bench) | at most 8 cycles | 8 (4 on the live path) | function record, ea5b2b6 |
-| cancel latency (bench) | at most 7 cycles | 6 | function record, ea5b2b6 |
-| cycles per flit (workload) | 4.0 | 4.00 | function record, ea5b2b6 |
-| bench runs | all pass | 12 of 12; 11 of 12 at NUM_BANKS = 12 | function record, ea5b2b6 |
-| coverage | 90% of lines and branches | 98.9% lines, 98.3% branches | function record, ea5b2b6 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | function record, ea5b2b6 |
-| cells | about 50,000 (ceiling 150,000 at synthesis) | 87,419 at synthesis (NUM_BANKS = 16); 83,501 at 12 | placement record, 25acb8d |
-| macros | 24 | 16 banks, 8 shadow-queue macros | placement record, 25acb8d |
-| outline | L, 2:1 with a 40% x 50% notch, 48% start | 442.8 x 221.4 um, notch 177.12 x 110.7 um, L core 76,195 um2, 47.9% | placement record, 25acb8d |
-| SLVT share | at most 25% | 0% at placement | placement record, 25acb8d |
-| scan | full scan, 16 chains | 16,155 scan flops in 16 chains, stitched at placement; shift simulation not written | placement record, 25acb8d |
-| hold at FF, IR, DRC, LVS, power | as the specification | not run: no clock tree or routing yet | |
+| clock `clk` | 1.0 GHz at SS | WNS -91.5 ps, TNS -23.2 ns after placement with setup repair (target -50 ps at placement, missed); not routed | timing record, 780241d |
+| slot latency (bench) | at most 8 cycles | 8 (4 on the live path) | CI function step, e33d075 |
+| cancel latency (bench) | at most 7 cycles | 6 | CI function step, e33d075 |
+| cycles per flit (workload) | 4.0 | 4.00 | CI function step, e33d075 |
+| bench runs | all pass | 12 of 12; 11 of 12 at NUM_BANKS = 12 | CI function step, e33d075 |
+| mutants | 26 of 30, 14 of 20 in control | see the run table (CI) | CI function step |
+| cells | about 50,000 (ceiling 150,000 at synthesis) | 80,922 at synthesis (NUM_BANKS = 16) | freeze synthesis, e33d075 |
+| macros | 24 | 16 banks, 8 shadow-queue macros | freeze synthesis, e33d075 |
+| outline | L, 2:1 with a 40% x 50% notch, 48% start | die 439.074 x 219.510 um (96,381 um2), notch 175.608 x 109.890 um, L core 74,869 um2, 48.0% | freeze floorplan, e33d075 |
+| SLVT share | at most 25% | 1.5% after placement repair | timing record, 780241d |
+| scan | full scan, 16 chains | 14,843 scan flops in 16 chains; shift simulation passes on the placed netlist | own checks, 2abc7d4 |
+| hold at FF, IR, DRC, LVS, power | as the specification | not run on a routed layout | |
+
+## RTL freeze
+
+The RTL is frozen at commit e33d075. Its synthesis gives 80,922 cells,
+11,556 um2 of cells and 24,344 um2 of macros, and at 48% starting
+utilization the L outline is a die of 439.074 x 219.510 um (bounding box
+96,381 um2) with a notch of 175.608 x 109.890 um at the lower right and an
+L core of 74,869 um2. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the two Murphi models
 (`make model`), the RTL of every unit at full size, the testbench with
 twelve self-checking runs, the sign-off's lock, design, bench, coverage and
-mutants checks, and CI.
+mutants checks in CI, the flow through placement, the clock tree stage and
+the project's own checks (doc/own_checks.rst), each seen failing on a
+broken input.
 
-Open, each listed with its figure in `signoff/pending`:
-routing and everything after it (clock tree, GDS, timing with parasitics,
-power, IR, DRC, LVS, equivalence, gate-level simulation, crossings on the
-final netlist), the project's own scripts for scan shift, four-state
-reset, SLVT share and clock slew, the size against the planned 50,000
-cells, and the items in the run records under runs/.
-
-One limit of CI is stated here too. The floorplan check judges the cells of
-the CI stage against the notch and the macros by their centres, so it does
-not yet hold the 1.08 um halo.
+Open, each listed with its figure in `signoff/pending`: setup at
+placement is 41.5 ps short of its -50 ps target; global route of the frozen
+design and everything after it (detailed route, fill, GDS, parasitics,
+hold, power, IR, DRC, LVS, equivalence, gate-level simulation, crossings on
+the final netlist, the hand-off views); the own checks on a final layout;
+the size against the planned 50,000 cells. The floorplan check of the CI
+stage judges cells against the notch and the macros by their centres, so it
+does not hold the 1.08 um halo.
 
 ## Using it
 
@@ -65,10 +72,17 @@ constraints that match nothing, illegal macros, unconnected supplies), the
 early sign-off on the placed database, and the floorplan and scan check,
 which is also seen to fail on a bad input.
 
+`make signoff` rebuilds everything from a clean checkout to GDS and the
+hand-off views, then runs the sign-off command and the project's own
+checks. It takes hours and runs outside CI.
+
 Other targets: `make bench` (the twelve bench runs outside the sign-off),
 `make bench-banks12` (the same bench at NUM_BANKS = 12), `make model` (the
 Murphi models, outside CI, about five minutes), `make synth`,
-`make floorplan`, `make place`, `make lint`.
+`make floorplan`, `make place`, `make cts`, `make route`, `make final`,
+`make views`, `make report` (grouped failing paths of a stage), `make bumps`
+(the bump sites of the drop analysis), `make own-checks` and
+`make own-checks-bad`, `make lint`.
 
 The project needs the tools installed on this machine: the sign-off command
 `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), Yosys
