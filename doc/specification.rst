@@ -503,19 +503,20 @@ Floorplan
 The block is an L: a 2:1 rectangle whose lower-right corner (40% of the
 width and 50% of the height) belongs to the port's transmit flit layer. The
 outline was derived once, at RTL freeze, from the frozen RTL's synthesized
-area (commit e33d075: 80,922 cells, 11,556 um2 of cells and 24,344 um2 of
+area (commit 50bc634: 82,548 cells, 11,666 um2 of cells and 24,344 um2 of
 macros) at 48% starting utilization of the L core with a 2.16 um core
 margin:
 
 ===============================  ==============================
-die (bounding box)               439.074 x 219.510 um, 96,381 um2
-notch (lower right)              175.608 x 109.890 um
-L core                           74,869 um2
+die (bounding box)               439.560 x 219.780 um, 96,607 um2
+notch (lower right)              175.824 x 109.890 um
+L core                           75,068 um2
 starting utilization             48.0%
 ===============================  ==============================
 
-The flow computes this outline from the netlist's area, so it is set in
-``flow/config.mk`` from now on and no longer follows the area.
+The flow computes this outline from the netlist's area. It is not yet
+written into ``flow/config.mk``, so a later change of area would still move
+it; fixing it there is the next flow change.
 
 The data flow runs from south to north. The PHY pins (``phy_*``, ``clk``,
 ``rst_n``) are on the south edge left of the notch, with the shadow queue's

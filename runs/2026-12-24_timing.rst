@@ -86,7 +86,17 @@ output budget over a long wire along the north edge), the syndrome
 residues, and the scan chain ends at ``scan_out`` (a chain's last flop far
 from the west edge).
 
-Not done: the frozen RTL (e33d075, with the bank row kept free of cells)
-was placed with repair in a run of its own, whose figures are in the run
-table if it finished before this landing. No change was judged after the
-clock tree or with routed parasitics.
+The read side of 780241d was withdrawn before the freeze: its credit_return
+left mutants that no bench run catches (25 of 30, the check asks for 26).
+The frozen RTL (50bc634) has the write side and front end of these runs
+and the first landing's read side. It was not placed with setup repair
+before this landing, so its figure is not known; with the first read side
+the repaired placement of f823cb7 read -290 ps, nearly all of it in the
+read side.
+
+On e33d075 (the re-pipelined read side, bank row kept free of cells), a
+placement without setup repair read -727 ps, the clock tree stage -703 ps
+with hold at -165 ps and 70 slew violations after its bounded repairs, and
+global route was still running congestion passes (over 40, with the clock
+nets' non-default rules taken off one by one) when it was stopped. So the
+bank row fix is not yet shown to route.

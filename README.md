@@ -12,7 +12,7 @@ ASAP7 at 1.0 GHz with 24 SRAM macros in an L-shaped outline.
 
 The legalized global placement of the CI stage (run record 2026-12-24 placement, RTL of commit 25acb8d).
 
-The design is not signed off. The RTL is frozen at commit e33d075 and the
+The design is not signed off. The RTL is frozen at commit 50bc634 and the
 outline derived from it. The flow now runs to the clock tree and global
 route, and the routed layout, GDS and the whole sign-off run are still open.
 
@@ -20,27 +20,30 @@ route, and the routed layout, GDS and the whole sign-off run are still open.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS | WNS -91.5 ps, TNS -23.2 ns after placement with setup repair (target -50 ps at placement, missed); not routed | timing record, 780241d |
-| slot latency (bench) | at most 8 cycles | 8 (4 on the live path) | CI function step, e33d075 |
-| cancel latency (bench) | at most 7 cycles | 6 | CI function step, e33d075 |
-| cycles per flit (workload) | 4.0 | 4.00 | CI function step, e33d075 |
-| bench runs | all pass | 12 of 12; 11 of 12 at NUM_BANKS = 12 | CI function step, e33d075 |
-| mutants | 26 of 30, 14 of 20 in control | see the run table (CI) | CI function step |
-| cells | about 50,000 (ceiling 150,000 at synthesis) | 80,922 at synthesis (NUM_BANKS = 16) | freeze synthesis, e33d075 |
-| macros | 24 | 16 banks, 8 shadow-queue macros | freeze synthesis, e33d075 |
-| outline | L, 2:1 with a 40% x 50% notch, 48% start | die 439.074 x 219.510 um (96,381 um2), notch 175.608 x 109.890 um, L core 74,869 um2, 48.0% | freeze floorplan, e33d075 |
+| clock `clk` | 1.0 GHz at SS | best WNS -91.5 ps, TNS -23.2 ns after placement with setup repair, with the re-pipelined read side (780241d); -290 ps with the first read side (f823cb7); the frozen RTL 50bc634 was not placed with repair; not routed | timing record |
+| slot latency (bench) | at most 8 cycles | 8 (4 on the live path) | CI function step, 50bc634 |
+| cancel latency (bench) | at most 7 cycles | 6 | CI function step, 50bc634 |
+| cycles per flit (workload) | 4.0 | 4.00 | CI function step, 50bc634 |
+| bench runs | all pass | 12 of 12; 11 of 12 at NUM_BANKS = 12 | CI function step, 50bc634 |
+| mutants | 26 of 30, 14 of 20 in control | passes (survivors listed in the timing record) | sign-off mutants run, 50bc634 |
+| cells | about 50,000 (ceiling 150,000 at synthesis) | 82,548 at synthesis (NUM_BANKS = 16) | freeze synthesis, 50bc634 |
+| macros | 24 | 16 banks, 8 shadow-queue macros | freeze synthesis, 50bc634 |
+| outline | L, 2:1 with a 40% x 50% notch, 48% start | die 439.560 x 219.780 um (96,607 um2), notch 175.824 x 109.890 um, L core 75,068 um2, 48.0% | freeze floorplan, 50bc634 |
 | SLVT share | at most 25% | 1.5% after placement repair | timing record, 780241d |
 | scan | full scan, 16 chains | 14,843 scan flops in 16 chains; shift simulation passes on the placed netlist | own checks, 2abc7d4 |
 | hold at FF, IR, DRC, LVS, power | as the specification | not run on a routed layout | |
 
 ## RTL freeze
 
-The RTL is frozen at commit e33d075. Its synthesis gives 80,922 cells,
-11,556 um2 of cells and 24,344 um2 of macros, and at 48% starting
-utilization the L outline is a die of 439.074 x 219.510 um (bounding box
-96,381 um2) with a notch of 175.608 x 109.890 um at the lower right and an
-L core of 74,869 um2. Later RTL changes need a reason from a report, a
-review or a failing test.
+The RTL is frozen at commit 50bc634. Its synthesis gives 82,548 cells,
+11,666 um2 of cells and 24,344 um2 of macros, and at 48% starting
+utilization the L outline is a die of 439.560 x 219.780 um (bounding box
+96,607 um2) with a notch of 175.824 x 109.890 um at the lower right and an
+L core of 75,068 um2. The re-pipelined read side of the branch h-readside
+is not in it: its credit_return left mutants that no bench run catches (25
+of 30 against 26), so the first landing's read side stands until tests
+catch them. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## What is closed and what is open
 
