@@ -6,7 +6,16 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)    ovfl   
 ==========  =====================  ==========  ===========  ===========  =====  ========  =====  ==========  ==========================
 2026-12-24  RTL, function checks   n/a         n/a          n/a          n/a    n/a       n/a    n/a         2026-12-24_function.rst
 2026-12-24  placement (legalized)  -2.099      -8427.2      not run      n/a    not run   87419  35933       2026-12-24_place.rst
+2026-12-24  clock tree, GRT        -1.635      -9155        -0.107 (FF)  4611   not run   87419  35933       2026-12-24_route.rst
+2026-12-24  placement, repaired    -0.290      -934         not run      n/a    not run   83618  35509       2026-12-24_timing.rst
+2026-12-24  placement, repaired    -0.0915     -23.2        not run      n/a    not run   81134  35329       2026-12-24_timing.rst
+2026-12-24  placement, repaired    -0.114      -55.6        not run      n/a    not run   80625  35330       2026-12-24_timing.rst
+2026-12-24  clock tree, GRT        -0.703      -1578        -0.165 (FF)  open   not run   80922  35405       2026-12-24_timing.rst
 ==========  =====================  ==========  ===========  ===========  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
-are at SS after placement with ideal clocks.
+are at SS, after placement with ideal clocks or after the clock tree with
+propagated clocks, on estimated wires. The first clock-tree row is the
+first RTL; its global route overflowed by 4,611. The last row is e33d075
+with the bank row kept free of cells, whose global route was stopped while
+it still removed overflow ("open").
