@@ -526,7 +526,9 @@ share an 8.4 um channel), five pairs over the left part and three over the
 notch, in one row from just above the notch's top edge. The whole height of
 that row is kept free of cells across the die: the banks block M1 to M4, so
 only M6 runs across the row, and cells placed among the banks drew the
-read data sideways over them (the first global route overflowed there). The
+read data sideways over them (the first global route overflowed there).
+The row's placement rows and taps are removed, and legalization may move a
+repair buffer out of it by up to 60 um. The
 front end, the tracker and the write crossbar's root lie south of the row,
 and the read crossbar, read scheduler and channel outputs north of it,
 along the north edge with the channel pins (CXL.io west, CXL.mem in the

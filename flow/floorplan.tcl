@@ -89,7 +89,7 @@ set halo $::env(MACRO_HALO_UM)
 tapcell -distance $::env(TAP_DISTANCE_UM) -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
-# Taps in the bank row would sit in its blockage, which holds no cell that needs them
+# The bank row holds no cell, so its rows and their taps go
 if {[info exists bank_row_band]} {
   lassign $bank_row_band band_bottom band_top
   set removed 0
@@ -103,7 +103,15 @@ if {[info exists bank_row_band]} {
       incr removed
     }
   }
-  puts "floorplan: $removed taps removed from the bank row"
+  set rows 0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $band_bottom && [$box yMin] < $band_top} {
+      odb::dbRow_destroy $row
+      incr rows
+    }
+  }
+  puts "floorplan: $removed taps and $rows rows removed from the bank row"
 }
 
 # Power grid
