@@ -86,8 +86,9 @@ output budget over a long wire along the north edge), the syndrome
 residues, and the scan chain ends at ``scan_out`` (a chain's last flop far
 from the west edge).
 
-The read side of 780241d was withdrawn before the freeze: its credit_return
-left mutants that no bench run catches (25 of 30, the check asks for 26).
+The read side of 780241d was withdrawn before the freeze: with it the
+mutants check caught 25 of 30 (it asks for 26), one fewer than with the
+first read side, whose two credit_return survivors it kept.
 The frozen RTL (50bc634) has the write side and front end of these runs
 and the first landing's read side. It was not placed with setup repair
 before this landing, so its figure is not known; with the first read side

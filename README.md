@@ -25,7 +25,7 @@ route, and the routed layout, GDS and the whole sign-off run are still open.
 | cancel latency (bench) | at most 7 cycles | 6 | CI function step, 50bc634 |
 | cycles per flit (workload) | 4.0 | 4.00 | CI function step, 50bc634 |
 | bench runs | all pass | 12 of 12; 11 of 12 at NUM_BANKS = 12 | CI function step, 50bc634 |
-| mutants | 26 of 30, 14 of 20 in control | passes (survivors listed in the timing record) | sign-off mutants run, 50bc634 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20; survivors: the tracker's table write condition, a clock inversion on a shadow macro, two in credit_return (partial entry, initial credit count), reg_port's acknowledge, the locator's uncorrectable flag | CI function step, 738bb44 |
 | cells | about 50,000 (ceiling 150,000 at synthesis) | 82,548 at synthesis (NUM_BANKS = 16) | freeze synthesis, 50bc634 |
 | macros | 24 | 16 banks, 8 shadow-queue macros | freeze synthesis, 50bc634 |
 | outline | L, 2:1 with a 40% x 50% notch, 48% start | die 439.560 x 219.780 um (96,607 um2), notch 175.824 x 109.890 um, L core 75,068 um2, 48.0% | freeze floorplan, 50bc634 |
@@ -40,9 +40,10 @@ The RTL is frozen at commit 50bc634. Its synthesis gives 82,548 cells,
 utilization the L outline is a die of 439.560 x 219.780 um (bounding box
 96,607 um2) with a notch of 175.824 x 109.890 um at the lower right and an
 L core of 75,068 um2. The re-pipelined read side of the branch h-readside
-is not in it: its credit_return left mutants that no bench run catches (25
-of 30 against 26), so the first landing's read side stands until tests
-catch them. Later RTL changes need a reason from a report, a review or a
+is not in it: with it the mutants check caught 25 of 30 against the 26 it
+asks for (one more survivor than the first read side, a return of 0 stuck
+at 0 in credit_return), so the first landing's read side stands until the
+tests catch more. Later RTL changes need a reason from a report, a review or a
 failing test.
 
 ## What is closed and what is open
