@@ -101,3 +101,15 @@ with hold at -165 ps and 70 slew violations after its bounded repairs, and
 global route was still running congestion passes (over 40, with the clock
 nets' non-default rules taken off one by one) when it was stopped. So the
 bank row fix is not yet shown to route.
+
+Layout of the freeze
+--------------------
+
+``2026-12-24_bank_row.png`` is the CI stage (``make global-place``: global
+placement, stitching, legalization) of commit 738bb44, whose RTL is the
+frozen 50bc634: the bank row holds no cells, the read side fills the 20 um
+strip north of it and the front end the left part south of it. The same
+database passed the early sign-off (taps, constraints, exceptions) and the
+floorplan check's 16 items. It was not routed.
+
+.. image:: 2026-12-24_bank_row.png

@@ -8,9 +8,9 @@ into a 16-bank receive buffer that feeds the CXL.io, CXL.cache and CXL.mem
 outputs, with retry, credits and a register port. It is one flat block in
 ASAP7 at 1.0 GHz with 24 SRAM macros in an L-shaped outline.
 
-![Placed layout: the L outline with the notch at the lower right, 16 receive-buffer banks in facing pairs, the shadow queue near the south edge](runs/2026-12-24_global_place.png)
+![Legalized global placement of the frozen design: the L outline with the notch at the lower right, the bank row free of cells, the read side in the strip north of it and the front end south of it](runs/2026-12-24_bank_row.png)
 
-The legalized global placement of the CI stage (run record 2026-12-24 placement, RTL of commit 25acb8d).
+The CI stage's legalized global placement (timing record, commit 738bb44, RTL 50bc634).
 
 The design is not signed off. The RTL is frozen at commit 50bc634 and the
 outline derived from it. The flow now runs to the clock tree and global
