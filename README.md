@@ -21,10 +21,10 @@ route, and the routed layout, GDS and the whole sign-off run are still open.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock `clk` | 1.0 GHz at SS | best WNS -91.5 ps, TNS -23.2 ns after placement with setup repair, with the re-pipelined read side (780241d); -290 ps with the first read side (f823cb7); the frozen RTL 50bc634 was not placed with repair; not routed | timing record |
-| slot latency (bench) | at most 8 cycles | 8 (4 on the live path) | CI function step, 50bc634 |
-| cancel latency (bench) | at most 7 cycles | 6 | CI function step, 50bc634 |
-| cycles per flit (workload) | 4.0 | 4.00 | CI function step, 50bc634 |
-| bench runs | all pass | 12 of 12; 11 of 12 at NUM_BANKS = 12 | CI function step, 50bc634 |
+| slot latency (bench) | at most 8 cycles | 8 (4 on the live path) | CI function step, 738bb44 |
+| cancel latency (bench) | at most 7 cycles | 6 | CI function step, 738bb44 |
+| cycles per flit (workload) | 4.0 | 4.00 | CI function step, 738bb44 |
+| bench runs | all pass | 12 of 12; 11 of 12 at NUM_BANKS = 12 | CI function step, 738bb44 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20; survivors: the tracker's table write condition, a clock inversion on a shadow macro, two in credit_return (partial entry, initial credit count), reg_port's acknowledge, the locator's uncorrectable flag | CI function step, 738bb44 |
 | cells | about 50,000 (ceiling 150,000 at synthesis) | 82,548 at synthesis (NUM_BANKS = 16) | freeze synthesis, 50bc634 |
 | macros | 24 | 16 banks, 8 shadow-queue macros | freeze synthesis, 50bc634 |
