@@ -32,9 +32,12 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.2 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05
 export GRT_CONGESTION_ITERATIONS ?= 20
 export GRT_OVERFLOW_LIMIT ?= 0
 # Repair after global route is off while setup misses by over a nanosecond, since its incremental routes cost
-# more time than it gains there. The detailed router stops after DRT_END_ITERATION passes.
+# more time than it gains there. The detailed router stops after pass DRT_END_ITERATION, counted from 0, so 1
+# gives two passes. It stays at that while the frozen design's route does not converge: its first pass at 14
+# threads took 65 minutes and 46 GB and left 135,952 violations, and the second was still near 125,000 half way
+# through.
 export GRT_REPAIR ?= 0
-export DRT_END_ITERATION ?= 12
+export DRT_END_ITERATION ?= 1
 # Fill and decap of every Vt, since the filler placer matches each gap's implant (DPL-0050 with the RVT ones
 # alone)
 export FILL_CELLS = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) \
@@ -105,6 +108,12 @@ congestion-map:
 	printf 'read_db %s\nwrite_def %s\n' $(RESULTS_DIR)/5_1_grt_congested.odb $(RESULTS_DIR)/5_1_grt_congested.def | openroad -exit -no_init > $(RESULTS)/congestion_map.log 2>&1
 	klayout -zz -r flow/congestion.py -rd def=$(RESULTS_DIR)/5_1_grt_congested.def -rd report=$(RESULTS_DIR)/congestion.rpt \
 	  -rd png=$(abspath $(CONGESTION_PICTURE)) | grep "^congestion:"
+
+# Map of the detailed router's violations, over the macros of the final DEF
+DRC_PICTURE ?= $(RESULTS)/route_drc.png
+drc-map: $(RESULTS)/final.odb
+	klayout -zz -r flow/drc_map.py -rd def=$(RESULTS_DIR)/final.def -rd report=$(RESULTS_DIR)/route_drc.rpt \
+	  -rd png=$(abspath $(DRC_PICTURE)) | grep "^drc_map:"
 
 # Final layout: database and DEF, then the netlist, parasitics and timing, then the GDS
 # FINAL_SOURCE is 5_route, or 6_eco once an ECO round has written one.
@@ -185,4 +194,4 @@ route-picture: $(RESULTS)/final.odb
 	klayout -zz -r flow/picture.py -rd def=$(RESULTS_DIR)/final.def -rd png=$(abspath $(PICTURE))
 	ls -l $(PICTURE)
 
-.PHONY: route-from-guides cts route global-route congestion-map final eco views route-picture
+.PHONY: route-from-guides cts route global-route congestion-map drc-map final eco views route-picture
