@@ -417,8 +417,11 @@ Each channel reads from its read pointer, at most 2 slots a cycle for
 CXL.io and CXL.cache and 4 for CXL.mem, and at most 4 slots a cycle in all
 (the read crossbar's four lanes). A read takes consecutive slots of one flit
 from consecutive banks, and only the leading slots whose banks are free: a
-read loses a bank to the write in the same cycle and to a read granted
-before it. The channel granted first rotates each cycle.
+read loses a bank to the write in the same cycle and to every channel ahead
+of it in the rotation that asks for the bank, even one that is not granted
+the bank itself. The channel first in the rotation changes each cycle.
+Because of this rule a bank's address and enable follow the requests alone,
+and a bank that is asked for is read even when no grant takes its word.
 
 =======  =================================================================
 cycle    bank read of a transfer

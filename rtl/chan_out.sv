@@ -58,43 +58,14 @@ module chan_out #(
   logic                        arrive_valid;
   logic [1:0]                  arrive_place;
 
-  // next state
-  logic [3:0]                  busy_next;
-  logic [3:0]                  filled_next;
-  logic [3:0][9:0]             seq_next;
-  logic [3:0][PORT_SLOTS-1:0]  keep_next;
-  logic [3:0]                  committed_next;
-  logic [DATA_BITS-1:0]        data_next [4];
-  logic [3:0]                  data_load;
-  logic [3:0][3:0]             ahead_next;
-  logic                        flight_valid_next;
-  logic [1:0]                  flight_place_next;
-  logic                        arrive_valid_next;
-  logic [1:0]                  arrive_place_next;
-
   // status sweep
   logic [3:0]                  status_match;
-  logic [3:0]                  withdraw;
+  (* keep *) logic [3:0]       withdraw;
   logic [3:0]                  commit_now;
   logic                        alloc_match;
-  logic                        alloc_take;
+  (* keep *) logic             alloc_take;
   logic                        alloc_commit;
   logic [PORT_SLOTS-1:0]       alloc_keep;
-
-  // head and allocation
-  logic                        take;
-  logic                        leave;
-  logic [3:0]                  survive;
-  logic [3:0]                  oldest;
-  logic                        head_moves;
-  logic                        head_empty;
-  logic [1:0]                  oldest_place;
-  logic [3:0]                  free_pick;
-  logic [3:0]                  alloc_place;
-  logic [1:0]                  alloc_index;
-  logic [3:0]                  arrive_hit;
-
-  assign place_free = ~&busy;
 
   always_comb begin
     for (int place = 0; place < 4; place++) begin
@@ -115,11 +86,13 @@ module chan_out #(
     end
   end
 
-  // head leaves when taken or withdrawn
-  assign take = out_valid & ready;
-  assign leave = take | withdraw[0];
-
   // oldest surviving place behind the head
+  logic [3:0] survive;
+  logic [3:0] oldest;
+  logic       any_survivor;
+  logic [1:0] oldest_place;
+  logic [3:0] arrive_at;
+
   always_comb begin
     survive = '0;
     for (int place = 1; place < 4; place++) begin
@@ -142,108 +115,132 @@ module chan_out #(
         oldest_place = 2'(place);
       end
     end
+    for (int place = 0; place < 4; place++) begin
+      arrive_at[place] = arrive_valid & (arrive_place == 2'(place));
+    end
   end
 
-  assign head_moves = (leave | ~busy[0]) & (|survive);
-  assign head_empty = (leave | ~busy[0]) & ~(|survive);
+  assign any_survivor = |survive;
 
-  // a new transfer goes to the head when nothing is ahead of it, else to the lowest free place
+  // lowest free place behind the head
+  logic [3:0] free_pick;
+  logic [1:0] free_index;
+
   always_comb begin
     free_pick = '0;
+    free_index = 2'd0;
     for (int place = 3; place >= 1; place--) begin
       if (~busy[place]) begin
         free_pick = '0;
         free_pick[place] = 1'b1;
+        free_index = 2'(place);
       end
     end
-    alloc_place = '0;
-    if (alloc_take) begin
-      if (head_empty) begin
-        alloc_place[0] = 1'b1;
-      end else begin
-        alloc_place = free_pick;
+  end
+
+  // The ready input arrives late in the cycle, so every next state is prepared twice, for a
+  // head that stays and for one that leaves, and ready only picks one of the two. The kept
+  // nets hold that form through synthesis.
+  (* keep *) logic take;
+  logic       vacate_early;
+
+  assign take = out_valid & ready;
+  assign vacate_early = ~busy[0] | withdraw[0];
+
+  (* keep *) logic [1:0]                 head_busy;
+  (* keep *) logic [1:0]                 head_filled;
+  (* keep *) logic [1:0][9:0]            head_seq;
+  (* keep *) logic [1:0][PORT_SLOTS-1:0] head_keep;
+  (* keep *) logic [1:0]                 head_committed;
+  (* keep *) logic [1:0][3:1]            rest_busy;
+  (* keep *) logic [1:0][1:0]            flight_target;
+  (* keep *) logic [1:0][1:0]            arrive_target;
+
+  always_comb begin
+    for (int leaves = 0; leaves < 2; leaves++) begin
+      logic vacate;
+      logic head_empty;
+      vacate = (leaves == 1) | vacate_early;
+      head_empty = vacate & ~any_survivor;
+
+      // head
+      head_busy[leaves] = busy[0];
+      head_filled[leaves] = filled[0] | arrive_at[0];
+      head_seq[leaves] = place_seq[0];
+      head_keep[leaves] = place_keep[0];
+      head_committed[leaves] = place_committed[0] | commit_now[0];
+      if (vacate) begin
+        if (any_survivor) begin
+          head_busy[leaves] = 1'b1;
+          head_filled[leaves] = filled[oldest_place] | arrive_at[oldest_place];
+          head_seq[leaves] = place_seq[oldest_place];
+          head_keep[leaves] = place_keep[oldest_place];
+          head_committed[leaves] = place_committed[oldest_place] | commit_now[oldest_place];
+        end else begin
+          head_busy[leaves] = alloc_take;
+          head_filled[leaves] = alloc_take & alloc_forward;
+          head_seq[leaves] = alloc_seq;
+          head_keep[leaves] = alloc_keep;
+          head_committed[leaves] = alloc_commit;
+        end
+      end
+
+      // places 1 to 3
+      for (int place = 1; place < 4; place++) begin
+        rest_busy[leaves][place] = busy[place];
+        if (withdraw[place] | (vacate & oldest[place])) begin
+          rest_busy[leaves][place] = 1'b0;
+        end else if (alloc_take & ~head_empty & free_pick[place]) begin
+          rest_busy[leaves][place] = 1'b1;
+        end
+      end
+
+      // reads in flight follow their place into the head
+      flight_target[leaves] = head_empty ? 2'd0 : free_index;
+      arrive_target[leaves] = (vacate & oldest[flight_place]) ? 2'd0 : flight_place;
+
+      // reset, folded in here so that ready stays the last select
+      if (!rst_n) begin
+        head_busy[leaves] = 1'b0;
+        head_filled[leaves] = 1'b0;
+        head_seq[leaves] = '0;
+        head_keep[leaves] = '0;
+        head_committed[leaves] = 1'b0;
+        rest_busy[leaves] = '0;
+        flight_target[leaves] = '0;
+        arrive_target[leaves] = '0;
       end
     end
-    alloc_index = 2'd0;
+  end
+
+  // Places 1 to 3 copy an allocation whenever they are the free pick, even when it goes to
+  // the head, because a place that stays free is never read.
+  logic [3:0]                  filled_next;
+  logic [3:0][9:0]             seq_next;
+  logic [3:0][PORT_SLOTS-1:0]  keep_next;
+  logic [3:0]                  committed_next;
+  logic [3:0][3:0]             ahead_next;
+
+  always_comb begin
+    filled_next[0] = take ? head_filled[1] : head_filled[0];
+    seq_next[0] = take ? head_seq[1] : head_seq[0];
+    keep_next[0] = take ? head_keep[1] : head_keep[0];
+    committed_next[0] = take ? head_committed[1] : head_committed[0];
     for (int place = 1; place < 4; place++) begin
-      if (alloc_place[place]) begin
-        alloc_index = 2'(place);
-      end
-    end
-  end
-
-  // bank data of a withdrawn place is dropped
-  always_comb begin
-    for (int place = 0; place < 4; place++) begin
-      arrive_hit[place] = arrive_valid & (arrive_place == 2'(place)) & ~withdraw[place];
-    end
-  end
-
-  // place 0, the output register
-  always_comb begin
-    busy_next[0] = busy[0];
-    filled_next[0] = filled[0] | arrive_hit[0];
-    seq_next[0] = place_seq[0];
-    keep_next[0] = place_keep[0];
-    committed_next[0] = place_committed[0] | commit_now[0];
-    data_next[0] = fill_data;
-    data_load[0] = arrive_hit[0];
-    if (leave | ~busy[0]) begin
-      if (head_moves) begin
-        busy_next[0] = 1'b1;
-        filled_next[0] = filled[oldest_place] | arrive_hit[oldest_place];
-        seq_next[0] = place_seq[oldest_place];
-        keep_next[0] = place_keep[oldest_place];
-        committed_next[0] = place_committed[oldest_place] | commit_now[oldest_place];
-        data_next[0] = arrive_hit[oldest_place] ? fill_data : place_data[oldest_place];
-        data_load[0] = 1'b1;
-      end else if (alloc_place[0]) begin
-        busy_next[0] = 1'b1;
-        filled_next[0] = alloc_forward;
-        seq_next[0] = alloc_seq;
-        keep_next[0] = alloc_keep;
-        committed_next[0] = alloc_commit;
-        data_next[0] = forward_data;
-        data_load[0] = alloc_forward;
-      end else begin
-        busy_next[0] = 1'b0;
-        filled_next[0] = 1'b0;
-        data_load[0] = 1'b0;
-      end
-    end
-  end
-
-  // places 1 to 3
-  always_comb begin
-    for (int place = 1; place < 4; place++) begin
-      busy_next[place] = busy[place];
-      filled_next[place] = filled[place] | arrive_hit[place];
+      filled_next[place] = filled[place] | arrive_at[place];
       seq_next[place] = place_seq[place];
       keep_next[place] = place_keep[place];
       committed_next[place] = place_committed[place] | commit_now[place];
-      data_next[place] = fill_data;
-      data_load[place] = arrive_hit[place];
-      if (withdraw[place] | (head_moves & oldest[place])) begin
-        busy_next[place] = 1'b0;
-        filled_next[place] = 1'b0;
-        data_load[place] = 1'b0;
-      end else if (alloc_place[place]) begin
-        busy_next[place] = 1'b1;
+      if (alloc_valid & free_pick[place]) begin
         filled_next[place] = alloc_forward;
         seq_next[place] = alloc_seq;
         keep_next[place] = alloc_keep;
         committed_next[place] = alloc_commit;
-        data_next[place] = forward_data;
-        data_load[place] = alloc_forward;
       end
     end
-  end
-
-  // a new place is younger than every other
-  always_comb begin
     ahead_next = ahead;
     for (int place = 1; place < 4; place++) begin
-      if (alloc_place[place]) begin
+      if (alloc_valid & free_pick[place]) begin
         for (int other = 1; other < 4; other++) begin
           ahead_next[other][place] = 1'b1;
           ahead_next[place][other] = 1'b0;
@@ -252,49 +249,137 @@ module chan_out #(
     end
   end
 
-  // reads in flight follow their place into the head, or die with it
+  logic [3:0] busy_next;
+
+  assign busy_next = take ? {rest_busy[1], head_busy[1]} : {rest_busy[0], head_busy[0]};
+
+  // place_free (not all places busy) leaves from its own register, for the scheduler far away
+  (* keep *) logic [1:0] free_next;
+
+  (* keep *) logic [1:0] valid_next;
+
   always_comb begin
-    arrive_valid_next = flight_valid & ~withdraw[flight_place];
-    arrive_place_next = (head_moves & oldest[flight_place]) ? 2'd0 : flight_place;
-    flight_valid_next = alloc_take & ~alloc_forward;
-    flight_place_next = alloc_index;
+    for (int leaves = 0; leaves < 2; leaves++) begin
+      free_next[leaves] = ~rst_n | ~&{rest_busy[leaves], head_busy[leaves]};
+      valid_next[leaves] = head_busy[leaves] & head_filled[leaves];
+    end
+  end
+
+  // registers that ready picks, their reset already in the candidates
+  always_ff @(posedge clk) begin
+    busy <= busy_next;
+    place_free <= take ? free_next[1] : free_next[0];
+    filled[0] <= filled_next[0];
+    place_seq[0] <= seq_next[0];
+    place_keep[0] <= keep_next[0];
+    place_committed[0] <= committed_next[0];
+    out_valid <= take ? valid_next[1] : valid_next[0];
+    flight_place <= take ? flight_target[1] : flight_target[0];
+    arrive_place <= take ? arrive_target[1] : arrive_target[0];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= '0;
-      filled <= '0;
-      place_seq <= '0;
-      place_keep <= '0;
-      place_committed <= '0;
+      filled[3:1] <= '0;
+      place_seq[3:1] <= '0;
+      place_keep[3:1] <= '0;
+      place_committed[3:1] <= '0;
       ahead <= '0;
-      out_valid <= 1'b0;
       flight_valid <= 1'b0;
-      flight_place <= '0;
       arrive_valid <= 1'b0;
-      arrive_place <= '0;
       status_valid <= 1'b0;
       status_seq <= '0;
       status_cancel <= 1'b0;
     end else begin
-      busy <= busy_next;
-      filled <= filled_next;
-      place_seq <= seq_next;
-      place_keep <= keep_next;
-      place_committed <= committed_next;
+      filled[3:1] <= filled_next[3:1];
+      place_seq[3:1] <= seq_next[3:1];
+      place_keep[3:1] <= keep_next[3:1];
+      place_committed[3:1] <= committed_next[3:1];
       ahead <= ahead_next;
-      out_valid <= busy_next[0] & filled_next[0];
-      flight_valid <= flight_valid_next;
-      flight_place <= flight_place_next;
-      arrive_valid <= arrive_valid_next;
-      arrive_place <= arrive_place_next;
+      flight_valid <= alloc_take & ~alloc_forward;
+      arrive_valid <= flight_valid & ~withdraw[flight_place];
       status_valid <= flit_status_valid;
       status_seq <= flit_status_seq;
       status_cancel <= flit_status_cancel;
     end
   end
 
-  // place data, gated per place
+  // Place data. The data inputs never depend on ready or on the allocation, only the gate
+  // enables do. A place that is free or still waiting may load data that is never used.
+  // fill_pick copies busy for the data selects of places 1 to 3, so that their wide fanout
+  // stays off the control logic. It has no reset, which also keeps synthesis from merging it
+  // with busy: nothing loads place data in the first cycle out of reset.
+  logic [3:1] fill_pick;
+
+  always_ff @(posedge clk) begin
+    fill_pick <= busy_next[3:1];
+  end
+
+  logic [DATA_BITS-1:0] data_next [4];
+  logic [3:0]           data_load;
+  (* keep *) logic [3:1] head_from;
+  (* keep *) logic       head_from_fill;
+  (* keep *) logic       head_from_forward;
+
+  // The head's data selects work from their own copy of busy, so that they do not wait for
+  // the control logic's heavily loaded one. The copy reads all places busy during reset
+  // (nothing is valid then), which also keeps synthesis from merging it with busy.
+  logic [3:0] busy_copy;
+  logic [3:0] survive_copy;
+  logic [3:1] oldest_copy;
+  logic       wait_copy;
+
+  always_ff @(posedge clk) begin
+    busy_copy <= busy_next | {4{~rst_n}};
+  end
+
+  always_comb begin
+    for (int place = 1; place < 4; place++) begin
+      survive_copy[place] = busy_copy[place] & ~withdraw[place];
+    end
+    survive_copy[0] = 1'b0;
+    for (int place = 1; place < 4; place++) begin
+      oldest_copy[place] = survive_copy[place];
+      for (int other = 1; other < 4; other++) begin
+        if (other != place) begin
+          if (survive_copy[other] & ahead[other][place]) begin
+            oldest_copy[place] = 1'b0;
+          end
+        end
+      end
+    end
+    wait_copy = busy_copy[0] & ~filled[0] & ~withdraw[0];
+  end
+
+  always_comb begin
+    head_from_fill = wait_copy;
+    head_from = '0;
+    for (int place = 1; place < 4; place++) begin
+      if (~wait_copy & oldest_copy[place]) begin
+        if (arrive_at[place]) begin
+          head_from_fill = 1'b1;
+        end else begin
+          head_from[place] = 1'b1;
+        end
+      end
+    end
+    head_from_forward = ~wait_copy & ~|survive_copy;
+    data_next[0] = head_from_forward ? forward_data : '0;
+    if (head_from_fill) begin
+      data_next[0] = data_next[0] | fill_data;
+    end
+    for (int place = 1; place < 4; place++) begin
+      if (head_from[place]) begin
+        data_next[0] = data_next[0] | place_data[place];
+      end
+    end
+    data_load[0] = ~(out_valid & ~ready & ~withdraw[0]);
+    for (int place = 1; place < 4; place++) begin
+      data_next[place] = fill_pick[place] ? fill_data : forward_data;
+      data_load[place] = arrive_at[place] | (alloc_valid & alloc_forward & free_pick[place]);
+    end
+  end
+
   for (genvar place = 0; place < 4; place++) begin : gen_place
     logic                 data_clk;
     logic [DATA_BITS-1:0] stored;

@@ -30,7 +30,7 @@ module credit_return #(
   // read side (index 0 io, 1 cache, 2 mem)
   input  logic [2:0][2:0]               grant_count,
   input  logic [2:0][2:0]               forward_count,
-  output logic [2:0][3:0]               desc_left,
+  output logic [2:0][3:0]               desc_left,        // bit s: more than s slots left
   output logic [2:0][9:0]               desc_seq,
   output logic [2:0]                    desc_committed,
 
@@ -131,15 +131,10 @@ module credit_return #(
     assign open_index = tail + 6'd1;
     assign prev_index = tail - 6'd1;
 
-    // array writes for a new entry or more slots on the tail
-    logic        entry_write;
-    logic [9:0]  write_seq;
+    // array writes for a new entry or more slots on the tail. An append only reaches an
+    // entry of the piece's own number, so the number written is always piece_seq.
     logic [3:0]  write_count;
-    logic [5:0]  write_index;
 
-    assign entry_write = opens | appends;
-    assign write_index = opens ? open_index : tail;
-    assign write_seq = opens ? piece_seq : tail_seq;
     assign write_count = opens ? {1'b0, piece_count} : tail_count + {1'b0, piece_count};
 
     for (genvar entry = 0; entry < 64; entry++) begin : gen_entry
@@ -149,13 +144,13 @@ module credit_return #(
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (entry_write & (write_index == 6'(entry))),
+        .enable      ((opens & (open_index == 6'(entry))) | (appends & (tail == 6'(entry)))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        stored_seq <= write_seq;
+        stored_seq <= piece_seq;
         stored_count <= write_count;
       end
 
@@ -184,6 +179,18 @@ module credit_return #(
                         ((head != read_index) | ((read_left == 4'd0) & (read_hold == 4'd0)));
     assign retire = head_ready & (init_flits == 7'd0);
 
+    // occupancy, the late retire and drop picking a prepared sum
+    logic [6:0] occupancy_next;
+
+    always_comb begin
+      case ({opens, retire, drop})
+        3'b100: occupancy_next = occupancy + 7'd1;
+        3'b110, 3'b101, 3'b000: occupancy_next = occupancy;
+        3'b111, 3'b010, 3'b001: occupancy_next = occupancy - 7'd1;
+        default: occupancy_next = occupancy - 7'd2;
+      endcase
+    end
+
     // tail and queue pointers
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -198,7 +205,7 @@ module credit_return #(
         prev_valid <= 1'b0;
       end else begin
         head <= head + 6'(retire);
-        occupancy <= occupancy + 7'(opens) - 7'(retire) - 7'(drop);
+        occupancy <= occupancy_next;
         if (drop) begin
           tail <= prev_index;
           tail_seq <= prev_seq;
@@ -240,21 +247,19 @@ module credit_return #(
     end
 
     // read position. Once the entry being read has no announced slot left, the held-back
-    // slots follow, else the next entry. The grant count arrives late, so every outcome
-    // is prepared and the count selects one.
+    // slots follow, else the next entry. The grant count and the status of the piece arrive
+    // late, so every outcome is prepared for both and those two only select.
     logic       read_is_tail;
     logic       read_append;
     logic       next_exists;
     logic [3:0] next_count;
-    logic [3:0] next_left;
-    logic [3:0] next_hold;
     logic [3:0] forward_slots;
-    logic [3:0] left_choice [5];
-    logic [3:0] hold_choice [5];
-    logic       move_choice [5];
+    logic [3:0] left_choice [2][5];
+    logic [3:0] hold_choice [2][5];
+    logic       move_choice [2][5];
     logic [3:0] read_left_next;
     logic [3:0] read_hold_next;
-    logic       read_move;
+    logic [3:0] read_more_next;
 
     assign read_is_tail = read_index == tail;
     assign read_append = appends & read_is_tail;
@@ -263,89 +268,171 @@ module credit_return #(
     assign forward_slots = {1'b0, forward_count[channel]};
 
     always_comb begin
-      if (read_is_tail) begin
-        next_left = {1'b0, piece_count};
-        next_hold = 4'd0;
-      end else if ((next_index == tail) & starts_partial) begin
-        next_left = tail_count;
-        next_hold = {1'b0, piece_count};
-      end else if (part_valid & (next_index == part_index)) begin
-        next_left = part_prefix;
-        next_hold = next_count - part_prefix;
-      end else begin
-        next_left = next_count;
-        next_hold = 4'd0;
+      for (int committed_piece = 0; committed_piece < 2; committed_piece++) begin
+        logic       partial;
+        logic [3:0] next_left;
+        logic [3:0] next_hold;
+        partial = appends & tail_committed & (committed_piece == 0);
+        if (read_is_tail) begin
+          next_left = {1'b0, piece_count};
+          next_hold = 4'd0;
+        end else if ((next_index == tail) & partial) begin
+          next_left = tail_count;
+          next_hold = {1'b0, piece_count};
+        end else if (part_valid & (next_index == part_index)) begin
+          next_left = part_prefix;
+          next_hold = next_count - part_prefix;
+        end else begin
+          next_left = next_count;
+          next_hold = 4'd0;
+        end
+        for (int count = 0; count < 5; count++) begin
+          logic [3:0] left;
+          logic [3:0] hold;
+          logic       to_left;
+          left = read_left - 4'(count);
+          to_left = read_append & (read_hold == 4'd0) & ~(partial & (left != 4'd0));
+          hold = read_hold + ((read_append & ~to_left) ? {1'b0, piece_count} : 4'd0);
+          left = left + (to_left ? {1'b0, piece_count} : 4'd0);
+          move_choice[committed_piece][count] = 1'b0;
+          if (left != 4'd0) begin
+            left_choice[committed_piece][count] = left - forward_slots;
+            hold_choice[committed_piece][count] = hold;
+          end else if (hold != 4'd0) begin
+            left_choice[committed_piece][count] = hold;
+            hold_choice[committed_piece][count] = 4'd0;
+          end else if (next_exists) begin
+            left_choice[committed_piece][count] = next_left - forward_slots;
+            hold_choice[committed_piece][count] = next_hold;
+            move_choice[committed_piece][count] = 1'b1;
+          end else begin
+            left_choice[committed_piece][count] = 4'd0;
+            hold_choice[committed_piece][count] = 4'd0;
+          end
+        end
       end
     end
 
+    // The late selects are kept as nets of their own, so that synthesis leaves them in the
+    // last gates before the registers instead of folding them into the early logic. The
+    // grant count's low bit arrives last and picks between an odd and an even candidate.
+    (* keep *) logic       pick;
+    (* keep *) logic [4:0][3:0] left_at;
+    (* keep *) logic [4:0][3:0] hold_at;
+    (* keep *) logic [4:0][3:0] more_at;
+    (* keep *) logic [4:0] move_at;
+    (* keep *) logic [1:0][3:0] left_half;
+    (* keep *) logic [1:0][3:0] hold_half;
+    (* keep *) logic [1:0][3:0] more_half;
+    logic [2:0] count;
+
+    assign pick = piece_commit;
+    assign count = grant_count[channel];
+
     always_comb begin
-      for (int count = 0; count < 5; count++) begin
-        logic [3:0] left;
-        logic [3:0] hold;
-        logic       to_left;
-        left = read_left - 4'(count);
-        to_left = read_append & (read_hold == 4'd0) & ~(starts_partial & (left != 4'd0));
-        hold = read_hold + ((read_append & ~to_left) ? {1'b0, piece_count} : 4'd0);
-        left = left + (to_left ? {1'b0, piece_count} : 4'd0);
-        move_choice[count] = 1'b0;
-        if (left != 4'd0) begin
-          left_choice[count] = left - forward_slots;
-          hold_choice[count] = hold;
-        end else if (hold != 4'd0) begin
-          left_choice[count] = hold;
-          hold_choice[count] = 4'd0;
-        end else if (next_exists) begin
-          left_choice[count] = next_left - forward_slots;
-          hold_choice[count] = next_hold;
-          move_choice[count] = 1'b1;
-        end else begin
-          left_choice[count] = 4'd0;
-          hold_choice[count] = 4'd0;
+      for (int slots = 0; slots < 5; slots++) begin
+        left_at[slots] = (drop_read | ~rst_n) ? 4'd0 : left_choice[pick][slots];
+        hold_at[slots] = (drop_read | ~rst_n) ? 4'd0 : hold_choice[pick][slots];
+        move_at[slots] = ~drop_read & rst_n & move_choice[pick][slots];
+        for (int slot = 0; slot < 4; slot++) begin
+          more_at[slots][slot] = left_at[slots] > 4'(slot);
         end
       end
-      read_left_next = left_choice[0];
-      read_hold_next = hold_choice[0];
-      read_move = move_choice[0];
-      for (int count = 1; count < 5; count++) begin
-        if (grant_count[channel] == 3'(count)) begin
-          read_left_next = left_choice[count];
-          read_hold_next = hold_choice[count];
-          read_move = move_choice[count];
-        end
+    end
+
+    // counts 1 and 3, then 0, 2 and 4
+    always_comb begin
+      left_half[1] = count[1] ? left_at[3] : left_at[1];
+      hold_half[1] = count[1] ? hold_at[3] : hold_at[1];
+      more_half[1] = count[1] ? more_at[3] : more_at[1];
+      left_half[0] = count[2] ? left_at[4] : (count[1] ? left_at[2] : left_at[0]);
+      hold_half[0] = count[2] ? hold_at[4] : (count[1] ? hold_at[2] : hold_at[0]);
+      more_half[0] = count[2] ? more_at[4] : (count[1] ? more_at[2] : more_at[0]);
+    end
+
+    assign read_left_next = count[0] ? left_half[1] : left_half[0];
+    assign read_hold_next = count[0] ? hold_half[1] : hold_half[0];
+    assign read_more_next = count[0] ? more_half[1] : more_half[0];
+
+    // Sequence number and committed flag of the entry being read, kept in registers so that
+    // the scheduler does not wait for a 64-way read of the array. Each follows the array's
+    // next state at the read position's next index.
+    logic [9:0] read_seq;
+    logic       read_committed;
+    logic [9:0] seq_at_read;
+    logic [9:0] seq_at_next;
+    logic       committed_at_read;
+    logic       committed_at_next;
+    logic       committed_at_prev;
+
+    function automatic logic committed_after(input logic [5:0] index, input logic current);
+      if (opens & (open_index == index)) begin
+        return piece_commit;
+      end else if ((tail == index) & (commit_tail | (appends & piece_commit))) begin
+        return 1'b1;
+      end else if ((tail == index) & starts_partial) begin
+        return 1'b0;
+      end else if ((prev_index == index) & commit_prev) begin
+        return 1'b1;
       end
+      return current;
+    endfunction
+
+    assign seq_at_read = (((opens & (open_index == read_index)) | (appends & read_is_tail))) ? piece_seq : read_seq;
+    assign seq_at_next = (((opens & (open_index == next_index)) | (appends & (tail == next_index)))) ? piece_seq : entry_seq[next_index];
+    assign committed_at_read = committed_after(read_index, read_committed);
+    assign committed_at_next = committed_after(next_index, entry_committed[next_index]);
+    assign committed_at_prev = entry_committed[prev_index] | commit_prev;
+
+    // A drop of the entry being read leaves the read position on the new tail, whose number
+    // is prev_seq, as the tail register takes it. Reset and drop are folded into the
+    // candidates, and each grant count gets its own, so that the count's bits pick last.
+    logic [16:0] position_stay;
+    logic [16:0] position_move;
+    logic [3:0]  read_more;
+
+    assign next_index = read_index + 6'd1;
+
+    always_comb begin
+      position_stay = {read_index, seq_at_read, committed_at_read};
+      position_move = {next_index, seq_at_next, committed_at_next};
+      if (!rst_n) begin
+        position_stay = {6'd63, 10'd0, 1'b0};
+      end else if (drop_read) begin
+        position_stay = {prev_index, prev_seq, committed_at_prev};
+      end
+    end
+
+    (* keep *) logic [4:0][16:0] position_at;
+    (* keep *) logic [1:0][16:0] position_half;
+
+    always_comb begin
+      for (int slots = 0; slots < 5; slots++) begin
+        position_at[slots] = move_at[slots] ? position_move : position_stay;
+      end
+      position_half[1] = count[1] ? position_at[3] : position_at[1];
+      position_half[0] = count[2] ? position_at[4] : (count[1] ? position_at[2] : position_at[0]);
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        read_index <= 6'd63;
-        next_index <= 6'd0;
-        read_left <= 4'd0;
-        read_hold <= 4'd0;
-      end else if (drop_read) begin
-        read_index <= prev_index;
-        next_index <= tail;
-        read_left <= 4'd0;
-        read_hold <= 4'd0;
-      end else begin
-        if (read_move) begin
-          read_index <= next_index;
-          next_index <= next_index + 6'd1;
-        end
-        read_left <= read_left_next;
-        read_hold <= read_hold_next;
-      end
+      {read_index, read_seq, read_committed} <= count[0] ? position_half[1] : position_half[0];
+      read_left <= read_left_next;
+      read_hold <= read_hold_next;
+      read_more <= read_more_next;
     end
 
-    assign desc_left[channel] = read_left;
-    assign desc_seq[channel] = entry_seq[read_index];
-    assign desc_committed[channel] = (entry_committed[read_index] & ~empty) | (read_hold != 4'd0);
+    assign desc_left[channel] = read_more;
+    assign desc_seq[channel] = read_seq;
+    assign desc_committed[channel] = (read_committed & ~empty) | (read_hold != 4'd0);
 
     // slot totals
     logic [12:0]        announced_next;
     logic signed [12:0] read_lead;
     logic [12:0]        readable_total;
-    logic [12:0]        due;
+    logic [12:0]        due_read;
+    logic [12:0]        due_commit;
     logic [2:0]         due_out;
+    logic               due_all;
     logic [2:0]         init_out;
 
     assign announced_next = announced_total + 13'(piece_count);
@@ -383,11 +470,27 @@ module credit_return #(
       end
     end
 
-    // credit outputs, at most seven slots a cycle, initial credits first
+    // credit outputs, at most seven slots a cycle, initial credits first. Both differences
+    // are formed side by side and the lead picks one.
     assign read_lead = read_total - commit_total;
     assign readable_total = (read_lead < 13'sd0) ? read_total : commit_total;
-    assign due = readable_total - credited_total;
-    assign due_out = (due > 13'd7) ? 3'd7 : due[2:0];
+    assign due_read = read_total - credited_total;
+    assign due_commit = commit_total - credited_total;
+
+    always_comb begin
+      logic read_small;
+      logic commit_small;
+      read_small = due_read <= 13'd7;
+      commit_small = due_commit <= 13'd7;
+      if (read_lead < 13'sd0) begin
+        due_all = read_small;
+        due_out = read_small ? due_read[2:0] : 3'd7;
+      end else begin
+        due_all = commit_small;
+        due_out = commit_small ? due_commit[2:0] : 3'd7;
+      end
+    end
+
     assign init_out = (init_slots > 12'd7) ? 3'd7 : init_slots[2:0];
 
     always_ff @(posedge clk) begin
@@ -402,7 +505,7 @@ module credit_return #(
           init_slots <= init_slots - 12'(init_out);
           slots_out[channel] <= init_out;
         end else begin
-          credited_total <= credited_total + 13'(due_out);
+          credited_total <= due_all ? readable_total : credited_total + 13'd7;
           slots_out[channel] <= due_out;
         end
         if (init_flits != 7'd0) begin

@@ -1,8 +1,9 @@
 // Read scheduler: per-channel read pointers and the bank grants of each cycle.
 // Every channel asks for the leading unread slots of its current flit, up to its port width,
-// and gets those whose banks are neither written this cycle nor taken by a channel granted
-// before it, within the four lanes. The channel granted first rotates every cycle. A new run
-// that starts at the read pointer is forwarded from piece_slots instead of read from a bank.
+// and gets those whose banks are neither written this cycle nor asked for by a channel ahead
+// of it in the rotation, within the four lanes. The channel granted first rotates every
+// cycle. A new run that starts at the read pointer is forwarded from piece_slots instead of
+// read from a bank.
 module read_sched #(
   parameter int NUM_BANKS = 16
 ) (
@@ -27,7 +28,7 @@ module read_sched #(
   input  logic [2:0]                    rewind_mask,
   input  logic [2:0][11:0]              rewind_ptr,
 
-  // current read flit of each channel, from credit_return
+  // current read flit of each channel, from credit_return (desc_left bit s: more than s slots)
   input  logic [2:0][3:0]               desc_left,
   input  logic [2:0][9:0]               desc_seq,
   input  logic [2:0]                    desc_committed,
@@ -81,13 +82,14 @@ module read_sched #(
   logic [2:0][7:0]      ptr_row;
   logic [2:0][3:0]      ptr_bank;
   logic [2:0][NB-1:0]   ptr_hot;
-  logic [2:0][3:0]      write_conflict;
+  logic [2:0][3:0]      write_conflict;   // a write lands on slot s or on one before it
   logic [2:0]           rotation;
 
-  // slot j of each channel, and the row that each bank would be read at
+  // slot j of each channel, and the row that each bank would be read at. Nets marked keep
+  // stay in the netlist, so synthesis keeps the grant logic in the shallow form written here.
   logic [NB-1:0]        slot_hot [3][4];
   logic [7:0]           bank_row [3][NB];
-  logic [2:0][3:0]      base;
+  (* keep *) logic [2:0][3:0] base;
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
@@ -100,14 +102,16 @@ module read_sched #(
     end
   end
 
-  // leading slots a channel may read before other channels are counted
+  // leading slots a channel may read before other channels are counted. desc_left and
+  // write_conflict are both cumulative, so each slot is one gate from the registers.
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      logic run;
-      run = place_free[channel];
       for (int slot = 0; slot < 4; slot++) begin
-        run = run & (slot < port_slots(channel)) & (desc_left[channel] > 4'(slot)) & ~write_conflict[channel][slot];
-        base[channel][slot] = run;
+        if (slot < port_slots(channel)) begin
+          base[channel][slot] = place_free[channel] & desc_left[channel][slot] & ~write_conflict[channel][slot];
+        end else begin
+          base[channel][slot] = 1'b0;
+        end
       end
     end
   end
@@ -127,57 +131,84 @@ module read_sched #(
     end
   end
 
-  // lane counts as thermometers, bit t set once more than t lanes are taken
-  function automatic logic [3:0] lanes_sum(input logic [3:0] first, input logic [3:0] second);
-    logic [4:0] first_at_least;
-    logic [4:0] second_at_least;
-    logic [3:0] sum;
-    first_at_least = {first, 1'b1};
-    second_at_least = {second, 1'b1};
-    for (int total = 1; total < 5; total++) begin
-      sum[total-1] = 1'b0;
-      for (int part = 0; part <= total; part++) begin
-        sum[total-1] = sum[total-1] | (first_at_least[part] & second_at_least[total-part]);
-      end
-    end
-    return sum;
-  endfunction
-
-  // one grant chain per rotation, selected by the rotation register
-  logic [2:0][3:0]  chain_grant [3];
+  // One grant chain per rotation, selected by the rotation register. A channel loses a bank
+  // to every channel ahead of it that asks for the bank, granted or not, so each channel's
+  // banks depend on the requests alone. Only the lane count runs down the chain.
+  (* keep *) logic [2:0][3:0] chain_grant [3];
   logic [2:0][3:0]  chain_first [3];
-  logic [2:0][3:0]  grant;
+  (* keep *) logic [2:0][3:0] grant;
   logic [2:0][3:0]  first_lane;
 
   always_comb begin
     for (int order = 0; order < 3; order++) begin
-      logic [3:0] used;
-      chain_grant[order] = '0;
-      chain_first[order] = '0;
-      used = '0;
-      for (int step = 0; step < 3; step++) begin
-        int channel;
+      int         first;
+      int         second;
+      int         third;
+      logic [3:0] lead;
+      logic [3:0] middle;
+      logic [3:0] last;
+      logic [4:0] lead_at_least;
+      logic [4:0] middle_at_least;
+      logic [4:0] both_at_least;
+      first = order;
+      second = (order + 1) % 3;
+      third = (order + 2) % 3;
+
+      // first channel: its leading slots, lanes 0 up
+      lead = base[first];
+      lead_at_least = {lead, 1'b1};
+
+      // second channel: banks the first does not ask for, lanes after the first's
+      begin
         logic run;
-        channel = (order + step) % 3;
         run = 1'b1;
         for (int slot = 0; slot < 4; slot++) begin
           logic taken;
-          taken = used[3-slot];
-          for (int earlier = 0; earlier < step; earlier++) begin
-            int other;
-            other = (order + earlier) % 3;
-            for (int other_slot = 0; other_slot < 4; other_slot++) begin
-              taken = taken | (chain_grant[order][other][other_slot] & shares[other][channel][other_slot][slot]);
-            end
+          taken = lead_at_least[4-slot];
+          for (int other_slot = 0; other_slot < 4; other_slot++) begin
+            taken = taken | (lead[other_slot] & shares[first][second][other_slot][slot]);
           end
-          run = run & base[channel][slot] & ~taken;
-          chain_grant[order][channel][slot] = run;
+          run = run & base[second][slot] & ~taken;
+          middle[slot] = run;
         end
-        chain_first[order][channel][0] = ~used[0];
-        for (int lane = 1; lane < 4; lane++) begin
-          chain_first[order][channel][lane] = used[lane-1] & ~used[lane];
+      end
+      middle_at_least = {middle, 1'b1};
+
+      // lanes taken by the first two, as a thermometer
+      for (int total = 0; total < 5; total++) begin
+        both_at_least[total] = 1'b0;
+        for (int part = 0; part <= total; part++) begin
+          both_at_least[total] = both_at_least[total] | (lead_at_least[part] & middle_at_least[total-part]);
         end
-        used = lanes_sum(used, chain_grant[order][channel]);
+      end
+
+      // third channel: banks neither of the first two asks for, the lanes left
+      begin
+        logic run;
+        run = 1'b1;
+        for (int slot = 0; slot < 4; slot++) begin
+          logic taken;
+          taken = 1'b0;
+          for (int other_slot = 0; other_slot < 4; other_slot++) begin
+            taken = taken | (lead[other_slot] & shares[first][third][other_slot][slot]);
+            taken = taken | (base[second][other_slot] & shares[second][third][other_slot][slot]);
+          end
+          run = run & base[third][slot] & ~taken;
+          last[slot] = run & ~both_at_least[4-slot];
+        end
+      end
+
+      chain_grant[order] = '0;
+      chain_grant[order][first] = lead;
+      chain_grant[order][second] = middle;
+      chain_grant[order][third] = last;
+
+      // first lane of each channel
+      chain_first[order] = '0;
+      chain_first[order][first] = 4'b0001;
+      for (int lane = 0; lane < 4; lane++) begin
+        chain_first[order][second][lane] = lead_at_least[lane] & ~lead_at_least[lane+1];
+        chain_first[order][third][lane] = both_at_least[lane] & ~both_at_least[lane+1];
       end
     end
     grant = '0;
@@ -190,26 +221,42 @@ module read_sched #(
     end
   end
 
-  // bank pins and lane selects
-  logic [2:0][NB-1:0] bank_hit;
+  // Bank pins. With the rule above, a bank can only go to the first channel in the rotation
+  // that asks for it, so the row and the enable come from the requests and wait for no
+  // grant. A request that is not granted reads a word that nobody takes.
+  logic [2:0][NB-1:0] bank_ask;
 
   always_comb begin
-    bank_hit = '0;
-    bank_re = '0;
-    bank_raddr = '0;
-    lane_select = '0;
+    bank_ask = '0;
     for (int channel = 0; channel < 3; channel++) begin
       for (int slot = 0; slot < 4; slot++) begin
-        if (grant[channel][slot]) begin
-          bank_hit[channel] = bank_hit[channel] | slot_hot[channel][slot];
+        if (base[channel][slot]) begin
+          bank_ask[channel] = bank_ask[channel] | slot_hot[channel][slot];
         end
       end
-      for (int bank = 0; bank < NB; bank++) begin
-        if (bank_hit[channel][bank]) begin
-          bank_re[bank] = 1'b1;
-          bank_raddr[bank] = bank_raddr[bank] | bank_row[channel][bank];
+    end
+    bank_re = '0;
+    bank_raddr = '0;
+    for (int bank = 0; bank < NB; bank++) begin
+      bank_re[bank] = bank_ask[0][bank] | bank_ask[1][bank] | bank_ask[2][bank];
+      for (int order = 0; order < 3; order++) begin
+        if (rotation[order]) begin
+          if (bank_ask[order][bank]) begin
+            bank_raddr[bank] = bank_raddr[bank] | bank_row[order][bank];
+          end else if (bank_ask[(order + 1) % 3][bank]) begin
+            bank_raddr[bank] = bank_raddr[bank] | bank_row[(order + 1) % 3][bank];
+          end else begin
+            bank_raddr[bank] = bank_raddr[bank] | bank_row[(order + 2) % 3][bank];
+          end
         end
       end
+    end
+  end
+
+  // lane selects
+  always_comb begin
+    lane_select = '0;
+    for (int channel = 0; channel < 3; channel++) begin
       for (int slot = 0; slot < 4; slot++) begin
         for (int lane = 0; lane < 4; lane++) begin
           if (lane + slot < 4) begin
@@ -232,11 +279,11 @@ module read_sched #(
   logic [2:0]      forward;
   logic [2:0][2:0] forward_slots;
   logic [2:0][2:0] advance;
-  logic [2:0][4:1] advance_by;
+  (* keep *) logic [2:0][4:1] advance_by;
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      forward[channel] = piece_valid & (piece_channel == 2'(channel + 1)) & piece_run_start & (piece_ptr == {ptr_row[channel], ptr_bank[channel]}) & (desc_left[channel] == 4'd0) & place_free[channel];
+      forward[channel] = piece_valid & (piece_channel == 2'(channel + 1)) & piece_run_start & (piece_ptr == {ptr_row[channel], ptr_bank[channel]}) & ~desc_left[channel][0] & place_free[channel];
       forward_slots[channel] = (piece_count > 3'(port_slots(channel))) ? 3'(port_slots(channel)) : piece_count;
       forward_count[channel] = forward[channel] ? forward_slots[channel] : 3'd0;
       grant_count[channel] = {grant[channel][3], grant[channel][1] & ~grant[channel][3], (grant[channel][0] & ~grant[channel][1]) | (grant[channel][2] & ~grant[channel][3])};
@@ -315,7 +362,12 @@ module read_sched #(
       ptr_row <= row_next;
       ptr_bank <= bank_next;
       ptr_hot <= hot_next;
-      write_conflict <= conflict_next;
+      for (int channel = 0; channel < 3; channel++) begin
+        write_conflict[channel][0] <= conflict_next[channel][0];
+        write_conflict[channel][1] <= |conflict_next[channel][1:0];
+        write_conflict[channel][2] <= |conflict_next[channel][2:0];
+        write_conflict[channel][3] <= |conflict_next[channel][3:0];
+      end
       rotation <= {rotation[1:0], rotation[2]};
     end
   end
