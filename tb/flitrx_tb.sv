@@ -843,6 +843,42 @@ module flitrx_tb;
     wait_drained(20000);
   endtask
 
+  // A flit whose half 1 is uncorrectable keeps its committed half 0 in its descriptor entry,
+  // and the replayed half 1 is appended behind it, held back until the commit. The channel
+  // is stalled and released at the given offset from the replay, so that its read position
+  // reaches that entry in a different cycle of the append in every call.
+  task automatic held_half_case(int channel, int offset);
+    flit_plan entry;
+    int retried;
+    int waited = 0;
+    int other = (channel == CHANNEL_IO) ? CHANNEL_CACHE : CHANNEL_IO;
+    set_ready(channel, READY_STALL, 0);
+
+    // the first flit fills the output's four places, the second waits in the banks
+    for (int i = 0; i < 2; i++) begin
+      int length = (port_slots(channel) == 4) ? 7 : 4;
+      tx.add(plans.make(make_descriptor(channel, length, 0, 0), make_descriptor(channel, length, 0, 0), 0));
+    end
+    entry = plans.make(make_descriptor(channel, 4, 0, 0), make_descriptor(channel, 4, 0, 0), 0);
+    entry.error_kind[0] = ERROR_UNC_HALF1;
+    retried = tx.plan.size();
+    tx.add(entry);
+    for (int i = 0; i < 3; i++) begin
+      tx.add(plans.make(make_descriptor(other, 2, 0, 0), 16'h0000, 0));
+    end
+
+    while (!(tx.sends.exists(retried) && tx.sends[retried] > 1) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      report_error($sformatf("held half: flit %0d was never sent again", retried));
+    end
+    wait_cycles(offset);
+    set_ready(channel, READY_ALWAYS, 100);
+    wait_drained(4000);
+  endtask
+
   task automatic test_retry();
     int singles[8] = '{ERROR_UNC_HALF0, ERROR_UNC_LOCATION, ERROR_UNC_S1, ERROR_MISCORRECT, ERROR_LOSE, ERROR_UNC_TOUCH0,
                        ERROR_UNC_CHECK_PAIR, ERROR_UNC_CHECK_PAIR};
@@ -891,6 +927,11 @@ module flitrx_tb;
       tx.send_duplicate(tx.plan.size() - 1);
       tx.add(plans.kinds(HALF_MEM_CACHE, HALF_IO, 8));
       wait_drained(20000);
+    end
+    for (int c = 1; c < 4; c++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        held_half_case(c, offset);
+      end
     end
     check_registers_end();
   endtask
