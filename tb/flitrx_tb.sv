@@ -982,6 +982,31 @@ module flitrx_tb;
     check_registers_end();
   endtask
 
+  // Two flits of one number, 1,024 apart, on a stalled CXL.io with no io flit between them.
+  // The old flit's entry is still open when the new one arrives, and each flit must still
+  // return its own flit credit. Not in the sign-off list: both read sides return one credit
+  // for the two flits and the run fails.
+  task automatic test_seq_merge();
+    int old_index = 60;
+    int total = SEQ_MODULUS + old_index + 8;
+    set_ready_all(READY_ALWAYS, 100);
+    set_ready(CHANNEL_IO, READY_STALL, 0);
+    for (int i = 0; i < total; i++) begin
+      if (i == old_index) begin
+        tx.add(plans.make(make_descriptor(CHANNEL_IO, 7, 0, 0), make_descriptor(CHANNEL_IO, 7, 0, 0), 0));
+      end else if (i == old_index + SEQ_MODULUS) begin
+        tx.add(plans.make(make_descriptor(CHANNEL_IO, 4, 0, 0), make_descriptor(CHANNEL_IO, 2, 0, 0), 0));
+      end else begin
+        tx.add(plans.make(make_descriptor(CHANNEL_CACHE, 1, 0, 0), 16'h0000, 0));
+      end
+    end
+    wait_sent(total, 40000);
+    wait_cycles(60);
+    set_ready(CHANNEL_IO, READY_ALWAYS, 100);
+    wait_drained(20000);
+    check_registers_end();
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit forked_done;
@@ -1608,6 +1633,7 @@ module flitrx_tb;
       "bank_conflict": test_bank_conflict();
       "replay_rate": test_replay_rate();
       "full_region": test_full_region();
+      "seq_merge": test_seq_merge();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
