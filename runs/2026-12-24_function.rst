@@ -84,3 +84,96 @@ inverted write clock. The specification has no packing rule or return
 latency that the first two break. The scoreboard also skips the committed
 flag of a transfer that mixes committed and uncommitted slots of one flit,
 which is a blind spot.
+
+Re-pipelined read side
+----------------------
+
+Run: ``signoff run signoff/flitrx.toml --only lock,design,bench,coverage,mutants -j 2``,
+first on 2e5f917 (the re-pipelined chan_out, credit_return and read_sched
+restored, bench unchanged), then on f59950b (with the held-half cases
+below). Lock, design, bench (16 of 16 items) and coverage passed both
+times. The mutants check failed both times.
+
+=========================  ===========  ===========  ==========
+figure                     2e5f917      f59950b      bound
+=========================  ===========  ===========  ==========
+bench_cycles_per_flit      4.00         4.00         4.0
+bench_max_slot_latency     8            8            8
+bench_max_cancel_latency   6            6            7
+lines covered              99.2%        99.6%        90%
+branches covered           98.6%        99.1%        90%
+mutants caught (all)       25 of 30     25 of 30     26 of 30
+mutants caught (control)   17 of 20     17 of 20     14 of 20
+RTL simulation             2.1 s        3.0 s        40 s
+=========================  ===========  ===========  ==========
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1012 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The lines still not covered are the commit of the previous entry in
+credit_return (lines 169, 170 and 460) and the double decrement of the
+occupancy (line 190). A flit's first piece is released no earlier than the
+status of the flit before it, so in these runs the status always finds its
+entry at the tail.
+
+The retry run now ends with eighteen directed cases, six per channel. Each
+one stalls the output behind two flits of that channel, sends a flit whose
+half 1 is uncorrectable, and releases the output 0 to 5 cycles after the
+replay starts. With offsets 0 to 2 the read position reaches the retried
+flit's entry in the cycle of the append or while its replayed slots are held
+back. The cases catch a hand-made mutant of credit_return that drops the
+held-back slots on CXL.mem in every branch (4 slots never delivered). They
+do not catch the sign-off's mutant of that line, which is a single unrolled
+instance.
+
+The survivors, none of which changes an output that the specification rules
+on in these runs:
+
+* ``flit_tracker.sv:477``, ``table_live_ok1`` written every cycle. A slot's
+  entry is read only in F+3, and half 1's own write in F+2 always follows
+  the extra writes to that slot, while the later ones land after the read.
+* ``shadow_ram.sv:16``, one shadow macro's write clock inverted. Writes land
+  half a cycle early with the same row and data, and no row is read in the
+  cycle it is written (a probe over ``test=retry`` found none), so a
+  zero-delay simulation shows no difference.
+* ``credit_return.sv:244``, ``part_valid`` cleared a cycle after it is set.
+  The held-back slots are pending for two cycles (append in X, the replayed
+  flit's commit in X+2), and in X+2 the commit already makes the whole entry
+  committed, so only the packing of slots into transfers after the commit
+  changes. The specification has no packing rule.
+* ``credit_return.sv:494``, bit 1 of the 7 in the CXL.mem advertisement.
+  2,044 is 292 times 7, so the count never passes through 6 at 16 banks.
+* ``credit_return.sv:374``, the partial append at the read position keeps
+  the committed flag. The appended slots are always half 1 of a replayed
+  flit, whose bank reads reach the output in F+7 or later, after the commit
+  in F+6, and that flit's status is always a commit.
+* ``credit_return.sv:371``, ``tail == index`` stuck at 1 in the next entry's
+  flag (CXL.mem). It differs only when the read moves onto an uncommitted
+  entry other than the tail, and only the tail entry is ever uncommitted.
+* ``chan_out.sv:81``, ``~flit_status_cancel`` stuck at 1 in ``alloc_commit``
+  (CXL.cache). It differs only for an allocation that meets its cancel, which
+  is not taken, so the flag reaches ``cache_committed`` only while
+  ``cache_valid`` is low.
+* ``credit_return.sv:301``, ``hold != 4'd0`` stuck at 1 for a committed
+  piece with four slots granted (CXL.mem). When an entry's last four slots
+  are granted in a cycle with a committed piece, the read moves onto the
+  next entry one cycle later. The halves it delays are already contended, so
+  no latency bound applies.
+
+So the re-pipelined read side stays below the 26 of 30 that the mutants
+check asks for, and the bench alone cannot raise it.
+
+``test=seq_merge`` (outside the sign-off list) fails on both read sides.
+Flit 60 with 14 CXL.io slots waits on a stalled CXL.io while 1,023 flits
+without io pass, and then flit 1,084, which has the same sequence number,
+brings 6 io slots. Its slots are appended to the old flit's descriptor
+entry, so one flit credit comes back for the two flits:
+
+.. code-block:: text
+
+   ERROR cycle 24470: io: credits back 1040 slots 65 flits, expected 1040 and 66
+
+The same merge is the only traffic found in which the ``credit_return.sv``
+survivors at lines 244 and 374 would show.
