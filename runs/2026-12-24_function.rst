@@ -112,11 +112,12 @@ RTL simulation             2.1 s        3.0 s        40 s
    FAIL  mutants      1 of 2 items passed, 1012 s
          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
-The lines still not covered are the commit of the previous entry in
-credit_return (lines 169, 170 and 460) and the double decrement of the
-occupancy (line 190). A flit's first piece is released no earlier than the
-status of the flit before it, so in these runs the status always finds its
-entry at the tail.
+Four of the five lines still not covered are in credit_return: the commit
+of the previous entry (lines 169, 170 and 460) and the double decrement of
+the occupancy (line 190). A flit's first piece is released no earlier than
+the status of the flit before it, so in these runs the status always finds
+its entry at the tail. The fifth is the ``else if (!phy_valid)`` branch of
+rx_ingress (line 65).
 
 The retry run now ends with eighteen directed cases, six per channel. Each
 one stalls the output behind two flits of that channel, sends a flit whose
@@ -175,5 +176,6 @@ entry, so one flit credit comes back for the two flits:
 
    ERROR cycle 24470: io: credits back 1040 slots 65 flits, expected 1040 and 66
 
-The same merge is the only traffic found in which the ``credit_return.sv``
-survivors at lines 244 and 374 would show.
+As we read credit_return, this merge is the only traffic that could make
+the survivors at lines 244 and 374 show. It was not tried with them, because
+the run fails without any mutant.
