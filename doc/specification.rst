@@ -493,9 +493,14 @@ The transmitter starts from zero.
 
 Each channel keeps a queue of 64 flit descriptors (sequence number, slot
 count, complete, committed), written at release and read with the slots.
-The flit credits bound it, so it never overflows. The four slots of the
-guard are never advertised, so the speculative write cycle A can never
-overwrite an unread slot. Note that with 16 banks the flit credits bind
+A flit's first piece on a channel opens an entry, and its later pieces
+(including a replayed half 1) add their slots to that entry. An entry takes
+slots only from its own flit. Once the entry is complete, a piece with the
+same number comes from the flit 1,024 numbers later, which is legal once the
+old flit is acknowledged, and it opens a new entry. The flit credits bound
+the queue, so it never overflows. The four slots of the guard are never
+advertised, so the speculative write cycle A can never overwrite an unread
+slot. Note that with 16 banks the flit credits bind
 first on CXL.io and CXL.cache (64 flits of at most 14 slots are 896 slots,
 under the 1,020 slot credits), so a full region needs 12 to 14 banks or
 CXL.mem.

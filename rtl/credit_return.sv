@@ -117,7 +117,9 @@ module credit_return #(
     assign my_piece = piece_valid & (piece_channel == 2'(channel + 1));
     assign empty = occupancy == 7'd0;
     assign piece_commit = piece_committed | (status_commit & (status_seq == piece_seq));
-    assign opens = my_piece & (empty | (tail_seq != piece_seq));
+    // A complete tail has seen every piece of its flit, so a piece of the same number comes
+    // from the flit 1,024 numbers later and opens its own entry.
+    assign opens = my_piece & (empty | tail_complete | (tail_seq != piece_seq));
     assign appends = my_piece & ~opens;
     assign starts_partial = appends & tail_committed & ~piece_commit;
     assign commit_tail = status_commit & ~empty & (tail_seq == status_seq);
