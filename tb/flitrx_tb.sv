@@ -979,19 +979,21 @@ module flitrx_tb;
     end
     set_ready(CHANNEL_IO, READY_ALWAYS, 100);
     wait_drained(20000);
+
+    // the same number again with no io flit between
+    seq_merge_case();
     check_registers_end();
   endtask
 
   // Two flits of one number, 1,024 apart, on a stalled CXL.io with no io flit between them.
-  // The old flit's entry is still open when the new one arrives, and each flit must still
-  // return its own flit credit. Not in the sign-off list: both read sides return one credit
-  // for the two flits and the run fails.
-  task automatic test_seq_merge();
-    int old_index = 60;
-    int total = SEQ_MODULUS + old_index + 8;
+  // The old flit's entry is still the tail when the new one arrives, and each flit must
+  // still return its own flit credit.
+  task automatic seq_merge_case();
+    int old_index = tx.plan.size() + 60;
+    int total = old_index + SEQ_MODULUS + 8;
     set_ready_all(READY_ALWAYS, 100);
     set_ready(CHANNEL_IO, READY_STALL, 0);
-    for (int i = 0; i < total; i++) begin
+    for (int i = tx.plan.size(); i < total; i++) begin
       if (i == old_index) begin
         tx.add(plans.make(make_descriptor(CHANNEL_IO, 7, 0, 0), make_descriptor(CHANNEL_IO, 7, 0, 0), 0));
       end else if (i == old_index + SEQ_MODULUS) begin
@@ -1002,8 +1004,15 @@ module flitrx_tb;
     end
     wait_sent(total, 40000);
     wait_cycles(60);
+    if (boards[CHANNEL_IO].stream.size() == 0 || boards[CHANNEL_IO].stream[0].owner.flit_index != old_index) begin
+      report_error("seq_merge: the old flit's io slots are not at the head of the stalled io queue");
+    end
     set_ready(CHANNEL_IO, READY_ALWAYS, 100);
     wait_drained(20000);
+  endtask
+
+  task automatic test_seq_merge();
+    seq_merge_case();
     check_registers_end();
   endtask
 
