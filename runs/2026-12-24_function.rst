@@ -179,3 +179,62 @@ entry, so one flit credit comes back for the two flits:
 As we read credit_return, this merge is the only traffic that could make
 the survivors at lines 244 and 374 show. It was not tried with them, because
 the run fails without any mutant.
+
+Same-number merge on the re-pipelined read side
+-----------------------------------------------
+
+credit_return now opens a new descriptor entry when the tail entry is
+complete, as on the first read side. An entry becomes complete with
+``flit_done``, which never comes before the flit's last piece, so nothing
+of its own flit can be appended after that. The decision uses the
+registered ``tail_complete`` as one more input of the OR in front of the
+entry write. The merge case now runs at the end of ``test=seq_wrap``, so the
+bench keeps twelve runs, and it checks that the old flit's slots still head
+the stalled io queue when the new flit has been sent. With the credit_return
+of e51f0c3 in a scratch copy, the seq_wrap run fails:
+
+.. code-block:: text
+
+   ERROR cycle 29018: io: credits back 1058 slots 78 flits, expected 1058 and 79
+
+Run: ``nice -n 19 signoff run signoff/flitrx.toml --only lock,design,bench,coverage,mutants -j 2``
+on c9ce8e5. Verdict SIGNOFF PARTIAL, and the five checks run all passed.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        16 of 16 items passed, 311 s
+   PASS  coverage     3 of 3 items passed, 323 s
+   PASS  mutants      2 of 2 items passed, 980 s
+   figures: bench_slot_latency=4 bench_cancel_latency=6 bench_cycles_per_flit=4
+
+=========================  ================  ==========  ==========
+figure                     f59950b           c9ce8e5     bound
+=========================  ================  ==========  ==========
+test=seq_merge             fails (65 of 66)  passes
+bench_cycles_per_flit      4.00              4.00        4.0
+bench_max_slot_latency     8                 8           8
+bench_max_cancel_latency   6                 6           7
+lines covered              99.6%             99.8%       90%
+branches covered           99.1%             99.3%       90%
+mutants caught (all)       25 of 30          26 of 30    26 of 30
+mutants caught (control)   17 of 20          17 of 20    14 of 20
+RTL simulation             3.0 s             3.2 s       40 s
+=========================  ================  ==========  ==========
+
+The mutant that is now caught is the one at the partial branch of
+``committed_at_read`` (``credit_return.sv:376``, CXL.io), caught by the
+seq_wrap run. It survived the run on f59950b, whose seq_wrap run had no
+merge case, but the RTL changed between the two runs as well, so which of
+the two catches it was not isolated.
+
+The survivors of the whole draw are ``flit_tracker.sv:477``,
+``shadow_ram.sv:16``, the partial entry's clear (``credit_return.sv:246``,
+CXL.cache) and bit 1 of the constant 7 in the CXL.mem advertisement
+(``credit_return.sv:496``), the same as on the first read side. Those of
+the control draw are ``credit_return.sv:373`` (``tail == index`` stuck at
+1 in ``committed_at_next``, CXL.mem), ``chan_out.sv:81``
+(``~flit_status_cancel`` stuck at 1 in ``alloc_commit``, CXL.cache) and
+``credit_return.sv:303`` (``hold != 4'd0`` stuck at 1, CXL.mem). No new
+test was written for them on this branch.
