@@ -227,7 +227,11 @@ The mutant that is now caught is the one at the partial branch of
 ``committed_at_read`` (``credit_return.sv:376``, CXL.io), caught by the
 seq_wrap run. It survived the run on f59950b, whose seq_wrap run had no
 merge case, but the RTL changed between the two runs as well, so which of
-the two catches it was not isolated.
+the two catches it was not isolated. A hand-made change of that line in a
+scratch copy, the partial branch keeping the current flag on CXL.io,
+survives ``test=seq_merge`` (seeds 5 and 13), ``test=seq_wrap`` (seed 5) and
+the retry, crc_errors and replay_rate runs, so the sign-off's mutant is a
+different change of the same line, and that reading of it stays uncaught.
 
 The survivors of the whole draw are ``flit_tracker.sv:477``,
 ``shadow_ram.sv:16``, the partial entry's clear (``credit_return.sv:246``,
