@@ -417,8 +417,11 @@ Each channel reads from its read pointer, at most 2 slots a cycle for
 CXL.io and CXL.cache and 4 for CXL.mem, and at most 4 slots a cycle in all
 (the read crossbar's four lanes). A read takes consecutive slots of one flit
 from consecutive banks, and only the leading slots whose banks are free: a
-read loses a bank to the write in the same cycle and to a read granted
-before it. The channel granted first rotates each cycle.
+read loses a bank to the write in the same cycle and to every channel ahead
+of it in the rotation that asks for the bank, even one that is not granted
+the bank itself. The channel first in the rotation changes each cycle.
+Because of this rule a bank's address and enable follow the requests alone,
+and a bank that is asked for is read even when no grant takes its word.
 
 =======  =================================================================
 cycle    bank read of a transfer
@@ -490,9 +493,14 @@ The transmitter starts from zero.
 
 Each channel keeps a queue of 64 flit descriptors (sequence number, slot
 count, complete, committed), written at release and read with the slots.
-The flit credits bound it, so it never overflows. The four slots of the
-guard are never advertised, so the speculative write cycle A can never
-overwrite an unread slot. Note that with 16 banks the flit credits bind
+A flit's first piece on a channel opens an entry, and its later pieces
+(including a replayed half 1) add their slots to that entry. An entry takes
+slots only from its own flit. Once the entry is complete, a piece with the
+same number comes from the flit 1,024 numbers later, which is legal once the
+old flit is acknowledged, and it opens a new entry. The flit credits bound
+the queue, so it never overflows. The four slots of the guard are never
+advertised, so the speculative write cycle A can never overwrite an unread
+slot. Note that with 16 banks the flit credits bind
 first on CXL.io and CXL.cache (64 flits of at most 14 slots are 896 slots,
 under the 1,020 slot credits), so a full region needs 12 to 14 banks or
 CXL.mem.
