@@ -36,10 +36,15 @@ reason = "outside reset pins, synchronized by reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request_level", "u_err_counters.acknowledge_level", "u_err_counters.irq_level"]
+from = ["u_reg_port.request_level_reg", "u_err_counters.acknowledge_level_reg", "u_err_counters.irq_level_reg"]
 reason = "four-phase handshake levels and the interrupt level between clk and reg_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.address_hold", "u_reg_port.write_hold", "u_reg_port.wdata_hold", "u_err_counters.rdata_hold"]
+from = ["u_reg_port.address_hold[*]_reg", "u_reg_port.write_hold_reg", "u_reg_port.wdata_hold[*]_reg", "u_err_counters.rdata_hold[*]_reg"]
 reason = "held while the handshake level that qualifies them is stable"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are at most 16 bits wide and ignore writes to bits 31:16 (interface, Registers)"
