@@ -38,9 +38,8 @@ export FANOUT_LIMIT = 32
 export FANOUT_GROUP = 24
 export FANOUT_BUFFER = BUFx4_ASAP7_75t_L
 export FANOUT_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
-# Setup repair at placement took 34 minutes on the first RTL (WNS -2.08 to -0.80 ns), so it stays off until the
-# RTL is pipelined, and timing repair waits for the clock tree.
-export PLACE_REPAIR_TIMING = 0
+# Setup repair at placement, on the re-pipelined read side: 18 minutes at six threads for -648 to -25.6 ps
+export PLACE_REPAIR_TIMING = 1
 export REPAIR_TNS_PERCENT = 10
 export REPORT_PATHS = 20
 export TAP_DISTANCE_UM = 25

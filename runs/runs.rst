@@ -15,6 +15,8 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)    ovfl   
 2026-12-24  placement, repaired    -0.234      -857         not run      n/a    not run   82548  35516       2026-12-24_floorplan.rst
 2026-12-24  GRT without tree       -0.901      -2780        not run      233    not run   82548  35516       2026-12-24_floorplan.rst
 2026-12-24  clock tree, GRT        -1.052      -3338        -0.085 (FF)  0      stopped   82548  35516       2026-12-24_backend.rst
+2026-12-25  routed, extracted      -1.231      -3842        -0.119 (SS)  0      99760     82548  35516       2026-12-25_route.rst
+2026-12-25  placement, repaired    -0.0256     -0.178       not run      n/a    not run   80855  35397       2026-12-25_timing.rst
 ==========  =====================  ==========  ===========  ===========  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -23,6 +25,9 @@ propagated clocks, on estimated wires. The first clock-tree row is the
 first RTL; its global route overflowed by 4,611. The row at -0.703 ns is e33d075
 with the bank row kept free of cells, whose global route was stopped while
 it still removed overflow ("open"). The GRT rows without a tree are the
-floorplan experiments, judged by congestion alone. The last row is the
-frozen RTL on the new floorplan: its global route ended without overflow,
-and detailed routing was stopped in its first pass.
+floorplan experiments, judged by congestion alone. The last clock-tree row
+is the frozen RTL on the new floorplan: its global route ended without
+overflow, and detailed routing was stopped in its first pass. The routed row
+is the same design after two router passes, timed by OpenROAD on
+the extracted layout with ``scan_en`` free (DRC is the router's count). The
+last row is the re-pipelined read side with the same-number fix (687df6f).
