@@ -17,7 +17,7 @@ record). With the re-pipelined read side the placement needs its setup
 repair only for the last few hundred picoseconds.
 
 ====================================  ==========  ==========  =========================
-stage                                WNS (ps)    TNS (ns)    time
+stage                                 WNS (ps)    TNS (ns)    time
 ====================================  ==========  ==========  =========================
 synthesis                             n/a         n/a         80,855 cells, 35,397 um2
 after repair_design                   -648.1      -734.8      5 minutes

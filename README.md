@@ -8,65 +8,81 @@ into a 16-bank receive buffer that feeds the CXL.io, CXL.cache and CXL.mem
 outputs, with retry, credits and a register port. It is one flat block in
 ASAP7 at 1.0 GHz with 24 SRAM macros in an L-shaped outline.
 
-![Placement of the frozen design on its floorplan: the L outline with the notch at the lower right, the bank row under the north edge with six pairs over the left part and two over the notch, every unit south of it](runs/2026-12-24_floorplan_place.png)
+![Routed and filled layout of the frozen design: the L outline with the notch at the lower right, the bank row under the north edge with six pairs over the left part and two over the notch, the shadow-queue macros in the south, rows filled everywhere else, pins in red](runs/2026-12-25_route.png)
 
-Placement of the frozen RTL 50bc634 on the floorplan of commit 20ba2ec (floorplan record).
+Routed and filled layout of the frozen RTL 50bc634 (route record, 1650d96).
+Where the router's violations lie is in `runs/2026-12-25_route_drc.png`.
 
-The design is not signed off. The RTL is frozen at commit 50bc634 and the
-outline derived from it is written into the flow's settings. On the current
-floorplan the global route ends without overflow; detailed routing, the GDS,
-the hand-off views and the whole sign-off run are still open.
+The design is not signed off. The RTL was frozen at commit 50bc634 and the
+outline derived from it is written into the flow's settings. That frozen
+design has been routed (two router passes, 99,760 violations left), filled,
+streamed to GDS, given its hand-off views and run through the whole
+sign-off once (route record, commit 1650d96). Since then the RTL has
+changed once, with reasons (see RTL freeze): its placement meets the
+placement target at -25.6 ps, and it has not been routed yet.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS | -1,052 ps setup, TNS -3,338 ns after the clock tree (propagated clocks, estimated wires, no setup repair at placement); -234 ps after placement with setup repair on an uncommitted near copy of the floorplan (channel pins still over the notch banks); the read-side paths left are those that the withdrawn re-pipelined read side removed (-91.5 ps at placement, 780241d) | backend record, 20ba2ec; floorplan record, working copy before 20ba2ec |
-| hold | met at FF | -84.7 ps after the clock tree, hold buffers at their 5% budget | backend record, 20ba2ec |
-| global route | no overflow, M2 to M7 | 0 overflow (233 before the last floorplan change, 4,611 on the first floorplan) | backend record, 69ef988 |
-| slot latency (bench) | at most 8 cycles | 8 (4 on the live path) | CI function step, 738bb44 |
-| cancel latency (bench) | at most 7 cycles | 6 | CI function step, 738bb44 |
-| cycles per flit (workload) | 4.0 | 4.00 | CI function step, 738bb44 |
-| bench runs | all pass | 12 of 12; 11 of 12 at NUM_BANKS = 12 | CI function step, 738bb44 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 20 of 20; survivors: the tracker's table write condition, a clock inversion on a shadow macro, two in credit_return (partial entry, initial credit count), which change nothing that the specification rules on | CI function step on a clean clone, ee2506e |
-| cells | about 50,000 (ceiling 150,000 at synthesis) | 82,548 at synthesis (NUM_BANKS = 16) | freeze synthesis, 50bc634 |
+| clock `clk` | 1.0 GHz at SS | -25.6 ps setup, TNS -0.178 ns after placement with setup repair (re-pipelined read side, ideal clocks, `scan_en` held); the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | timing record, 687df6f; route record, 1650d96 |
+| hold | met at every corner | -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | route record, 1650d96 |
+| global route | no overflow, M2 to M7 | 0 overflow | backend record, 69ef988 |
+| detailed route, DRC, LVS | clean | two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | route record, 1650d96 |
+| IR drop | at most 3% | 8.57% on VDD, 8.93% on VSS (the route's shorts join the rails) | route record, 1650d96 |
+| clocks | port skew at most 50 ps, clock slew at most 60 ps at TT | port skew 123 ps at SS, clock slew 300.9 ps at TT | route record, 1650d96 |
+| power | reported | 196.4 mW at TT on the workload run | route record, 1650d96 |
+| slot latency (bench) | at most 8 cycles | 8 (4 on the live path) | CI function step on a clean clone, 687df6f |
+| cancel latency (bench) | at most 7 cycles | 6 | CI function step on a clean clone, 687df6f |
+| cycles per flit (workload) | 4.0 | 4.00 | CI function step on a clean clone, 687df6f |
+| bench runs | all pass | 12 of 12 on the RTL; on the frozen design also on the synthesized and final netlists from four starts (gatesim); 11 of 12 at NUM_BANKS = 12 | CI function step, 687df6f; route record, 1650d96 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20; survivors in the tracker's table write condition, a shadow macro's clock inversion and credit_return (function record); coverage 99.78% of lines, 99.31% of branches | CI function step on a clean clone, 687df6f |
+| equivalence | final netlist equal to the synthesized one and the RTL | passes on the frozen design (2 of 48,956 RTL compare points rest on random cycles) | route record, 1650d96 |
+| cells | about 50,000 (ceiling 150,000 at synthesis) | 80,855 at synthesis (NUM_BANKS = 16), 82,548 for the frozen RTL | timing record, 687df6f; freeze synthesis, 50bc634 |
 | macros | 24 | 16 banks, 8 shadow-queue macros | freeze synthesis, 50bc634 |
 | outline | L, 2:1 with a 40% x 50% notch, 48% start | die 439.560 x 219.780 um (96,607 um2), notch 175.824 x 109.890 um, L core 75,068 um2, 48.0%; written into the settings | freeze floorplan, 50bc634; 20ba2ec |
-| SLVT share | at most 25% | 1.5% after placement repair (780241d); 0.0% at the CI stage without repair (20ba2ec) | timing record; CI floorplan check on a clean clone |
-| scan | full scan, 16 chains | 14,843 scan flops in 16 chains; shift simulation passes on the placed netlist | own checks, 2abc7d4 |
-| detailed route, IR, DRC, LVS, power, views | as the specification | detailed routing stopped in its first pass (70,561 violations at 50%), nothing after it run | backend record, 8585a50 |
+| SLVT share | at most 25% | 2.1% after placement repair | timing record, 687df6f |
+| scan | full scan, 16 chains | 14,843 scan flops in 16 chains | placement log, 687df6f |
 
 ## RTL freeze
 
-The RTL is frozen at commit 50bc634. Its synthesis gives 82,548 cells,
+The RTL was frozen at commit 50bc634. Its synthesis gives 82,548 cells,
 11,666 um2 of cells and 24,344 um2 of macros, and at 48% starting
 utilization the L outline is a die of 439.560 x 219.780 um (bounding box
 96,607 um2) with a notch of 175.824 x 109.890 um at the lower right and an
 L core of 75,068 um2. The flow takes that width from its settings
-(`DIE_WIDTH_UM`) since commit 20ba2ec. The re-pipelined read side of the branch h-readside
-is not in it: with it the mutants check caught 25 of 30 against the 26 it
-asks for (one more survivor than the first read side, a return of 0 stuck
-at 0 in credit_return), so the first landing's read side stands until the
-tests catch more. Later RTL changes need a reason from a report, a review or a
-failing test.
+(`DIE_WIDTH_UM`) since commit 20ba2ec. Later RTL changes need a reason from
+a report, a review or a failing test. There has been one (687df6f): the
+re-pipelined read side (chan_out, credit_return, read_sched), for the
+read-side paths of the clock-tree stage's timing report (about -825 ps,
+backend record), and a fix in credit_return for the failing case
+`test=seq_merge`, in which two flits of one sequence number 1,024 flits
+apart on a stalled CXL.io got one flit credit between them. The frozen
+design has the same fault. With the new bench cases the mutants check
+passes on the re-pipelined read side (26 of 30), so it is no longer held
+back. The routed layout and the whole sign-off run below are of the frozen
+RTL; the new RTL has been placed only.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the two Murphi models
 (`make model`), the RTL of every unit at full size, the testbench with
 twelve self-checking runs, the sign-off's lock, design, bench, coverage and
-mutants checks in CI, the flow through placement, the clock tree stage, a
-global route without overflow on the current floorplan and the project's
-own checks (doc/own_checks.rst), each seen failing on a
-broken input.
+mutants checks in CI, the flow through placement with the placement timing
+target met (-25.6 ps), the clock tree stage, a global route without
+overflow, and on the frozen design a routed layout, GDS, hand-off views and
+one whole sign-off run, in which gate-level simulation, equivalence,
+structure, crossings, placement, macros, grid, antenna, power, parasitics
+and corners pass. The project's own checks (doc/own_checks.rst) are each
+seen failing on a broken input.
 
-Open, each listed with its figure in `signoff/pending`: setup and hold
-(the read side's long paths need the re-pipelined read side, which waits
-for tests that catch its mutants); detailed routing and everything after it
-(fill is placed, but no routed database, GDS, parasitics, power, IR, DRC,
-LVS, equivalence, gate-level simulation, crossings on the final netlist,
-hand-off views or full sign-off run exists yet); the own checks on a final
-layout; the size against the planned 50,000 cells. The floorplan change
+Open, each listed with its figure in `signoff/pending`: a clean detailed
+route (the router does not converge in the crowded band under the bank row,
+so routing, DRC, LVS and IR drop fail on the layout of the whole run); setup,
+hold, clock skew and slew on a routed layout (the re-pipelined read side is
+not routed yet); the size against the planned 50,000 cells. Detailed routing
+at 14 threads peaked at 48.9 GB, more than this machine's 47 GB of memory, so
+it needs swap or a larger machine. The floorplan change
 (bank row under the north edge, six pairs over the left part and two over
 the notch) was worked through in the design review document, and its fault
 F1 is open: the corner east of bank 15 has no rows while the band under the
@@ -94,7 +110,7 @@ Other targets: `make bench` (the twelve bench runs outside the sign-off),
 `make bench-banks12` (the same bench at NUM_BANKS = 12), `make model` (the
 Murphi models, outside CI, about five minutes), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
-`make route-from-guides` (detailed routing from saved global-route guides), `make views`, `make report` (grouped failing paths of a stage), `make bumps`
+`make route-from-guides` (detailed routing from saved global-route guides), `make drc-map` (the router's violations in 20 um squares and a picture), `make views`, `make report` (grouped failing paths of a stage), `make bumps`
 (the bump sites of the drop analysis), `make own-checks` and
 `make own-checks-bad`, `make lint`.
 
