@@ -155,3 +155,29 @@ The slack, clock and slew figures are those of the frozen read side (see
 the backend record): the re-pipelined read side of 687df6f removes its
 long paths at placement (timing record of this date) and is the next
 design to route, on a floorplan that relieves the band under the bank row.
+
+Own checks
+----------
+
+After the sign-off run, ``make own-checks`` ran the project's checks on the
+final database and netlist:
+
+======================  ======  ==============================================================
+check                   result  figure
+======================  ======  ==============================================================
+scan shift              pass    16 of 16 chains return 428 bits (14 x 983, 977 and 66 flops)
+four-state reset        pass    no control output unknown after the minimum resets
+floorplan, final        pass    16 of 16 items; L utilization 54.0% (at most 62%), SLVT 1.2%
+                                (1,251 of 106,415 cells)
+clock tree              fail    clk skew 217.4 / 200.4 / 190.0 ps (at most 100), insertion up to
+                                609.9 / 485.7 / 415.8 ps (at most 400) at SS / TT / FF; reg_clk
+                                skew at most 10.7 ps
+clock slew              fail    no clock-path limit in either SDC, so nothing is judged; worst clk
+                                slew 319.6 ps at SS (a CXL.cache place register)
+final-netlist latency   pass    slot_latency 8 (bound 8), cancel_latency 6 (bound 7) over 12
+                                runs from 4 starts
+======================  ======  ==============================================================
+
+The longest clock path ends at bank 7's clock pin and the shortest at a
+write-crossbar flop, so the skew is that of the macro branch against the
+register leaves, as in the backend record.

@@ -41,8 +41,12 @@ placement target at -25.6 ps, and it has not been routed yet.
 | cells | about 50,000 (ceiling 150,000 at synthesis) | 80,855 at synthesis (NUM_BANKS = 16), 82,548 for the frozen RTL | timing record, 687df6f; freeze synthesis, 50bc634 |
 | macros | 24 | 16 banks, 8 shadow-queue macros | freeze synthesis, 50bc634 |
 | outline | L, 2:1 with a 40% x 50% notch, 48% start | die 439.560 x 219.780 um (96,607 um2), notch 175.824 x 109.890 um, L core 75,068 um2, 48.0%; written into the settings | freeze floorplan, 50bc634; 20ba2ec |
-| SLVT share | at most 25% | 2.1% after placement repair | timing record, 687df6f |
-| scan | full scan, 16 chains | 14,843 scan flops in 16 chains | placement log, 687df6f |
+| SLVT share | at most 25% | 2.1% after placement repair (687df6f); 1.2% on the routed frozen design | timing record, 687df6f; route record, 1650d96 |
+| L utilization | at most 62% at the end | 54.0% on the routed frozen design | route record, 1650d96 |
+| clock tree (own check) | skew at most 100 ps, insertion at most 400 ps | clk skew 217.4 ps and insertion up to 609.9 ps at SS (bank clock pins against register leaves); reg_clk 10.7 ps | route record, 1650d96 |
+| clock slew (own check) | the SDC's clock-path limit | not judged: neither SDC sets one; worst clk slew 319.6 ps at SS | route record, 1650d96 |
+| final-netlist latency (own check) | slot 8, cancel 7 | 8 and 6 over 12 runs from 4 starts | route record, 1650d96 |
+| scan | full scan, 16 chains | 14,843 scan flops in 16 chains (687df6f); on the routed frozen design the shift simulation passes on all 16 chains | placement log, 687df6f; route record, 1650d96 |
 
 ## RTL freeze
 
