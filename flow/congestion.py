@@ -2,6 +2,7 @@
 import collections
 import os
 import re
+import sys
 import pya
 
 # Overflowing global-route cells from the congestion report
@@ -26,47 +27,19 @@ for net, count in by_net.most_common(8):
     print(f"congestion: net {net} in {count} cells")
 
 # Macro outlines and the die from the DEF
-platform = os.environ["PLATFORM_DIR"]
-sizes = {}
-for lef in [f"{platform}/lef/{os.environ['BANK_MASTER']}.lef", f"{platform}/lef/{os.environ['SHADOW_MASTER']}.lef"]:
-    for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([\d.]+) BY ([\d.]+)", open(lef).read(), re.M | re.S):
-        sizes[name] = (float(width), float(height))
-design = open(globals()["def"]).read()
-dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", design).group(1))
-die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", design).groups()]
-components = design[design.index("\nCOMPONENTS"):design.index("END COMPONENTS")]
-macros = [entry for entry in re.findall(r"^\s*- \S+ (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", components, re.M)
-          if entry[0] in sizes]
+sys.path.insert(0, os.path.dirname(__file__))
+from layout_view import read_macros, save_view
 
+dbu, die, macros = read_macros(open(globals()["def"]).read(), [os.environ["BANK_MASTER"], os.environ["SHADOW_MASTER"]])
 picture = pya.Layout()
 picture.dbu = 1.0 / dbu
 sheet = picture.create_cell("congestion")
 layers = {name: picture.layer(number, 0, name) for number, name in enumerate(["die", "macros", "overflow"], 1)}
 sheet.shapes(layers["die"]).insert(pya.Box(*die))
-for master, x, y in macros:
-    width, height = sizes[master]
-    sheet.shapes(layers["macros"]).insert(pya.Box(int(x), int(y), int(x) + round(width * dbu), int(y) + round(height * dbu)))
+for box in macros:
+    sheet.shapes(layers["macros"]).insert(box)
 for direction, sources, capacity, usage, overflow, x1, y1, x2, y2 in cells:
     box = pya.DBox(float(x1), float(y1), float(x2), float(y2)).enlarged(0.6, 0.6)
     sheet.shapes(layers["overflow"]).insert(box)
-
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("cell-box-visible", "false")
-view.show_layout(picture, False)
-view.add_missing_layers()
-view.max_hier()
-colours = {"die": 0x000000, "macros": 0x274472, "overflow": 0xd62728}
-iterator = view.begin_layers()
-while not iterator.at_end():
-    node = iterator.current()
-    name = picture.get_info(node.layer_index()).name
-    node.fill_color = colours[name]
-    node.frame_color = colours[name]
-    node.dither_pattern = 1 if name == "die" else 0
-    view.set_layer_properties(iterator, node)
-    iterator.next()
-view.zoom_fit()
-view.save_image(globals()["png"], 1000, 520)
+save_view(picture, {"die": 0x000000, "macros": 0x274472, "overflow": 0xd62728}, globals()["png"])
 print(f"congestion: {globals()['png']} written")
