@@ -2,6 +2,7 @@
 import glob
 import os
 import re
+import sys
 import pya
 
 # Macro sizes from the kit's LEFs
@@ -37,23 +38,7 @@ for x1, y1, x2, y2, x, y in pin_boxes:
     margin = 600
     sheet.shapes(layers["pins"]).insert(pya.Box(int(x) + int(x1) - margin, int(y) + int(y1) - margin, int(x) + int(x2) + margin, int(y) + int(y2) + margin))
 
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "false")
-view.show_layout(picture, False)
-view.add_missing_layers()
-view.max_hier()
-colours = {"die": 0x000000, "notch": 0xf2c49b, "cells": 0x8fb3e0, "macros": 0x274472, "pins": 0xc0392b}
-iterator = view.begin_layers()
-while not iterator.at_end():
-    node = iterator.current()
-    name = picture.get_info(node.layer_index()).name
-    node.fill_color = colours[name]
-    node.frame_color = colours[name]
-    node.dither_pattern = 1 if name == "die" else 0
-    view.set_layer_properties(iterator, node)
-    iterator.next()
-view.zoom_fit()
-view.save_image(globals()["png"], 1000, 520)
+sys.path.insert(0, os.path.dirname(__file__))
+from layout_view import save_view
+
+save_view(picture, {"die": 0x000000, "notch": 0xf2c49b, "cells": 0x8fb3e0, "macros": 0x274472, "pins": 0xc0392b}, globals()["png"])
