@@ -210,12 +210,15 @@ from bank 15) and the pin sides passed. Two faults were shown.
        east of bank 15 (7,418 um2) gets no rows, and the south band holds
        16,063 um2 of cells after the clock tree (51.5% of its rows). Ten
        10 um bins just under the row are at 76 to 95%, against a placement
-       density of 0.62, and setup repair will add cells there.
-     - minor
-     - Not yet done, since the routing run on this floorplan was under
-       way. The fix is to end the cell-free band at bank 15's east halo and
-       give that corner rows and taps.
-     - backend record (next floorplan run)
+       density of 0.62, and setup repair will add cells there. The detailed
+       route then left nearly all of its 99,760 violations in that band.
+     - major
+     - Not yet done. The fix is to end the cell-free band at bank 15's east
+       halo, give that corner rows and taps, and hold the density under the
+       row lower. The first placement with the band ended there did not
+       leave detailed placement within 40 minutes, so that run needs a look
+       first.
+     - route record (violation map); next floorplan run
    * - F2
      - The specification put the channel pins over the bank row up to its
        last bank, while the flow ends them at the notch's west edge
