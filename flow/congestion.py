@@ -26,20 +26,11 @@ for y in range(rows, -1, -1):
 for net, count in by_net.most_common(8):
     print(f"congestion: net {net} in {count} cells")
 
-# Macro outlines and the die from the DEF
+# Map over the macros
 sys.path.insert(0, os.path.dirname(__file__))
-from layout_view import read_macros, save_view
+from layout_view import save_map
 
-dbu, die, macros = read_macros(open(globals()["def"]).read(), [os.environ["BANK_MASTER"], os.environ["SHADOW_MASTER"]])
-picture = pya.Layout()
-picture.dbu = 1.0 / dbu
-sheet = picture.create_cell("congestion")
-layers = {name: picture.layer(number, 0, name) for number, name in enumerate(["die", "macros", "overflow"], 1)}
-sheet.shapes(layers["die"]).insert(pya.Box(*die))
-for box in macros:
-    sheet.shapes(layers["macros"]).insert(box)
-for direction, sources, capacity, usage, overflow, x1, y1, x2, y2 in cells:
-    box = pya.DBox(float(x1), float(y1), float(x2), float(y2)).enlarged(0.6, 0.6)
-    sheet.shapes(layers["overflow"]).insert(box)
-save_view(picture, {"die": 0x000000, "macros": 0x274472, "overflow": 0xd62728}, globals()["png"])
+boxes = [pya.DBox(float(x1), float(y1), float(x2), float(y2)).enlarged(0.6, 0.6)
+         for direction, sources, capacity, usage, overflow, x1, y1, x2, y2 in cells]
+save_map(open(globals()["def"]).read(), [os.environ["BANK_MASTER"], os.environ["SHADOW_MASTER"]], boxes, globals()["png"])
 print(f"congestion: {globals()['png']} written")

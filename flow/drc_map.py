@@ -27,19 +27,11 @@ columns = max((x for x, y in by_square), default=0)
 for y in range(rows, -1, -1):
     print(f"drc_map: {y * 20:4d} " + " ".join(f"{by_square.get((x, y), 0):5d}" for x in range(columns + 1)))
 
-# Macro outlines and the die from the DEF
+# Map over the macros
 sys.path.insert(0, os.path.dirname(__file__))
-from layout_view import read_macros, save_view
+from layout_view import save_map
 
-dbu, die, macros = read_macros(open(globals()["def"]).read(), [os.environ["BANK_MASTER"], os.environ["SHADOW_MASTER"]])
-picture = pya.Layout()
-picture.dbu = 1.0 / dbu
-sheet = picture.create_cell("violations")
-layers = {name: picture.layer(number, 0, name) for number, name in enumerate(["die", "macros", "violations"], 1)}
-sheet.shapes(layers["die"]).insert(pya.Box(*die))
-for box in macros:
-    sheet.shapes(layers["macros"]).insert(box)
-for kind, sources, x1, y1, x2, y2, layer in markers:
-    sheet.shapes(layers["violations"]).insert(pya.DBox(float(x1), float(y1), float(x2), float(y2)).enlarged(0.3, 0.3))
-save_view(picture, {"die": 0x000000, "macros": 0x274472, "violations": 0xd62728}, globals()["png"])
+boxes = [pya.DBox(float(x1), float(y1), float(x2), float(y2)).enlarged(0.3, 0.3)
+         for kind, sources, x1, y1, x2, y2, layer in markers]
+save_map(open(globals()["def"]).read(), [os.environ["BANK_MASTER"], os.environ["SHADOW_MASTER"]], boxes, globals()["png"])
 print(f"drc_map: {globals()['png']} written")

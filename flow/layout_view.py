@@ -1,4 +1,4 @@
-# Shared parts of the layout pictures: macro outlines from a DEF, and the saved view
+# Shared parts of the layout pictures: macro outlines from a DEF, the maps over them, and the saved view
 import os
 import re
 import pya
@@ -44,3 +44,18 @@ def save_view(picture, colours, png):
         iterator.next()
     view.zoom_fit()
     view.save_image(png, 1000, 520)
+
+
+def save_map(design, masters, markers, png):
+    # Die and macros in outline, each marker box in red
+    dbu, die, macros = read_macros(design, masters)
+    picture = pya.Layout()
+    picture.dbu = 1.0 / dbu
+    sheet = picture.create_cell("map")
+    layers = {name: picture.layer(number, 0, name) for number, name in enumerate(["die", "macros", "markers"], 1)}
+    sheet.shapes(layers["die"]).insert(pya.Box(*die))
+    for box in macros:
+        sheet.shapes(layers["macros"]).insert(box)
+    for box in markers:
+        sheet.shapes(layers["markers"]).insert(box)
+    save_view(picture, {"die": 0x000000, "macros": 0x274472, "markers": 0xd62728}, png)
