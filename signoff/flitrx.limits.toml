@@ -86,3 +86,8 @@ max = 8
 [[goal]]
 figure = "bench_max_cancel_latency"
 max = 7
+
+# outline fixed at RTL freeze: the L's bounding box, 439.560 x 219.780 um at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 96607
