@@ -70,7 +70,7 @@
       "+test=resets +seed=6 +reg_period_ns=4.3",
       "+test=registers +seed=7",
       "+test=workload +seed=8",
-      "+test=mem_stream +seed=9",
+      "+test=mem_seven +seed=9",
       "+test=bank_conflict +seed=10",
       "+test=replay_rate +seed=11",
       "+test=full_region +seed=12"

@@ -1509,6 +1509,35 @@ module flitrx_tb;
     check_registers_end();
   endtask
 
+  // throughput at the port limit
+  // The sign-off allows twelve runs, so this run starts with the mem_stream traffic and then
+  // sends CXL.mem alone with seven slots in each half: four 512-bit transfers a flit, one every cycle.
+  task automatic test_mem_seven();
+    int count = 600;
+    int first;
+    real measured;
+    sustained(7'b0001000, 480, "mem_stream", 0);
+    set_ready_all(READY_ALWAYS, 100);
+    first = tx.plan.size();
+    for (int i = 0; i < count; i++) begin
+      tx.add(plans.make(make_descriptor(CHANNEL_MEM, 7, 0, 0), make_descriptor(CHANNEL_MEM, 7, 0, 0), 0));
+    end
+
+    // a short stall early on leaves a backlog in the banks, so the measured flits start behind
+    wait_sent(4, 2000);
+    set_ready(CHANNEL_MEM, READY_STALL, 0);
+    wait_cycles(60);
+    set_ready(CHANNEL_MEM, READY_ALWAYS, 100);
+    wait_drained(count * 10 + 4000);
+    measured = cycles_per_flit(first + 120, first + count - 120);
+    $display("INFO mem_seven: %0.3f cycles per delivered flit over flits %0d to %0d, sender waited %0d cycles for mem credits",
+             measured, first + 120, first + count - 120, tx.waited_cycles[CHANNEL_MEM]);
+    if (measured > 4.005) begin
+      report_error($sformatf("mem_seven: %0.3f cycles per flit, at most 4.00 expected", measured));
+    end
+    check_registers_end();
+  endtask
+
   // summary
   task automatic finish_run();
     int latency_max = -1;
@@ -1643,6 +1672,7 @@ module flitrx_tb;
       "replay_rate": test_replay_rate();
       "full_region": test_full_region();
       "seq_merge": test_seq_merge();
+      "mem_seven": test_mem_seven();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
