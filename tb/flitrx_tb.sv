@@ -1470,11 +1470,34 @@ module flitrx_tb;
     flit_plan entry;
     int sent_before;
     int waited = 0;
+    longint io_flits;
     set_ready_all(READY_ALWAYS, 100);
     set_ready(CHANNEL_IO, READY_STALL, 0);
-    for (int i = 0; i < FLIT_CREDITS - 1; i++) begin
+
+    // Fill io with 14-slot flits until the first of its two credits runs out. The flit credits
+    // bind first at 16 banks (64 flits), the slot credits at 12 to 14 banks (64 x NUM_BANKS - 4
+    // slots, plus those of the transfers that the stalled output holds). So the fill is sized from
+    // the sender's credits once the advertisement is complete and the output's places are full.
+    for (int i = 0; i < 2; i++) begin
       tx.add(plans.make(make_descriptor(CHANNEL_IO, 7, 0, 0), make_descriptor(CHANNEL_IO, 7, 0, 0), 0));
     end
+    while ((tx.returned_slots[CHANNEL_IO] < initial_slot_credits(CHANNEL_IO, NUM_BANKS)
+            || tx.returned_flits[CHANNEL_IO] < FLIT_CREDITS || tx.next_new < 2) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(40);
+    io_flits = tx.available_flits[CHANNEL_IO];
+    if (tx.available_slots[CHANNEL_IO] / 14 < io_flits) begin
+      io_flits = tx.available_slots[CHANNEL_IO] / 14;
+    end
+    $display("INFO full_region: %0d io flits fill the credits of %0d slots and %0d flits", io_flits + 2,
+             tx.available_slots[CHANNEL_IO] + 28, tx.available_flits[CHANNEL_IO] + 2);
+    for (int i = 0; i < io_flits - 1; i++) begin
+      tx.add(plans.make(make_descriptor(CHANNEL_IO, 7, 0, 0), make_descriptor(CHANNEL_IO, 7, 0, 0), 0));
+    end
+    waited = 0;
+
     // the last io flit credit: half 0 committed, then the replay's half 0 is dropped
     entry = plans.make(make_descriptor(CHANNEL_IO, 7, 0, 0), make_descriptor(CHANNEL_IO, 7, 0, 0), 6);
     entry.error_kind[0] = ERROR_UNC_HALF1;
@@ -1490,8 +1513,9 @@ module flitrx_tb;
     for (int i = 0; i < 4; i++) begin
       tx.add(plans.kinds(HALF_MEM_CACHE, HALF_CACHE, 0));
     end
+    // fewer than 14 slots or no flit is left, so this one waits
     sent_before = tx.plan.size();
-    tx.add(plans.make(make_descriptor(CHANNEL_IO, 2, 0, 0), 16'h0000, 0));
+    tx.add(plans.make(make_descriptor(CHANNEL_IO, 7, 0, 0), make_descriptor(CHANNEL_IO, 7, 0, 0), 0));
     while (!(tx.blocked_channel == CHANNEL_IO && tx.blocked_cycles > 100) && waited < 8000) begin
       @(posedge clk);
       waited++;
