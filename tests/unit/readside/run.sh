@@ -1,15 +1,16 @@
 #!/usr/bin/env bash
-# Read-side unit bench: builds at 12 and 16 banks and runs each with a few seeds
+# Read-side unit bench: builds at every bank count from 16 down to 12 and runs each with a few seeds
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
 out="${1:-build/readside/unit}"
-seeds="${SEEDS:-1 2 3}"
+seeds="${SEEDS:-1 2 3 4 5 6}"
+bank_counts="${BANKS:-16 15 14 13 12}"
 sources=(rtl/clock_gate.sv rtl/rxbuf_bank.sv rtl/rxbuf.sv rtl/read_sched.sv rtl/read_xbar.sv
          rtl/chan_out.sv rtl/credit_return.sv tb/macros/fakeram_256x128.v tests/unit/readside/readside_tb.sv)
 status=0
 
-for banks in 16 12; do
+for banks in $bank_counts; do
   mkdir -p "$out/nb$banks"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module readside_tb \
     -GNUM_BANKS=$banks "${sources[@]}" --Mdir "$out/nb$banks/obj" -o ../readside_tb >"$out/nb$banks/build.log" 2>&1 \
