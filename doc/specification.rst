@@ -444,11 +444,21 @@ it), the keep mask (one bit a slot, low bits first), the flit's sequence
 number and the committed flag.
 
 When a run is released and its first slot is the next slot to be read on
-that channel, with no place reserved, the first transfer of the run is taken
-from the write crossbar register into the output register in the cycle after
-its write (the forward path), so the first slot of a half never waits on a
-bank. The slots are still written to their banks. Every other slot is read
-through the read crossbar.
+that channel, with no slot of the channel left unread, the first transfer of
+the run is taken from the write crossbar register into a FIFO place in the
+cycle after its write (the forward path), so the first slot of a half never
+waits on a bank. On CXL.io and CXL.cache a first piece of three or four slots
+is wider than the port. The output then keeps a copy of its last one or two
+slots and forwards them as the next transfer in the following cycle, if a
+place is free, so no bank is read for them. The slots are still written to
+their banks. Every other slot is read through the read crossbar.
+
+The copy is what keeps a 6-slot CXL.io run caught up. Read from the banks,
+the third and fourth slots of its first piece fall in the two cycles in which
+the flit's CXL.cache and CXL.mem runs are written, and at some alignments of
+the three write pointers both writes land on those banks. The run then misses
+the forward path of the next flit, and bank reads at two slots a cycle cannot
+win the lost cycles back.
 
 Throughput
 ~~~~~~~~~~
@@ -456,12 +466,17 @@ Throughput
 A flit arrives every four cycles at most, and a channel can send one
 transfer a cycle. A run costs its slots divided by the port width, rounded
 up, and a channel's transfers per flit are the sum over the runs that it
-gets, where slots of both halves of one flit may share a transfer. The
-block holds one flit per four cycles when every channel needs at most three
-transfers per flit, which leaves a quarter of each port for reads lost to
-writes. A channel that needs more is throttled by its credits, so the link
-slows down and nothing is lost. The rule holds at every NUM_BANKS from 12 to
-16.
+gets. The block holds one flit per four cycles when every channel needs at
+most three transfers per flit, which leaves a quarter of each port for reads
+lost to writes. The rule holds at every NUM_BANKS from 12 to 16.
+
+CXL.mem alone with seven slots in each half also holds one flit per four
+cycles, although its runs cost four transfers. Its 14 slots go out as four
+transfers of 4, 3, 4 and 3 slots, one a cycle. The first piece of each half
+takes the forward path, and the second is read from banks that the next write
+cycle does not touch. Other traffic above three
+transfers is not covered by the rule. A channel that falls behind is
+throttled by its credits, so the link slows down and nothing is lost.
 
 Latency bounds
 ~~~~~~~~~~~~~~

@@ -1,9 +1,10 @@
 // Channel output: a FIFO of four transfer places whose head (place 0) is the output register.
 // Places are reserved in slot order by a bank grant or a forward and filled when the data
 // arrives, so transfers leave in slot order whatever their path. When the head leaves, the
-// oldest other place moves into it, even if it still waits for bank data. The flit status is
-// registered at the end of F+5, and at that edge the queued uncommitted transfers of the flit
-// are committed or withdrawn.
+// oldest other place moves into it, even if it still waits for bank data. A forwarded piece
+// wider than the port leaves its last slots in a copy, which the next cycle's forward takes.
+// The flit status is registered at the end of F+5, and at that edge the queued uncommitted
+// transfers of the flit are committed or withdrawn.
 module chan_out #(
   parameter int PORT_SLOTS = 2
 ) (
@@ -20,7 +21,9 @@ module chan_out #(
   output logic                          place_free,
 
   // forward data (piece_slots) and bank data from read_xbar
+  input  logic                          forward_rest,
   input  logic [PORT_SLOTS*128-1:0]     forward_data,
+  input  logic [PORT_SLOTS*128-1:0]     forward_upper,
   input  logic [PORT_SLOTS*128-1:0]     fill_data,
 
   // flit status from the tracker, in F+5
@@ -315,6 +318,29 @@ module chan_out #(
     fill_pick <= busy_next[3:1];
   end
 
+  // rest of a piece wider than the port, kept from each first forward
+  logic [DATA_BITS-1:0] forward_word;
+
+  if (PORT_SLOTS < 4) begin : gen_rest
+    logic                 rest_clk;
+    logic [DATA_BITS-1:0] rest_data;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (alloc_forward & ~forward_rest),
+      .test_enable (scan_en),
+      .gated_clk   (rest_clk)
+    );
+
+    always_ff @(posedge rest_clk) begin
+      rest_data <= forward_upper;
+    end
+
+    assign forward_word = forward_rest ? rest_data : forward_data;
+  end else begin : gen_no_rest
+    assign forward_word = forward_data;
+  end
+
   logic [DATA_BITS-1:0] data_next [4];
   logic [3:0]           data_load;
   (* keep *) logic [3:1] head_from;
@@ -364,7 +390,7 @@ module chan_out #(
       end
     end
     head_from_forward = ~wait_copy & ~|survive_copy;
-    data_next[0] = head_from_forward ? forward_data : '0;
+    data_next[0] = head_from_forward ? forward_word : '0;
     if (head_from_fill) begin
       data_next[0] = data_next[0] | fill_data;
     end
@@ -375,7 +401,7 @@ module chan_out #(
     end
     data_load[0] = ~(out_valid & ~ready & ~withdraw[0]);
     for (int place = 1; place < 4; place++) begin
-      data_next[place] = fill_pick[place] ? fill_data : forward_data;
+      data_next[place] = fill_pick[place] ? fill_data : forward_word;
       data_load[place] = arrive_at[place] | (alloc_valid & alloc_forward & free_pick[place]);
     end
   end

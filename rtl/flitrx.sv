@@ -439,6 +439,7 @@ module flitrx
   logic [2:0][2:0]            alloc_count;
   logic [2:0][SEQ_BITS-1:0]   alloc_seq;
   logic [2:0]                 alloc_committed;
+  logic [2:0]                 forward_rest;
   logic [3:0][NUM_BANKS-1:0]  lane_select;
   logic [2:0][3:0]            lane_first;
 
@@ -470,6 +471,7 @@ module flitrx
     .alloc_count     (alloc_count),
     .alloc_seq       (alloc_seq),
     .alloc_committed (alloc_committed),
+    .forward_rest    (forward_rest),
     .bank_re         (bank_re),
     .bank_raddr      (bank_raddr),
     .lane_select     (lane_select),
@@ -504,7 +506,9 @@ module flitrx
     .alloc_seq          (alloc_seq[0]),
     .alloc_committed    (alloc_committed[0]),
     .place_free         (place_free[0]),
+    .forward_rest       (forward_rest[0]),
     .forward_data       (piece_slots[1:0]),
+    .forward_upper      (piece_slots[3:2]),
     .fill_data          (fill_data_io),
     .flit_status_valid  (status_valid),
     .flit_status_seq    (status_seq),
@@ -532,7 +536,9 @@ module flitrx
     .alloc_seq          (alloc_seq[1]),
     .alloc_committed    (alloc_committed[1]),
     .place_free         (place_free[1]),
+    .forward_rest       (forward_rest[1]),
     .forward_data       (piece_slots[1:0]),
+    .forward_upper      (piece_slots[3:2]),
     .fill_data          (fill_data_cache),
     .flit_status_valid  (status_valid),
     .flit_status_seq    (status_seq),
@@ -560,7 +566,9 @@ module flitrx
     .alloc_seq          (alloc_seq[2]),
     .alloc_committed    (alloc_committed[2]),
     .place_free         (place_free[2]),
+    .forward_rest       (forward_rest[2]),
     .forward_data       (piece_slots),
+    .forward_upper      ('0),
     .fill_data          (fill_data_mem),
     .flit_status_valid  (status_valid),
     .flit_status_seq    (status_seq),

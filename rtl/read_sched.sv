@@ -3,7 +3,8 @@
 // and gets those whose banks are neither written this cycle nor asked for by a channel ahead
 // of it in the rotation, within the four lanes. The channel granted first rotates every
 // cycle. A new run that starts at the read pointer is forwarded from piece_slots instead of
-// read from a bank.
+// read from a bank, and on CXL.io and CXL.cache the slots of that piece beyond the port's
+// width follow as a second forward in the next cycle.
 module read_sched #(
   parameter int NUM_BANKS = 16
 ) (
@@ -42,6 +43,7 @@ module read_sched #(
   output logic [2:0][2:0]               alloc_count,
   output logic [2:0][9:0]               alloc_seq,
   output logic [2:0]                    alloc_committed,
+  output logic [2:0]                    forward_rest,
 
   // bank read requests, at the bank pins in the grant cycle
   output logic [NUM_BANKS-1:0]          bank_re,
@@ -102,13 +104,21 @@ module read_sched #(
     end
   end
 
+  // Rest of a forwarded piece, sent from the channel output's copy of the piece in the next
+  // cycle. Read from the banks, these slots would meet the writes of the same flit's other
+  // runs, and a 6-slot CXL.io run then fell behind for good at some pointer alignments.
+  logic [2:0]      rest_valid;
+  logic [2:0][2:0] rest_count;
+
+  assign forward_rest = rest_valid & place_free;
+
   // leading slots a channel may read before other channels are counted. desc_left and
   // write_conflict are both cumulative, so each slot is one gate from the registers.
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
       for (int slot = 0; slot < 4; slot++) begin
         if (slot < port_slots(channel)) begin
-          base[channel][slot] = place_free[channel] & desc_left[channel][slot] & ~write_conflict[channel][slot];
+          base[channel][slot] = place_free[channel] & desc_left[channel][slot] & ~write_conflict[channel][slot] & ~rest_valid[channel];
         end else begin
           base[channel][slot] = 1'b0;
         end
@@ -285,15 +295,18 @@ module read_sched #(
     for (int channel = 0; channel < 3; channel++) begin
       forward[channel] = piece_valid & (piece_channel == 2'(channel + 1)) & piece_run_start & (piece_ptr == {ptr_row[channel], ptr_bank[channel]}) & ~desc_left[channel][0] & place_free[channel];
       forward_slots[channel] = (piece_count > 3'(port_slots(channel))) ? 3'(port_slots(channel)) : piece_count;
-      forward_count[channel] = forward[channel] ? forward_slots[channel] : 3'd0;
+      if (forward_rest[channel]) begin
+        forward_slots[channel] = rest_count[channel];
+      end
       grant_count[channel] = {grant[channel][3], grant[channel][1] & ~grant[channel][3], (grant[channel][0] & ~grant[channel][1]) | (grant[channel][2] & ~grant[channel][3])};
+      forward_count[channel] = (forward[channel] | forward_rest[channel]) ? forward_slots[channel] : 3'd0;
       advance[channel] = grant_count[channel] | forward_count[channel];
       for (int amount = 1; amount < 5; amount++) begin
         advance_by[channel][amount] = (grant[channel][amount-1] & (amount == 4 || !grant[channel][amount % 4])) |
                                       (forward_count[channel] == 3'(amount));
       end
-      alloc_valid[channel] = grant[channel][0] | forward[channel];
-      alloc_forward[channel] = forward[channel];
+      alloc_valid[channel] = grant[channel][0] | forward[channel] | forward_rest[channel];
+      alloc_forward[channel] = forward[channel] | forward_rest[channel];
       alloc_count[channel] = advance[channel];
       alloc_seq[channel] = forward[channel] ? piece_seq : desc_seq[channel];
       alloc_committed[channel] = forward[channel] ? piece_committed : desc_committed[channel];
@@ -358,6 +371,8 @@ module read_sched #(
       end
       write_conflict <= '0;
       rotation <= 3'b001;
+      rest_valid <= '0;
+      rest_count <= '0;
     end else begin
       ptr_row <= row_next;
       ptr_bank <= bank_next;
@@ -369,6 +384,10 @@ module read_sched #(
         write_conflict[channel][3] <= |conflict_next[channel][3:0];
       end
       rotation <= {rotation[1:0], rotation[2]};
+      for (int channel = 0; channel < 3; channel++) begin
+        rest_valid[channel] <= forward[channel] & (piece_count > 3'(port_slots(channel))) & ~rewind_here[channel];
+        rest_count[channel] <= piece_count - 3'(port_slots(channel));
+      end
     end
   end
 

@@ -62,6 +62,7 @@ module readside_tb;
   logic [2:0][2:0]        alloc_count;
   logic [2:0][9:0]        alloc_seq;
   logic [2:0]             alloc_committed;
+  logic [2:0]             forward_rest;
   logic [255:0]           fill_data_io;
   logic [255:0]           fill_data_cache;
   logic [511:0]           fill_data_mem;
@@ -119,6 +120,7 @@ module readside_tb;
     .alloc_count     (alloc_count),
     .alloc_seq       (alloc_seq),
     .alloc_committed (alloc_committed),
+    .forward_rest    (forward_rest),
     .bank_re         (bank_re),
     .bank_raddr      (bank_raddr),
     .lane_select     (lane_select),
@@ -145,7 +147,9 @@ module readside_tb;
     .alloc_seq          (alloc_seq[0]),
     .alloc_committed    (alloc_committed[0]),
     .place_free         (place_free[0]),
+    .forward_rest       (forward_rest[0]),
     .forward_data       (piece_slots[1:0]),
+    .forward_upper      (piece_slots[3:2]),
     .fill_data          (fill_data_io),
     .flit_status_valid  (status_valid),
     .flit_status_seq    (status_seq),
@@ -171,7 +175,9 @@ module readside_tb;
     .alloc_seq          (alloc_seq[1]),
     .alloc_committed    (alloc_committed[1]),
     .place_free         (place_free[1]),
+    .forward_rest       (forward_rest[1]),
     .forward_data       (piece_slots[1:0]),
+    .forward_upper      (piece_slots[3:2]),
     .fill_data          (fill_data_cache),
     .flit_status_valid  (status_valid),
     .flit_status_seq    (status_seq),
@@ -197,7 +203,9 @@ module readside_tb;
     .alloc_seq          (alloc_seq[2]),
     .alloc_committed    (alloc_committed[2]),
     .place_free         (place_free[2]),
+    .forward_rest       (forward_rest[2]),
     .forward_data       (piece_slots),
+    .forward_upper      ('0),
     .fill_data          (fill_data_mem),
     .flit_status_valid  (status_valid),
     .flit_status_seq    (status_seq),
