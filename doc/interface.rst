@@ -51,6 +51,30 @@ port                         dir    clock       meaning
 ``scan_out[15:0]``           out                scan chain outputs (low in the RTL)
 ===========================  =====  ==========  ===========================================
 
+PHY input
+---------
+
+A flit is four beats in four consecutive cycles with ``phy_valid`` high,
+``phy_start`` with beat 0, and idle cycles only between flits. A start or an
+idle cycle where beat 1, 2 or 3 is due cuts the flit short, and a beat
+without a start where beat 0 is due is dropped. Each of these counts once in
+``PROTOCOL``, and a start that cuts a flit begins the next one.
+
+==============================  ===============================================
+flit cut short                  outcome at the pins
+==============================  ===============================================
+before its beat 1               nothing but the count; the next flit shows the
+                                gap to the transmitter
+after its beat 1 (half 0 in)    as an uncorrectable flit: a commit status and
+                                ``tx_retry_valid``, both with the expected
+                                number ``E``, six cycles after the cycle in
+                                which beat 3 was due; counted in
+                                ``UNCORRECTABLE`` and ``RETRY`` as well
+==============================  ===============================================
+
+The status keeps whatever half 0 of the cut flit released, and that half is
+not released again when the flit is resent.
+
 Channel outputs
 ---------------
 
@@ -73,7 +97,10 @@ for one cycle, whatever ``ready`` is. Every transfer of flit ``n`` offered
 before that cycle has ``committed = 0``. Every transfer of flit ``n``
 offered in that cycle or later has ``committed = 1``, and is never
 withdrawn. The status applies to the uncommitted transfers of flit ``n``
-taken before the status cycle.
+taken before the status cycle. When a retried flit's half 0 was committed
+by an earlier arrival (an uncorrectable one, or one cut short) and its half
+1 comes with the replay, each half follows its own arrival's status, and
+slots of the two halves share a transfer only once both statuses are out.
 
 The transaction layer is expected to hold uncommitted transfers until their
 status and then keep them (commit) or drop them (cancel).
@@ -84,8 +111,8 @@ Transmit side
 ``tx_retry_valid`` is high for one cycle, in F+6 of the flit that caused
 it, and ``tx_retry_seq`` is the number to replay from. The transmitter then
 sends that flit and those after it again, without spending credits for
-them a second time. Retries can repeat: every uncorrectable flit that
-arrives while the block awaits a number, and every flit ahead of that
+them a second time. Retries can repeat: every uncorrectable or cut flit
+that arrives while the block awaits a number, and every flit ahead of that
 number, raises the retry again for that number. So the flits already in
 flight behind a failed one each repeat the request. A transmitter that gets
 a request for the replay it has already scheduled keeps that replay's start,
@@ -130,7 +157,8 @@ address  name                  access  contents
                                        number; bit 16: discard mode
 0x10     ``CRC_FAIL``          RW      halves that failed their CRC on the live path
 0x14     ``CORRECTED``         RW      flits with a valid correction
-0x18     ``UNCORRECTABLE`` RW          uncorrectable flits, including sequence gaps
+0x18     ``UNCORRECTABLE``     RW      uncorrectable flits, including sequence gaps
+                                       and flits cut short after their beat 1
 0x1C     ``RETRY``             RW      retry requests raised
 0x20     ``CANCEL``            RW      cancel statuses sent
 0x24     ``SEQ_DROP``          RW      halves dropped for their sequence number

@@ -24,6 +24,15 @@ A flit is 256 bytes, delivered as four beats. Beat ``b`` carries flit bytes
 four consecutive cycles with ``phy_valid`` high. Idle cycles only fall
 between flits.
 
+The front end checks this framing. An idle cycle or a start where beat 1, 2
+or 3 is due cuts the flit short, a beat without a start where beat 0 is due is
+dropped, and each of these counts as one framing error. A start that cuts a
+flit begins the next flit in that cycle. A flit cut before its beat 1 leaves
+nothing behind, so its slot in the shadow queue is reused. A flit cut after
+its beat 1 has a complete half 0, which may already have been released, so
+it keeps its slot and is decided as a flit that was lost (see Flit
+decision).
+
 Half ``h`` is beats ``2h`` and ``2h+1``, that is flit bytes ``128h`` to
 ``128h+127``. We number the bytes of a half ``k = 0 .. 127``. A half holds
 eight 16-byte slots, slot ``s`` being half bytes ``16s`` to ``16s+15``.
@@ -214,7 +223,9 @@ F+6      ``*_status_valid`` on all three channels with the flit's sequence
 
 So the cancel latency is 6 cycles (bound 7). A status is sent for every
 flit that the tracker processes, that is every flit that is not dropped for
-its sequence number (see Retry), on all three channels at once.
+its sequence number (see Retry), on all three channels at once. A flit cut
+short after its half 0 is processed too, and for it F is the cycle in which
+its beat 3 was due, two cycles after half 0's last beat.
 
 Status and committed flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,6 +247,16 @@ valid/ready rule. Committed transfers of the same sequence number (an old
 flit of the same number, or the corrected half reissued after the cancel)
 are never withdrawn.
 
+A retried flit can have its halves released by two arrivals. Half 0 comes
+with the arrival that was uncorrectable or cut short, whose status commits
+it, and half 1 with the replay, whose status comes later. Each half takes F
+from its own arrival. Between the two statuses the rule asks for
+``committed = 1`` on the slots of half 0 and ``committed = 0`` on those of
+half 1, and a transfer has one flag, so slots of the two halves share no
+transfer until the replay's status has gone out. The descriptor entry lets
+the committed slots be read first and holds the replayed ones back until
+then.
+
 Flit decision
 ~~~~~~~~~~~~~
 
@@ -254,7 +275,22 @@ changes half 0, which was released     pointers to half 0's checkpoint and the
 uncorrectable (locator), a correction  commit of what was released (a released
 of half 0's run descriptor, or the     half passed its own CRC), retry request,
 corrected-half CRC check fails         discard mode
+cut short by framing after half 0      as uncorrectable: commit of what was
+                                       released, retry request, discard mode
 =====================================  ===========================================
+
+A flit cut short after its half 0 has no half 1 and no FEC result, so it is
+lost as an uncorrectable flit is, and it is never cancelled. The tracker sees
+the cut in L+3 of half 0, when half 1 does not follow it, and decides the
+flit in the F+3 and F+4 slots that the flit would have had, where no other
+flit's decision can fall. Its status is a commit of ``E``, so the transaction
+layer keeps the transfers of a released half 0, and the retry of ``E`` brings
+the flit back. The tracker marks that half 0 as committed already in L+3,
+because the transmitter may send flit ``E`` again directly behind the cut, and
+that copy's half 0 is classed before F+4. For example, flit 7 whose beat 2 is
+lost to an idle cycle has half 0 released at L+2, the cut seen at L+3, a
+commit of 7 and a retry of 7 at F+6 = L+8, and the resent flit 7 has its
+half 0 dropped and its half 1 released.
 
 The FEC acts only on a flit with a failed half. A flit whose halves both
 passed and were released is committed even if its syndromes are not zero,
@@ -349,7 +385,7 @@ passes (on the live path, or after correction) is compared with ``E``:
 * otherwise (behind, a duplicate): the half is dropped silently and counted.
 
 ``E`` advances when half 1 of flit ``E`` has been decided. An uncorrectable
-flit, or one ahead of ``E``, is given the number ``E`` for its status and
+flit, a flit cut short after its half 0, or one ahead of ``E``, is given the number ``E`` for its status and
 raises ``tx_retry_valid`` with ``tx_retry_seq = E`` in F+6 and puts the
 tracker in discard mode, awaiting ``E``. In discard mode:
 
@@ -362,7 +398,7 @@ tracker in discard mode, awaiting ``E``. In discard mode:
   again, like an uncorrectable flit;
 * a flit that fails and is corrected is processed if its corrected number is
   ``E`` and dropped otherwise;
-* every uncorrectable flit raises the retry again, always for ``E``, even if
+* every uncorrectable or cut flit raises the retry again, always for ``E``, even if
   one of its halves passed with another number.
 
 So a second uncorrectable error on the replayed flit, or its loss, raises
@@ -370,7 +406,7 @@ another retry of the same number instead of stalling the link, and a damaged lat
 can never request a later number. Duplicates from a second replay after
 recovery are behind ``E`` and are dropped.
 
-If half 0 of the uncorrectable flit had been released, it was committed, so
+If half 0 of the uncorrectable or cut flit had been released, it was committed, so
 the tracker marks the awaited flit's half 0 as committed and drops half 0 of
 the replayed flit. The flit's descriptors stay open across the retry (see
 Credits).
