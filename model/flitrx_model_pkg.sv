@@ -42,7 +42,9 @@ package flitrx_model_pkg;
   localparam int ERROR_LOSE = 15;
   localparam int ERROR_UNC_TOUCH0 = 16;
   localparam int ERROR_UNC_CHECK_PAIR = 17;
-  localparam int ERROR_KINDS = 18;
+  localparam int ERROR_CUT_BEAT2 = 18;
+  localparam int ERROR_CUT_BEAT3 = 19;
+  localparam int ERROR_KINDS = 20;
 
   function automatic string error_name(int kind);
     case (kind)
@@ -64,6 +66,8 @@ package flitrx_model_pkg;
       ERROR_LOSE: return "lose";
       ERROR_UNC_TOUCH0: return "unc_touch0";
       ERROR_UNC_CHECK_PAIR: return "unc_check_pair";
+      ERROR_CUT_BEAT2: return "cut_beat2";
+      ERROR_CUT_BEAT3: return "cut_beat3";
       default: return "?";
     endcase
   endfunction
@@ -566,7 +570,7 @@ package flitrx_model_pkg;
       int index;
       flit_bits_t partial;
       case (kind)
-        ERROR_NONE, ERROR_LOSE: damaged = clean;
+        ERROR_NONE, ERROR_LOSE, ERROR_CUT_BEAT2, ERROR_CUT_BEAT3: damaged = clean;
         ERROR_HALF0: damaged = single_error(clean, pick_byte(0, -1, 16, 127));
         ERROR_HALF1: damaged = single_error(clean, pick_byte(1, -1, 16, 127));
         ERROR_BOTH: begin
@@ -663,6 +667,10 @@ package flitrx_model_pkg;
     flit_bits_t current;
     int current_index;
     int current_kind;
+    int cut_beat;
+    bit cut_valid;
+    flit_bits_t cut_sent;
+    longint cut_last_beat;
     int idle_count;
     int gap_needed;
     bit restart_pending;
@@ -708,6 +716,10 @@ package flitrx_model_pkg;
       current = '0;
       current_index = -1;
       current_kind = ERROR_NONE;
+      cut_beat = 4;
+      cut_valid = 0;
+      cut_sent = '0;
+      cut_last_beat = 0;
       idle_count = 8;
       gap_needed = 0;
       restart_pending = 0;
@@ -799,6 +811,15 @@ package flitrx_model_pkg;
       data = {source.next(), source.next(), source.next(), source.next(), source.next(), source.next(), source.next(), source.next()};
       flit_end = 0;
       sent = '0;
+      // The link loses the rest of a cut flit, and the next flit may start in the same cycle.
+      // Its last beat is taken as the cycle in which beat 3 was due.
+      if (beat >= 0 && beat == cut_beat) begin
+        cut_valid = 1;
+        cut_sent = current;
+        cut_last_beat = cycle + 3 - beat;
+        beat = -1;
+        idle_count = 0;
+      end
       if (beat >= 0) begin
         valid = 1;
         start = 0;
@@ -829,6 +850,7 @@ package flitrx_model_pkg;
           current = clean[flit_index];
           current_index = flit_index;
           current_kind = ERROR_NONE;
+          cut_beat = 4;
           transmissions++;
           valid = 1;
           start = 1;
@@ -888,6 +910,7 @@ package flitrx_model_pkg;
         return;
       end
       current = injector.inject(clean[flit_index], current_kind, entry.error_channel);
+      cut_beat = (current_kind == ERROR_CUT_BEAT2) ? 2 : ((current_kind == ERROR_CUT_BEAT3) ? 3 : 4);
       transmissions++;
       gap_needed = 0;
       valid = 1;
@@ -1276,6 +1299,57 @@ package flitrx_model_pkg;
         end
         result.outcome = "dropped";
       end
+      return result;
+    endfunction
+
+    // A flit cut short by framing after its half 0 is decided like an uncorrectable flit: a
+    // released half 0 is committed, and the status and the retry carry E.
+    function arrival_result process_cut(flit_bits_t flit, longint flit_end);
+      arrival_result result = new;
+      half_bits_t received = flit[1023:0];
+      bit crc_ok = crc_remainder(received) == 0;
+      logic [9:0] live_seq = half_seq(received);
+      longint beat_cycle = flit_end - 2;
+      bit half0_live;
+
+      result.arrival = arrivals++;
+      result.last_beat = flit_end;
+      result.optional = 0;
+      result.either_seq = 0;
+      result.flit_done = 0;
+      count(COUNTER_PROTOCOL, 1, 1);
+      if (!crc_ok) begin
+        count(COUNTER_CRC_FAIL, 1, 1);
+      end
+      result.crc_ok = {1'b0, crc_ok};
+
+      if (replay_mode && beat_cycle >= last_replay_beat + 6) begin
+        replay_mode = 0;
+      end
+      if (!crc_ok) begin
+        replay_mode = 1;
+      end
+      if (replay_mode) begin
+        last_replay_beat = beat_cycle;
+      end
+      result.replay_path = {1'b0, replay_mode};
+
+      half0_live = !replay_mode && crc_ok;
+      if (half0_live && live_seq == expected && !half0_committed) begin
+        keep_release(result, release_half(result, 0, received, 0, 0, beat_cycle, 1), 0);
+        half0_committed = 1;
+      end else if (half0_live && live_seq == expected) begin
+        count(COUNTER_SEQ_DROP, 1, 0);
+      end
+      count(COUNTER_UNCORRECTABLE, 1, 1);
+      count(COUNTER_RETRY, 1, 1);
+      result.status_valid = 1;
+      result.status_seq = expected;
+      result.status_cancel = 0;
+      result.retry_valid = 1;
+      result.retry_seq = expected;
+      result.outcome = "cut";
+      discard = 1;
       return result;
     endfunction
   endclass

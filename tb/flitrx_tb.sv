@@ -430,11 +430,11 @@ module flitrx_tb;
     end
   endfunction
 
-  function automatic void arrival(flit_bits_t sent);
-    arrival_result result = tracker.process(sent, cycle);
+  function automatic void arrival(flit_bits_t sent, longint last_beat, bit cut);
+    arrival_result result = cut ? tracker.process_cut(sent, last_beat) : tracker.process(sent, last_beat);
     arrivals_seen++;
     if (verbose) begin
-      $display("ARRIVAL %0d F %0d seq %0d/%0d crc %b path %b %s expected %0d discard %0d kind %s", result.arrival, cycle,
+      $display("ARRIVAL %0d F %0d seq %0d/%0d crc %b path %b %s expected %0d discard %0d kind %s", result.arrival, last_beat,
                half_seq(sent[1023:0]), half_seq(sent[2047:1024]), result.crc_ok, result.replay_path, result.outcome,
                tracker.expected, tracker.discard, error_name(tx.current_kind));
     end
@@ -443,10 +443,10 @@ module flitrx_tb;
     end
     outcome_count[result.outcome]++;
     if (result.status_valid) begin
-      expected_status[cycle + 6] = result;
+      expected_status[last_beat + 6] = result;
     end
     if (result.retry_valid) begin
-      expected_retry[cycle + 6] = result;
+      expected_retry[last_beat + 6] = result;
     end
     foreach (result.releases[i]) begin
       for (int c = 1; c < 4; c++) begin
@@ -524,8 +524,12 @@ module flitrx_tb;
     phy_valid = valid;
     phy_start = start;
     phy_data = data;
+    if (tx.cut_valid) begin
+      tx.cut_valid = 0;
+      arrival(tx.cut_sent, tx.cut_last_beat, 1);
+    end
     if (flit_end) begin
-      arrival(sent);
+      arrival(sent, cycle, 0);
     end
   endfunction
 
@@ -843,11 +847,12 @@ module flitrx_tb;
     wait_drained(20000);
   endtask
 
-  // A flit whose half 1 is uncorrectable keeps its committed half 0 in its descriptor entry,
-  // and the replayed half 1 is appended behind it, held back until the commit. The channel
-  // is stalled and released at the given offset from the replay, so that its read position
-  // reaches that entry in a different cycle of the append in every call.
-  task automatic held_half_case(int channel, int offset);
+  // A flit whose half 1 is uncorrectable, or which is cut short after its half 0, keeps its
+  // committed half 0 in its descriptor entry, and the replayed half 1 is appended behind it,
+  // held back until the commit. The channel is stalled and released at the given offset from
+  // the replay, so that its read position reaches that entry in a different cycle of the
+  // append in every call.
+  task automatic held_half_case(int channel, int offset, int kind);
     flit_plan entry;
     int retried;
     int waited = 0;
@@ -860,7 +865,7 @@ module flitrx_tb;
       tx.add(plans.make(make_descriptor(channel, length, 0, 0), make_descriptor(channel, length, 0, 0), 0));
     end
     entry = plans.make(make_descriptor(channel, 4, 0, 0), make_descriptor(channel, 4, 0, 0), 0);
-    entry.error_kind[0] = ERROR_UNC_HALF1;
+    entry.error_kind[0] = kind;
     retried = tx.plan.size();
     tx.add(entry);
     for (int i = 0; i < 3; i++) begin
@@ -930,9 +935,86 @@ module flitrx_tb;
     end
     for (int c = 1; c < 4; c++) begin
       for (int offset = 0; offset < 6; offset++) begin
-        held_half_case(c, offset);
+        held_half_case(c, offset, ERROR_UNC_HALF1);
       end
     end
+    framing_cases();
+    check_registers_end();
+  endtask
+
+  // One flit cut short after its half 0 between clean ones. The flit after it waits the given
+  // idle cycles, so that at 0 it cuts the flit with its start. The resend may be cut again.
+  task automatic cut_case(int kind, int idle_after, int resend_kind);
+    flit_plan entry = plans.make(make_descriptor(CHANNEL_CACHE, 2, CHANNEL_MEM, 3), plans.half(HALF_IO), 6);
+    entry.error_kind[0] = kind;
+    entry.error_kind[1] = resend_kind;
+    tx.add(plans.random(2));
+    tx.add(entry);
+    tx.add(plans.kinds(plans.kind(7'b0111111), plans.kind(7'b0111111), idle_after));
+    for (int i = 0; i < 3; i++) begin
+      tx.add(plans.random(1));
+    end
+    wait_drained(20000);
+  endtask
+
+  // the cut flit's half 0 on the replay path, behind a flit that failed a half
+  task automatic cut_replay_case(int kind, int failed);
+    flit_plan entry = plans.with_error(failed, 6);
+    tx.add(entry);
+    entry = plans.make(make_descriptor(CHANNEL_IO, 5, 0, 0), plans.half(HALF_MEM), 0);
+    entry.error_kind[0] = kind;
+    tx.add(entry);
+    for (int i = 0; i < 3; i++) begin
+      tx.add(plans.random(0));
+    end
+    wait_drained(20000);
+  endtask
+
+  // The same flit follows the cut at once, before the cut is decided, so its half 0 must
+  // already count as committed.
+  task automatic cut_duplicate_case(int kind);
+    int index;
+    flit_plan entry = plans.make(make_descriptor(CHANNEL_IO, 3, 0, 0), make_descriptor(CHANNEL_IO, 2, 0, 0), 6);
+    entry.error_kind[0] = kind;
+    tx.add(plans.random(2));
+    index = tx.plan.size();
+    tx.add(entry);
+    for (int i = 0; i < 3; i++) begin
+      tx.add(plans.random(1));
+    end
+    wait_sent(index + 1, 4000);
+    tx.send_duplicate(index);
+    wait_drained(20000);
+  endtask
+
+  task automatic framing_cases();
+    int kinds[2] = '{ERROR_CUT_BEAT2, ERROR_CUT_BEAT3};
+    set_ready_all(READY_ALWAYS, 100);
+    tx.retry_delay_low = 6;
+    tx.retry_delay_high = 24;
+    foreach (kinds[k]) begin
+      cut_case(kinds[k], 3, ERROR_NONE);
+      cut_case(kinds[k], 0, ERROR_NONE);
+      cut_case(kinds[k], 1, kinds[1 - k]);
+      cut_replay_case(kinds[k], ERROR_HALF1);
+      cut_replay_case(kinds[k], ERROR_HALF0);
+      cut_duplicate_case(kinds[k]);
+    end
+    // queued transfers of the cut flit when its status comes
+    set_ready_all(READY_RANDOM, 30);
+    for (int i = 0; i < 4; i++) begin
+      cut_case(kinds[i % 2], i / 2, ERROR_NONE);
+    end
+    set_ready_all(READY_ALWAYS, 100);
+    for (int c = 1; c < 4; c++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        held_half_case(c, offset, ERROR_CUT_BEAT3);
+      end
+    end
+  endtask
+
+  task automatic test_framing();
+    framing_cases();
     check_registers_end();
   endtask
 
@@ -1634,6 +1716,7 @@ module flitrx_tb;
       "backpressure": test_backpressure();
       "crc_errors": test_crc_errors();
       "retry": test_retry();
+      "framing": test_framing();
       "seq_wrap": test_seq_wrap();
       "resets": test_resets();
       "registers": test_registers();
