@@ -285,9 +285,11 @@ the cut in L+3 of half 0, when half 1 does not follow it, and decides the
 flit in the F+3 and F+4 slots that the flit would have had, where no other
 flit's decision can fall. Its status is a commit of ``E``, so the transaction
 layer keeps the transfers of a released half 0, and the retry of ``E`` brings
-the flit back. The tracker marks that half 0 as committed already in L+3,
-because the transmitter may send flit ``E`` again directly behind the cut, and
-that copy's half 0 is classed before F+4. For example, flit 7 whose beat 2 is
+the flit back. The missing half 1 counts as a half that failed, so every half
+behind the cut takes the replay path (see Replay engine). A copy of flit ``E``
+that the transmitter sends directly behind the cut is then classed at its
+own F+3, after the cut's F+4 has marked a released half 0 as committed, and
+its half 1 is released after the cut's status. For example, flit 7 whose beat 2 is
 lost to an idle cycle has half 0 released at L+2, the cut seen at L+3, a
 commit of 7 and a retry of 7 at F+6 = L+8, and the resent flit 7 has its
 half 0 dropped and its half 1 released.
@@ -340,8 +342,9 @@ the magnitude, ``k`` the byte of the half and ``W(k)`` a constant of 16 bits
 looked up by ``k``: ``x^(8*(127-k)+16) mod G`` for covered bytes,
 ``x^(8*(k-4))`` for the CRC field bytes 4 and 5, and zero for bytes 6 to 11.
 
-Replay mode starts with the first half that fails its CRC on the live path.
-From then on every half goes through the replay path, four cycles late,
+Replay mode starts with the first half that fails its CRC on the live path,
+or with the half after a flit cut short, whose missing half 1 counts as a
+failed half in the cycle in which it was due. From then on every half goes through the replay path, four cycles late,
 until a half arrives whose live write cycle A comes after the last replay
 write cycle, which needs a gap of at least four idle cycles between two
 halves. That half and those behind it take the live path again. A half in

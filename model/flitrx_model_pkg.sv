@@ -1303,7 +1303,8 @@ package flitrx_model_pkg;
     endfunction
 
     // A flit cut short by framing after its half 0 is decided like an uncorrectable flit: a
-    // released half 0 is committed, and the status and the retry carry E.
+    // released half 0 is committed, and the status and the retry carry E. The missing half 1
+    // counts as a half on the replay path.
     function arrival_result process_cut(flit_bits_t flit, longint flit_end);
       arrival_result result = new;
       half_bits_t received = flit[1023:0];
@@ -1333,8 +1334,12 @@ package flitrx_model_pkg;
         last_replay_beat = beat_cycle;
       end
       result.replay_path = {1'b0, replay_mode};
-
       half0_live = !replay_mode && crc_ok;
+
+      // the missing half 1 puts every half behind the cut on the replay path
+      replay_mode = 1;
+      last_replay_beat = flit_end;
+
       if (half0_live && live_seq == expected && !half0_committed) begin
         keep_release(result, release_half(result, 0, received, 0, 0, beat_cycle, 1), 0);
         half0_committed = 1;

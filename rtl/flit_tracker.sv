@@ -3,7 +3,8 @@
 // the replay path four cycles late, and halves are released in arrival order against the
 // expected sequence number. Each flit is then decided at F+3 and F+4 from the live CRC results,
 // the releases, the locator and the corrected-half checks: commit, cancel with a rewind of half 0,
-// or retry with discard mode until the awaited number comes back.
+// or retry with discard mode until the awaited number comes back. A flit cut short after its
+// half 0 takes the same decision slots and is retried like an uncorrectable one.
 module flit_tracker
   import flitrx_pkg::*;
 (
@@ -131,9 +132,15 @@ module flit_tracker
   // Stage L1 (L+1): path and class
 
   logic       live_path_free;
+  logic       behind_half0;
+  logic       replay3_valid;
+  logic       replay3_index;
   logic [1:0] live1_class;
 
-  assign live_path_free = (replay_age == 3'd7);
+  // A half 0 two cycles behind another half 0 follows a flit cut short, so it takes the
+  // replay path like every half after the cut.
+  assign behind_half0 = replay3_valid && !replay3_index && !live_half_index;
+  assign live_path_free = (replay_age == 3'd7) && !behind_half0;
   assign write_live_load = live_half_valid && live_path_free;
 
   // E, discard mode and the committed flag only change here for a half on the replay path,
@@ -176,8 +183,6 @@ module flit_tracker
   assign live_desc_error = live_release && !descriptor_valid(live_desc);
 
   // replay delay line, L+3 to L+5
-  logic       replay3_valid;
-  logic       replay3_index;
   logic       replay3_needed;
   logic       replay4_valid;
   logic       replay4_index;
@@ -210,6 +215,28 @@ module flit_tracker
     replay5_needed <= replay4_needed;
   end
 
+  // Cut flits. Half 1 comes exactly two cycles after half 0, so a half 0 in L+3 without half 1
+  // on the live input belongs to a flit that framing cut short. It is decided at L+5 (its F+3),
+  // a cycle that no locator result can take.
+  logic cut3;
+  logic cut4;
+  logic cut5;
+  logic cut_decide;
+
+  assign cut3 = replay3_valid && !replay3_index && !(live_half_valid && live_half_index);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut4 <= 1'b0;
+      cut5 <= 1'b0;
+    end else begin
+      cut4 <= cut3;
+      cut5 <= cut4;
+    end
+  end
+
+  assign cut_decide = cut5 && replay5_valid && !replay5_index;
+
   // ---------------------------------------------------------------------------------------
   // Stage F3 (F+3): cancel and class
 
@@ -221,10 +248,12 @@ module flit_tracker
   assign write_cancel = cancel_now;
 
   // Half 0 is on the replay path in this cycle, corrected. E and the modes hold until F+4.
-  assign fec_seq = table_decided0[fec_flit_slot] ? table_seq0[fec_flit_slot] : replay_seq;
-  assign fec_class = table_decided0[fec_flit_slot] ? table_class0[fec_flit_slot] : classify(replay_seq, expected, discard, committed_half0);
+  // replay5_slot is the flit's slot for a locator result and for a cut alike.
+  assign fec_seq = table_decided0[replay5_slot] ? table_seq0[replay5_slot] : replay_seq;
+  assign fec_class = table_decided0[replay5_slot] ? table_class0[replay5_slot] : classify(replay_seq, expected, discard, committed_half0);
 
   logic                flit4_valid;
+  logic                flit4_cut;
   logic                flit4_cancel;
   logic                flit4_uncorrectable;
   logic                flit4_error;
@@ -242,20 +271,22 @@ module flit_tracker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flit4_valid <= 1'b0;
+      flit4_cut <= 1'b0;
       flit4_cancel <= 1'b0;
     end else begin
-      flit4_valid <= fec_valid;
+      flit4_valid <= fec_valid || cut_decide;
+      flit4_cut <= cut_decide;
       flit4_cancel <= cancel_now;
     end
     flit4_uncorrectable <= fec_uncorrectable;
     flit4_error <= fec_error;
     flit4_touches <= fec_touches_half;
-    flit4_slot <= fec_flit_slot;
-    flit4_live_ok0 <= table_live_ok0[fec_flit_slot];
-    flit4_live_ok1 <= table_live_ok1[fec_flit_slot];
-    flit4_decided0 <= table_decided0[fec_flit_slot];
-    flit4_decided1 <= table_decided1[fec_flit_slot];
-    flit4_released0 <= table_released0[fec_flit_slot];
+    flit4_slot <= replay5_slot;
+    flit4_live_ok0 <= table_live_ok0[replay5_slot];
+    flit4_live_ok1 <= table_live_ok1[replay5_slot];
+    flit4_decided0 <= table_decided0[replay5_slot];
+    flit4_decided1 <= table_decided1[replay5_slot];
+    flit4_released0 <= table_released0[replay5_slot];
     flit4_class <= fec_class;
     flit4_seq <= fec_seq;
     flit4_desc_touched <= fec_desc_touched;
@@ -289,8 +320,9 @@ module flit_tracker
   // for E again whatever number it carries, and only a good flit with another number is
   // dropped.
   assign both_live = flit4_decided0 && flit4_decided1 && class_awaited;
-  assign flit_bad = !both_live && ((fec_active && (flit4_uncorrectable || flit4_desc_touched || !checked0 || !checked1))
-                                   || (flit4_class == CLASS_AHEAD));
+  assign flit_bad = flit4_cut
+                    || (!both_live && ((fec_active && (flit4_uncorrectable || flit4_desc_touched || !checked0 || !checked1))
+                                       || (flit4_class == CLASS_AHEAD)));
   assign flit_good = !flit_bad && class_awaited;
   assign flit_dropped = !flit_bad && !class_awaited;
   assign need_replay0 = (!flit4_decided0 && (flit4_class == CLASS_MATCH)) || flit4_cancel;
@@ -319,7 +351,7 @@ module flit_tracker
     end else begin
       rewind_valid <= cancel_now;
     end
-    rewind_seq <= table_seq0[fec_flit_slot];
+    rewind_seq <= table_seq0[replay5_slot];
   end
 
   // ---------------------------------------------------------------------------------------
@@ -427,11 +459,13 @@ module flit_tracker
   end
 
   // The live path resumes only six cycles after the last replayed half's L, so that live
-  // cycle A never meets a replay write.
+  // cycle A never meets a replay write. The missing half 1 of a cut flit counts as replayed,
+  // so that a copy resent right behind the cut cannot release its half 1 before the cut's
+  // status, which would commit it early.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_age <= 3'd7;
-    end else if (live_half_valid && !live_path_free) begin
+    end else if ((live_half_valid && !live_path_free) || cut3) begin
       replay_age <= 3'd2;
     end else if (live_fail_on_live) begin
       replay_age <= 3'd3;
@@ -531,7 +565,7 @@ module flit_tracker
     end else begin
       event_protocol <= live_desc_error || replay_desc_error;
       event_crc_fail <= live2_valid && !live_crc_ok;
-      event_corrected <= flit4_valid && valid_correction && (flit4_class != CLASS_AHEAD);
+      event_corrected <= flit4_valid && !flit4_cut && valid_correction && (flit4_class != CLASS_AHEAD);
       event_uncorrectable <= flit_retry;
       event_retry <= retry5_valid;
       event_cancel <= flit4_valid && flit4_cancel;
@@ -554,5 +588,7 @@ module flit_tracker
   assert property (@(posedge clk) disable iff (!rst_n) replay_release1 |-> replay6_loaded);
   assert property (@(posedge clk) disable iff (!rst_n) !(live_release && replay_release));
   assert property (@(posedge clk) disable iff (!rst_n) cancel_now |-> write_replay_rewind);
+  assert property (@(posedge clk) disable iff (!rst_n) !(fec_valid && cut_decide));
+  assert property (@(posedge clk) disable iff (!rst_n) cut_decide |-> !cancel_armed);
 
 endmodule

@@ -2,8 +2,10 @@
 // its beat index and the flit's shadow-queue slot, and the even beat of each
 // half is copied to a hold register so that both beats of the half sit in
 // registers in L+1. A start in the middle of a flit, or an idle cycle there,
-// abandons the partial flit and its slot is reused. A beat without a start
-// where beat 0 is expected is dropped. Both are counted as framing errors.
+// abandons the partial flit. Its slot is reused if only beat 0 came, and kept
+// once half 0 is in, because the tracker still decides that flit. A beat
+// without a start where beat 0 is expected is dropped. Both are counted as
+// framing errors.
 module rx_ingress
   import flitrx_pkg::*;
 (
@@ -46,6 +48,8 @@ module rx_ingress
   logic                 abandon;
   logic                 stray_beat;
   logic                 flit_end;
+  logic                 cut_keeps_slot;
+  logic [3:0]           start_slot;
   logic                 beat_clk;
   logic                 hold_clk;
   logic [BEAT_BITS-1:0] hold_data;
@@ -56,6 +60,9 @@ module rx_ingress
   assign abandon = rst_n & mid_flit & (phy_start | ~phy_valid);
   assign stray_beat = rst_n & phy_valid & ~phy_start & ~mid_flit;
   assign flit_end = accept & ~phy_start & (expected_beat == 2'd3);
+  assign cut_keeps_slot = abandon & expected_beat[1];
+  // a start that cuts such a flit already takes the next slot
+  assign start_slot = cut_keeps_slot ? flit_slot + 4'd1 : flit_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,7 +77,7 @@ module rx_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flit_slot <= 4'd0;
-    end else if (flit_end) begin
+    end else if (flit_end || cut_keeps_slot) begin
       flit_slot <= flit_slot + 4'd1;
     end
   end
@@ -95,7 +102,7 @@ module rx_ingress
   always_ff @(posedge clk) begin
     if (accept) begin
       beat_index <= phy_start ? 2'd0 : expected_beat;
-      beat_slot <= flit_slot;
+      beat_slot <= start_slot;
     end
   end
 
