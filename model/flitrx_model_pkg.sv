@@ -1535,15 +1535,17 @@ package flitrx_model_pkg;
             stream.delete();
           end
         end else begin
+          // Each slot's flag follows the status of the arrival that released it, and a
+          // transfer has one flag, so slots whose flags differ must not share it.
           bit expect_committed = cycle >= stream[0].owner.status_cycle;
-          bit either = 0;
+          half_release split = null;
           for (int i = 0; i < count; i++) begin
             slot_entry entry = stream[i];
             if (entry.owner.flit_index != stream[0].owner.flit_index) begin
               mixed = 1;
             end
-            if ((cycle >= entry.owner.status_cycle) != expect_committed) begin
-              either = 1;
+            if ((cycle >= entry.owner.status_cycle) != expect_committed && split == null) begin
+              split = entry.owner;
             end
             if (data[128*i +: 128] != entry.data || seq != entry.owner.seq) begin
               report_error($sformatf("%s: slot %0d of the transfer is seq %0d data %h, expected slot %0d of %s data %h",
@@ -1570,7 +1572,11 @@ package flitrx_model_pkg;
           if (mixed) begin
             report_error($sformatf("%s: transfer mixes slots of two flits", name));
           end
-          if (!either && committed != expect_committed) begin
+          if (split != null) begin
+            report_error($sformatf("%s: transfer offered with committed %0d mixes %s, status in cycle %0d, and %s, status in cycle %0d",
+                                   name, committed, stream[0].owner.describe(), stream[0].owner.status_cycle,
+                                   split.describe(), split.status_cycle));
+          end else if (committed != expect_committed) begin
             report_error($sformatf("%s: transfer of %s offered with committed %0d, its status is in cycle %0d",
                                    name, stream[0].owner.describe(), committed, stream[0].owner.status_cycle));
           end

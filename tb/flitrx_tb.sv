@@ -870,8 +870,9 @@ module flitrx_tb;
   // committed half 0 in its descriptor entry, and the replayed half 1 is appended behind it,
   // held back until the commit. The channel is stalled and released at the given offset from
   // the replay, so that its read position reaches that entry in a different cycle of the
-  // append in every call.
-  task automatic held_half_case(int channel, int offset, int kind);
+  // append in every call. A half 0 length that is no multiple of the port width leaves a
+  // last transfer that the replayed slots could share.
+  task automatic held_half_case(int channel, int offset, int kind, int length0);
     flit_plan entry;
     int retried;
     int waited = 0;
@@ -883,7 +884,7 @@ module flitrx_tb;
       int length = (port_slots(channel) == 4) ? 7 : 4;
       tx.add(plans.make(make_descriptor(channel, length, 0, 0), make_descriptor(channel, length, 0, 0), 0));
     end
-    entry = plans.make(make_descriptor(channel, 4, 0, 0), make_descriptor(channel, 4, 0, 0), 0);
+    entry = plans.make(make_descriptor(channel, length0, 0, 0), make_descriptor(channel, 4, 0, 0), 0);
     entry.error_kind[0] = kind;
     retried = tx.plan.size();
     tx.add(entry);
@@ -954,7 +955,8 @@ module flitrx_tb;
     end
     for (int c = 1; c < 4; c++) begin
       for (int offset = 0; offset < 6; offset++) begin
-        held_half_case(c, offset, ERROR_UNC_HALF1);
+        held_half_case(c, offset, ERROR_UNC_HALF1, 4);
+        held_half_case(c, offset, ERROR_UNC_HALF1, port_slots(c) + 1);
       end
     end
     framing_cases();
@@ -1027,7 +1029,7 @@ module flitrx_tb;
     set_ready_all(READY_ALWAYS, 100);
     for (int c = 1; c < 4; c++) begin
       for (int offset = 0; offset < 6; offset++) begin
-        held_half_case(c, offset, ERROR_CUT_BEAT3);
+        held_half_case(c, offset, ERROR_CUT_BEAT3, port_slots(c) + 1);
       end
     end
   endtask
