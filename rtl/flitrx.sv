@@ -608,6 +608,32 @@ module flitrx
     .tx_credit_mem_flits   (tx_credit_mem_flits)
   );
 
+  // flit_done after the last piece
+  // credit_return opens a new entry for a piece whose tail entry is complete, so no piece may
+  // follow the flit_done of its number. flit_done comes in number order, so every piece must
+  // lie ahead of the last flit_done, within half the number range.
+  logic                done_seen;
+  logic [SEQ_BITS-1:0] done_last;
+  logic [SEQ_BITS-1:0] piece_distance;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      done_seen <= 1'b0;
+    end else if (flit_done) begin
+      done_seen <= 1'b1;
+    end
+    if (flit_done) begin
+      done_last <= flit_done_seq;
+    end
+  end
+
+  assign piece_distance = piece_seq - done_last;
+
+  assert property (@(posedge clk) disable iff (!core_rst_n)
+                   flit_done && done_seen |-> flit_done_seq == done_last + 1'b1);
+  assert property (@(posedge clk) disable iff (!core_rst_n)
+                   piece_valid && done_seen |-> (piece_distance != '0) && !piece_distance[SEQ_BITS-1]);
+
   // ---------------------------------------------------------------------------------------
   // Counters and register port
 

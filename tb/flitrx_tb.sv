@@ -539,25 +539,6 @@ module flitrx_tb;
     end
   end
 
-  // flit_done after the flit's last piece
-  // A number's flag is set by its flit_done and cleared 512 numbers later, long before that
-  // number can be released again, so a piece that finds its flag set came after flit_done.
-  bit [1023:0] flit_done_seen;
-
-  always @(negedge clk) begin
-    if (!dut.core_rst_n) begin
-      flit_done_seen = '0;
-    end else begin
-      assert (!(dut.piece_valid && flit_done_seen[dut.piece_seq]))
-      else report_error($sformatf("%s piece of seq %0d (%0d slots) announced after the flit_done of its number",
-                                  channel_name(int'(dut.piece_channel)), dut.piece_seq, dut.piece_count));
-      if (dut.flit_done) begin
-        flit_done_seen[dut.flit_done_seq] = 1'b1;
-        flit_done_seen[dut.flit_done_seq + 10'd512] = 1'b0;
-      end
-    end
-  end
-
   // register port pins, driven here for the accesses that the test thread posts
   // an access in flight is abandoned, a posted one waits for the end of the reset
   function automatic void reg_reset_begin();
