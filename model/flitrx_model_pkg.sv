@@ -671,6 +671,8 @@ package flitrx_model_pkg;
     bit cut_valid;
     flit_bits_t cut_sent;
     longint cut_last_beat;
+    bit stray_pending;
+    bit stray_sent;
     int idle_count;
     int gap_needed;
     bit restart_pending;
@@ -720,6 +722,8 @@ package flitrx_model_pkg;
       cut_valid = 0;
       cut_sent = '0;
       cut_last_beat = 0;
+      stray_pending = 0;
+      stray_sent = 0;
       idle_count = 8;
       gap_needed = 0;
       restart_pending = 0;
@@ -741,7 +745,7 @@ package flitrx_model_pkg;
     endfunction
 
     function bit idle();
-      return next_send >= plan.size() && beat < 0 && !restart_pending && duplicates.size() == 0;
+      return next_send >= plan.size() && beat < 0 && !restart_pending && duplicates.size() == 0 && !stray_pending;
     endfunction
 
     function void credit_return(int channel, int slots, int flits);
@@ -819,6 +823,13 @@ package flitrx_model_pkg;
         cut_last_beat = cycle + 3 - beat;
         beat = -1;
         idle_count = 0;
+      end else if (beat < 0 && stray_pending) begin
+        // a beat with no start where beat 0 is due, which the block drops
+        stray_pending = 0;
+        stray_sent = 1;
+        valid = 1;
+        idle_count++;
+        return;
       end
       if (beat >= 0) begin
         valid = 1;
@@ -917,6 +928,10 @@ package flitrx_model_pkg;
       start = 1;
       data = current[511:0];
       beat = 1;
+    endfunction
+
+    function void send_stray();
+      stray_pending = 1;
     endfunction
 
     // an older flit sent once more, outside the plan

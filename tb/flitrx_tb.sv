@@ -524,6 +524,10 @@ module flitrx_tb;
     phy_valid = valid;
     phy_start = start;
     phy_data = data;
+    if (tx.stray_sent) begin
+      tx.stray_sent = 0;
+      tracker.count(COUNTER_PROTOCOL, 1, 1);
+    end
     if (tx.cut_valid) begin
       tx.cut_valid = 0;
       arrival(tx.cut_sent, tx.cut_last_beat, 1);
@@ -989,11 +993,26 @@ module flitrx_tb;
     wait_drained(20000);
   endtask
 
+  // A beat without a start where beat 0 is due, right behind a flit's beat 3 with the next
+  // flit starting after it, or alone between flits. The block drops it and counts it.
+  task automatic stray_case(bit alone);
+    tx.add(plans.random(2));
+    wait_sent(tx.plan.size(), 4000);
+    if (alone) begin
+      wait_cycles(8);
+    end
+    tx.send_stray();
+    tx.add(plans.kinds(plans.kind(7'b0111111), plans.kind(7'b0111111), 0));
+    wait_drained(20000);
+  endtask
+
   task automatic framing_cases();
     int kinds[2] = '{ERROR_CUT_BEAT2, ERROR_CUT_BEAT3};
     set_ready_all(READY_ALWAYS, 100);
     tx.retry_delay_low = 6;
     tx.retry_delay_high = 24;
+    stray_case(0);
+    stray_case(1);
     foreach (kinds[k]) begin
       cut_case(kinds[k], 3, ERROR_NONE);
       cut_case(kinds[k], 0, ERROR_NONE);
