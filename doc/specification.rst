@@ -255,7 +255,9 @@ from its own arrival. Between the two statuses the rule asks for
 half 1, and a transfer has one flag, so slots of the two halves share no
 transfer until the replay's status has gone out. The descriptor entry lets
 the committed slots be read first and holds the replayed ones back until
-then.
+then. The replayed half's timing keeps the rule as well: its bank reads
+reach the output in its F+6 at the earliest, and its forward transfer takes
+no older slot.
 
 Flit decision
 ~~~~~~~~~~~~~
@@ -289,10 +291,10 @@ the flit back. The missing half 1 counts as a half that failed, so every half
 behind the cut takes the replay path (see Replay engine). A copy of flit ``E``
 that the transmitter sends directly behind the cut is then classed at its
 own F+3, after the cut's F+4 has marked a released half 0 as committed, and
-its half 1 is released after the cut's status. For example, flit 7 whose beat 2 is
-lost to an idle cycle has half 0 released at L+2, the cut seen at L+3, a
-commit of 7 and a retry of 7 at F+6 = L+8, and the resent flit 7 has its
-half 0 dropped and its half 1 released.
+its half 1 is released after the cut's status. For example, flit 7 whose
+beat 2 is lost to an idle cycle has half 0 released at L+2, the cut seen at
+L+3, a commit of 7 and a retry of 7 at F+6 = L+8, and the resent flit 7 has
+its half 0 dropped and its half 1 released.
 
 The FEC acts only on a flit with a failed half. A flit whose halves both
 passed and were released is committed even if its syndromes are not zero,
@@ -344,12 +346,12 @@ looked up by ``k``: ``x^(8*(127-k)+16) mod G`` for covered bytes,
 
 Replay mode starts with the first half that fails its CRC on the live path,
 or with the half after a flit cut short, whose missing half 1 counts as a
-failed half in the cycle in which it was due. From then on every half goes through the replay path, four cycles late,
-until a half arrives whose live write cycle A comes after the last replay
-write cycle, which needs a gap of at least four idle cycles between two
-halves. That half and those behind it take the live path again. A half in
-replay mode that meets no other contention therefore reaches the output
-at L+8, which is the bound.
+failed half in the cycle in which it was due. From then on every half goes
+through the replay path, four cycles late, until a half arrives whose live
+write cycle A comes after the last replay write cycle, which needs a gap of
+at least four idle cycles between two halves. That half and those behind it
+take the live path again. A half in replay mode that meets no other
+contention therefore reaches the output at L+8, which is the bound.
 
 Halves that passed on the live path are not checked again on the replay
 path. A replayed half that belongs to a flit in discard mode is not
@@ -388,9 +390,10 @@ passes (on the live path, or after correction) is compared with ``E``:
 * otherwise (behind, a duplicate): the half is dropped silently and counted.
 
 ``E`` advances when half 1 of flit ``E`` has been decided. An uncorrectable
-flit, a flit cut short after its half 0, or one ahead of ``E``, is given the number ``E`` for its status and
-raises ``tx_retry_valid`` with ``tx_retry_seq = E`` in F+6 and puts the
-tracker in discard mode, awaiting ``E``. In discard mode:
+flit, a flit cut short after its half 0, or one ahead of ``E``, is given the
+number ``E`` for its status and raises ``tx_retry_valid`` with
+``tx_retry_seq = E`` in F+6 and puts the tracker in discard mode, awaiting
+``E``. In discard mode:
 
 * a flit whose halves pass with ``seq == E`` is processed normally, and
   discard mode ends;
@@ -401,18 +404,18 @@ tracker in discard mode, awaiting ``E``. In discard mode:
   again, like an uncorrectable flit;
 * a flit that fails and is corrected is processed if its corrected number is
   ``E`` and dropped otherwise;
-* every uncorrectable or cut flit raises the retry again, always for ``E``, even if
-  one of its halves passed with another number.
+* every uncorrectable or cut flit raises the retry again, always for ``E``,
+  even if one of its halves passed with another number.
 
 So a second uncorrectable error on the replayed flit, or its loss, raises
 another retry of the same number instead of stalling the link, and a damaged later flit
 can never request a later number. Duplicates from a second replay after
 recovery are behind ``E`` and are dropped.
 
-If half 0 of the uncorrectable or cut flit had been released, it was committed, so
-the tracker marks the awaited flit's half 0 as committed and drops half 0 of
-the replayed flit. The flit's descriptors stay open across the retry (see
-Credits).
+If half 0 of the uncorrectable or cut flit had been released, it was
+committed, so the tracker marks the awaited flit's half 0 as committed and
+drops half 0 of the replayed flit. The flit's descriptors stay open across
+the retry (see Credits).
 
 Receive buffer
 --------------
