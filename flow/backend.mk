@@ -151,20 +151,39 @@ eco: $(RESULTS)/final.odb
 	@grep -E "Elapsed|Maximum resident" eco.time; rm -f eco.time
 	if [ $(RESULTS)/6_eco.odb -nt $(RESULTS)/final.odb ]; then $(MAKE) final FINAL_SOURCE=6_eco; fi
 
-# Hand-off views, one corner a session: LEF, Liberty, SPEF, netlist, SDC and GDS
+# Hand-off views, one corner or mode a session: LEF, Liberty, SPEF, netlist, SDC and GDS
 VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
 VIEWS = $(RESULTS)/views
 TT_LIBS = $(foreach vt,LVT RVT SLVT,$(BUILD)/lib/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib \
   $(BUILD)/lib/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib $(BUILD)/lib/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib \
   $(BUILD)/lib/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib)
+FINAL_SPEF = $(RESULTS)/spef/$(DESIGN_NAME).spef
+VIEW_THREADS ?= 4
+VIEW_OPENROAD = THREADS=$(VIEW_THREADS) /usr/bin/time -v -o $@.time openroad -exit -no_init -threads $(VIEW_THREADS)
 
-$(VIEWS)/$(DESIGN_NAME).lef: $(RESULTS)/final.odb
+# Abstract and netlist. OpenROAD writes the bounding rectangle, which flow/notch_lef.py cuts to the L.
+$(VIEWS)/$(DESIGN_NAME).lef: $(RESULTS)/final.odb flow/views.tcl flow/notch_lef.py
 	mkdir -p $(VIEWS)
-	INPUT_DB=$(RESULTS_DIR)/final.odb VIEW=abstract $(BACKEND_OPENROAD) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	INPUT_DB=$(RESULTS_DIR)/final.odb VIEW=abstract $(VIEW_OPENROAD) flow/views.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 	grep -E "^views:" $(VIEWS)/abstract.log
 	$(PEAK_MEMORY)
+	$(PYTHON) flow/notch_lef.py $(VIEWS)/$(DESIGN_NAME).rect.lef $(VIEWS)/notch.txt $@.part
+	mv $@.part $@
 
-# The views' constraints drop set_driving_cell, and nothing else
+$(VIEWS)/$(DESIGN_NAME).v: $(VIEWS)/$(DESIGN_NAME).lef
+
+# The constraints of each mode as numbers, resolved on the final layout
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(RESULTS)/final.odb constraints/%.sdc flow/views.tcl | $(LIB_FILES)
+	mkdir -p $(VIEWS)
+	INPUT_DB=$(RESULTS_DIR)/final.odb VIEW=sdc VIEW_MODE=$* MODE_SDC=$(abspath constraints/$*.sdc) VIEW_SPEF=$(abspath $(FINAL_SPEF)) \
+	  $(VIEW_OPENROAD) flow/views.tcl > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
+	grep -E "^views:" $(VIEWS)/sdc_$*.log
+	$(PEAK_MEMORY)
+
+$(VIEWS)/latency_%.tsv: $(VIEWS)/$(DESIGN_NAME)_%.sdc
+
+# The Liberty views' constraints drop set_driving_cell, and nothing else
 $(VIEWS)/func_views.sdc: constraints/func.sdc
 	mkdir -p $(VIEWS)
 	grep -v "^set_driving_cell" $< > $@
@@ -173,11 +192,11 @@ $(VIEWS)/func_views.sdc: constraints/func.sdc
 # ASAP7 has one set of extraction rules, so each corner's SPEF is the final extraction
 $(VIEWS)/$(DESIGN_NAME)_%.spef: $(RESULTS)/final.odb
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/spef/$(DESIGN_NAME).spef $@
+	cp $(FINAL_SPEF) $@
 
 $(VIEWS)/$(DESIGN_NAME)_%.lib: $(RESULTS)/final.odb $(VIEWS)/func_views.sdc $(VIEWS)/$(DESIGN_NAME)_%.spef | $(LIB_FILES) $(TT_LIBS)
 	INPUT_DB=$(RESULTS_DIR)/final.odb VIEW=timing VIEW_CORNER=$* VIEW_SDC=$(abspath $(VIEWS)/func_views.sdc) \
-	  VIEW_SPEF=$(abspath $(VIEWS)/$(DESIGN_NAME)_$*.spef) $(BACKEND_OPENROAD) flow/views.tcl > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
+	  VIEW_SPEF=$(abspath $(VIEWS)/$(DESIGN_NAME)_$*.spef) $(VIEW_OPENROAD) flow/views.tcl > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
 	grep -E "^views:|^worst slack" $(VIEWS)/timing_$*.log
 	$(PEAK_MEMORY)
 
@@ -185,13 +204,74 @@ $(VIEWS)/$(DESIGN_NAME).gds: $(RESULTS)/final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-# The Liberty views run one after the other, one session a corner
-views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).gds
+# Tables of the integration notes, remade from each final layout and committed with it
+INTEGRATION_TABLES = doc/integration/pins.rst doc/integration/outline.rst doc/integration/clocks.rst
+
+doc/integration/pins.rst: $(RESULTS)/final.odb scripts/pin_table.py scripts/def_pins.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/pin_table.py $(RESULTS)/final.def $(@D)
+
+doc/integration/outline.rst: doc/integration/pins.rst
+
+doc/integration/clocks.rst: $(foreach mode,$(VIEW_MODES),$(VIEWS)/latency_$(mode).tsv) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) scripts/clock_table.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/clock_table.py $@ --latency $(filter %.tsv,$^) --libs $(filter %.lib,$^)
+
+# Checks of the views, each with a twin that must fail on a broken copy
+SDC_LIBS = $(filter %_SS_nldm_211120.lib %_SS_nldm_220122.lib,$(LIB_FILES)) \
+  $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(PLATFORM_DIR)/lib/NLDM/$(BANK_MASTER).lib $(PLATFORM_DIR)/lib/NLDM/$(SHADOW_MASTER).lib
+CHECK_LEF = $(or $(PYTHON_EXE),$(error PYTHON_EXE must name a Python with the klayout module)) scripts/check_lef.py --def $(RESULTS)/final.def --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  --notch-shares $(NOTCH_WIDTH_SHARE) $(NOTCH_HEIGHT_SHARE) --odb $(RESULTS)/final.odb
+CHECK_SDC = $(PYTHON) scripts/check_sdc.py --netlist $(VIEWS)/$(DESIGN_NAME).v --top $(DESIGN_NAME) --libs $(SDC_LIBS) --sdc
+CHECK_LIB = $(PYTHON) scripts/check_lib.py --def $(RESULTS)/final.def --top $(DESIGN_NAME)
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
+
+check-views: $(VIEWS)/$(DESIGN_NAME).lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
+	status=0; \
+	$(CHECK_LEF) --lef $(VIEWS)/$(DESIGN_NAME).lef || status=1; \
+	for mode in $(VIEW_MODES); do $(CHECK_SDC) $(VIEWS)/$(DESIGN_NAME)_$$mode.sdc || status=1; done; \
+	$(CHECK_LIB) $(VIEW_LIBS) || status=1; \
+	exit $$status
+
+# A LEF with one obstruction moved into the notch and one pin left out, the mode's own SDC (which sources the
+# sign-off's procedures and keeps its variables), a hand-off SDC with a reference pin that the netlist lacks,
+# and a Liberty view whose clock pin is renamed
+check-views-bad: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME)_func.sdc $(VIEWS)/$(DESIGN_NAME)_ss.lib
+	mkdir -p $(VIEWS)/bad
+	$(PYTHON) scripts/break_lef.py $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/bad/$(DESIGN_NAME).lef --move-obstruction M3 --drop-pin tx_retry_valid
+	if $(CHECK_LEF) --lef $(VIEWS)/bad/$(DESIGN_NAME).lef > $(VIEWS)/bad/check_lef.log 2>&1; then \
+	  echo "check-views-bad: the LEF check passed a broken LEF"; exit 1; fi
+	grep "^check_lef: FAIL" $(VIEWS)/bad/check_lef.log
+	grep -q "^check_lef: FAIL M3.OBS .* in the notch" $(VIEWS)/bad/check_lef.log
+	grep -q "^check_lef: FAIL pin tx_retry_valid missing" $(VIEWS)/bad/check_lef.log
+	if $(CHECK_SDC) constraints/func.sdc > $(VIEWS)/bad/check_sdc.log 2>&1; then \
+	  echo "check-views-bad: the SDC check passed constraints/func.sdc"; exit 1; fi
+	grep "^check_sdc: FAIL" $(VIEWS)/bad/check_sdc.log | head -5
+	grep -q "^check_sdc: FAIL .*source" $(VIEWS)/bad/check_sdc.log
+	sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_pins {no_such_register\/CLK}]/' \
+	  $(VIEWS)/$(DESIGN_NAME)_func.sdc > $(VIEWS)/bad/$(DESIGN_NAME)_func.sdc
+	if $(CHECK_SDC) $(VIEWS)/bad/$(DESIGN_NAME)_func.sdc > $(VIEWS)/bad/check_sdc_pin.log 2>&1; then \
+	  echo "check-views-bad: the SDC check passed a reference pin that the netlist lacks"; exit 1; fi
+	grep "^check_sdc: FAIL" $(VIEWS)/bad/check_sdc_pin.log
+	grep -q "^check_sdc: FAIL .*no_such_register/CLK' not found" $(VIEWS)/bad/check_sdc_pin.log
+	sed 's/pin("clk")/pin("clock")/' $(VIEWS)/$(DESIGN_NAME)_ss.lib > $(VIEWS)/bad/$(DESIGN_NAME)_ss.lib
+	if $(CHECK_LIB) $(VIEWS)/bad/$(DESIGN_NAME)_ss.lib > $(VIEWS)/bad/check_lib.log 2>&1; then \
+	  echo "check-views-bad: the Liberty check passed a renamed clock pin"; exit 1; fi
+	grep "^check_lib: FAIL" $(VIEWS)/bad/check_lib.log | head -4
+	grep -q "^check_lib: FAIL $(DESIGN_NAME)_ss.lib lacks pin clk" $(VIEWS)/bad/check_lib.log
+
+# Every view, then the tables and the checks. The Liberty views run one after the other, one session a corner.
+views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).gds \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
 	for corner in $(VIEW_CORNERS); do $(MAKE) $(VIEWS)/$(DESIGN_NAME)_$$corner.lib || exit 1; done
+	$(MAKE) $(INTEGRATION_TABLES)
+	$(MAKE) check-views
 
 # Layout picture of the routed design
 route-picture: $(RESULTS)/final.odb
 	klayout -zz -r flow/picture.py -rd def=$(RESULTS_DIR)/final.def -rd png=$(abspath $(PICTURE))
 	ls -l $(PICTURE)
 
-.PHONY: route-from-guides cts route global-route congestion-map drc-map final eco views route-picture
+.PHONY: route-from-guides cts route global-route congestion-map drc-map final eco views check-views check-views-bad route-picture

@@ -1,17 +1,121 @@
-# Hand-off views of the final layout. VIEW=abstract writes LEF, netlist and SDC; VIEW=timing writes the Liberty
-# of one corner (VIEW_CORNER), in a session that loads only that corner.
+# Hand-off views of the final layout. VIEW=abstract writes the LEF and the netlist, VIEW=sdc the constraints
+# of one mode (VIEW_MODE) with its clock latencies, and VIEW=timing the Liberty of one corner (VIEW_CORNER), each
+# in a session of its own.
 set ::clock_tree_built 1
 set flow_dir [file dirname [info script]]
 set views $::env(RESULTS_DIR)/views
 set design $::env(DESIGN_NAME)
 
+# Abstract and netlist
+# The LEF is written as the bounding rectangle here and cut to the L by flow/notch_lef.py, which takes the
+# notch from the placement blockage at the die's lower right corner.
 if {$::env(VIEW) eq "abstract"} {
-  source $flow_dir/setup.tcl
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  read_db $::env(INPUT_DB)
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set notch {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMin] == [$die yMin] && [$box xMin] > [$die xMin]} {
+      set notch [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$notch eq ""} {
+    puts "views: FAIL no placement blockage at the die's lower right corner"
+    exit 1
+  }
+  write_abstract_lef -bloat_occupied_layers $views/$design.rect.lef
+  set notch_file [open $views/notch.txt w]
+  puts $notch_file "[$block getDbUnitsPerMicron] $notch"
+  close $notch_file
   write_verilog -remove_cells [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_R] $views/$design.v
+  puts "views: $design.rect.lef, notch.txt ($notch) and $design.v written"
+  exit
+}
+
+# Constraints of one mode
+# The mode's SDC is read after the final parasitics, so that its port budgets are resolved against the
+# routed tree, and write_sdc leaves each budget on the reference pin that it found.
+if {$::env(VIEW) eq "sdc"} {
+  set mode $::env(VIEW_MODE)
+  set platform $::env(PLATFORM_DIR)
+  set lib_dir $::env(LIB_DIR)
+  set_thread_count $::env(THREADS)
+  source $platform/liberty_suppressions.tcl
+  define_corners ss ff
+  foreach corner {ss ff} {
+    set tag [string toupper $corner]
+    foreach vt {LVT RVT SLVT} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/$::env(BANK_MASTER).lib
+    read_liberty -corner $corner $platform/lib/NLDM/$::env(SHADOW_MASTER).lib
+  }
+  read_db $::env(INPUT_DB)
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(VIEW_SPEF)
+  }
+  read_sdc $::env(MODE_SDC)
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $views/$design.sdc
-  puts "views: $design.lef, $design.v and $design.sdc written"
+  write_sdc -no_timestamp -digits 4 $views/${design}_$mode.sdc
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # Clock latency at the port registers
+  # A port register is one that an input reaches, or an output starts from, through logic alone. The
+  # latency of a register is the mean of its early and late arrival of the rising edge.
+  proc rising_arrival {pin clock corner} {
+    set early {}
+    set late {}
+    foreach side {min max} list {early late} {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp "^\\S+ $corner \\S+ $clock \\^ \\(clock prop" [$path tag]]} {
+          lappend $list [$path arrival]
+        }
+      }
+      $paths finish
+    }
+    if {![llength $early] || ![llength $late]} {
+      return ""
+    }
+    return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2.0}]]
+  }
+
+  # Scan and reset ports are left out, since scan_en reaches every flop.
+  set test_ports [get_ports {scan_en scan_in* scan_out* rst_n reg_rst_n}]
+  set data_inputs [lmap port [all_inputs -no_clocks] {expr {$port in $test_ports ? [continue] : $port}}]
+  set data_outputs [lmap port [all_outputs] {expr {$port in $test_ports ? [continue] : $port}}]
+  set port_registers(input) [get_fanout -from $data_inputs -endpoints_only -only_cells -flat]
+  set port_registers(output) [get_fanin -to $data_outputs -startpoints_only -only_cells -flat]
+  set latency_file [open $views/latency_$mode.tsv w]
+  puts $latency_file "mode\tclock\tcorner\tregisters\tcount\tmin_ps\tmean_ps\tmax_ps"
+  foreach clock {clk reg_clk} {
+    foreach corner {ss ff} {
+      foreach side {input output} {
+        set arrivals {}
+        foreach pin [get_pins -quiet -of_objects $port_registers($side) -filter "is_clock == 1"] {
+          set arrival [rising_arrival $pin $clock $corner]
+          if {$arrival ne ""} {
+            lappend arrivals $arrival
+          }
+        }
+        if {![llength $arrivals]} {
+          continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        puts $latency_file [format "%s\t%s\t%s\t%s\t%d\t%.1f\t%.1f\t%.1f" $mode $clock $corner $side [llength $arrivals] \
+          [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+      }
+    }
+  }
+  close $latency_file
+  puts "views: ${design}_$mode.sdc and latency_$mode.tsv written"
   exit
 }
 
