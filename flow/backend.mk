@@ -189,12 +189,16 @@ $(VIEWS)/func_views.sdc: constraints/func.sdc
 	grep -v "^set_driving_cell" $< > $@
 	test $$(diff $< $@ | grep -c "^<") -eq 1
 
-# ASAP7 has one set of extraction rules, so each corner's SPEF is the final extraction
+# ASAP7 has one set of extraction rules, so each corner's SPEF is the final extraction. The copies are views
+# in their own right, so make must not remove them as intermediates of the Liberty rule.
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).spef)
+.SECONDARY: $(VIEW_SPEFS)
+
 $(VIEWS)/$(DESIGN_NAME)_%.spef: $(RESULTS)/final.odb
 	mkdir -p $(VIEWS)
 	cp $(FINAL_SPEF) $@
 
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(RESULTS)/final.odb $(VIEWS)/func_views.sdc $(VIEWS)/$(DESIGN_NAME)_%.spef | $(LIB_FILES) $(TT_LIBS)
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(RESULTS)/final.odb flow/views.tcl $(VIEWS)/func_views.sdc $(VIEWS)/$(DESIGN_NAME)_%.spef | $(LIB_FILES) $(TT_LIBS)
 	INPUT_DB=$(RESULTS_DIR)/final.odb VIEW=timing VIEW_CORNER=$* VIEW_SDC=$(abspath $(VIEWS)/func_views.sdc) \
 	  VIEW_SPEF=$(abspath $(VIEWS)/$(DESIGN_NAME)_$*.spef) $(VIEW_OPENROAD) flow/views.tcl > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
 	grep -E "^views:|^worst slack" $(VIEWS)/timing_$*.log
@@ -204,7 +208,8 @@ $(VIEWS)/$(DESIGN_NAME).gds: $(RESULTS)/final.gds
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-# Tables of the integration notes, remade from each final layout and committed with it
+# Tables of the integration notes, remade from each final layout and committed with it. The notch findings
+# (doc/integration/notch.rst) are written by check-views.
 INTEGRATION_TABLES = doc/integration/pins.rst doc/integration/outline.rst doc/integration/clocks.rst
 
 doc/integration/pins.rst: $(RESULTS)/final.odb scripts/pin_table.py scripts/def_pins.py
@@ -230,7 +235,7 @@ VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).l
 
 check-views: $(VIEWS)/$(DESIGN_NAME).lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
 	status=0; \
-	$(CHECK_LEF) --lef $(VIEWS)/$(DESIGN_NAME).lef || status=1; \
+	$(CHECK_LEF) --lef $(VIEWS)/$(DESIGN_NAME).lef --report doc/integration/notch.rst || status=1; \
 	for mode in $(VIEW_MODES); do $(CHECK_SDC) $(VIEWS)/$(DESIGN_NAME)_$$mode.sdc || status=1; done; \
 	$(CHECK_LIB) $(VIEW_LIBS) || status=1; \
 	exit $$status
@@ -263,7 +268,7 @@ check-views-bad: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/
 	grep -q "^check_lib: FAIL $(DESIGN_NAME)_ss.lib lacks pin clk" $(VIEWS)/bad/check_lib.log
 
 # Every view, then the tables and the checks. The Liberty views run one after the other, one session a corner.
-views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).gds \
+views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).gds $(VIEW_SPEFS) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
 	for corner in $(VIEW_CORNERS); do $(MAKE) $(VIEWS)/$(DESIGN_NAME)_$$corner.lib || exit 1; done
 	$(MAKE) $(INTEGRATION_TABLES)

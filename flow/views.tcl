@@ -59,6 +59,15 @@ if {$::env(VIEW) eq "sdc"} {
   foreach corner {ss ff} {
     read_spef -corner $corner $::env(VIEW_SPEF)
   }
+
+  # Port registers, found before the mode's case analysis so that both modes count the same ones. Clock,
+  # scan and reset ports are left out, since scan_en reaches every flop.
+  set other_ports [get_ports {clk reg_clk scan_en scan_in* scan_out* rst_n reg_rst_n}]
+  set data_inputs [lmap port [all_inputs] {expr {$port in $other_ports ? [continue] : $port}}]
+  set data_outputs [lmap port [all_outputs] {expr {$port in $other_ports ? [continue] : $port}}]
+  set port_registers(input) [get_fanout -from $data_inputs -endpoints_only -only_cells -flat]
+  set port_registers(output) [get_fanin -to $data_outputs -startpoints_only -only_cells -flat]
+
   read_sdc $::env(MODE_SDC)
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp -digits 4 $views/${design}_$mode.sdc
@@ -66,8 +75,9 @@ if {$::env(VIEW) eq "sdc"} {
   report_worst_slack -min
 
   # Clock latency at the port registers
-  # A port register is one that an input reaches, or an output starts from, through logic alone. The
-  # latency of a register is the mean of its early and late arrival of the rising edge.
+  # A port register is a flop that an input reaches, or an output starts from, through logic alone. The
+  # macros are left out, since their clock pins are reached later than the flops'. The latency of a register
+  # is the mean of its early and late arrival of the rising edge.
   proc rising_arrival {pin clock corner} {
     set early {}
     set late {}
@@ -87,19 +97,18 @@ if {$::env(VIEW) eq "sdc"} {
     return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2.0}]]
   }
 
-  # Scan and reset ports are left out, since scan_en reaches every flop.
-  set test_ports [get_ports {scan_en scan_in* scan_out* rst_n reg_rst_n}]
-  set data_inputs [lmap port [all_inputs -no_clocks] {expr {$port in $test_ports ? [continue] : $port}}]
-  set data_outputs [lmap port [all_outputs] {expr {$port in $test_ports ? [continue] : $port}}]
-  set port_registers(input) [get_fanout -from $data_inputs -endpoints_only -only_cells -flat]
-  set port_registers(output) [get_fanin -to $data_outputs -startpoints_only -only_cells -flat]
   set latency_file [open $views/latency_$mode.tsv w]
-  puts $latency_file "mode\tclock\tcorner\tregisters\tcount\tmin_ps\tmean_ps\tmax_ps"
+  puts $latency_file "mode\tclock\tcorner\tregisters\tfound\tclocked\tmin_ps\tmean_ps\tmax_ps"
   foreach clock {clk reg_clk} {
     foreach corner {ss ff} {
       foreach side {input output} {
         set arrivals {}
-        foreach pin [get_pins -quiet -of_objects $port_registers($side) -filter "is_clock == 1"] {
+        set found 0
+        foreach pin [get_pins -quiet -of_objects $port_registers($side) -filter "is_register_clock == 1"] {
+          if {[string match fake* [[[$pin instance] cell] name]]} {
+            continue
+          }
+          incr found
           set arrival [rising_arrival $pin $clock $corner]
           if {$arrival ne ""} {
             lappend arrivals $arrival
@@ -109,7 +118,7 @@ if {$::env(VIEW) eq "sdc"} {
           continue
         }
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        puts $latency_file [format "%s\t%s\t%s\t%s\t%d\t%.1f\t%.1f\t%.1f" $mode $clock $corner $side [llength $arrivals] \
+        puts $latency_file [format "%s\t%s\t%s\t%s\t%d\t%d\t%.1f\t%.1f\t%.1f" $mode $clock $corner $side $found [llength $arrivals] \
           [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
       }
     }
