@@ -233,12 +233,16 @@ CHECK_SDC = $(PYTHON) scripts/check_sdc.py --netlist $(VIEWS)/$(DESIGN_NAME).v -
 CHECK_LIB = $(PYTHON) scripts/check_lib.py --def $(RESULTS)/final.def --top $(DESIGN_NAME)
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
 
-check-views: $(VIEWS)/$(DESIGN_NAME).lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
+define check_views
 	status=0; \
 	$(CHECK_LEF) --lef $(VIEWS)/$(DESIGN_NAME).lef --report doc/integration/notch.rst || status=1; \
 	for mode in $(VIEW_MODES); do $(CHECK_SDC) $(VIEWS)/$(DESIGN_NAME)_$$mode.sdc || status=1; done; \
 	$(CHECK_LIB) $(VIEW_LIBS) || status=1; \
 	exit $$status
+endef
+
+check-views: $(VIEWS)/$(DESIGN_NAME).lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc) $(VIEW_LIBS)
+	$(check_views)
 
 # A LEF with one obstruction moved into the notch and one pin left out, the mode's own SDC (which sources the
 # sign-off's procedures and keeps its variables), a hand-off SDC with a reference pin that the netlist lacks,
@@ -267,12 +271,14 @@ check-views-bad: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/
 	grep "^check_lib: FAIL" $(VIEWS)/bad/check_lib.log | head -4
 	grep -q "^check_lib: FAIL $(DESIGN_NAME)_ss.lib lacks pin clk" $(VIEWS)/bad/check_lib.log
 
-# Every view, then the tables and the checks. The Liberty views run one after the other, one session a corner.
+# Every view, then the tables and the checks. The Liberty views run one after the other, one session a
+# corner, even under make -j.
+$(VIEWS)/$(DESIGN_NAME)_tt.lib: | $(VIEWS)/$(DESIGN_NAME)_ss.lib
+$(VIEWS)/$(DESIGN_NAME)_ff.lib: | $(VIEWS)/$(DESIGN_NAME)_tt.lib
+
 views: $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v $(VIEWS)/$(DESIGN_NAME).gds $(VIEW_SPEFS) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc)
-	for corner in $(VIEW_CORNERS); do $(MAKE) $(VIEWS)/$(DESIGN_NAME)_$$corner.lib || exit 1; done
-	$(MAKE) $(INTEGRATION_TABLES)
-	$(MAKE) check-views
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc) $(VIEW_LIBS) $(INTEGRATION_TABLES)
+	$(check_views)
 
 # Layout picture of the routed design
 route-picture: $(RESULTS)/final.odb

@@ -1,8 +1,4 @@
-"""Cut the obstructions of a rectangular abstract LEF to the L, leaving the notch free.
-
-usage: notch_lef.py RECT_LEF NOTCH_FILE OUT_LEF
-NOTCH_FILE holds the DBU per micron and the notch box in DBU, as flow/views.tcl writes it.
-"""
+"""Cut the obstructions of a rectangular abstract LEF to the L, leaving the notch free."""
 import re
 import sys
 
@@ -59,5 +55,5 @@ def main(rect_lef, notch_file, out_lef):
 
 if __name__ == "__main__":
     if len(sys.argv) != 4:
-        sys.exit(__doc__)
+        sys.exit("usage: notch_lef.py RECT_LEF NOTCH_FILE OUT_LEF (the notch file as flow/views.tcl writes it)")
     main(*sys.argv[1:])
