@@ -555,14 +555,54 @@ on M5 and M7. Retry pins are on the notch's
 west inner edge and the credit pins on its top edge. The register port's
 pins and, below them, the scan pins are on the west edge under the bank row.
 
-Signals use M2 to M7. The power grid has rails on M1 and M2 and straps on
-M5 to M9, with M8 and M9 at a 43.2 um pitch for each rail, and the macros'
-M4 supply pins are joined by M5 straps. The static drop is computed with
-the chip's bumps as the only sources. The chip's bump map is not known to
-this block, so the plan assumes a bump of each rail at every crossing of
-that rail's M9 and M8 straps: a 43.2 um square grid for each rail, which
-is the M8/M9 pitch (``make bumps`` writes these sites from the floorplan
-into ``signoff/bumps.toml``).
+Signals use M2 to M7. The power grid has rails on M1 and M2, straps on M5
+to M7 at 10.8 um for each rail, and M8 and M9 as dense as their spacing
+rule allows, because no signal uses them. Every layer stays inside the L:
+pdngen runs with obstructions on M8 and M9 over the notch, and the
+floorplan's obstructions cover M1 to M7 there. Only the rail on the notch's
+top edge and the vias on it reach into the notch, by at most 25 nm, as the
+cells of that row do. The chip's bump map is not known to this block, so
+the plan assumes a bump of each rail every 43.2 um in both directions (VDD
+from 14.96 um, VSS 2 um below and left of it), at the crossing of that
+rail's M9 and M8 straps, and none over the notch: 38 for each rail
+(``make bumps`` writes them into ``signoff/bumps.toml``).
+
+The grid is sized for 196.4 mW at 0.7 V (280 mA). The macros draw most of
+it, their Liberty power plus 3.0 mW a bank and 1.2 mW a shadow-queue
+macro: 6.0 mW a bank and 6.7 mW a shadow-queue macro, which is 41 uA/um2
+over its 8.36 x 28 um. The cells draw 47 mW. So the shadow-queue macros
+get their own M5 to M7 straps at 2.7 um. The table gives each layer's worst
+segment, fed at both ends and loaded evenly (drop I R / 8), with M8 and M9
+taken as one sheet around a bump. Sheet resistances come from the kit's
+RC table at minimum width, and M8 and M9 from the flow's values (0.336 and
+0.356 ohm/sq). Vias are 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2
+on V6 and V7 and 6.3 on V8. Track shares count each rail's strap, a wide
+spacing on each side and a minimum wire.
+
+=================  ======  =======  ======  =======  ======  ======
+layer              width   pitch    tracks  current  R       drop
+                   (um)    (um)             (mA)     (ohm)   (mV)
+=================  ======  =======  ======  =======  ======  ======
+M1/M2 rails        0.018   0.54             0.036    301     1.3
+V2 to V4                                    0.036    20.2    0.7
+M5                 0.12    10.8     5.3%    0.71     41.7    3.7
+V5                                          0.71     5.9     4.2
+M6                 0.288   10.8     8.6%    0.71     14.2    1.3
+V6                                          0.71     2.05    1.5
+M7                 0.288   10.8     8.6%    0.07     1.5     0.0
+M5 over a shadow   0.216   2.7      28%     0.30     5.8     0.2
+M6 over a shadow   0.288   2.7      34%     0.30     3.6     0.1
+M7 over a shadow   0.288   2.7      34%     0.12     1.5     0.0
+M8/M9 to a bump    0.48    1.08             21.9     0.78    11.2
+=================  ======  =======  ======  =======  ======  ======
+
+The bank grid adds 0.12 um M5 straps at 5.4 um over the banks (10.7% of
+the M5 tracks there). Summed over the layers the table gives 24 mV, over
+the 3% (21 mV) limit, because it adds worst cases from different places and
+takes the bump as a point on one strap. The static analysis of the placed
+design with its own grid (``make ir``, the workload's power per instance)
+gives 17.2 mV (2.46%) on VDD and 17.4 mV (2.49%) on VSS, both at
+(183, 131) um just under the bank row, and a mean of 7.1 mV.
 
 Clocks, resets and test
 -----------------------

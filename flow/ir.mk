@@ -10,3 +10,18 @@ check-grid-notch: $(RESULTS)/2_floorplan.odb
 	  grep "^grid_notch:" $(RESULTS)/grid_notch.log; exit $$status
 
 .PHONY: check-grid-notch
+
+# Static drop of a placed or routed database (default: placement) at the workload's power
+IR_DB ?= $(RESULTS)/3_place.odb
+export POWER_TSV ?= $(abspath $(BUILD)/signoff/$(DESIGN_NAME)/power/instances.tsv)
+export IR_POWER_MW ?= 196.4
+export BANK_MW ?= 3.0
+export SHADOW_MW ?= 1.2
+export IR_SUPPLY_V ?= 0.7
+ir:
+	test -f $(IR_DB)
+	INPUT_DB=$(abspath $(IR_DB)) BUMPS_FILE=$(BUMPS_TOML) IR_DIR=$(abspath $(RESULTS)/ir) $(OPENROAD) flow/ir.tcl > $(RESULTS)/ir.log 2>&1 || { tail -20 $(RESULTS)/ir.log; exit 1; }
+	grep "^ir:" $(RESULTS)/ir.log
+	$(PYTHON) flow/pdn_budget.py --pdn flow/pdn.tcl --instances $(RESULTS)/ir/instances.csv
+
+.PHONY: ir
