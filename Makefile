@@ -43,6 +43,7 @@ signoff-early: $(BUILD)/flitrx/3_1_global.odb
 	signoff run signoff/flitrx.toml --early $(BUILD)/flitrx/3_1_global.odb --out $(BUILD)/signoff/early
 
 -include flow/flow.mk
+-include flow/ir.mk
 -include scripts/scripts.mk
 
 ci: signoff-function ci-flow signoff-early check-floorplan check-floorplan-bad
