@@ -10,6 +10,9 @@ create_clock -name reg_clk -period 4000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
+# Clock pins: the specification's clock slew limit, at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -89,29 +89,40 @@ set halo $::env(MACRO_HALO_UM)
 tapcell -distance $::env(TAP_DISTANCE_UM) -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
-# The bank row holds no cell, so its rows and their taps go
+# The bank row holds no cell, so its rows and their taps go. Rows of the corner east of the last pair are
+# cut at the row's end and kept.
 if {[info exists bank_row_band]} {
-  lassign $bank_row_band band_bottom band_top
+  lassign $bank_row_band band_bottom band_top band_end
   set removed 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
       continue
     }
     set box [$inst getBBox]
-    if {[$box yMax] > $band_bottom && [$box yMin] < $band_top} {
+    if {[$box yMax] > $band_bottom && [$box yMin] < $band_top && [$box xMin] < $band_end} {
       odb::dbInst_destroy $inst
       incr removed
     }
   }
   set rows 0
+  set kept 0
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
     if {[$box yMax] > $band_bottom && [$box yMin] < $band_top} {
+      set site [$row getSite]
+      set name [$row getName]
+      set orient [$row getOrient]
+      set row_end [$box xMax]
       odb::dbRow_destroy $row
       incr rows
+      if {$row_end > $band_end} {
+        set sites [expr {($row_end - $band_end) / [$site getWidth]}]
+        odb::dbRow_create $block $name $site $band_end [$box yMin] $orient HORIZONTAL $sites [$site getWidth]
+        incr kept
+      }
     }
   }
-  puts "floorplan: $removed taps and $rows rows removed from the bank row"
+  puts "floorplan: $removed taps and $rows rows removed from the bank row, $kept rows kept east of it"
 }
 
 # Power grid

@@ -12,13 +12,14 @@ proc macros_of {master pattern} {
   return [lsort -dictionary $found]
 }
 
-# Place one facing pair from its left edge: the left macro is mirrored, so both pin edges face the channel
-proc place_pair {left right x y channel} {
+# Place one facing pair from its left edge: the left macro is mirrored, so both pin edges face the channel.
+# A flipped pair is also mirrored top to bottom.
+proc place_pair {left right x y channel {flip 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set width [expr {[[[$block findInst $left] getMaster] getWidth] / double($dbu)}]
-  place_macro -macro_name $left -location [list $x $y] -orientation MY
-  place_macro -macro_name $right -location [list [expr {$x + $width + $channel}] $y] -orientation R0
+  place_macro -macro_name $left -location [list $x $y] -orientation [expr {$flip ? "R180" : "MY"}]
+  place_macro -macro_name $right -location [list [expr {$x + $width + $channel}] $y] -orientation [expr {$flip ? "MX" : "R0"}]
   return [expr {$width * 2 + $channel}]
 }
 
@@ -28,8 +29,10 @@ puts "macros: [llength $banks] banks, [llength $shadows] shadow queue macros"
 
 # Banks: one row under the north edge, six pairs across the left part and the rest over the notch next to it.
 # Pairs stand back to back with their halos touching, so the pitch less two banks and two halos is the pin channel.
-# The read pins lie on the lower half of each pin edge, so read data leaves the channels to the south, and the
-# strip between the notch and the banks over it joins the front end at full layer capacity.
+# The strip between the notch and the banks over it joins the front end at full layer capacity.
+# The macro's clock, address and enables sit at one end of the pin edge, and a pair is flipped (BANK_FLIP) so
+# that this end faces south. The clock buffer then stands right under the pin, not 84 um away at the north
+# edge, where no row can hold one. The read pins are then on the upper half and the write pins on the lower.
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
@@ -48,7 +51,8 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
   } else {
     set x [expr {$notch_start + ($pair - $left_pairs) * $pitch}]
   }
-  place_pair [lindex $banks [expr {2 * $pair}]] [lindex $banks [expr {2 * $pair + 1}]] $x $bank_y $bank_channel
+  place_pair [lindex $banks [expr {2 * $pair}]] [lindex $banks [expr {2 * $pair + 1}]] $x $bank_y $bank_channel $::env(BANK_FLIP)
+  set bank_row_end [expr {$x + 2 * $bank_width + $bank_channel + $halo}]
 }
 puts [format "macros: bank row from y %.3f um, channels %.2f um, left pairs from x %.3f, notch pairs from x %.3f" \
   $bank_y $bank_channel $left_start $notch_start]
@@ -77,11 +81,26 @@ foreach name [concat $banks $shadows] {
 # and logic placed among the banks pulled the read data sideways over them (global route overflowed by
 # 4,611, 95% horizontal, in the bank row). Every unit then sits south of the row, and the bank data runs
 # up and down the pin channels.
+# The corner east of the last pair keeps its rows.
 if {$::env(BANK_ROW_BLOCKAGE)} {
   set bank_top [expr {$bank_y + [$bank_master getHeight] / double($dbu)}]
-  set bank_row_band [list [expr {round(($bank_y - $halo) * $dbu)}] [expr {round(($bank_top + $halo) * $dbu)}]]
-  create_blockage -region [list $margin [expr {$bank_y - $halo}] $core_right [expr {$bank_top + $halo}]]
-  puts [format "macros: bank row %.2f to %.2f um kept free of cells" [expr {$bank_y - $halo}] [expr {$bank_top + $halo}]]
+  set bank_row_end [expr {ceil($bank_row_end / $site_width) * $site_width}]
+  set bank_row_band [list [expr {round(($bank_y - $halo) * $dbu)}] [expr {round(($bank_top + $halo) * $dbu)}] \
+    [expr {round($bank_row_end * $dbu)}]]
+  create_blockage -region [list $margin [expr {$bank_y - $halo}] $bank_row_end [expr {$bank_top + $halo}]]
+  puts [format "macros: bank row %.2f to %.2f um kept free of cells up to x %.2f um" [expr {$bank_y - $halo}] \
+    [expr {$bank_top + $halo}] $bank_row_end]
+}
+
+# Band under the bank row: the read crossbar, the write data rotation and the channel FIFOs all crowd to
+# the banks' pin channels, and the first detailed route left nearly all of its violations in the 20 um
+# under the row. A density cap there makes global placement spread them south.
+if {$::env(BANK_BAND_DENSITY) < 1.0} {
+  set band_bottom [expr {$bank_y - $halo - $::env(BANK_BAND_HEIGHT_UM)}]
+  create_blockage -region [list $margin $band_bottom $bank_row_end [expr {$bank_y - $halo}]] \
+    -max_density [expr {round($::env(BANK_BAND_DENSITY) * 100)}]
+  puts [format "macros: band %.2f to %.2f um under the bank row at most %.0f%% cells" $band_bottom \
+    [expr {$bank_y - $halo}] [expr {$::env(BANK_BAND_DENSITY) * 100}]]
 }
 
 # Notch strip: the notch banks' read and write data leaves the row through the strip between the notch and
