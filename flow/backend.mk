@@ -27,8 +27,8 @@ export HOLD_BUFFER_PERCENT ?= 5
 
 # Routing
 # The frozen design's global route showed no overflow at M2 0.2, M3 0.1 and 0.05 above, and its detailed route
-# then left 99,760 violations, so those capacities were not routable. A quarter of every layer is held back, as
-# in the kit's own flow, and more of M2, which carries the pin access and the rails' vias.
+# then left 99,760 violations, so those capacities were not routable. A quarter of every layer is held back, and
+# more of M2, which carries the pin access and the rails' vias.
 export GRT_LAYER_ADJUSTMENTS = M2 0.4 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 export GRT_CONGESTION_ITERATIONS ?= 20
 export GRT_OVERFLOW_LIMIT ?= 0

@@ -158,7 +158,8 @@ foreach macro $macros {
 item macro_overlap [expr {![llength $overlapping]}] "[llength $macros] macros, [llength $overlapping] overlapping"
 item keep_out [expr {![llength $in_halo]}] "[llength $in_halo] cells within [um $halo] um of a macro[expr {$global_stage ? " (centres, global placement)" : ""}] [lrange $in_halo 0 4]"
 
-# Macro orientation: facing pairs in name order, the left one mirrored so both pin edges face the channel
+# Macro orientation: facing pairs in name order, the left one mirrored so both pin edges face the channel.
+# Bank pairs are also flipped top to bottom where BANK_FLIP is set.
 proc pairs_of {macros master} {
   set found {}
   foreach macro $macros {
@@ -169,12 +170,15 @@ proc pairs_of {macros master} {
   return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
 }
 foreach master [list $::env(BANK_MASTER) $::env(SHADOW_MASTER)] {
+  set flipped [expr {$master eq $::env(BANK_MASTER) && $::env(BANK_FLIP)}]
+  set left_orient [expr {$flipped ? "R180" : "MY"}]
+  set right_orient [expr {$flipped ? "MX" : "R0"}]
   set ordered [pairs_of $macros $master]
   set wrong {}
   for {set index 0} {$index + 1 < [llength $ordered]} {incr index 2} {
     set left [lindex $ordered $index]
     set right [lindex $ordered [expr {$index + 1}]]
-    if {[$left getOrient] ne "MY" || [$right getOrient] ne "R0" || [[$left getBBox] xMax] >= [[$right getBBox] xMin] \
+    if {[$left getOrient] ne $left_orient || [$right getOrient] ne $right_orient || [[$left getBBox] xMax] >= [[$right getBBox] xMin] \
         || [[$left getBBox] yMin] != [[$right getBBox] yMin]} {
       lappend wrong [$left getName]
     }
