@@ -32,9 +32,7 @@ export BANK_BAND_HEIGHT_UM = 26
 export BANK_BAND_DENSITY = 0.45
 export NOTCH_STRIP_DENSITY = 0.4
 export NOTCH_STRIP_REACH_UM = 20
-# Global placement leaves some cells over the bank row, up to 85 um above its foot once the read pins are
-# on the upper half, and a vertical limit of 60 um kept detailed placement searching for over 40 minutes.
-export LEGAL_DISPLACEMENT_UM = 200 100
+export LEGAL_DISPLACEMENT_UM = 200 60
 
 # Placement and repair
 export REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN*

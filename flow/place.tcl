@@ -50,6 +50,44 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 puts "place: global placement done after [expr {[clock seconds] - $stage_start}] s"
 
+# Cells over the bank row
+# Global placement leaves some cells over the banks, pulled up by the read pins on the upper half of their
+# pin edges. Each goes straight down to the first row under the bank row, so that repair times it near
+# where it will stay, and legalization needs no long search.
+proc clear_bank_row {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
+  set row_bottom ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(BANK_MASTER)} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$row_bottom eq "" || [$box yMin] < $row_bottom} {
+      set row_bottom [$box yMin]
+      set row_top [$box yMax]
+      set row_end [$box xMax]
+    }
+    set row_end [expr {max($row_end, [$box xMax])}]
+  }
+  set below [expr {$row_bottom - $halo}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] > $below && [$box yMin] < $row_top + $halo && [$box xMin] < $row_end + $halo} {
+      $inst setLocation [$box xMin] [expr {$below - [$master getHeight]}]
+      incr moved
+    }
+  }
+  puts "place: $moved cells moved from over the bank row to its foot"
+}
+clear_bank_row
+
 # Clock root of a register clock net, through clock gates and buffers
 proc clock_root {net} {
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -269,8 +307,8 @@ if {$::env(PLACE_REPAIR_TIMING)} {
 }
 
 # Legal placement
-# Repair puts wire and port buffers inside the bank row's blockage, which is 86 um tall, so they may
-# have to move out by half of that.
+# Repair puts wire and port buffers inside the bank row's blockage too.
+clear_bank_row
 detailed_placement -max_displacement $::env(LEGAL_DISPLACEMENT_UM)
 optimize_mirroring
 check_placement -verbose
