@@ -528,31 +528,41 @@ changes of area no longer move the outline.
 The data flow runs from south to north. The PHY pins (``phy_*``, ``clk``,
 ``rst_n``) are on the south edge left of the notch, with the shadow queue's
 four facing pairs of register files just behind them in beat-bit order. The
-16 banks stand upright in facing pairs (one mirrored, so each pair's pins
-share a 7.6 um channel at a 43.2 um pitch) in one row under the north edge:
-six pairs across the whole left part and two over the notch, next to it.
-The row's height is kept free of cells across the die: the banks block M1
-to M4, so only M6 runs across the row, and cells placed among the banks drew
-the read data sideways over them (the first global route overflowed there).
-The row's placement rows and taps are removed, and legalization may move a
-repair buffer out of it by up to 60 um.
+16 banks stand upright in facing pairs in one row under the north edge, at
+a 43.2 um pitch: six pairs across the whole left part and two over the
+notch, next to it. In each pair the left bank is mirrored, so that both pin
+edges share a 7.6 um channel, and the whole pair is flipped top to bottom,
+so that each bank's clock, address and enable pins sit at the south end of
+its pin edge, 1.5 um above the nearest row. (Unflipped, the clock pins lay
+at the north edge, 84 um from any row, and reached 610 ps of insertion and
+170 ps of slew at SS.) The write data pins then take the lower half of the
+pin edge and the read data pins the upper half. The row's height is kept
+free of cells from the west edge to the last pair's east halo: the banks
+block M1 to M4, so only M6 runs across the row, and cells placed among the
+banks drew the read data sideways over them (the first global route
+overflowed there). The row's placement rows and taps are removed there, and
+cells that global placement leaves over the row are moved to its foot
+before repair. The 86 x 86 um corner east of the last pair keeps its rows.
 
-Every unit lies south of the row. A bank's read pins are on the lower half
-of its pin edge, so read data leaves the channels to the south, into the
-read crossbar just below the row, and write data comes up the channels from
-the write crossbar's root. Over the notch, a 21 um strip between the notch
-and the two pairs above it joins the front end on every layer, so the
-notch banks' data needs no route over the other banks. The first floorplan
-put three pairs over the notch and the row just above it, with a 20 um band
-north of it for the read side. Every wire between the notch banks and the
-rest then crossed a bank on M6 or ran through that band, and the global
-route overflowed there (see the run record of the floorplan change).
+Every unit lies south of the row. Read data runs down the channels from the
+upper half of the pin edge into the read crossbar below the row, and write
+data comes up the channels from the write crossbar's root. The 26 um band
+under the row holds the read crossbar, the write data rotation and the
+channel FIFOs, so global placement is held to 45% density there. Over the
+notch, a 21 um strip between the notch and the two pairs above it joins the
+front end on every layer, so the notch banks' data needs no route over the
+other banks. The first floorplan put three pairs over the notch and the row
+just above it, with a 20 um band north of it for the read side. Every wire
+between the notch banks and the rest then crossed a bank on M6 or ran
+through that band, and the global route overflowed there (see the run
+record of the floorplan change).
 
 The channel pins (CXL.io west, CXL.mem in the middle, CXL.cache east) are
 on the north edge over the six pairs of the left part (x 4.3 to 261.6 um)
 and end at the notch's west edge, and their wires run down over the banks
 on M5 and M7. Retry pins are on the notch's
-west inner edge and the credit pins on its top edge. The register port's
+west inner edge and the credit pins at the west end of its top edge, the
+end nearest the read side. The register port's
 pins and, below them, the scan pins are on the west edge under the bank row.
 
 Signals use M2 to M7. The power grid has rails on M1 and M2 and straps on

@@ -11,8 +11,10 @@ PEAK_MEMORY = $(call peak_memory,$@)
 # Clock tree
 export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER_UM = 50
+# Leaf clusters of 20 flops within 50 um left the channel FIFOs' clock pins at 110 ps of slew at SS, over the
+# 60 ps limit; 16 within 30 um brought the worst flop pin to 69 ps.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER_UM = 30
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
 # Repair after the tree and at global route. While the RTL is re-pipelined, setup repair is bounded to the

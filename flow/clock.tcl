@@ -27,9 +27,10 @@ puts "cts: [llength $macro_clock_pins] macro clock pins disconnected"
 
 # Tree
 estimate_parasitics -placement
+# Levels are balanced, because the 235 clock gates otherwise put their branches a level off the free ones.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
 puts "cts: tree built after [expr {[clock seconds] - $stage_start}] s"
 
