@@ -561,8 +561,7 @@ The channel pins (CXL.io west, CXL.mem in the middle, CXL.cache east) are
 on the north edge over the six pairs of the left part (x 4.3 to 261.6 um)
 and end at the notch's west edge, and their wires run down over the banks
 on M5 and M7. Retry pins are on the notch's
-west inner edge and the credit pins at the west end of its top edge, the
-end nearest the read side. The register port's
+west inner edge and the credit pins on its top edge. The register port's
 pins and, below them, the scan pins are on the west edge under the bank row.
 
 Signals use M2 to M7. The power grid has rails on M1 and M2 and straps on

@@ -103,6 +103,14 @@ if {$::env(BANK_BAND_DENSITY) < 1.0} {
     [expr {$bank_y - $halo}] [expr {$::env(BANK_BAND_DENSITY) * 100}]]
 }
 
+# Corner east of the last pair: its rows take overflow, not whole units. Open, it drew credit_return and
+# the read scheduler 80 um east of the write crossbar, and placement repair started 1.3 ns further behind.
+if {$::env(CORNER_DENSITY) < 1.0} {
+  create_blockage -region [list $bank_row_end [expr {$bank_y - $halo}] $core_right $core_top] \
+    -max_density [expr {round($::env(CORNER_DENSITY) * 100)}]
+  puts [format "macros: corner from x %.2f um at most %.0f%% cells" $bank_row_end [expr {$::env(CORNER_DENSITY) * 100}]]
+}
+
 # Notch strip: the notch banks' read and write data leaves the row through the strip between the notch and
 # those banks, and enters the left part through its 21 um high end. Cells there are kept sparse, so that
 # the strip stays a route.

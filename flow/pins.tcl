@@ -65,11 +65,9 @@ place_along $io_pins north [expr {$margin + 2}] $io_end
 place_along $mem_pins north $io_end $mem_end
 place_along $cache_pins north $mem_end [expr {$north_end - 2}]
 
-# Notch: retry on its west side near the tracker, credits at the west end of its top, nearest the read side.
-# Spread over the whole top edge, the credit pins drew credit_return and the read scheduler 80 um east, away
-# from the write crossbar that the scheduler reads every cycle.
+# Notch: retry on its west side near the tracker, credits on its top near the read side
 place_along [pins_named tx_retry_*] notch_west [expr {$margin + 10}] [expr {$notch_y - 10}]
-place_along [pins_named tx_credit_*] notch_top [expr {$notch_x + 4}] [expr {$notch_x + 28}]
+place_along [pins_named tx_credit_*] notch_top [expr {$notch_x + 10}] [expr {$die_width - $margin - 10}]
 
 # West, below the bank row: register port above, scan below
 set bank_bottom [expr {$core_top - $::env(MACRO_HALO_UM) - [[[ord::get_db] findMaster $::env(BANK_MASTER)] getHeight] / double($dbu)}]
