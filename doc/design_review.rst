@@ -226,3 +226,230 @@ from bank 15) and the pin sides passed. Two faults were shown.
      - minor
      - The text now gives the pins' span as the flow places them.
      - this document
+
+Second floorplan change
+-----------------------
+
+The floorplan of commit a0f5bb6 flips every bank pair top to bottom (R180
+on the left, MX on the right), ends the cell-free bank row at bank 15's
+east halo (x 351.32 um), caps the 12 um band under the row at 45% in
+global placement, holds back 0.4 of M2 and 0.25 of M3 to M7 in global
+route, and limits clock transitions to 60 ps. It was worked through on its
+floorplan database and its global placement, against the placed database
+of the earlier floorplan. Every figure that rests on the SRAM views or on
+hand estimates of wire delay is an estimate.
+
+The table gives the rows of each region and the cells placed in it, in
+um2, with the share of the free row area where it matters. The notch strip
+includes the east end of the band, which lies over it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - region
+     - rows
+     - earlier floorplan, placed
+     - earlier floorplan, global placement
+     - new floorplan, global placement
+   * - band under the row, left part (y 119.2 to 131.2 um)
+     - 3,139
+     - 1,871 (60%)
+     - 943 (30%)
+     - 320 (10%)
+   * - south of the band, left part
+     - 28,040
+     - 13,200 (47%)
+     - 11,560 (41%)
+     - 11,322 (41%)
+   * - notch strip (y 109.9 to 131.2 um)
+     - 3,704
+     - 241
+     - 79
+     - 165
+   * - corner east of bank 15
+     - 7,437
+     - no rows
+     - no rows
+     - 698
+   * - whole L
+     - 42,320
+     - 15,312
+     - 12,630
+     - 12,630
+
+The earlier floorplan had 34,883 um2 of rows. At the placement density of
+0.62, and at the caps in the band (45%) and the strip (40%), the new rows
+hold about 24,900 um2 of cells, against 15,312 um2 after placement repair
+and 16,063 um2 after the clock tree, so area is enough. The displaced
+cells did not go south, though. At global placement the band's left part
+lost 623 um2 and the rows south of it 238 um2, while the corner gained
+698 um2 and the strip 86 um2.
+
+Some parts of the change pass on these numbers:
+
+* The corner has 320 rows from x 351.324 to 437.400 um. Every row has an
+  endcap at both ends and keeps the taps that the tap stage placed before
+  the cut (1,122 in the corner), and no tap is left in the bank row west
+  of it.
+* Every bank clock pin is now at y 132.72 um, 1.50 um above the top row of
+  the band, where the clock stage puts its buffer. It was at 215.89 um,
+  84.7 um from any row. A BUFx12 at SS driving the 25 fF pin and about 2 um
+  of M5 has an output transition of about 33 ps (the kit's table gives
+  32.3 ps at 23 fF), so the 60 ps limit holds with 27 ps to spare. The old
+  84.7 um of M5 (1.63 kOhm, 14.6 fF) gave about 127 ps at the pin.
+* Each pair channel still takes 534 wires at its mouth: 278 enter (write
+  data, address, enables and clock of two banks) and 256 read bits leave.
+  The flip changes only which of them are long. The channel holds 211 M3,
+  158 M5 and 118 M7 tracks, 361 after the 0.25 adjustment, so about 173
+  wires a pair are taken over the banks on M5 and M7 through M6 jogs.
+  Over one pair pitch there are about 1,110 such tracks after the straps
+  and the adjustment. At 60 um above the row about 353 wires cross a pitch
+  (168 read bits and 185 of the 1,104 channel outputs), 32% of them.
+* The read bits now leave from the upper half of the pin edge. Bit 0 is
+  85.0 um above the band (it was 1.1 um), bit 127 is 48.5 um above it,
+  and a bit is 47.3 um longer on average. The worst added wire costs about
+  27 ps on M3 (3.05 kOhm, 12.9 fF, late derate included), 15 ps on M5 and
+  9 ps on M7. The SRAM's 218 ps, 240 ps derated, does not grow with load,
+  but its output transition grows by 0.44 ps per fF, about 6 ps here. The
+  earlier worst read path had +137.6 ps, so about +110 ps is expected,
+  with the earlier bank clock adding to it.
+* The write data pins now lie 9.3 to 45.9 um above the band (40.3 to
+  76.9 um before), and address and enables 2.4 to 6.1 um (80 to 84.5 um
+  before). These wires are 31 um and 78 um shorter.
+
+Nine faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The floorplan check still asks every facing pair to be MY and R0,
+       so it fails on all eight bank pairs (``FAIL pairs_fakeram_256x128
+       8 facing pairs, 8 wrong``, run on the new floorplan database). CI's
+       ``make check-floorplan`` and the own checks' final floorplan check
+       then fail.
+     - major
+     - With ``BANK_FLIP`` set, the check accepts R180 and MX for the bank
+       master only and also asks that each bank's clock pin lies in the
+       lower half of the row. The shadow queue keeps MY and R0. A bad
+       copy with one bank pair left as MY and R0 must fail.
+     - ``make check-floorplan``, ``make check-floorplan-bad`` with the
+       new bad case
+   * - G2
+     - The cap works in global placement only. On the earlier floorplan
+       the band's left part went from 30% at global placement to 60% after
+       repair, with 10 um bins at 65 to 91% from x 40 to 200 um. Of its
+       1,871 um2, about 710 um2 are repair's long-wire buffers. The flip
+       makes the read wires in the channels 47 um longer on average, and
+       the nearest rows for their buffers, and for the 32 macro clock
+       buffers, are in the band. The new 9% at global placement therefore
+       says little about the band after repair and the clock tree.
+     - major
+     - Keep the band's density through repair and legalization, for
+       example with a hard blockage on every other row pair of the band
+       (the legalizer honours hard blockages) or padding on cells placed
+       there. Measure the band in 10 um bins after placement and after
+       the clock tree, as F1 did.
+     - band bins under the row on the placed and clock-tree databases of
+       the next placement run (every bin at most 62%)
+   * - G3
+     - Global placement puts 749 cells (98 um2) over the bank row, where
+       no row is left. 596 of them sit more than 60 um above the
+       row's bottom, the deepest 80.3 um, while legalization may move a
+       cell at most 60 um vertically. The earlier floorplan had 183 and
+       121. The nearest rows of a channel are those of the band below it,
+       so these cells have no legal site within reach. This is a likely
+       cause of the earlier placement that did not leave detailed
+       placement within 40 minutes (F1).
+     - major
+     - Move every cell whose centre lies in the bank row down to the band
+       before legalization, or raise the vertical limit to at least 90 um.
+       The channels could also be filled with a placement blockage that
+       global placement sees as fully dense.
+     - the next placement run's log (detailed placement ends and the
+       ``place:`` lines follow), and a count of cells over the bank row at
+       global placement
+   * - G4
+     - The capped band is 12 um high, but the wiring along the row is not.
+       The write rotation sends all four lanes (512 nets) to every bank,
+       and the read gather needs at least 512 nets at a mid cut once every
+       lane's OR tree is reduced along the way. The band holds about 480
+       horizontal tracks after the adjustments (160 M2, 187 M4, 134 M6).
+       The 1,024 nets need about 26 um of height at full use, and the
+       earlier violations filled two 20 um rows of the route's map
+       (y 100 to 140 um).
+     - moderate
+     - Cap at least 26 um under the row (``BANK_BAND_HEIGHT_UM``), in two
+       steps if the area south of it cannot take the cells at once.
+     - global route congestion map under the row, then the detailed
+       route's violation map
+   * - G5
+     - The bank clock now comes about 50 ps earlier, from the 84.7 um of
+       clock wire that is gone. The read path gains from it, and the write
+       data, address and enable paths into the banks lose it. Their wires
+       are shorter, by only 10 to 20 ps. No figure for these paths was
+       taken on the earlier floorplan, so nothing shows that they keep
+       their setup margin to the bank's 50 ps setup (55 ps derated).
+     - moderate
+     - Report the worst setup and hold paths ending at ``wd_in``,
+       ``addr_in``, ``ce_in`` and ``we_in`` of every bank, and record them
+       with the read path's.
+     - timing report of the next clock-tree database, grouped by bank
+       input pin
+   * - G6
+     - The channel outputs had +19.2 ps (``cache_data[199]``) against
+       their 500 ps output delay. The cap moves the FIFO heads up to 12 um
+       further south, adding about 5 ps of M5 wire and 3 ps at the driver,
+       and the 0.25 adjustment makes detours over the banks more likely.
+       The read bits now share the upper half of the banks' M5 and M7 with
+       these wires.
+     - moderate
+     - Leave the FIFO heads out of the cap (or place them by hand under
+       the pins), and check the output budget after global route.
+     - output paths of ``io_*``, ``cache_*`` and ``mem_*`` in the
+       placement and global route timing reports
+   * - G7
+     - The corner draws 698 um2 at global placement, 385 um2 of it from the
+       credit return, which is pulled toward the ``tx_credit`` pins on the
+       notch top edge (up to x 421.0 um). Its other ends lie in the left
+       part, so its wires run back through the 21 um notch strip, which
+       already carries the 1,068 bank wires of the two notch pairs.
+     - moderate
+     - Cap the corner's density, or keep the credit return west of the
+       notch with a region, unless the strip shows no overflow.
+     - global route congestion in the notch strip; ``tx_credit`` output
+       paths in the timing report
+   * - G8
+     - The specification's Floorplan section still says that the row is
+       free of cells across the die, that its rows and taps are removed,
+       that one bank of a pair is mirrored, and that the read pins are on
+       the lower half of the pin edge. It does not mention the band's cap.
+     - minor
+     - Describe the flipped pairs (clock, address and enables at the south
+       end, write data on the lower half, read data on the upper half),
+       the row ending at x 351.32 um with the corner's rows kept, and the
+       band's cap.
+     - the specification
+   * - G9
+     - The comment on the global route adjustments says that a quarter is
+       held back as in the kit's own flow, but the kit's flow holds back
+       half by default. The earlier route took 22 minutes to reach no
+       overflow with lighter adjustments, and with an overflow limit of 0
+       the new route may stop after its 20 congestion iterations.
+     - minor
+     - Correct the comment. If the route stops, report its overflow by
+       layer and region before any setting is changed.
+     - global route log of the next run (overflow and wall time)
+
+Three things were not checked: the power rails of the corner rows and the
+static drop there, the detailed placement and clock tree of the new
+floorplan (that run had not finished), and the abstract LEF, which is
+written from the final layout. The read path and clock figures above are
+hand estimates, not timing reports.
