@@ -1,9 +1,10 @@
 // Read scheduler: per-channel read pointers and the bank grants of each cycle.
 // Every channel asks for the leading unread slots of its current flit, up to its port width,
-// and gets those whose banks are neither written this cycle nor asked for by a channel ahead
-// of it in the rotation, within the four lanes. The channel granted first rotates every
-// cycle. A new run that starts at the read pointer is forwarded from piece_slots instead of
-// read from a bank.
+// and gets those that are not written this cycle and that no channel ahead of it in the
+// rotation asks for. With NUM_BANKS a multiple of 4 the unit of conflict is the bank's class
+// (bank mod 4, its read crossbar lane), otherwise the bank itself within four lanes. The
+// channel granted first rotates every cycle. A new run that starts at the read pointer is
+// forwarded from piece_slots instead of read from a bank.
 module read_sched #(
   parameter int NUM_BANKS = 16
 ) (
@@ -116,110 +117,253 @@ module read_sched #(
     end
   end
 
-  // banks shared by slot i of one channel and slot j of another
-  logic [3:0][3:0] shares [3][3];
-
-  always_comb begin
-    for (int one = 0; one < 3; one++) begin
-      for (int other = 0; other < 3; other++) begin
-        for (int slot = 0; slot < 4; slot++) begin
-          for (int other_slot = 0; other_slot < 4; other_slot++) begin
-            shares[one][other][slot][other_slot] = |(slot_hot[one][slot] & slot_hot[other][other_slot]);
-          end
-        end
-      end
-    end
-  end
-
-  // One grant chain per rotation, selected by the rotation register. A channel loses a bank
-  // to every channel ahead of it that asks for the bank, granted or not, so each channel's
-  // banks depend on the requests alone. Only the lane count runs down the chain.
-  (* keep *) logic [2:0][3:0] chain_grant [3];
-  logic [2:0][3:0]  chain_first [3];
+  // grants
   (* keep *) logic [2:0][3:0] grant;
-  logic [2:0][3:0]  first_lane;
 
-  always_comb begin
-    for (int order = 0; order < 3; order++) begin
-      int         first;
-      int         second;
-      int         third;
-      logic [3:0] lead;
-      logic [3:0] middle;
-      logic [3:0] last;
-      logic [4:0] lead_at_least;
-      logic [4:0] middle_at_least;
-      logic [4:0] both_at_least;
-      first = order;
-      second = (order + 1) % 3;
-      third = (order + 2) % 3;
+  generate
+    if (NB % 4 == 0) begin : by_class
 
-      // first channel: its leading slots, lanes 0 up
-      lead = base[first];
-      lead_at_least = {lead, 1'b1};
+      // Bank b always feeds lane b mod 4 of the read crossbar. A read loses every slot whose
+      // class (bank mod 4) a channel ahead of it asks for, granted or not, so no two
+      // channels share a lane and the four-lane limit needs no count.
+      logic [2:0][3:0] ptr_class;
+      logic [3:0]      slot_class [3][4];
+      logic [3:0][3:0] shares [3][3];
 
-      // second channel: banks the first does not ask for, lanes after the first's
-      begin
-        logic run;
-        run = 1'b1;
-        for (int slot = 0; slot < 4; slot++) begin
-          logic taken;
-          taken = lead_at_least[4-slot];
-          for (int other_slot = 0; other_slot < 4; other_slot++) begin
-            taken = taken | (lead[other_slot] & shares[first][second][other_slot][slot]);
+      always_comb begin
+        for (int channel = 0; channel < 3; channel++) begin
+          ptr_class[channel] = '0;
+          for (int bank = 0; bank < NB; bank++) begin
+            ptr_class[channel][bank % 4] = ptr_class[channel][bank % 4] | ptr_hot[channel][bank];
           end
-          run = run & base[second][slot] & ~taken;
-          middle[slot] = run;
-        end
-      end
-      middle_at_least = {middle, 1'b1};
-
-      // lanes taken by the first two, as a thermometer
-      for (int total = 0; total < 5; total++) begin
-        both_at_least[total] = 1'b0;
-        for (int part = 0; part <= total; part++) begin
-          both_at_least[total] = both_at_least[total] | (lead_at_least[part] & middle_at_least[total-part]);
-        end
-      end
-
-      // third channel: banks neither of the first two asks for, the lanes left
-      begin
-        logic run;
-        run = 1'b1;
-        for (int slot = 0; slot < 4; slot++) begin
-          logic taken;
-          taken = 1'b0;
-          for (int other_slot = 0; other_slot < 4; other_slot++) begin
-            taken = taken | (lead[other_slot] & shares[first][third][other_slot][slot]);
-            taken = taken | (base[second][other_slot] & shares[second][third][other_slot][slot]);
+          for (int slot = 0; slot < 4; slot++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+              slot_class[channel][slot][(lane + slot) % 4] = ptr_class[channel][lane];
+            end
           end
-          run = run & base[third][slot] & ~taken;
-          last[slot] = run & ~both_at_least[4-slot];
         end
       end
 
-      chain_grant[order] = '0;
-      chain_grant[order][first] = lead;
-      chain_grant[order][second] = middle;
-      chain_grant[order][third] = last;
+      // classes shared by slot i of one channel and slot j of another
+      always_comb begin
+        for (int one = 0; one < 3; one++) begin
+          for (int other = 0; other < 3; other++) begin
+            for (int slot = 0; slot < 4; slot++) begin
+              for (int other_slot = 0; other_slot < 4; other_slot++) begin
+                shares[one][other][slot][other_slot] = |(slot_class[one][slot] & slot_class[other][other_slot]);
+              end
+            end
+          end
+        end
+      end
 
-      // first lane of each channel
-      chain_first[order] = '0;
-      chain_first[order][first] = 4'b0001;
-      for (int lane = 0; lane < 4; lane++) begin
-        chain_first[order][second][lane] = lead_at_least[lane] & ~lead_at_least[lane+1];
-        chain_first[order][third][lane] = both_at_least[lane] & ~both_at_least[lane+1];
+      // one grant chain per rotation, selected by the rotation register
+      (* keep *) logic [2:0][3:0] chain_grant [3];
+
+      always_comb begin
+        for (int order = 0; order < 3; order++) begin
+          int         first;
+          int         second;
+          int         third;
+          logic [3:0] middle;
+          logic [3:0] last;
+          first = order;
+          second = (order + 1) % 3;
+          third = (order + 2) % 3;
+
+          // second channel: classes the first does not ask for
+          begin
+            logic run;
+            run = 1'b1;
+            for (int slot = 0; slot < 4; slot++) begin
+              logic taken;
+              taken = 1'b0;
+              for (int other_slot = 0; other_slot < 4; other_slot++) begin
+                taken = taken | (base[first][other_slot] & shares[first][second][other_slot][slot]);
+              end
+              run = run & base[second][slot] & ~taken;
+              middle[slot] = run;
+            end
+          end
+
+          // third channel: classes neither of the first two asks for
+          begin
+            logic run;
+            run = 1'b1;
+            for (int slot = 0; slot < 4; slot++) begin
+              logic taken;
+              taken = 1'b0;
+              for (int other_slot = 0; other_slot < 4; other_slot++) begin
+                taken = taken | (base[first][other_slot] & shares[first][third][other_slot][slot]);
+                taken = taken | (base[second][other_slot] & shares[second][third][other_slot][slot]);
+              end
+              run = run & base[third][slot] & ~taken;
+              last[slot] = run;
+            end
+          end
+
+          chain_grant[order] = '0;
+          chain_grant[order][first] = base[first];
+          chain_grant[order][second] = middle;
+          chain_grant[order][third] = last;
+        end
+        grant = '0;
+        for (int order = 0; order < 3; order++) begin
+          if (rotation[order]) begin
+            grant = grant | chain_grant[order];
+          end
+        end
       end
-    end
-    grant = '0;
-    first_lane = '0;
-    for (int order = 0; order < 3; order++) begin
-      if (rotation[order]) begin
-        grant = grant | chain_grant[order];
-        first_lane = first_lane | chain_first[order];
+
+      // lane selects, one bit a bank, and the lane of each channel's first slot
+      always_comb begin
+        lane_select = '0;
+        for (int bank = 0; bank < NB; bank++) begin
+          for (int channel = 0; channel < 3; channel++) begin
+            for (int slot = 0; slot < 4; slot++) begin
+              lane_select[bank % 4][bank] = lane_select[bank % 4][bank] | (grant[channel][slot] & slot_hot[channel][slot][bank]);
+            end
+          end
+        end
+        for (int channel = 0; channel < 3; channel++) begin
+          lane_first[channel] = ptr_class[channel] & {4{grant[channel][0]}};
+        end
       end
+
+    end else begin : by_count
+
+      // A read that wraps past the last bank would put two of its slots in one class, so
+      // here a read loses only the banks that a channel ahead asks for, and a count keeps
+      // the grants within the four lanes.
+
+      // banks shared by slot i of one channel and slot j of another
+      logic [3:0][3:0] shares [3][3];
+
+      always_comb begin
+        for (int one = 0; one < 3; one++) begin
+          for (int other = 0; other < 3; other++) begin
+            for (int slot = 0; slot < 4; slot++) begin
+              for (int other_slot = 0; other_slot < 4; other_slot++) begin
+                shares[one][other][slot][other_slot] = |(slot_hot[one][slot] & slot_hot[other][other_slot]);
+              end
+            end
+          end
+        end
+      end
+
+      // One grant chain per rotation, selected by the rotation register. A channel loses a bank
+      // to every channel ahead of it that asks for the bank, granted or not, so each channel's
+      // banks depend on the requests alone. Only the lane count runs down the chain.
+      (* keep *) logic [2:0][3:0] chain_grant [3];
+      logic [2:0][3:0]  chain_first [3];
+      logic [2:0][3:0]  first_lane;
+
+      always_comb begin
+        for (int order = 0; order < 3; order++) begin
+          int         first;
+          int         second;
+          int         third;
+          logic [3:0] lead;
+          logic [3:0] middle;
+          logic [3:0] last;
+          logic [4:0] lead_at_least;
+          logic [4:0] middle_at_least;
+          logic [4:0] both_at_least;
+          first = order;
+          second = (order + 1) % 3;
+          third = (order + 2) % 3;
+
+          // first channel: its leading slots, lanes 0 up
+          lead = base[first];
+          lead_at_least = {lead, 1'b1};
+
+          // second channel: banks the first does not ask for, lanes after the first's
+          begin
+            logic run;
+            run = 1'b1;
+            for (int slot = 0; slot < 4; slot++) begin
+              logic taken;
+              taken = lead_at_least[4-slot];
+              for (int other_slot = 0; other_slot < 4; other_slot++) begin
+                taken = taken | (lead[other_slot] & shares[first][second][other_slot][slot]);
+              end
+              run = run & base[second][slot] & ~taken;
+              middle[slot] = run;
+            end
+          end
+          middle_at_least = {middle, 1'b1};
+
+          // lanes taken by the first two, as a thermometer
+          for (int total = 0; total < 5; total++) begin
+            both_at_least[total] = 1'b0;
+            for (int part = 0; part <= total; part++) begin
+              both_at_least[total] = both_at_least[total] | (lead_at_least[part] & middle_at_least[total-part]);
+            end
+          end
+
+          // third channel: banks neither of the first two asks for, the lanes left
+          begin
+            logic run;
+            run = 1'b1;
+            for (int slot = 0; slot < 4; slot++) begin
+              logic taken;
+              taken = 1'b0;
+              for (int other_slot = 0; other_slot < 4; other_slot++) begin
+                taken = taken | (lead[other_slot] & shares[first][third][other_slot][slot]);
+                taken = taken | (base[second][other_slot] & shares[second][third][other_slot][slot]);
+              end
+              run = run & base[third][slot] & ~taken;
+              last[slot] = run & ~both_at_least[4-slot];
+            end
+          end
+
+          chain_grant[order] = '0;
+          chain_grant[order][first] = lead;
+          chain_grant[order][second] = middle;
+          chain_grant[order][third] = last;
+
+          // first lane of each channel
+          chain_first[order] = '0;
+          chain_first[order][first] = 4'b0001;
+          for (int lane = 0; lane < 4; lane++) begin
+            chain_first[order][second][lane] = lead_at_least[lane] & ~lead_at_least[lane+1];
+            chain_first[order][third][lane] = both_at_least[lane] & ~both_at_least[lane+1];
+          end
+        end
+        grant = '0;
+        first_lane = '0;
+        for (int order = 0; order < 3; order++) begin
+          if (rotation[order]) begin
+            grant = grant | chain_grant[order];
+            first_lane = first_lane | chain_first[order];
+          end
+        end
+      end
+
+      // lane selects
+      always_comb begin
+        lane_select = '0;
+        for (int channel = 0; channel < 3; channel++) begin
+          for (int slot = 0; slot < 4; slot++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+              if (lane + slot < 4) begin
+                if (grant[channel][slot] & first_lane[channel][lane]) begin
+                  lane_select[lane+slot] = lane_select[lane+slot] | slot_hot[channel][slot];
+                end
+              end
+            end
+          end
+        end
+      end
+
+      always_comb begin
+        for (int channel = 0; channel < 3; channel++) begin
+          lane_first[channel] = first_lane[channel] & {4{grant[channel][0]}};
+        end
+      end
+
     end
-  end
+  endgenerate
 
   // Bank pins. With the rule above, a bank can only go to the first channel in the rotation
   // that asks for it, so the row and the enable come from the requests and wait for no
@@ -250,28 +394,6 @@ module read_sched #(
           end
         end
       end
-    end
-  end
-
-  // lane selects
-  always_comb begin
-    lane_select = '0;
-    for (int channel = 0; channel < 3; channel++) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          if (lane + slot < 4) begin
-            if (grant[channel][slot] & first_lane[channel][lane]) begin
-              lane_select[lane+slot] = lane_select[lane+slot] | slot_hot[channel][slot];
-            end
-          end
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int channel = 0; channel < 3; channel++) begin
-      lane_first[channel] = first_lane[channel] & {4{grant[channel][0]}};
     end
   end
 

@@ -808,6 +808,44 @@ module readside_tb;
     end
   endtask
 
+  // With NUM_BANKS a multiple of 4 each channel's slots sit in the lanes of their bank classes.
+  // The head of the rotation must get every slot that it asks for (the scheduler's base), and
+  // the lanes of the granted channels must never overlap.
+  task automatic check_lane_classes();
+    logic [3:0] used;
+    int         asked;
+    used = '0;
+    asked = 0;
+    while (asked < 4 && u_read_sched.base[rotation_first][asked]) begin
+      asked++;
+    end
+    if (int'(grant_count[rotation_first]) != asked) begin
+      fail($sformatf("channel %0d heads the rotation and asks for %0d slots but got %0d", rotation_first, asked, grant_count[rotation_first]));
+    end
+    for (int channel = 0; channel < 3; channel++) begin
+      if (grant_count[channel] != 3'd0) begin
+        int first_lane;
+        first_lane = -1;
+        if ($countones(lane_first[channel]) != 1) begin
+          fail($sformatf("channel %0d granted with lane_first %b", channel, lane_first[channel]));
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane_first[channel][lane]) begin
+            first_lane = lane;
+          end
+        end
+        for (int slot = 0; slot < int'(grant_count[channel]); slot++) begin
+          int lane;
+          lane = (first_lane + slot) % 4;
+          if (used[lane]) begin
+            fail($sformatf("lane %0d granted to two channels", lane));
+          end
+          used[lane] = 1'b1;
+        end
+      end
+    end
+  endtask
+
   task automatic observe();
     // the first-granted channel (lane 0) follows the rotation among the granted channels
     begin
@@ -827,9 +865,12 @@ module readside_tb;
       end
       if (granted > 1) begin
         contended_cycles++;
-        if (!lane_first[first][0]) begin
+        if (NB % 4 != 0 && !lane_first[first][0]) begin
           fail($sformatf("channel %0d should have been granted first", first));
         end
+      end
+      if (NB % 4 == 0) begin
+        check_lane_classes();
       end
       rotation_first = (rotation_first + 1) % 3;
     end
