@@ -416,12 +416,33 @@ Reads
 Each channel reads from its read pointer, at most 2 slots a cycle for
 CXL.io and CXL.cache and 4 for CXL.mem, and at most 4 slots a cycle in all
 (the read crossbar's four lanes). A read takes consecutive slots of one flit
-from consecutive banks, and only the leading slots whose banks are free: a
-read loses a bank to the write in the same cycle and to every channel ahead
-of it in the rotation that asks for the bank, even one that is not granted
-the bank itself. The channel first in the rotation changes each cycle.
-Because of this rule a bank's address and enable follow the requests alone,
-and a bank that is asked for is read even when no grant takes its word.
+from consecutive banks, and only the leading slots whose banks are free. The
+channel first in the rotation changes each cycle.
+
+When NUM_BANKS is a multiple of 4 (12 and 16), bank ``b`` is wired to lane
+``b mod 4`` only, which we call the bank's class. Each bank read bit then
+drives a single gate, and lane ``l`` is an AND-OR over the NUM_BANKS/4 banks
+of class ``l``. The four slots of one read fall in four different classes,
+and slot ``s`` of a transfer whose first slot is in bank ``b0`` sits in lane
+``(b0 + s) mod 4``. A read loses a bank to the write in the same cycle,
+and it loses every bank whose class a channel ahead of it in the rotation
+asks for, even one that is not granted that bank itself. No two channels
+can then share a lane, so the four-lane limit needs no count of its own.
+For example, with CXL.io first asking for banks 5 and 6 (classes 1 and 2),
+CXL.cache at bank 3 asks for banks 3 and 4 (classes 3 and 0) and is granted
+both. Had CXL.cache been at bank 9 (class 1), it would get nothing in that
+cycle although bank 9 is free. The class rule therefore loses more reads
+than a rule on banks alone.
+
+With 13 to 15 banks a read that wraps past the last bank would put two of
+its slots in one class, so every bank reaches every lane. There a read loses
+only the banks that a channel ahead asks for, and the lanes are counted
+down the rotation.
+
+In both cases a bank's address and enable follow the requests alone, and a
+bank that is asked for is read even when no grant takes its word. The lanes
+are registered at the end of the SRAM cycle, and each channel's slots are
+put back in slot order after that register, in the fill cycle.
 
 =======  =================================================================
 cycle    bank read of a transfer
