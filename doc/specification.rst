@@ -583,6 +583,41 @@ first on CXL.io and CXL.cache (64 flits of at most 14 slots are 896 slots,
 under the 1,020 slot credits), so a full region needs 12 to 14 banks or
 CXL.mem.
 
+Size
+----
+
+The requirements plan about 50,000 cells, and NUM_BANKS moves the size most.
+Only NUM_BANKS = 16 gives the 24 macros of the plan (16 banks and 8
+shadow-queue register files), so 16 is the value nearest the planned size,
+and the planned cell count is the measured one. The synthesis of the RTL of
+commit 23dda2f gives 78,381 cells and 35,204 um2, macros included, at
+NUM_BANKS = 16. By unit:
+
+=================  ======  ==========
+unit               cells   area (um2)
+=================  ======  ==========
+``credit_return``  15,170  2,250
+``write_xbar``     13,753  1,960
+``chan_mem``        8,421  1,190
+``replay_engine``   6,879  1,090
+``chan_io``         5,239  767
+``chan_cache``      5,239  767
+``fec_syndrome``    4,045  596
+``read_sched``      3,718  402
+``read_xbar``       3,652  595
+``crc_check``       2,888  468
+``fec_locator``     2,854  398
+``rx_ingress``      2,124  353
+``flit_tracker``    1,981  267
+``err_counters``    1,682  233
+``reg_port``          161  24
+=================  ======  ==========
+
+The rest are the macros, the reset synchronizers and the top's glue. The
+credit queues (64 descriptors a channel), the write crossbar's 2,048-bit
+register and rotation and the channel FIFOs are what the plan's estimate
+left short.
+
 Floorplan
 ---------
 
