@@ -56,16 +56,22 @@ utilization the L outline is a die of 439.560 x 219.780 um (bounding box
 96,607 um2) with a notch of 175.824 x 109.890 um at the lower right and an
 L core of 75,068 um2. The flow takes that width from its settings
 (`DIE_WIDTH_UM`) since commit 20ba2ec. Later RTL changes need a reason from
-a report, a review or a failing test. There has been one (687df6f): the
-re-pipelined read side (chan_out, credit_return, read_sched), for the
-read-side paths of the clock-tree stage's timing report (about -825 ps,
-backend record), and a fix in credit_return for the failing case
-`test=seq_merge`, in which two flits of one sequence number 1,024 flits
-apart on a stalled CXL.io got one flit credit between them. The frozen
-design has the same fault. With the new bench cases the mutants check
-passes on the re-pipelined read side (26 of 30), so it is no longer held
-back. The routed layout and the whole sign-off run below are of the frozen
-RTL; the new RTL has been placed only.
+a report, a review or a failing test. These are the changes since:
+
+| change | where | reason |
+|---|---|---|
+| re-pipelined read side | chan_out, credit_return, read_sched (687df6f) | read-side paths near -825 ps in the clock-tree stage's timing report (backend record) |
+| a piece with the tail's number opens a new descriptor entry once the tail is complete | credit_return (687df6f) | failing case `test=seq_merge`: two flits of one number 1,024 flits apart on a stalled CXL.io got one flit credit between them |
+| the rest of a forwarded piece wider than the port is forwarded in the next cycle from a copy | chan_out, read_sched (06d0c67) | failing read-side bench: the sustained mix of a 6-slot CXL.io half with 4-slot CXL.cache and CXL.mem runs fell behind by up to 380 slots at 12 to 16 banks (4.52 cycles a flit at worst); 3.99 after |
+| a flit cut short by a framing error after its half 0 was decided is decided as uncorrectable (half 0 committed, retry of the expected number) | rx_ingress, flit_tracker (8a9a77f) | failing case `test=framing`: no status for such a flit, so the transaction layer would hold its messages for ever |
+| assertion that `flit_done` never comes before its flit's last piece | flitrx (8a9a77f) | the descriptor rule of the first fix relies on that order |
+| read crossbar by bank class: bank b feeds lane b mod 4 only, and a read loses every class that a channel ahead asks for (NUM_BANKS 12 and 16) | read_xbar, read_sched (23dda2f) | the routed layout's violations lay in the band under the bank row, where every bank read bit had four loads (route record, design review F1); now one, and 3,652 cells in the crossbar against 7,561 |
+
+The bench at 12 banks (`test=full_region`) was a bench fault, not an RTL
+one: at 12 banks the CXL.io slot credits bind before the flit credits, and
+the case now sizes its fill from the sender's credits. The routed layout
+and the whole sign-off run below are of the frozen RTL; the RTL of main has
+been placed only.
 
 ## What is closed and what is open
 
