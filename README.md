@@ -64,7 +64,7 @@ a report, a review or a failing test. These are the changes since:
 | a piece with the tail's number opens a new descriptor entry once the tail is complete | credit_return (687df6f) | failing case `test=seq_merge`: two flits of one number 1,024 flits apart on a stalled CXL.io got one flit credit between them |
 | the rest of a forwarded piece wider than the port is forwarded in the next cycle from a copy | chan_out, read_sched (06d0c67) | failing read-side bench: the sustained mix of a 6-slot CXL.io half with 4-slot CXL.cache and CXL.mem runs fell behind by up to 380 slots at 12 to 16 banks (4.52 cycles a flit at worst); 3.99 after |
 | a flit cut short by a framing error after its half 0 was decided is decided as uncorrectable (half 0 committed, retry of the expected number) | rx_ingress, flit_tracker (8a9a77f) | failing case `test=framing`: no status for such a flit, so the transaction layer would hold its messages for ever |
-| assertion that `flit_done` never comes before its flit's last piece | flitrx (8a9a77f) | the descriptor rule of the first fix relies on that order |
+| assertion that `flit_done` never comes before its flit's last piece | flitrx (ebc3d2e) | the descriptor rule of the first fix relies on that order |
 | read crossbar by bank class: bank b feeds lane b mod 4 only, and a read loses every class that a channel ahead asks for (NUM_BANKS 12 and 16) | read_xbar, read_sched (23dda2f) | the routed layout's violations lay in the band under the bank row, where every bank read bit had four loads (route record, design review F1); now one, and 3,652 cells in the crossbar against 7,561 |
 
 The bench at 12 banks (`test=full_region`) was a bench fault, not an RTL
