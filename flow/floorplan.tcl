@@ -56,12 +56,14 @@ puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um from x %.3f, L
   $die_width $die_height [expr {$die_width - $notch_x}] $notch_y $notch_x $l_core_area \
   [expr {100.0 * ($cell_area + $macro_area) / $l_core_area}]]
 
-# Notch: left to the transmit flit layer, so it gets no rows, no cells and no signal wires
+# Notch: left to the transmit flit layer, so it gets no rows, no cells and no signal wires. The first row
+# above it is cut too, because that row's rail lies centred on the notch's top edge and reaches into it.
 set notch_x_dbu [expr {round($notch_x * $dbu)}]
 set notch_y_dbu [expr {round($notch_y * $dbu)}]
+set row_height_dbu [expr {round($row_height * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $notch_y_dbu && [$box xMax] > $notch_x_dbu} {
+  if {[$box yMin] < $notch_y_dbu + $row_height_dbu && [$box xMax] > $notch_x_dbu} {
     set site [$row getSite]
     set sites [expr {($notch_x_dbu - [$box xMin]) / [$site getWidth]}]
     set name [$row getName]
@@ -72,12 +74,8 @@ foreach row [$block getRows] {
 }
 create_blockage -region [list $notch_x 0 $die_width $notch_y]
 
-# The routing obstruction stops 0.1 um short of the notch top, because the first row above the notch has its
-# VSS rail on that edge and pdngen drops every via that touches an obstruction.
-set rail_clearance 0.1
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] $notch_x_dbu 0 [expr {round($die_width * $dbu)}] \
-    [expr {round(($notch_y - $rail_clearance) * $dbu)}]
+  odb::dbObstruction_create $block [$tech findLayer $layer] $notch_x_dbu 0 [expr {round($die_width * $dbu)}] $notch_y_dbu
 }
 
 # Pins and macros

@@ -21,11 +21,6 @@ set notch_y [$notch yMax]
 puts [format "grid_notch: notch x %.3f to %.3f um, y 0 to %.3f um" [expr {$notch_x / double($dbu)}] \
   [expr {[$die xMax] / double($dbu)}] [expr {$notch_y / double($dbu)}]]
 
-# The first row over the notch has its rail centred on the notch's top edge, and the lower half of that rail,
-# the cells' own rail pins and the via stacks on it reach up to 23 nm below the edge. Only a shape that stays
-# in that band along the top edge passes, and it is counted.
-set edge_depth [expr {round(0.025 * $dbu)}]
-
 proc layer_of {box} {
   if {![$box isVia]} {
     return [[$box getTechLayer] getName]
@@ -39,7 +34,6 @@ proc layer_of {box} {
 }
 
 set failures 0
-set edge_shapes 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
     continue
@@ -50,10 +44,6 @@ foreach net [$block getNets] {
       set x0 [expr {max([$box xMin], $notch_x)}]
       set y1 [expr {min([$box yMax], $notch_y)}]
       if {$x0 >= [$box xMax] || [$box yMin] >= $y1} {
-        continue
-      }
-      if {[$box yMin] >= $notch_y - $edge_depth} {
-        incr edge_shapes
         continue
       }
       set layer [layer_of $box]
@@ -70,7 +60,6 @@ foreach net [$block getNets] {
     incr failures $inside($layer)
   }
 }
-puts "grid_notch: $edge_shapes shapes on the rail of the notch's top edge"
 
 # Bump sites: the point and a square of the strap width around it must clear the notch
 set bump_half [expr {round($::env(BUMP_SIZE_UM) * $dbu / 2)}]
