@@ -44,7 +44,8 @@ package flitrx_model_pkg;
   localparam int ERROR_UNC_CHECK_PAIR = 17;
   localparam int ERROR_CUT_BEAT2 = 18;
   localparam int ERROR_CUT_BEAT3 = 19;
-  localparam int ERROR_KINDS = 20;
+  localparam int ERROR_CUT_BEAT1 = 20;
+  localparam int ERROR_KINDS = 21;
 
   function automatic string error_name(int kind);
     case (kind)
@@ -68,6 +69,7 @@ package flitrx_model_pkg;
       ERROR_UNC_CHECK_PAIR: return "unc_check_pair";
       ERROR_CUT_BEAT2: return "cut_beat2";
       ERROR_CUT_BEAT3: return "cut_beat3";
+      ERROR_CUT_BEAT1: return "cut_beat1";
       default: return "?";
     endcase
   endfunction
@@ -570,7 +572,7 @@ package flitrx_model_pkg;
       int index;
       flit_bits_t partial;
       case (kind)
-        ERROR_NONE, ERROR_LOSE, ERROR_CUT_BEAT2, ERROR_CUT_BEAT3: damaged = clean;
+        ERROR_NONE, ERROR_LOSE, ERROR_CUT_BEAT1, ERROR_CUT_BEAT2, ERROR_CUT_BEAT3: damaged = clean;
         ERROR_HALF0: damaged = single_error(clean, pick_byte(0, -1, 16, 127));
         ERROR_HALF1: damaged = single_error(clean, pick_byte(1, -1, 16, 127));
         ERROR_BOTH: begin
@@ -673,6 +675,7 @@ package flitrx_model_pkg;
     longint cut_last_beat;
     bit stray_pending;
     bit stray_sent;
+    bit beat0_cut;
     int idle_count;
     int gap_needed;
     bit restart_pending;
@@ -724,6 +727,7 @@ package flitrx_model_pkg;
       cut_last_beat = 0;
       stray_pending = 0;
       stray_sent = 0;
+      beat0_cut = 0;
       idle_count = 8;
       gap_needed = 0;
       restart_pending = 0;
@@ -818,9 +822,14 @@ package flitrx_model_pkg;
       // The link loses the rest of a cut flit, and the next flit may start in the same cycle.
       // Its last beat is taken as the cycle in which beat 3 was due.
       if (beat >= 0 && beat == cut_beat) begin
-        cut_valid = 1;
-        cut_sent = current;
-        cut_last_beat = cycle + 3 - beat;
+        // Beat 0 alone is only counted, and the next flit shows the gap, as for a lost flit.
+        if (beat == 1) begin
+          beat0_cut = 1;
+        end else begin
+          cut_valid = 1;
+          cut_sent = current;
+          cut_last_beat = cycle + 3 - beat;
+        end
         beat = -1;
         idle_count = 0;
       end else if (beat < 0 && stray_pending) begin
@@ -921,7 +930,12 @@ package flitrx_model_pkg;
         return;
       end
       current = injector.inject(clean[flit_index], current_kind, entry.error_channel);
-      cut_beat = (current_kind == ERROR_CUT_BEAT2) ? 2 : ((current_kind == ERROR_CUT_BEAT3) ? 3 : 4);
+      case (current_kind)
+        ERROR_CUT_BEAT1: cut_beat = 1;
+        ERROR_CUT_BEAT2: cut_beat = 2;
+        ERROR_CUT_BEAT3: cut_beat = 3;
+        default: cut_beat = 4;
+      endcase
       transmissions++;
       gap_needed = 0;
       valid = 1;

@@ -528,6 +528,10 @@ module flitrx_tb;
       tx.stray_sent = 0;
       tracker.count(COUNTER_PROTOCOL, 1, 1);
     end
+    if (tx.beat0_cut) begin
+      tx.beat0_cut = 0;
+      tracker.count(COUNTER_PROTOCOL, 1, 1);
+    end
     if (tx.cut_valid) begin
       tx.cut_valid = 0;
       arrival(tx.cut_sent, tx.cut_last_beat, 1);
@@ -1013,6 +1017,11 @@ module flitrx_tb;
     tx.retry_delay_high = 24;
     stray_case(0);
     stray_case(1);
+    // A start where beat 1 is due keeps the flit's slot, so the shadow row of beat 0 is
+    // written again in the cycle in which the cut flit's beat 0 is read back.
+    cut_case(ERROR_CUT_BEAT1, 0, ERROR_NONE);
+    cut_case(ERROR_CUT_BEAT1, 0, ERROR_CUT_BEAT1);
+    cut_case(ERROR_CUT_BEAT1, 2, ERROR_CUT_BEAT2);
     foreach (kinds[k]) begin
       cut_case(kinds[k], 3, ERROR_NONE);
       cut_case(kinds[k], 0, ERROR_NONE);
