@@ -51,9 +51,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 puts "place: global placement done after [expr {[clock seconds] - $stage_start}] s"
 
 # Cells over the bank row
-# Global placement leaves some cells over the banks, pulled up by the read pins on the upper half of their
-# pin edges. Each goes straight down to the first row under the bank row, so that repair times it near
-# where it will stay, and legalization needs no long search.
+# Global placement leaves some cells over the banks, and repair puts wire buffers there. Each goes straight
+# down under the bank row, as far below its foot as it stood above it, scaled to the 20 um under the row, so
+# that repair times it near where it will stay and legalization does not have to spread a pile of them along
+# one row.
 proc clear_bank_row {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -80,7 +81,9 @@ proc clear_bank_row {} {
     }
     set box [$inst getBBox]
     if {[$box yMax] > $below && [$box yMin] < $row_top + $halo && [$box xMin] < $row_end + $halo} {
-      $inst setLocation [$box xMin] [expr {$below - [$master getHeight]}]
+      set depth [expr {double([$box yMin] - $below) / ($row_top + $halo - $below)}]
+      set drop [expr {round(max(0.0, $depth) * 20.0 * $dbu)}]
+      $inst setLocation [$box xMin] [expr {$below - [$master getHeight] - $drop}]
       incr moved
     }
   }
