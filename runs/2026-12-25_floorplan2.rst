@@ -1,0 +1,76 @@
+Second floorplan change: the band under the bank row and the bank clock
+=======================================================================
+
+The detailed route of the frozen design left nearly all of its 99,760
+violations in the band right under the bank row (route record), and its
+global route had shown no overflow because the layer adjustments were far
+too low. The bank clock pins sat at the north end of the row, 84 um from
+any row, with up to 610 ps of insertion. This record covers the runs that
+judged the fixes, at placement, after the clock tree and at global route,
+with the global-route capacity now held back 0.4 on M2 and 0.25 on M3 to
+M7. The runs were made at six threads each, two at a time. Figures are at
+SS with 5% OCV and the 30 ps setup uncertainty, and every figure that rests
+on the SRAM views is an estimate.
+
+Runs
+----
+
+The reference run is the RTL of main before the closure's RTL step (that
+of 687df6f) on the committed floorplan, with the clock tree as committed
+then. The experiment runs until the RTL step use the same RTL. The last
+two use the RTL of the step (23dda2f on, 78,381 cells at synthesis against
+80,855).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - run
+     - floorplan and flow
+     - result
+   * - reference
+     - earlier floorplan, placement with repair, tree and repair
+     - placement -23.4 ps; after the tree -156.1 ps with ``scan_en``
+       held, hold -102.8 ps
+   * - A
+     - banks flipped, corner east of bank 15 open, 12 um band under the
+       row capped at 45% in global placement
+     - -933 ps after repair_design, -1,202 ps after setup repair; detailed
+       placement did not finish in 10 minutes and was stopped (a copy left
+       running ended after 43 minutes at -1,191 ps)
+   * - B
+     - as A, band of 26 um, vertical legalization limit 100 um, credit pins
+       at the west end of the notch top
+     - -1,943 ps after repair_design; stopped
+   * - C
+     - banks flipped, corner held to 30%, no band cap, cells over the row
+       moved to its foot before repair; RTL step
+     - -702 ps after repair_design, -6.0 ps after setup repair; detailed
+       placement was still busy after 25 minutes with 1,794 repair buffers
+       moved onto one row and was stopped
+
+Reference global route
+----------------------
+
+With the new adjustments the reference run's global route, after the tree,
+starts at 15,808 overflow and still has 7,793 congested cells after its
+extra iterations (three, after a first attempt with twenty was stopped
+after almost two hours). The congestion map puts them where the detailed
+route of the frozen design left its violations: the band under the row
+from x 60 to 200 um, the pin channels of pairs 2 to 4, and the notch strip.
+So the new settings make global route tell what detailed routing will find,
+which the old ones did not (0 overflow there).
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1148911        447243           38.93%             5 /  1 / 2656
+   M3             1873046        919132           49.07%             1 /  8 / 1927
+   M4             1433053        607479           42.39%             9 /  1 / 4739
+   M5             1655929        656097           39.62%             1 /  7 / 2058
+   M6             1343318        492502           36.66%             6 /  1 / 3403
+   M7             1350610        332144           24.59%             1 /  5 / 1025
+   Total          8804867       3454597           39.24%            23 / 23 / 15808
+
+.. image:: 2026-12-25_grt_reference.png
+   :alt: Congestion map of the reference run's global route: overflowing cells in red over the macros, concentrated under the bank row between x 60 and 200 um and in the notch strip
