@@ -453,3 +453,24 @@ static drop there, the detailed placement and clock tree of the new
 floorplan (that run had not finished), and the abstract LEF, which is
 written from the final layout. The read path and clock figures above are
 hand estimates, not timing reports.
+
+What became of the faults, by the runs of the second floorplan record:
+
+* G1 is fixed. The floorplan check takes R180 and MX for flipped bank pairs
+  (CI's floorplan check passed on the flipped floorplan). The bad case with
+  one unflipped pair was not added.
+* G2 and G4 are not fixed. The 45% cap on 26 um under the row emptied the
+  band to 8% at global placement and sent its cells to the open corner, and
+  setup started 1.3 ns further behind, so the cap is off. Repair still
+  fills the band.
+* G3 led to moving cells off the row before repair and before legalization.
+  Moved onto one row or spread over 20 um, they kept detailed placement
+  running for more than 25 and 40 minutes, so the flow keeps the earlier
+  legalization.
+* G5 and G6 were not measured, because no flipped floorplan reached the
+  clock tree.
+* G7 is fixed by holding the corner to 30% (89 um2 at global placement).
+* G8 is fixed in the specification's Floorplan section.
+* G9 is fixed in the comment. The first global route with the new
+  adjustments was stopped after almost two hours of extra iterations, and
+  the judging runs now stop after a few.

@@ -641,27 +641,26 @@ changes of area no longer move the outline.
 The data flow runs from south to north. The PHY pins (``phy_*``, ``clk``,
 ``rst_n``) are on the south edge left of the notch, with the shadow queue's
 four facing pairs of register files just behind them in beat-bit order. The
-16 banks stand upright in facing pairs in one row under the north edge, at
-a 43.2 um pitch: six pairs across the whole left part and two over the
-notch, next to it. In each pair the left bank is mirrored, so that both pin
-edges share a 7.6 um channel, and the whole pair is flipped top to bottom,
-so that each bank's clock, address and enable pins sit at the south end of
-its pin edge, 1.5 um above the nearest row. (Unflipped, the clock pins lay
-at the north edge, 84 um from any row, and reached 610 ps of insertion and
-170 ps of slew at SS.) The write data pins then take the lower half of the
-pin edge and the read data pins the upper half. The row's height is kept
-free of cells from the west edge to the last pair's east halo: the banks
-block M1 to M4, so only M6 runs across the row, and cells placed among the
-banks drew the read data sideways over them (the first global route
-overflowed there). The row's placement rows and taps are removed there, and
-cells that global placement leaves over the row are moved to its foot
-before repair. The 86 x 86 um corner east of the last pair keeps its rows.
+16 banks stand upright in facing pairs (one mirrored, so each pair's pins
+share a 7.6 um channel at a 43.2 um pitch) in one row under the north edge:
+six pairs across the whole left part and two over the notch, next to it.
+The row's height is kept free of cells from the west edge to the last
+pair's east halo: the banks block M1 to M4, so only M6 runs across the row,
+and cells placed among the banks drew the read data sideways over them (the
+first global route overflowed there). The row's placement rows and taps are
+removed there, and legalization may move a repair buffer out of it by up to
+60 um. The 86 x 86 um corner east of the last pair keeps its rows, held to
+30% cells in global placement: opened fully, it drew the read side's
+control 60 to 100 um east of the write crossbar.
 
-Every unit lies south of the row. Read data runs down the channels from the
-upper half of the pin edge into the read crossbar below the row, and write
-data comes up the channels from the write crossbar's root. The 26 um band
-under the row holds the read crossbar, the write data rotation and the
-channel FIFOs, so global placement is held to 45% density there. Over the
+Every unit lies south of the row. A bank's read pins are on the lower half
+of its pin edge, so read data leaves the channels to the south, into the
+read crossbar just below the row, and write data comes up the channels from
+the write crossbar's root. Its clock, address and enable pins are at the
+north end of the pin edge, 84 um from the nearest row. The flow can flip
+each pair top to bottom (``BANK_FLIP``), which brings those pins to the
+band and the read pins to the upper half, but that floorplan does not yet
+legalize in reasonable time (see the second floorplan record). Over the
 notch, a 21 um strip between the notch and the two pairs above it joins the
 front end on every layer, so the notch banks' data needs no route over the
 other banks. The first floorplan put three pairs over the notch and the row

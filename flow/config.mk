@@ -27,7 +27,13 @@ export SHADOW_ROW_Y_UM = 14
 export SHADOW_CHANNEL_UM = 6
 export MACRO_HALO_UM = 1.08
 export BANK_ROW_BLOCKAGE = 1
-export BANK_FLIP = 1
+# Flipped pairs put the banks' clock, address and enables right over the band and cut repair's buffers by a
+# third, but legalization then ran for over 40 minutes (second floorplan record), so the pairs stay unflipped
+# for now. Moving cells off the bank row before repair and before legalization (BANK_ROW_CLEAR) slowed
+# legalization the same way. A density cap on the band under the row (BANK_BAND_DENSITY) emptied it to 8% and
+# sent the read side's control into the open corner.
+export BANK_FLIP = 0
+export BANK_ROW_CLEAR = 0
 export BANK_BAND_HEIGHT_UM = 26
 export BANK_BAND_DENSITY = 1.0
 export CORNER_DENSITY = 0.3

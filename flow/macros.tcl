@@ -30,9 +30,9 @@ puts "macros: [llength $banks] banks, [llength $shadows] shadow queue macros"
 # Banks: one row under the north edge, six pairs across the left part and the rest over the notch next to it.
 # Pairs stand back to back with their halos touching, so the pitch less two banks and two halos is the pin channel.
 # The strip between the notch and the banks over it joins the front end at full layer capacity.
-# The macro's clock, address and enables sit at one end of the pin edge, and a pair is flipped (BANK_FLIP) so
-# that this end faces south. The clock buffer then stands right under the pin, not 84 um away at the north
-# edge, where no row can hold one. The read pins are then on the upper half and the write pins on the lower.
+# The macro's clock, address and enables sit at the north end of the pin edge and its read pins on the lower
+# half. With BANK_FLIP a pair is flipped so that the clock end faces south, and its clock buffer then stands
+# right under the pin instead of 84 um away. The read pins are then on the upper half.
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]

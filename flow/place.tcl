@@ -89,7 +89,9 @@ proc clear_bank_row {} {
   }
   puts "place: $moved cells moved from over the bank row to its foot"
 }
-clear_bank_row
+if {$::env(BANK_ROW_CLEAR)} {
+  clear_bank_row
+}
 
 # Clock root of a register clock net, through clock gates and buffers
 proc clock_root {net} {
@@ -310,8 +312,11 @@ if {$::env(PLACE_REPAIR_TIMING)} {
 }
 
 # Legal placement
-# Repair puts wire and port buffers inside the bank row's blockage too.
-clear_bank_row
+# Repair puts wire and port buffers inside the bank row's blockage too. Without BANK_ROW_CLEAR, legalization
+# moves them out by up to its vertical limit.
+if {$::env(BANK_ROW_CLEAR)} {
+  clear_bank_row
+}
 detailed_placement -max_displacement $::env(LEGAL_DISPLACEMENT_UM)
 optimize_mirroring
 check_placement -verbose

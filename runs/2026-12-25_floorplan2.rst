@@ -74,3 +74,39 @@ which the old ones did not (0 overflow there).
 
 .. image:: 2026-12-25_grt_reference.png
    :alt: Congestion map of the reference run's global route: overflowing cells in red over the macros, concentrated under the bank row between x 60 and 200 um and in the notch strip
+   * - D
+     - earlier bank orientation, corner held to 30%, cells over the row
+       spread over the 20 um under it by their height, before repair and
+       before legalization; RTL step
+     - -715 ps after repair_design (9,386 buffers), -47.6 ps after setup
+       repair (57 endpoints); 3,763 cells moved off the row before
+       legalization
+   * - E
+     - as D with the bank pairs flipped
+     - -652 ps after repair_design (6,026 buffers), -86.4 ps after setup
+       repair (42 endpoints, the worst into the read crossbar's lane
+       register); 1,747 cells moved off the row before legalization
+
+Placement
+---------
+
+The corner east of bank 15, opened fully (runs A and B), drew
+``credit_return`` and the read scheduler 60 to 100 um east (their flops'
+mean from x 230 and 210 um to 289 and 305 um), away from the write crossbar
+that the scheduler reads every cycle, and the 45% cap on the band under the
+row pushed that band down to 8% at global placement instead of spreading
+it south. Setup then started 1.3 ns further behind. With the corner held to
+30% it takes 89 um2, and the units stay where the reference has them.
+
+Flipping the pairs puts each bank's clock, address and enables 1.5 um
+above the band instead of 84 um up the channel. It cut the buffers of
+repair_design from 9,386 to 6,026 and TNS after repair_design from -651 to
+-498 ns, and it makes the read data 47 um longer on average, which shows as
+-86.4 ps into the lane registers after setup repair (-47.6 ps unflipped).
+
+Detailed placement is the open problem. In every run with flipped banks or
+with cells moved off the row, detailed placement ran for more than 25
+minutes (the reference legalizes in about one). Repair puts its wire
+buffers on the long nets into the pin channels, over the row where no row
+is, and legalization has to find them sites in a band that is already
+full, searching up to 200 um across and 60 um down for each.

@@ -18,27 +18,31 @@ outline derived from it is written into the flow's settings. That frozen
 design has been routed (two router passes, 99,760 violations left), filled,
 streamed to GDS, given its hand-off views and run through the whole
 sign-off once (route record, commit 1650d96). Since then the RTL has
-changed once, with reasons (see RTL freeze): its placement meets the
-placement target at -25.6 ps, and it has not been routed yet.
+changed for reasons listed under RTL freeze, the floorplan has been
+reworked for the crowded band under the bank row, and global route now
+holds back enough capacity to show that band's congestion (second
+floorplan record). The RTL of main has been placed with setup repair, but
+none of the new floorplans has yet given a legal placement in reasonable
+time, so it has not been taken through the clock tree and routing.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS | -25.6 ps setup, TNS -0.178 ns after placement with setup repair (re-pipelined read side, ideal clocks, `scan_en` held); the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | timing record, 687df6f; route record, 1650d96 |
+| clock `clk` | 1.0 GHz at SS | RTL of main after placement with setup repair (ideal clocks, `scan_en` free as the flow times it): -47.6 ps with the banks as before, -86.4 ps with the bank pairs flipped; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | second floorplan record, 83e65eb; route record, 1650d96 |
 | hold | met at every corner | -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | route record, 1650d96 |
-| global route | no overflow, M2 to M7 | 0 overflow | backend record, 69ef988 |
+| global route | no overflow, M2 to M7 | 7,793 congested cells after the tree on the earlier floorplan with the capacity now held back (0.4 on M2, 0.25 on M3 to M7), where the old adjustments showed none | second floorplan record, RTL of 687df6f |
 | detailed route, DRC, LVS | clean | two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | route record, 1650d96 |
 | IR drop | at most 3% | 8.57% on VDD, 8.93% on VSS (the route's shorts join the rails) | route record, 1650d96 |
 | clocks | port skew at most 50 ps, clock slew at most 60 ps at TT | port skew 123 ps at SS, clock slew 300.9 ps at TT | route record, 1650d96 |
 | power | reported | 196.4 mW at TT on the workload run | route record, 1650d96 |
-| slot latency (bench) | at most 8 cycles | 8 (4 on the live path) | CI function step on a clean clone, 687df6f |
-| cancel latency (bench) | at most 7 cycles | 6 | CI function step on a clean clone, 687df6f |
-| cycles per flit (workload) | 4.0 | 4.00 | CI function step on a clean clone, 687df6f |
-| bench runs | all pass | 12 of 12 on the RTL; on the frozen design also on the synthesized and final netlists from four starts (gatesim); 11 of 12 at NUM_BANKS = 12 | CI function step, 687df6f; route record, 1650d96 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 17 of 20; survivors in the tracker's table write condition, a shadow macro's clock inversion and credit_return (function record); coverage 99.78% of lines, 99.31% of branches | CI function step on a clean clone, 687df6f |
+| slot latency (bench) | at most 8 cycles | 8 (4 on the live path) | CI on a clean clone of 83e65eb |
+| cancel latency (bench) | at most 7 cycles | 6 | CI on a clean clone of 83e65eb |
+| cycles per flit (workload) | 4.0 for any traffic | 4.00 on the workload and on CXL.mem alone at seven slots a half (`test=mem_seven`); the read-side bench's every-channel mix keeps up at 12 to 16 banks, seeds 1 to 10 (50 of 50 runs) | CI on a clean clone of 83e65eb; read-side bench on 23dda2f |
+| bench runs | all pass | 12 of 12 at NUM_BANKS = 16 and 12 of 12 at 12 (both in CI); on the frozen design also on the synthesized and final netlists from four starts (gatesim) | CI on a clean clone of 83e65eb; route record, 1650d96 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 (one more proved equivalent by the tool); the six survivors each have a written reason in doc/mutants.rst, none a proof; coverage 99.78% of lines, 99.55% of branches | function group on a40a89f (the RTL and bench of d3ed759) |
 | equivalence | final netlist equal to the synthesized one and the RTL | passes on the frozen design (2 of 48,956 RTL compare points rest on random cycles) | route record, 1650d96 |
-| cells | about 50,000 (ceiling 150,000 at synthesis) | 80,855 at synthesis (NUM_BANKS = 16), 82,548 for the frozen RTL | timing record, 687df6f; freeze synthesis, 50bc634 |
+| cells | about 50,000 (ceiling 150,000 at synthesis) | 78,381 at synthesis (NUM_BANKS = 16, the only bank count with the planned 24 macros; by unit in the specification's Size section), 82,548 for the frozen RTL | synthesis of 23dda2f; freeze synthesis, 50bc634 |
 | macros | 24 | 16 banks, 8 shadow-queue macros | freeze synthesis, 50bc634 |
 | outline | L, 2:1 with a 40% x 50% notch, 48% start | die 439.560 x 219.780 um (96,607 um2), notch 175.824 x 109.890 um, L core 75,068 um2, 48.0%; written into the settings | freeze floorplan, 50bc634; 20ba2ec |
 | SLVT share | at most 25% | 2.1% after placement repair (687df6f); 1.2% on the routed frozen design | timing record, 687df6f; route record, 1650d96 |
@@ -77,28 +81,48 @@ been placed only.
 
 Closed: the specification and interface (doc/), the two Murphi models
 (`make model`), the RTL of every unit at full size, the testbench with
-twelve self-checking runs, the sign-off's lock, design, bench, coverage and
-mutants checks in CI, the flow through placement with the placement timing
-target met (-25.6 ps), the clock tree stage, a global route without
-overflow, and on the frozen design a routed layout, GDS, hand-off views and
+twelve self-checking runs (run at 16 and at 12 banks in CI), the
+throughput at every bank count from 12 to 16 and on CXL.mem alone at seven
+slots a half, the framing rule, the sign-off's lock, design, bench,
+coverage and mutants checks in CI, the flow through placement with setup
+repair, the clock tree stage, and on the frozen design a routed layout, GDS, hand-off views and
 one whole sign-off run, in which gate-level simulation, equivalence,
 structure, crossings, placement, macros, grid, antenna, power, parasitics
 and corners pass. The project's own checks (doc/own_checks.rst) are each
 seen failing on a broken input.
 
 Open, each listed with its figure in `signoff/pending`: a clean detailed
-route (the router does not converge in the crowded band under the bank row,
-so routing, DRC, LVS and IR drop fail on the layout of the whole run); setup,
-hold, clock skew and slew on a routed layout (the re-pipelined read side is
-not routed yet); the size against the planned 50,000 cells. Detailed routing
-at 14 threads peaked at 48.9 GB, more than this machine's 47 GB of memory, so
-it needs swap or a larger machine. The floorplan change
-(bank row under the north edge, six pairs over the left part and two over
-the notch) was worked through in the design review document, and its fault
-F1 is open: the corner east of bank 15 has no rows while the band under the
-row is crowded. The floorplan check of
-the CI stage judges cells against the notch and the macros by their
-centres, so it does not hold the 1.08 um halo.
+route (the router did not converge in the crowded band under the bank row,
+so routing, DRC, LVS and IR drop fail on the layout of the whole run);
+setup, hold, clock skew and slew on a routed layout of the current RTL.
+Detailed routing at 14 threads peaked at 48.9 GB, more than this machine's
+47 GB of memory, so it needed swap.
+
+The floorplan work of the second floorplan record is open. With the new
+global-route capacity the earlier floorplan overflows in 7,793 cells where
+the route failed. Of the fixes tried, an open corner east of bank 15 and a
+density cap on the band under the row drew the read side's control east
+and cost 1.3 ns, so the corner is held to 30% and the cap is off. Flipping
+the bank pairs brings the clock and address pins to the band and cuts
+repair's buffers by a third, but legalization then ran for over 40 minutes,
+as it did whenever cells were moved off the bank row before it. The
+settings are left at the earlier bank orientation and legalization, which
+legalizes in about a minute, until that is solved. The design review's
+second floorplan section lists the faults found in the change (G1 to G9)
+and what became of them. The floorplan check of the CI stage judges cells
+against the notch and the macros by their centres, so it does not hold the
+1.08 um halo.
+
+The new power grid (straps sized from the current, nothing in the notch)
+reads 2.46% on VDD and 2.49% on VSS in OpenROAD's static analysis of the
+placed design at the sign-off's per-instance power, against 3%. The same
+session with the cells' Liberty loaded read 112 mV, and the cause of that
+gap was not found, so the sign-off's ir check on a clean route is what will
+judge it. The hand-off views (`make views`) now include an L-shaped LEF
+abstract, stand-alone SDCs for both modes and their checks, and
+doc/integration.rst gives the pin order, clocks, resets, grid and notch,
+with tables generated from the final layout (so far from the frozen
+design's).
 
 ## Using it
 
