@@ -17,6 +17,10 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)    ovfl   
 2026-12-24  clock tree, GRT        -1.052      -3338        -0.085 (FF)  0      stopped   82548  35516       2026-12-24_backend.rst
 2026-12-25  routed, extracted      -1.231      -3842        -0.119 (SS)  0      99760     82548  35516       2026-12-25_route.rst
 2026-12-25  placement, repaired    -0.0256     -0.178       not run      n/a    not run   80855  35397       2026-12-25_timing.rst
+2026-12-25  clock tree, GRT        -0.174      -117.0       -0.103 (FF)  7793   not run   80855  35397       2026-12-25_floorplan2.rst
+2026-12-25  placement, repaired    -1.202      n/a          not run      n/a    not run   80855  35397       2026-12-25_floorplan2.rst
+2026-12-25  placement, repaired    -0.0476     -0.562       not run      n/a    not run   78381  35204       2026-12-25_floorplan2.rst
+2026-12-25  placement, repaired    -0.0864     -0.243       not run      n/a    not run   78381  35204       2026-12-25_floorplan2.rst
 ==========  =====================  ==========  ===========  ===========  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -30,4 +34,10 @@ is the frozen RTL on the new floorplan: its global route ended without
 overflow, and detailed routing was stopped in its first pass. The routed row
 is the same design after two router passes, timed by OpenROAD on
 the extracted layout with ``scan_en`` free (DRC is the router's count). The
-last row is the re-pipelined read side with the same-number fix (687df6f).
+row after the routed one is the re-pipelined read side with the same-number fix
+(687df6f). The rows of the second floorplan record follow: its reference
+run through the tree and a global route with the new capacities (which the
+old adjustments would have shown clean), run A with the banks flipped and
+the corner open, and runs D and E with the RTL of 23dda2f, unflipped and
+flipped. The placement rows of A, D and E are figures after setup repair,
+before legalization, which did not finish in 25 to 55 minutes.
