@@ -110,3 +110,39 @@ minutes (the reference legalizes in about one). Repair puts its wire
 buffers on the long nets into the pin channels, over the row where no row
 is, and legalization has to find them sites in a band that is already
 full, searching up to 200 um across and 60 um down for each.
+
+Clock tree
+----------
+
+The reference run's tree (clusters of 20 flops within 50 um, no level
+balancing, the bank clock pins 84 um up the channels) gives, at SS on
+estimated wires before repair:
+
+========================================  =============  =============  =============
+figure                                    reference      levels         levels, 16/30
+========================================  =============  =============  =============
+flop insertion, min to max (ps)           370 to 503     400 to 504     369 to 521
+port registers beyond 50 ps of the mean   81 of 1,501    0              0
+clock pins over 60 ps of slew             310            325            29
+worst flop clock pin slew (ps)            over 100       110.0          69.1
+bank clock pin slew (ps)                  167 to 171     167 to 171     167 to 171
+========================================  =============  =============  =============
+
+"levels" is the same tree with ``-balance_levels``, run on the reference
+placement and stopped before repair; "16/30" adds leaf clusters of 16 flops
+within 30 um. Both are now the committed settings: balancing brings every
+port register within the sign-off's 50 ps of the mean, and the smaller
+clusters take the flops' clock slew to 69 ps at SS. Insertion stays over
+the own target of 400 ps, and the bank clock pins keep their 170 ps of
+slew until they are brought near a row (the flipped pairs) or driven on a
+wider wire. Both SDCs now set a 60 ps clock-path limit, so the own clock
+slew check judges every corner.
+
+Not run
+-------
+
+No floorplan of this record reached detailed routing. The flipped
+floorplan did not reach the clock tree, so its clock, write and address
+paths (design review G5) and its output paths (G6) were not measured. The
+global route of the RTL step on the committed settings was started at the
+end of the session (see the run table for whether it finished).
