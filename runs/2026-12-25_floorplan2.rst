@@ -124,7 +124,7 @@ figure                                    reference      levels         levels, 
 flop insertion, min to max (ps)           370 to 503     400 to 504     369 to 521
 port registers beyond 50 ps of the mean   81 of 1,501    0              0
 clock pins over 60 ps of slew             310            325            29
-worst flop clock pin slew (ps)            over 100       110.0          69.1
+worst flop clock pin slew (ps)            not read       110.0          69.1
 bank clock pin slew (ps)                  167 to 171     167 to 171     167 to 171
 ========================================  =============  =============  =============
 
