@@ -143,6 +143,11 @@ Not run
 
 No floorplan of this record reached detailed routing. The flipped
 floorplan did not reach the clock tree, so its clock, write and address
-paths (design review G5) and its output paths (G6) were not measured. The
-global route of the RTL step on the committed settings was started at the
-end of the session (see the run table for whether it finished).
+paths (design review G5) and its output paths (G6) were not measured. A last run
+of the committed settings (e657631: pairs unflipped, corner held to 30%,
+nothing moved off the row, RTL step) read -687 ps after repair_design
+(9,270 buffers) and -23.3 ps after setup repair (136 endpoints, -1.18 ns),
+and its legalization was still running after 11 minutes when it was
+stopped at the end of the session. So legal placement of the RTL step is
+open on every floorplan tried, and its clock tree and global route were not
+reached.

@@ -21,6 +21,7 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)    ovfl   
 2026-12-25  placement, repaired    -1.202      n/a          not run      n/a    not run   80855  35397       2026-12-25_floorplan2.rst
 2026-12-25  placement, repaired    -0.0476     -0.562       not run      n/a    not run   78381  35204       2026-12-25_floorplan2.rst
 2026-12-25  placement, repaired    -0.0864     -0.243       not run      n/a    not run   78381  35204       2026-12-25_floorplan2.rst
+2026-12-25  placement, repaired    -0.0233     -1.185       not run      n/a    not run   78381  35204       2026-12-25_floorplan2.rst
 ==========  =====================  ==========  ===========  ===========  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -38,6 +39,6 @@ row after the routed one is the re-pipelined read side with the same-number fix
 (687df6f). The rows of the second floorplan record follow: its reference
 run through the tree and a global route with the new capacities (which the
 old adjustments would have shown clean), run A with the banks flipped and
-the corner open, and runs D and E with the RTL of 23dda2f, unflipped and
-flipped. The placement rows of A, D and E are figures after setup repair,
-before legalization, which did not finish in 25 to 55 minutes.
+the corner open, runs D and E with the RTL of 23dda2f, unflipped and
+flipped, and the committed settings of e657631. The placement rows of A, D and E are figures after setup repair,
+before legalization, which did not finish in 11 to 55 minutes.

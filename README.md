@@ -29,7 +29,7 @@ time, so it has not been taken through the clock tree and routing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS | RTL of main after placement with setup repair (ideal clocks, `scan_en` free as the flow times it): -47.6 ps with the banks as before, -86.4 ps with the bank pairs flipped; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | second floorplan record, 83e65eb; route record, 1650d96 |
+| clock `clk` | 1.0 GHz at SS | RTL of main after placement with setup repair, before legalization (ideal clocks, `scan_en` free as the flow times it): -23.3 ps on the committed settings, -47.6 ps and -86.4 ps in runs D and E; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | second floorplan record, e657631; route record, 1650d96 |
 | hold | met at every corner | -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | route record, 1650d96 |
 | global route | no overflow, M2 to M7 | 7,793 congested cells after the tree on the earlier floorplan with the capacity now held back (0.4 on M2, 0.25 on M3 to M7), where the old adjustments showed none | second floorplan record, RTL of 687df6f |
 | detailed route, DRC, LVS | clean | two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | route record, 1650d96 |
@@ -107,7 +107,11 @@ the bank pairs brings the clock and address pins to the band and cuts
 repair's buffers by a third, but legalization then ran for over 40 minutes,
 as it did whenever cells were moved off the bank row before it. The
 settings are left at the earlier bank orientation and legalization, which
-legalizes in about a minute, until that is solved. The design review's
+legalized the reference run in about a minute. With the RTL step and the
+corner rows, though, a last run of these settings (-23.3 ps after setup
+repair) was still legalizing after 11 minutes when the session's time ran
+out and it was stopped, so legal placement is the open problem of the next
+step. The design review's
 second floorplan section lists the faults found in the change (G1 to G9)
 and what became of them. The floorplan check of the CI stage judges cells
 against the notch and the macros by their centres, so it does not hold the
