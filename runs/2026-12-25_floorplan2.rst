@@ -148,6 +148,6 @@ of the committed settings (e657631: pairs unflipped, corner held to 30%,
 nothing moved off the row, RTL step) read -687 ps after repair_design
 (9,270 buffers) and -23.3 ps after setup repair (136 endpoints, -1.18 ns),
 and its legalization was still running after 11 minutes when it was
-stopped at the end of the session. So legal placement of the RTL step is
+stopped. So legal placement of the RTL step is
 open on every floorplan tried, and its clock tree and global route were not
 reached.

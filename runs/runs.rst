@@ -40,5 +40,5 @@ row after the routed one is the re-pipelined read side with the same-number fix
 run through the tree and a global route with the new capacities (which the
 old adjustments would have shown clean), run A with the banks flipped and
 the corner open, runs D and E with the RTL of 23dda2f, unflipped and
-flipped, and the committed settings of e657631. The placement rows of A, D and E are figures after setup repair,
+flipped, and the committed settings of e657631. The placement rows of A, D, E and the last are figures after setup repair,
 before legalization, which did not finish in 11 to 55 minutes.

@@ -84,8 +84,8 @@ Closed: the specification and interface (doc/), the two Murphi models
 twelve self-checking runs (run at 16 and at 12 banks in CI), the
 throughput at every bank count from 12 to 16 and on CXL.mem alone at seven
 slots a half, the framing rule, the sign-off's lock, design, bench,
-coverage and mutants checks in CI, the flow through placement with setup
-repair, the clock tree stage, and on the frozen design a routed layout, GDS, hand-off views and
+coverage and mutants checks in CI, the flow through global placement and
+setup repair, and on the frozen design a routed layout, GDS, hand-off views and
 one whole sign-off run, in which gate-level simulation, equivalence,
 structure, crossings, placement, macros, grid, antenna, power, parasitics
 and corners pass. The project's own checks (doc/own_checks.rst) are each
@@ -109,8 +109,8 @@ as it did whenever cells were moved off the bank row before it. The
 settings are left at the earlier bank orientation and legalization, which
 legalized the reference run in about a minute. With the RTL step and the
 corner rows, though, a last run of these settings (-23.3 ps after setup
-repair) was still legalizing after 11 minutes when the session's time ran
-out and it was stopped, so legal placement is the open problem of the next
+repair) was still legalizing after 11 minutes when it was stopped, so legal
+placement is the open problem of the next
 step. The design review's
 second floorplan section lists the faults found in the change (G1 to G9)
 and what became of them. The floorplan check of the CI stage judges cells
@@ -149,7 +149,9 @@ Other targets: `make bench` (the twelve bench runs outside the sign-off),
 Murphi models, outside CI, about five minutes), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make route-from-guides` (detailed routing from saved global-route guides), `make drc-map` (the router's violations in 20 um squares and a picture), `make views`, `make report` (grouped failing paths of a stage), `make bumps`
-(the bump sites of the drop analysis), `make own-checks` and
+(the bump sites of the drop analysis), `make ir` (static drop of a placed or routed database),
+`make check-grid-notch` (no supply shape or bump site in the notch), `make check-views-bad`
+(the view checks on broken copies), `tests/unit/formal/run.sh` (the shadow-row proof), `make own-checks` and
 `make own-checks-bad`, `make lint`.
 
 The project needs the tools installed on this machine: the sign-off command
