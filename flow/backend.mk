@@ -54,7 +54,7 @@ CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
   $(PLATFORM_DIR)/lef/$(BANK_MASTER).lef $(PLATFORM_DIR)/lef/$(SHADOW_MASTER).lef
 # A stage's stamp holds its scripts, the constraints and the settings that it reads. The reports in
 # flow/backend.tcl change no database, so they are left out.
-BACKEND_TCL = flow/setup.tcl flow/config.mk constraints/func.sdc
+BACKEND_TCL = flow/setup.tcl flow/libraries.tcl flow/config.mk constraints/func.sdc
 
 # Clock tree
 CTS_INPUTS = $(RESULTS)/3_place.sha1 $(BACKEND_TCL) flow/clock.tcl

@@ -41,7 +41,7 @@ $(RESULTS)/synth.v: $(RESULTS)/synth.sha1 | $(LIB_FILES)
 synth: $(RESULTS)/synth.v
 
 # Floorplan
-FLOORPLAN_INPUTS = $(RESULTS)/synth.v flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = $(RESULTS)/synth.v flow/setup.tcl flow/libraries.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl \
   flow/config.mk constraints/func.sdc
 
 $(RESULTS)/2_floorplan.sha1: $(RESULTS)/synth.v FORCE
@@ -54,7 +54,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.sha1 | $(LIB_FILES)
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # Placement
-PLACE_INPUTS = $(RESULTS)/2_floorplan.sha1 flow/setup.tcl flow/place.tcl flow/config.mk constraints/func.sdc
+PLACE_INPUTS = $(RESULTS)/2_floorplan.sha1 flow/setup.tcl flow/libraries.tcl flow/place.tcl flow/config.mk constraints/func.sdc
 
 $(RESULTS)/3_place.sha1: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,place,$(PLACE_INPUTS))

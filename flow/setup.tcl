@@ -1,30 +1,16 @@
 # Session setup shared by every stage
 set platform $::env(PLATFORM_DIR)
-set lib_dir $::env(LIB_DIR)
 set_thread_count $::env(THREADS)
 source $platform/liberty_suppressions.tcl
+source [file join [file dirname [info script]] libraries.tcl]
 
 # Physical views
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/$::env(BANK_MASTER).lef
-read_lef $platform/lef/$::env(SHADOW_MASTER).lef
+read_physical_views
 
 # Corners: SS for setup, FF for hold. The SRAMs have only a typical view, which serves both.
 define_corners ss ff
 foreach corner {ss ff} {
-  set tag [string toupper $corner]
-  foreach vt {LVT RVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/$::env(BANK_MASTER).lib
-  read_liberty -corner $corner $platform/lib/NLDM/$::env(SHADOW_MASTER).lib
+  read_corner_libraries $corner $corner
 }
 
 # Design: the netlist for the floorplan, else the previous stage's database

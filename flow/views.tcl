@@ -3,6 +3,7 @@
 # in a session of its own.
 set ::clock_tree_built 1
 set flow_dir [file dirname [info script]]
+source $flow_dir/libraries.tcl
 set views $::env(RESULTS_DIR)/views
 set design $::env(DESIGN_NAME)
 
@@ -39,21 +40,11 @@ if {$::env(VIEW) eq "abstract"} {
 if {$::env(VIEW) eq "sdc"} {
   set mode $::env(VIEW_MODE)
   set platform $::env(PLATFORM_DIR)
-  set lib_dir $::env(LIB_DIR)
   set_thread_count $::env(THREADS)
   source $platform/liberty_suppressions.tcl
   define_corners ss ff
   foreach corner {ss ff} {
-    set tag [string toupper $corner]
-    foreach vt {LVT RVT SLVT} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/$::env(BANK_MASTER).lib
-    read_liberty -corner $corner $platform/lib/NLDM/$::env(SHADOW_MASTER).lib
+    read_corner_libraries $corner $corner
   }
   read_db $::env(INPUT_DB)
   foreach corner {ss ff} {
@@ -131,26 +122,11 @@ if {$::env(VIEW) eq "sdc"} {
 # One corner
 # With several corners loaded, the fast view takes the slow clock-to-output, which hides hold at the top.
 set platform $::env(PLATFORM_DIR)
-set lib_dir $::env(LIB_DIR)
 set corner $::env(VIEW_CORNER)
-set tag [string toupper $corner]
 set_thread_count $::env(THREADS)
 source $platform/liberty_suppressions.tcl
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/$::env(BANK_MASTER).lef
-read_lef $platform/lef/$::env(SHADOW_MASTER).lef
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-}
-read_liberty $platform/lib/NLDM/$::env(BANK_MASTER).lib
-read_liberty $platform/lib/NLDM/$::env(SHADOW_MASTER).lib
+read_physical_views
+read_corner_libraries $corner
 read_db $::env(INPUT_DB)
 
 # Constraints without set_driving_cell, because write_timing_model would count the clock port's driver

@@ -24,6 +24,12 @@ module read_xbar #(
     first_q <= lane_first;
   end
 
+  // SRAM cycle: the lanes registered, as gathered below
+  always_ff @(posedge clk) begin
+    lane_q <= lane_data;
+    first_qq <= first_q;
+  end
+
   generate
     if (NUM_BANKS % 4 == 0) begin : by_class
 
@@ -42,11 +48,6 @@ module read_xbar #(
         for (int bank = 0; bank < NUM_BANKS; bank++) begin
           lane_data[bank % 4] = lane_data[bank % 4] | (bank_rdata[bank] & {128{select_q[bank]}});
         end
-      end
-
-      always_ff @(posedge clk) begin
-        lane_q <= lane_data;
-        first_qq <= first_q;
       end
 
       // fill cycle: slot j of a channel from lane (first + j) mod 4
@@ -82,11 +83,6 @@ module read_xbar #(
             lane_data[lane] = lane_data[lane] | (bank_rdata[bank] & {128{select_q[lane][bank]}});
           end
         end
-      end
-
-      always_ff @(posedge clk) begin
-        lane_q <= lane_data;
-        first_qq <= first_q;
       end
 
       // fill cycle: slot j of a channel comes from its first lane plus j
