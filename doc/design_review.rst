@@ -466,7 +466,8 @@ What became of the faults, by the runs of the second floorplan record:
 * G3 led to moving cells off the row before repair and before legalization.
   Moved onto one row or spread over 20 um, they kept detailed placement
   running for more than 25 and 40 minutes, so the flow keeps the earlier
-  legalization.
+  legalization. A run without the move was slow as well, so the cause is
+  still open.
 * G5 and G6 were not measured, because no flipped floorplan reached the
   clock tree.
 * G7 is fixed by holding the corner to 30% (89 um2 at global placement).

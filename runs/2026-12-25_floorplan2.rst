@@ -8,7 +8,10 @@ too low. The bank clock pins sat at the north end of the row, 84 um from
 any row, with up to 610 ps of insertion. This record covers the runs that
 judged the fixes, at placement, after the clock tree and at global route,
 with the global-route capacity now held back 0.4 on M2 and 0.25 on M3 to
-M7. The runs were made at six threads each, two at a time. Figures are at
+M7. The runs were made at six threads each, two at a time. Runs A to B are
+commits of the floorplan work before the RTL step was merged; C to E and
+the last run use the RTL of 23dda2f on, with the settings of 2d42265 (C),
+0bb15a1 (D unflipped, E flipped) and e657631. Figures are at
 SS with 5% OCV and the 30 ps setup uncertainty, and every figure that rests
 on the SRAM views is an estimate.
 
@@ -32,15 +35,18 @@ two use the RTL of the step (23dda2f on, 78,381 cells at synthesis against
      - earlier floorplan, placement with repair, tree and repair
      - placement -23.4 ps; after the tree -156.1 ps with ``scan_en``
        held, hold -102.8 ps
-   * - A
+   * - A (a0f5bb6)
      - banks flipped, corner east of bank 15 open, 12 um band under the
        row capped at 45% in global placement
-     - -933 ps after repair_design, -1,202 ps after setup repair; detailed
-       placement did not finish in 10 minutes and was stopped (a copy left
-       running ended after 43 minutes at -1,191 ps)
-   * - B
-     - as A, band of 26 um, vertical legalization limit 100 um, credit pins
-       at the west end of the notch top
+     - -933 ps after repair_design; legalization stopped after 7 minutes
+   * - A2 (cfb8f31)
+     - as A, band of 26 um, vertical legalization limit 100 um
+     - -2,085 ps after repair_design, -1,202 ps after setup repair;
+       legalization took about 27 minutes, and the placed design read
+       -1,191 ps (this run was meant to be stopped and was not)
+   * - B (a63c8e8)
+     - as A2, cells over the row moved to its foot before repair, credit
+       pins at the west end of the notch top
      - -1,943 ps after repair_design; stopped
    * - C
      - banks flipped, corner held to 30%, no band cap, cells over the row
@@ -104,12 +110,15 @@ repair_design from 9,386 to 6,026 and TNS after repair_design from -651 to
 -498 ns, and it makes the read data 47 um longer on average, which shows as
 -86.4 ps into the lane registers after setup repair (-47.6 ps unflipped).
 
-Detailed placement is the open problem. In every run with flipped banks or
-with cells moved off the row, detailed placement ran for more than 25
-minutes (the reference legalizes in about one). Repair puts its wire
-buffers on the long nets into the pin channels, over the row where no row
-is, and legalization has to find them sites in a band that is already
-full, searching up to 200 um across and 60 um down for each.
+Detailed placement is the open problem. Every run of this record that
+reached it ran from 7 minutes (stopped) to 55 minutes (stopped) in it, and
+only A2 finished, after 27; the reference legalizes in about one minute.
+The last run of the committed settings, with the pairs unflipped and no
+cells moved, was slow too (see below), so the cause is not the flip alone.
+Our reading, not yet checked, is that repair puts its wire buffers on the
+long nets into the pin channels, over the row where no row is, and
+legalization has to find them sites in a band that is already full,
+searching up to 200 um across and 60 um down for each.
 
 Clock tree
 ----------

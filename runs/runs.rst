@@ -38,7 +38,8 @@ the extracted layout with ``scan_en`` free (DRC is the router's count). The
 row after the routed one is the re-pipelined read side with the same-number fix
 (687df6f). The rows of the second floorplan record follow: its reference
 run through the tree and a global route with the new capacities (which the
-old adjustments would have shown clean), run A with the banks flipped and
-the corner open, runs D and E with the RTL of 23dda2f, unflipped and
-flipped, and the committed settings of e657631. The placement rows of A, D, E and the last are figures after setup repair,
-before legalization, which did not finish in 11 to 55 minutes.
+old adjustments would have shown clean), run A2 with the banks flipped and
+the corner open (cfb8f31, the only one whose legalization finished), runs D and E with the RTL of 23dda2f, unflipped and
+flipped, and the committed settings of e657631. The placement rows of D, E and the last are figures after setup repair,
+before legalization, which did not finish in 11 to 55 minutes; A2's is
+after setup repair too (-1.191 ns once legalized, after about 27 minutes).

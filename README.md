@@ -105,7 +105,7 @@ density cap on the band under the row drew the read side's control east
 and cost 1.3 ns, so the corner is held to 30% and the cap is off. Flipping
 the bank pairs brings the clock and address pins to the band and cuts
 repair's buffers by a third, but legalization then ran for over 40 minutes,
-as it did whenever cells were moved off the bank row before it. The
+as it did when cells were moved off the bank row before it. The
 settings are left at the earlier bank orientation and legalization, which
 legalized the reference run in about a minute. With the RTL step and the
 corner rows, though, a last run of these settings (-23.3 ps after setup
