@@ -29,9 +29,9 @@ time, so it has not been taken through the clock tree and routing.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS | RTL of main after placement with setup repair, before legalization (ideal clocks, `scan_en` free as the flow times it): -23.3 ps on the committed settings, -47.6 ps and -86.4 ps in runs D and E; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | second floorplan record, e657631; route record, 1650d96 |
+| clock `clk` | 1.0 GHz at SS | RTL of main after placement with setup repair, before legalization (ideal clocks, `scan_en` free as the flow times it): -23.3 ps on the committed settings, -47.6 ps and -86.4 ps in runs D and E; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | second floorplan record, e657631 (D and E on 0bb15a1); route record, 1650d96 |
 | hold | met at every corner | -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | route record, 1650d96 |
-| global route | no overflow, M2 to M7 | 7,793 congested cells after the tree on the earlier floorplan with the capacity now held back (0.4 on M2, 0.25 on M3 to M7), where the old adjustments showed none | second floorplan record, RTL of 687df6f |
+| global route | no overflow, M2 to M7 | 7,793 congested cells after the tree on the earlier floorplan with the capacity now held back (0.4 on M2, 0.25 on M3 to M7), where the old adjustments showed none | second floorplan record, e01d390 run with the new adjustments |
 | detailed route, DRC, LVS | clean | two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | route record, 1650d96 |
 | IR drop | at most 3% | 8.57% on VDD, 8.93% on VSS (the route's shorts join the rails) | route record, 1650d96 |
 | clocks | port skew at most 50 ps, clock slew at most 60 ps at TT | port skew 123 ps at SS, clock slew 300.9 ps at TT | route record, 1650d96 |
