@@ -34,6 +34,11 @@ export BANK_ROW_BLOCKAGE = 1
 # cap on the band under the row (BANK_BAND_DENSITY) emptied it to 8% and sent the read side's control into
 # the open corner.
 export BANK_FLIP = 1
+# The row holds the banks by read class, one class to a quarter of the row, so that a lane of the read
+# crossbar gathers from two neighbouring pairs and a lane of the write register feeds those four banks alone.
+# With the write lanes in class order too, global route after placement (3 iterations) fell from 4,186 to 9
+# overflow and the placement's setup from -118.2 to -25.8 ps.
+export BANK_ORDER ?= class
 export BANK_ROW_CLEAR = 1
 export BANK_BAND_HEIGHT_UM = 26
 export BANK_BAND_DENSITY = 1.0

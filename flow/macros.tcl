@@ -24,6 +24,20 @@ proc place_pair {left right x y channel {flip 0}} {
 }
 
 set banks [macros_of $::env(BANK_MASTER) $::env(BANK_PATTERN)]
+# With BANK_ORDER = class, the row holds the banks by lane class (bank number mod 4), one class to a quarter
+# of the row: 0 4 8 12, 1 5 9 13, 2 6 10 14, 3 7 11 15. A lane of the read crossbar then gathers its four
+# banks from two neighbouring pairs instead of from the whole row.
+if {$::env(BANK_ORDER) eq "class" && [llength $banks] % 4 == 0} {
+  set per_class [expr {[llength $banks] / 4}]
+  set by_class {}
+  for {set position 0} {$position < [llength $banks]} {incr position} {
+    lappend by_class [lindex $banks [expr {($position / $per_class) + 4 * ($position % $per_class)}]]
+  }
+  set banks $by_class
+} elseif {$::env(BANK_ORDER) ne "number" && $::env(BANK_ORDER) ne "class"} {
+  error "macros: BANK_ORDER must be number or class, not $::env(BANK_ORDER)"
+}
+puts "macros: bank order [join [lmap name $banks {regsub -all {.*u_bank\\?\[([0-9]+)\\?\].*} $name {\1}}] { }]"
 set shadows [macros_of $::env(SHADOW_MASTER) $::env(SHADOW_PATTERN)]
 puts "macros: [llength $banks] banks, [llength $shadows] shadow queue macros"
 

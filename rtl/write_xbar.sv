@@ -3,8 +3,10 @@
 // to the banks before the CRC result, at the pointer of the channel that the unchecked
 // descriptor names, and does not move the pointer. Cycle B (the rest) is written only when the
 // tracker releases the half, and every released write cycle is announced as a piece one cycle
-// later with its slots for the forward path. The write register holds the four lanes unrotated
-// with a lane select per bank, and the rotation to the banks sits between it and the macros.
+// later with its slots for the forward path. When NUM_BANKS is a multiple of 4, the write register
+// holds the four lanes in class order (lane b mod 4 for bank b), rotated ahead of it, so each lane
+// drives its four banks with no select; other bank counts keep the lanes unrotated with a lane
+// select per bank between the register and the macros.
 module write_xbar
   import flitrx_pkg::*;
 #(
@@ -394,7 +396,6 @@ module write_xbar
   // result off the clock-gate enable. Only bank_we waits for the release.
   logic                 lanes_clk;
   lanes_t               lanes_q;
-  hits_t                hits_q;
   logic [7:0]           row_q;
   logic [7:0]           row_wrap_q;
   logic [NUM_BANKS-1:0] wrap_q;
@@ -407,8 +408,6 @@ module write_xbar
   );
 
   always_ff @(posedge lanes_clk) begin
-    lanes_q <= write_lanes;
-    hits_q <= write_hits;
     row_q <= pointer_row(write_start);
     row_wrap_q <= row_after(pointer_row(write_start), write_index);
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -416,13 +415,59 @@ module write_xbar
     end
   end
 
-  // rotation to the banks
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      bank_wdata[bank] = lane_select(lanes_q, hits_q[bank]);
       bank_waddr[bank] = wrap_q[bank] ? row_wrap_q : row_q;
     end
   end
+
+  generate
+    if (NUM_BANKS % 4 == 0) begin : by_class
+
+      // Slot j of a write goes to bank start + j, whose class (bank mod 4) stays the same across
+      // the wrap when NUM_BANKS is a multiple of 4. The lanes are rotated to class order ahead of
+      // the register, so that bank b always takes lane b mod 4 and needs no select of its own.
+      logic [3:0] start_bank;
+      logic [1:0] write_class;
+      lanes_t     class_lanes;
+
+      assign start_bank = pointer_bank(write_start);
+      assign write_class = start_bank[1:0];
+
+      always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+          class_lanes[lane] = write_lanes[2'(lane) - write_class];
+        end
+      end
+
+      always_ff @(posedge lanes_clk) begin
+        lanes_q <= class_lanes;
+      end
+
+      always_comb begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          bank_wdata[bank] = lanes_q[bank % 4];
+        end
+      end
+
+    end else begin : by_count
+
+      // rotation to the banks after the register, one lane select per bank
+      hits_t hits_q;
+
+      always_ff @(posedge lanes_clk) begin
+        lanes_q <= write_lanes;
+        hits_q <= write_hits;
+      end
+
+      always_comb begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          bank_wdata[bank] = lane_select(lanes_q, hits_q[bank]);
+        end
+      end
+
+    end
+  endgenerate
 
   // ---------------------------------------------------------------------------------------
   // Piece announcement
