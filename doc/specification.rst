@@ -447,11 +447,17 @@ channel. The read scheduler learns each write cycle's banks in the cycle
 before it, from the pointers alone. It counts a cycle B as a write whether
 or not the half is released, and a reissued half 0 whether or not the
 cancel comes, so neither the CRC result nor the locator reaches its grant.
-A read lost this way is only late. The write register holds the four lanes as they come, with a
-one-hot lane select, a wrap flag for every bank and both rows, and the
-rotation to the banks lies between that register and the macros. This
-keeps the pointer arithmetic out of the 2,048 data bits and needs 608 flops
-in place of 2,176.
+A read lost this way is only late. When NUM_BANKS is a multiple of 4 (12
+and 16), slot lane ``j`` goes to a bank of class ``(bank + j) mod 4`` also
+across the wrap, so the write register holds the four lanes in class order,
+rotated by the pointer's bank ahead of it, and bank ``b`` takes lane
+``b mod 4`` with no select of its own. Each lane bit then drives the four
+banks of its class, which stand in one quarter of the bank row (see
+Floorplan). With 13 to 15 banks the register holds the lanes as they come,
+with a one-hot lane select for every bank, and the rotation to the banks
+lies between that register and the macros. Either way the register holds a
+wrap flag for every bank and both rows, which keeps the pointer arithmetic
+out of the 2,048 data bits: 544 flops at 16 banks in place of 2,176.
 
 Reads
 ~~~~~
@@ -645,7 +651,14 @@ four facing pairs of register files just behind them in beat-bit order. The
 16 banks stand upright in facing pairs (one mirrored, so each pair's pins
 share a 7.6 um channel at a 43.2 um pitch) in one row under the north edge:
 six pairs across the whole left part and two over the notch, next to it.
-The row's height is kept free of cells from the west edge to the last
+The row holds them by class (``BANK_ORDER``), one class to a quarter of the
+row, from west to east banks 0 4 8 12, 1 5 9 13, 2 6 10 14 and 3 7 11 15.
+A lane of the read crossbar then gathers its four banks from two
+neighbouring pairs, and a lane of the write register feeds those four
+alone. In bank-number order every lane spanned the whole row, and global
+route after placement overflowed by 4,186 under the row's middle; by
+class, with the write lanes in class order, by 9 (fourth placement
+record). The row's height is kept free of cells from the west edge to the last
 pair's east halo: the banks block M1 to M4, so only M6 runs across the row,
 and cells placed among the banks drew the read data sideways over them (the
 first global route overflowed there). The row's placement rows and taps are
