@@ -34,13 +34,12 @@ export HOLD_BUFFER_PERCENT ?= 5
 export GRT_LAYER_ADJUSTMENTS = M2 0.4 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 export GRT_CONGESTION_ITERATIONS ?= 20
 export GRT_OVERFLOW_LIMIT ?= 0
-# Repair after global route is off while setup misses by over a nanosecond, since its incremental routes cost
-# more time than it gains there. The detailed router stops after pass DRT_END_ITERATION, counted from 0, so 1
-# gives two passes. It stays at that while the frozen design's route does not converge: its first pass at 14
-# threads took 65 minutes and 46 GB and left 135,952 violations, and the second was still near 125,000 half way
-# through.
-export GRT_REPAIR ?= 0
-export DRT_END_ITERATION ?= 1
+# Repair after global route runs on the global route's parasitics once the route has no overflow. The detailed
+# router stops after pass DRT_END_ITERATION, counted from 0, or earlier with no violation left. It was held at 1
+# (two passes) while the frozen design's route did not converge: its first pass at 14 threads took 65 minutes
+# and 46 GB and left 135,952 violations.
+export GRT_REPAIR ?= 1
+export DRT_END_ITERATION ?= 64
 # Fill and decap of every Vt, since the filler placer matches each gap's implant (DPL-0050 with the RVT ones
 # alone)
 export FILL_CELLS = $(foreach vt,L R SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) \

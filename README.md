@@ -72,6 +72,7 @@ a report, a review or a failing test. These are the changes since:
 | a flit cut short by a framing error after its half 0 was decided is decided as uncorrectable (half 0 committed, retry of the expected number) | rx_ingress, flit_tracker (8a9a77f) | failing case `test=framing`: no status for such a flit, so the transaction layer would hold its messages for ever |
 | assertion that `flit_done` never comes before its flit's last piece | flitrx (ebc3d2e) | the descriptor rule of the first fix relies on that order |
 | read crossbar by bank class: bank b feeds lane b mod 4 only, and a read loses every class that a channel ahead asks for (NUM_BANKS 12 and 16) | read_xbar, read_sched (23dda2f) | the routed layout's violations lay in the band under the bank row, where every bank read bit had four loads (route record, design review F1); now one, and 3,652 cells in the crossbar against 7,561 |
+| write lanes registered in class order: bank b takes lane b mod 4 with no select of its own (NUM_BANKS 12 and 16), and the bank row holds the banks by class | write_xbar (96c74d6), floorplan | global route after placement overflowed by 4,186 under the row's middle, where every write lane and every read lane spanned the whole row (third placement record); 9 after (fourth placement record), and 1,913 fewer cells |
 
 The bench at 12 banks (`test=full_region`) was a bench fault, not an RTL
 one: at 12 banks the CXL.io slot credits bind before the flit credits, and
