@@ -209,7 +209,7 @@ report_tree "before repair"
 repair_design
 puts "cts: repair_design done after [expr {[clock seconds] - $stage_start}] s"
 trim_register_delay
-repair_timing -setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS_PERCENT) -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp
+repair_setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS_PERCENT) -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp
 puts "cts: setup repair done after [expr {[clock seconds] - $stage_start}] s"
 repair_hold
 puts "cts: hold repair done after [expr {[clock seconds] - $stage_start}] s"

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS_PERCENT) -max_passes $::env(GRT_SETUP_PASSES) -skip_last_gasp
+repair_setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS_PERCENT) -max_passes $::env(GRT_SETUP_PASSES) -skip_last_gasp
 repair_hold
 
 set changed {}

@@ -98,15 +98,18 @@ report:
 .PHONY: synth floorplan global-place place report ci-flow check-floorplan check-floorplan-bad FORCE
 FORCE:
 
-# The floorplan check must fail on a copy of the placed design with one pin on the wrong edge
+# The floorplan check must fail on a copy of the placed design with one pin on the wrong edge and one bank
+# turned the wrong way
 check-floorplan-bad: $(RESULTS)/3_1_global.odb
+	rm -rf $(BUILD)/flow/bad
 	mkdir -p $(BUILD)/flow/bad
 	INPUT_DB=$(RESULTS_DIR)/3_1_global.odb BAD_DEF=$(abspath $(BUILD)/flow/bad/3_place.def) \
-	  $(OPENROAD) tests/flow/move_pin.tcl > $(BUILD)/flow/bad/move_pin.log 2>&1
+	  $(OPENROAD) tests/flow/move_pin.tcl > $(BUILD)/flow/bad/move_pin.log 2>&1 || { tail -5 $(BUILD)/flow/bad/move_pin.log; exit 1; }
 	if CHECK_STAGE=global DESIGN_FILE=$(abspath $(BUILD)/flow/bad/3_place.def) START_DB=$(RESULTS_DIR)/2_floorplan.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/flow/bad/check.log 2>&1; then \
 	  echo "check-floorplan-bad: the check passed a pin on the wrong edge"; exit 1; fi
 	grep -E "FAIL pin_sides .*reg_ack" $(BUILD)/flow/bad/check.log
+	grep -E "FAIL pairs_$(BANK_MASTER) .*1 wrong" $(BUILD)/flow/bad/check.log
 
 # Layout picture of the placed design, drawn by flow/picture.py from a DEF
 PICTURE ?= $(RESULTS)/3_place.png

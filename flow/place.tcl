@@ -350,7 +350,7 @@ if {$::env(BANK_ROW_CLEAR)} {
 report_worst_slack -max
 report_tns
 if {$::env(PLACE_REPAIR_TIMING)} {
-  repair_timing -setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS_PERCENT)
+  repair_setup -setup_margin 0 -repair_tns $::env(REPAIR_TNS_PERCENT)
   puts "place: repair_timing done after [expr {[clock seconds] - $stage_start}] s"
 }
 

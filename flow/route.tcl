@@ -48,7 +48,7 @@ if {!$from_guides && $overflow == 0 && $::env(GRT_REPAIR)} {
   legalize
   global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repair_design.rpt
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS_PERCENT) -max_passes $::env(GRT_SETUP_PASSES) -skip_last_gasp
+  repair_setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS_PERCENT) -max_passes $::env(GRT_SETUP_PASSES) -skip_last_gasp
   repair_hold
   global_route -start_incremental
   legalize

@@ -94,8 +94,15 @@ if {$final_stage} {
   set start_db [odb::dbDatabase_create]
   odb::read_db $start_db $::env(START_DB)
   set start [expr {100.0 * [placed_area [[$start_db getChip] getBlock]] / $l_area}]
-  item start_utilization [expr {abs($start - $target) <= 1.0}] [format "%.1f%% of %.0f um2 at the floorplan (target %.0f%%), %.1f%% now" \
-    $start $l_area $target $now]
+  # With the width given (DIE_WIDTH_UM), the outline no longer follows the netlist, so its utilization may
+  # fall below the target as the RTL shrinks, but never above it.
+  if {[info exists ::env(DIE_WIDTH_UM)] && $::env(DIE_WIDTH_UM) ne ""} {
+    item start_utilization [expr {$start <= $target + 1.0}] [format "%.1f%% of %.0f um2 at the floorplan (fixed outline, at most %.0f%%), %.1f%% now" \
+      $start $l_area [expr {$target + 1.0}] $now]
+  } else {
+    item start_utilization [expr {abs($start - $target) <= 1.0}] [format "%.1f%% of %.0f um2 at the floorplan (target %.0f%%), %.1f%% now" \
+      $start $l_area $target $now]
+  }
 } else {
   item start_utilization 0 "no floorplan database given"
 }
@@ -160,14 +167,15 @@ item keep_out [expr {![llength $in_halo]}] "[llength $in_halo] cells within [um 
 
 # Macro orientation: facing pairs in name order, the left one mirrored so both pin edges face the channel.
 # Bank pairs are also flipped top to bottom where BANK_FLIP is set.
+# Macros of one master from west to east, so that neighbours form the pairs whatever their names
 proc pairs_of {macros master} {
   set found {}
   foreach macro $macros {
     if {[[$macro getMaster] getName] eq $master} {
-      lappend found [list [$macro getName] $macro]
+      lappend found [list [[$macro getBBox] xMin] $macro]
     }
   }
-  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
 }
 foreach master [list $::env(BANK_MASTER) $::env(SHADOW_MASTER)] {
   set flipped [expr {$master eq $::env(BANK_MASTER) && $::env(BANK_FLIP)}]
