@@ -406,22 +406,29 @@ module chan_out #(
     end
   end
 
+  // One clock gate for every 32 bits of a place. Behind a gate of the whole place, the tree under
+  // the gate took 210 ps, so the gate's clock came that much ahead of the flops' and its enable
+  // lost the difference. Behind 32 flops it needs one buffer level.
+  localparam int GATE_BITS = 32;
+
   for (genvar place = 0; place < 4; place++) begin : gen_place
-    logic                 data_clk;
-    logic [DATA_BITS-1:0] stored;
+    for (genvar slice = 0; slice < DATA_BITS / GATE_BITS; slice++) begin : gen_slice
+      logic                 data_clk;
+      logic [GATE_BITS-1:0] stored;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (data_load[place]),
-      .test_enable (scan_en),
-      .gated_clk   (data_clk)
-    );
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (data_load[place]),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
 
-    always_ff @(posedge data_clk) begin
-      stored <= data_next[place];
+      always_ff @(posedge data_clk) begin
+        stored <= data_next[place][slice*GATE_BITS +: GATE_BITS];
+      end
+
+      assign place_data[place][slice*GATE_BITS +: GATE_BITS] = stored;
     end
-
-    assign place_data[place] = stored;
   end
 
   assign valid = out_valid;

@@ -130,6 +130,10 @@ module write_xbar
     return {row, bank[3:0]};
   endfunction
 
+  function automatic logic [1:0] class_of(input logic [PTR_BITS-1:0] pointer);
+    return 2'(pointer_bank(pointer));
+  endfunction
+
   // lane to bank rotation
   function automatic hits_t lane_hits(input logic [3:0] bank, input logic [2:0] count);
     logic [4:0] target;
@@ -427,12 +431,23 @@ module write_xbar
       // Slot j of a write goes to bank start + j, whose class (bank mod 4) stays the same across
       // the wrap when NUM_BANKS is a multiple of 4. The lanes are rotated to class order ahead of
       // the register, so that bank b always takes lane b mod 4 and needs no select of its own.
-      logic [3:0] start_bank;
+      logic [1:0] held_b_class;
+      logic [1:0] live_class;
+      logic [1:0] replay_class;
       logic [1:0] write_class;
       lanes_t     class_lanes;
 
-      assign start_bank = pointer_bank(write_start);
-      assign write_class = start_bank[1:0];
+      // Cycle A's class is worked out for both sources from their own registers and picked by the
+      // replay load, as the data is, so that the live load's decode stays off the 512 selects. A
+      // live load never rewinds, so its pointer is the write pointer itself.
+      assign live_class = class_of(write_ptr[live_runs.a_index]);
+      assign replay_class = class_of(view_ptr[replay_runs.a_index]);
+
+      always_ff @(posedge held_clk) begin
+        held_b_class <= class_of(load_b_ptr);
+      end
+
+      assign write_class = decide_lanes ? held_b_class : (write_replay_load ? replay_class : live_class);
 
       always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
