@@ -17,15 +17,20 @@ export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER_UM = 30
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
-# Repair after the tree and at global route. While the RTL is re-pipelined, setup repair is bounded to the
-# worst endpoint and a few passes, and hold repair to a share of the cell count (an open hold repair added
-# 19,194 buffers in 14 minutes and left the placement illegal).
-export CTS_REPAIR_TNS_PERCENT ?= 0
+# Repair after the tree and at global route. Setup repair works on a tenth of the failing endpoints for a few
+# passes, and hold repair is bounded to a share of the cell count (an open hold repair of the band-chained
+# placement added 19,194 buffers in 14 minutes and left it illegal). The tree's hold repair found 5,367
+# endpoints and stopped at 5% (4,815 buffers, -16.7 ps left), and on the global route's parasitics the
+# same repair had not ended after 30 minutes, with hold at -31.7 ps there. So the tree's repair gets 10% and
+# a 25 ps margin for what the routed wires take, and hold at global route is left to the ECO stage
+# (GRT_HOLD_REPAIR).
+export CTS_REPAIR_TNS_PERCENT ?= 10
 export CTS_SETUP_PASSES ?= 10
-export GRT_REPAIR_TNS_PERCENT ?= 0
+export GRT_REPAIR_TNS_PERCENT ?= 10
 export GRT_SETUP_PASSES ?= 5
-export HOLD_MARGIN_PS = 15
-export HOLD_BUFFER_PERCENT ?= 5
+export GRT_HOLD_REPAIR ?= 0
+export HOLD_MARGIN_PS = 25
+export HOLD_BUFFER_PERCENT ?= 10
 
 # Routing
 # The frozen design's global route showed no overflow at M2 0.2, M3 0.1 and 0.05 above, and its detailed route
@@ -72,7 +77,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Routing
 ROUTE_INPUTS = $(RESULTS)/4_cts.sha1 $(BACKEND_TCL) flow/route.tcl
-ROUTE_SETTINGS = $(GRT_LAYER_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(GRT_OVERFLOW_LIMIT) $(GRT_REPAIR) $(GRT_REPAIR_TNS_PERCENT) $(GRT_SETUP_PASSES) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT) \
+ROUTE_SETTINGS = $(GRT_LAYER_ADJUSTMENTS) $(GRT_CONGESTION_ITERATIONS) $(GRT_OVERFLOW_LIMIT) $(GRT_REPAIR) $(GRT_HOLD_REPAIR) $(GRT_REPAIR_TNS_PERCENT) $(GRT_SETUP_PASSES) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT) \
   $(DRT_END_ITERATION) $(FILL_CELLS)
 
 $(RESULTS)/5_route.sha1: $(RESULTS)/4_cts.odb FORCE

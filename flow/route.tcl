@@ -49,7 +49,9 @@ if {!$from_guides && $overflow == 0 && $::env(GRT_REPAIR)} {
   global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repair_design.rpt
   estimate_parasitics -global_routing
   repair_setup -setup_margin 0 -repair_tns $::env(GRT_REPAIR_TNS_PERCENT) -max_passes $::env(GRT_SETUP_PASSES) -skip_last_gasp
-  repair_hold
+  if {$::env(GRT_HOLD_REPAIR)} {
+    repair_hold
+  }
   global_route -start_incremental
   legalize
   global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_repair_timing.rpt
