@@ -484,3 +484,122 @@ What became of the faults, by the runs of the second floorplan record:
 * G9 is fixed in the comment. The first global route with the new
   adjustments was stopped after almost two hours of extra iterations, and
   the judging runs now stop after a few.
+
+Bank row by class
+-----------------
+
+Commits 96c74d6 and 5d5bd2c place the banks by class (bank number mod 4),
+one class to a quarter of the row, and register the write lanes in class
+order, so that bank ``b`` takes lane ``b mod 4`` with no select. The change
+was reviewed on its placement, global route and tree databases (fourth
+placement record) before detailed routing. Global route after placement
+fell from 4,186 to 9 overflow, and after the tree to none. The read path
+from the bank pins to the lane register went from -118 ps to +178.6 ps
+after the tree. Thirteen faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 26 18
+
+   * - id
+     - fault
+     - severity
+     - fix
+     - shown by
+   * - K1
+     - The floorplan check paired the banks by name, so all eight pairs of
+       the class order read as wrong, and CI's floorplan check failed.
+     - major
+     - Pair the macros by position, and add the bad case of one bank turned
+       the wrong way.
+     - ``make check-floorplan`` and ``check-floorplan-bad``
+   * - K2
+     - The new rotation ahead of the write lane register misses setup after
+       the tree (-63.9 ps, 125 of 512 inputs). Its select starts at the live
+       load's decode and drives 522 gates.
+     - major
+     - Work the class out for both sources from their own registers and
+       pick it by the replay load, as the data is.
+     - write lane register inputs after the tree
+   * - K3
+     - The start utilization (46.98%) is outside the check's 48 +- 1%, since
+       the RTL lost 1,913 cells and the outline is fixed.
+     - major
+     - With a fixed outline, judge the utilization as a ceiling.
+     - ``make check-floorplan``
+   * - K4
+     - 29 cells of class 3 had their centres in the notch at global
+       placement of the review's database.
+     - moderate
+     - None yet: the rebuilt global placement of main has none.
+     - ``make check-floorplan`` in CI
+   * - K5
+     - The setup gain holds at placement only. After the tree the design
+       read -153.8 ps / -34.0 ns, against -137.5 ps / -32.3 ns before.
+     - moderate
+     - Record the figures after the tree, and fix what limits them.
+     - timing after the tree
+   * - K6
+     - The channel outputs use up their budget after the tree (io -4.0 ps,
+       cache -0.4 ps). The FIFO heads sit at x 120 um, far from the io and
+       cache pins. Design review G6 stays open.
+     - moderate
+     - Place each head register under its pins.
+     - output paths after global route
+   * - K7
+     - The specification cited a run record that was not committed.
+     - moderate
+     - Commit the record.
+     - the fourth placement record
+   * - K8
+     - The control unit test does not build (tracker ports it names no
+       longer exist), so only the top-level testbench covers the write
+       crossbar's new branch.
+     - moderate
+     - Bring the unit test to the current ports.
+     - ``tests/unit/control/run.sh``
+   * - K9
+     - With no logic between the lane register and ``wd_in``, 45 write
+       data pins miss hold at placement by up to 9.6 ps, and after the
+       tree's repair the worst is +7.2 ps, under the flow's margin.
+     - minor
+     - Watch the pins after routing.
+     - hold at ``wd_in`` at FF on the routed design
+   * - K10
+     - The specification said four banks a lane at every count, gave the
+       old cell counts, and named the 2,048-bit register.
+     - minor
+     - Correct the Writes, Floorplan and Size sections.
+     - the specification
+   * - K11
+     - ``start_bank[3:2]`` is unused (one more lint warning).
+     - minor
+     - Keep only the class.
+     - ``make lint``
+   * - K12
+     - At 13 to 15 banks the class order falls back to number order with
+       no message.
+     - minor
+     - Print a warning.
+     - the floorplan log
+   * - K13
+     - Class 3's read gather sits in the corner's top rows and runs back to
+       the lane registers at x 118 um (+178.6 ps still). Banks that are not
+       written now see lane data on ``wd_in``; the power of that was not
+       measured.
+     - minor
+     - none
+     - none
+
+Not checked in the review: detailed routing, the flow at 12 to 15 banks,
+setup at TT and FF, IR drop, power, and timing on global-route parasitics.
+
+What became of the faults:
+
+* K1, K3 and K11 are fixed (4340528, ea53e2f). CI's floorplan check passes
+  on the class order, and its bad case now fails on one bank turned the
+  wrong way as well as on the moved pin.
+* K2 is fixed in ea53e2f. K5 and K6 are judged on its tree below.
+* K7 and K10 are fixed in the fourth placement record and the
+  specification.
+* K4, K8, K9, K12 and K13 are open.

@@ -451,9 +451,11 @@ A read lost this way is only late. When NUM_BANKS is a multiple of 4 (12
 and 16), slot lane ``j`` goes to a bank of class ``(bank + j) mod 4`` also
 across the wrap, so the write register holds the four lanes in class order,
 rotated by the pointer's bank ahead of it, and bank ``b`` takes lane
-``b mod 4`` with no select of its own. Each lane bit then drives the four
-banks of its class, which stand in one quarter of the bank row (see
-Floorplan). With 13 to 15 banks the register holds the lanes as they come,
+``b mod 4`` with no select of its own. Each lane bit then drives the
+NUM_BANKS/4 banks of its class, which stand side by side in the bank row
+(see Floorplan). The rotation's class is worked out for the live and the
+replay source from their own registers and picked by the replay load, as
+the data is. With 13 to 15 banks the register holds the lanes as they come,
 with a one-hot lane select for every bank, and the rotation to the banks
 lies between that register and the macros. Either way the register holds a
 wrap flag for every bank and both rows, which keeps the pointer arithmetic
@@ -597,20 +599,20 @@ The requirements plan about 50,000 cells, and NUM_BANKS moves the size most.
 Only NUM_BANKS = 16 gives the 24 macros of the plan (16 banks and 8
 shadow-queue register files), so 16 is the value nearest the planned size,
 and the planned cell count is the measured one. The synthesis of the RTL of
-commit 23dda2f gives 78,381 cells and 35,204 um2, macros included, at
+commit ea53e2f gives 77,327 cells and 34,835 um2, macros included, at
 NUM_BANKS = 16. By unit:
 
 =================  ======  ==========
 unit               cells   area (um2)
 =================  ======  ==========
-``credit_return``  15,170  2,250
-``write_xbar``     13,753  1,960
-``chan_mem``        8,421  1,190
+``credit_return``  15,067  2,250
+``write_xbar``     11,921  1,533
+``chan_mem``        8,797  1,210
 ``replay_engine``   6,879  1,090
-``chan_io``         5,239  767
-``chan_cache``      5,239  767
+``chan_io``         5,412  769
+``chan_cache``      5,412  769
 ``fec_syndrome``    4,045  596
-``read_sched``      3,718  402
+``read_sched``      3,761  403
 ``read_xbar``       3,652  595
 ``crc_check``       2,888  468
 ``fec_locator``     2,854  398
@@ -621,7 +623,7 @@ unit               cells   area (um2)
 =================  ======  ==========
 
 The rest are the macros, the reset synchronizers and the top's glue. The
-credit queues (64 descriptors a channel), the write crossbar's 2,048-bit
+credit queues (64 descriptors a channel), the write crossbar's 512-bit lane
 register and rotation and the channel FIFOs are what the plan's estimate
 left short.
 
@@ -652,7 +654,9 @@ four facing pairs of register files just behind them in beat-bit order. The
 share a 7.6 um channel at a 43.2 um pitch) in one row under the north edge:
 six pairs across the whole left part and two over the notch, next to it.
 The row holds them by class (``BANK_ORDER``), one class to a quarter of the
-row, from west to east banks 0 4 8 12, 1 5 9 13, 2 6 10 14 and 3 7 11 15.
+row, from west to east banks 0 4 8 12, 1 5 9 13, 2 6 10 14 and 3 7 11 15
+(at 12 banks 0 4 8, 1 5 9, 2 6 10, 3 7 11, so two pairs hold two classes;
+13 to 15 banks keep the number order).
 A lane of the read crossbar then gathers its four banks from two
 neighbouring pairs, and a lane of the write register feeds those four
 alone. In bank-number order every lane spanned the whole row, and global
@@ -762,7 +766,12 @@ other's reset are in the interface document.
 Every flop is a scan flop, stitched by the flow into 16 chains (``scan_in``,
 ``scan_out``, ``scan_en``), each within one clock domain. Register groups
 with an enable sit behind the ``clock_gate`` wrapper, whose test enable is
-``scan_en``. In the RTL the scan outputs are tied low.
+``scan_en``. A gate's own clock comes ahead of its flops by the tree under
+it, and its enable loses that much of the cycle. So the channel FIFO places,
+whose enables come late from the ready inputs and the scheduler, have one
+gate for every 32 bits: behind a gate for the whole place the gate's clock
+came about 210 ps ahead of its 256 flops. In the RTL the scan outputs are
+tied low.
 
 Memories
 --------

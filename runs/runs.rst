@@ -25,6 +25,10 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)    ovfl   
 2026-12-25  placement (legalized)  -0.0310     -0.165       not run      n/a    not run   78381  35204       2026-12-25_place3.rst
 2026-12-25  placement (legalized)  -0.118      -0.136       not run      n/a    not run   78381  35204       2026-12-25_place3.rst
 2026-12-25  clock tree, GRT        -0.1375     -32.3        -0.0075 (FF) 2382   not run   78381  35204       2026-12-25_place3.rst
+2026-12-25  placement (legalized)  -0.0180     -0.099       not run      1688   not run   78381  35204       2026-12-25_place4.rst
+2026-12-25  placement (legalized)  -0.0258     -0.628       not run      9      not run   76468  34774       2026-12-25_place4.rst
+2026-12-25  clock tree, GRT        -0.1538     -34.0        -0.0132 (FF) 0      not run   76468  34774       2026-12-25_place4.rst
+2026-12-25  clock tree             -0.0810     -5.44        -0.0100 (FF) n/a    not run   77327  34835       2026-12-25_place4.rst
 ==========  =====================  ==========  ===========  ===========  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -51,4 +55,10 @@ step: the flipped pairs with chains in bands, then the committed settings
 (f5973b6, chains by clock gate), whose tree and global route follow with
 ``scan_en`` held; the hold figure there is the worst of both corners after
 the tree's hold repair, and its global route, with the new capacities and
-twenty extra iterations, ended at 2,382 overflow in 1,433 cells.
+twenty extra iterations, ended at 2,382 overflow in 1,433 cells. The
+rows of the fourth placement record follow: the class-ordered bank row on
+the RTL of 23dda2f and with the class-order write lanes (96c74d6), whose
+overflow figures are global route after placement with three iterations;
+the tree of 96c74d6 (setup with ``scan_en`` held, global route after the
+tree without overflow); and the tree of ea53e2f with the clock gates per 32
+bits and setup repair in the functional mode.
