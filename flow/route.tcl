@@ -17,7 +17,8 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 # Global route
 # The stage stops on more overflow than GRT_OVERFLOW_LIMIT congested cells, after the congestion report and
 # a database of the congested routes (with its guides) are written for the map. A database whose guides
-# are already stored starts at detailed routing (ROUTE_FROM_GUIDES).
+# are already stored starts at detailed routing (ROUTE_FROM_GUIDES); it is written again after repair, so
+# that a detailed route can start over without the 30 minutes of global route and repair.
 set from_guides [expr {[info exists ::env(ROUTE_FROM_GUIDES)] && $::env(ROUTE_FROM_GUIDES)}]
 set overflow 0
 if {!$from_guides} {
@@ -59,6 +60,7 @@ if {!$from_guides && $overflow == 0 && $::env(GRT_REPAIR)} {
   puts "route: repair done after [expr {[clock seconds] - $stage_start}] s"
   report_stage_timing "route: after repair"
   check_placement -verbose
+  write_db $::env(RESULTS_DIR)/5_1_grt_guides.odb
 } else {
   puts "route: repair after global route skipped ($overflow congested cells, from guides $from_guides, GRT_REPAIR $::env(GRT_REPAIR))"
 }
