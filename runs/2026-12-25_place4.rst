@@ -86,6 +86,11 @@ runs with ``scan_en`` held at 0, and hold repair with it free (4340528).
 The placement's own report, with ``scan_en`` free, then reads -78.0 ps /
 -132.9 ns from those paths alone; held, it reads -2.4 ps / -4.6 ps.
 
+The placed layout of ea53e2f (``make picture``), with the class-ordered
+bank row under the north edge and the notch in the lower right:
+
+.. image:: 2026-12-25_place4.png
+
 After the tree
 --------------
 
@@ -120,3 +125,55 @@ Still failing after the tree of ea53e2f: the ``chan_io`` data selects
 
 Not checked: the class order at 12 to 15 banks in the flow, setup at TT and
 FF, and the channel output budgets (design review K6) after the new tree.
+
+Global and detailed route of ea53e2f
+------------------------------------
+
+The route stage ran on the tree of ea53e2f with the flow of 2cf3c47, at 12
+threads (``BACKEND_THREADS=12`` on the command line; the committed default
+is 6): global route, repair on its parasitics (setup only, at 10% TNS), fill
+and detailed route.
+
+.. code-block:: text
+
+   route: 0 congested global-route cells
+   route: global route done after 469 s
+   route: global route: setup with scan_en held WNS -105.9 ps, TNS -19035.1 ps
+   route: global route: hold WNS -35.9 ps, TNS -2235.9 ps
+   route: global route: 373 slew, 0 capacitance violations
+   route: repair done after 1318 s
+   route: after repair: setup with scan_en held WNS -64.9 ps, TNS -4868.9 ps
+   route: after repair: hold WNS -18.6 ps, TNS -1096.6 ps
+   route: after repair: 123 slew, 0 capacitance violations
+
+Global route used 1,771,752 um of wire. Detailed routing then ran its first
+pass:
+
+==========  ============  ===========  ===========
+progress    elapsed       violations   memory (GB)
+==========  ============  ===========  ===========
+10%         3 min 50 s    0            27.6
+20%         6 min 36 s    11,972       38.1
+50%         19 min 35 s   23,064       41.7
+70%         39 min 20 s   31,392       47.1
+90%         63 min 6 s    31,460       47.3
+==========  ============  ===========  ===========
+
+The process reached 48.8 GB of resident memory (``/usr/bin/time``) on the
+machine's 47 GiB, and from 70% on it used swap and slowed down. It was
+stopped at 90% of its first pass, after 1 h 35 min in all, because its
+later passes could not have ended in this session. So there is no routed
+layout of the current RTL yet, and nothing below global route was judged.
+
+The violations came in steps (0 to 11,972 between 10% and 20%, then two
+more steps at 50% and 70%), so a few batches of the router's work hold
+them. The router's report was not written, so where they lie is not known.
+For comparison, the frozen design's first pass left 135,952 at 14 threads.
+
+Two things change for the next route. The memory grew by about 3.4 GB a
+thread, so the route runs at the committed 6 threads (about 28 GB by that
+rate, not measured). And the repaired global route is now saved with its
+guides before detailed routing (5_1_grt_guides.odb, 1b291e6), so that a
+detailed route can start over without the 30 minutes before it; the
+global route of the tree of ea53e2f was run again with that change to
+write it.

@@ -18,38 +18,39 @@ outline derived from it is written into the flow's settings. That frozen
 design has been routed (two router passes, 99,760 violations left), filled,
 streamed to GDS, given its hand-off views and run through the whole
 sign-off once (route record, commit 1650d96). Since then the RTL has
-changed for reasons listed under RTL freeze, the floorplan has been
-reworked for the crowded band under the bank row, and global route now
-holds back enough capacity to show that band's congestion (second
-floorplan record). The RTL of main now legalizes in under a minute, with
-the bank pairs flipped, and has been taken through the clock tree to
-global route, which ends with 2,382 overflow under bank pairs 2 and 3 and
-at the west end of the notch (third placement record), so it has not been
-routed.
+changed for reasons listed under RTL freeze. The bank row now holds the
+banks by read class, one class to a quarter of the row, and the write lanes
+are registered in class order, so no lane spans the row: global route of
+the RTL of main has no overflow after the clock tree (fourth placement
+record), where it had 2,382. Its setup after the tree is -81.0 ps at SS on
+estimated wires, and -64.9 ps after repair on the global route's
+parasitics. Its first detailed route at 12 threads outgrew the machine's
+memory (48.8 GB, into swap) and was stopped at 90% of the router's first
+pass with 31,460 violations, so no layout of the current RTL is routed yet.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS | RTL of main after the tree, on estimated wires with `scan_en` held: -137.5 ps (TNS -32.3 ns), the worst from the ready inputs to the channel clock gates; legal placement -118.2 ps; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | third placement record, f5973b6; route record, 1650d96 |
-| hold | met at every corner | RTL of main after the tree's hold repair: -7.5 ps at FF (4,995 endpoints found short, 13,833 with the chains in bands); -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | third placement record, f5973b6; route record, 1650d96 |
-| global route | no overflow, M2 to M7 | RTL of main after the tree: 2,382 overflow in 1,433 cells with the capacity held back (0.4 on M2, 0.25 on M3 to M7) and twenty extra iterations; the earlier floorplan showed 7,793 congested cells | third placement record, f5973b6; second floorplan record |
-| detailed route, DRC, LVS | clean | two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | route record, 1650d96 |
+| clock `clk` | 1.0 GHz at SS | RTL of main with `scan_en` held: -81.0 ps (TNS -5.44 ns) after the tree and -64.9 ps (TNS -4.87 ns) after repair on the global route's parasitics, the worst in the `chan_io` data selects and the channel clock gates; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | fourth placement record, 2cf3c47; route record, 1650d96 |
+| hold | met at every corner | RTL of main: -10.0 ps at FF after the tree's hold repair (18,863 endpoints inside the 25 ps margin, 9,785 buffers, stopped at its limit), -18.6 ps on the global route's parasitics; -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | fourth placement record, 2cf3c47; route record, 1650d96 |
+| global route | no overflow, M2 to M7 | RTL of main after the tree: no overflow with the capacity held back (0.4 on M2, 0.25 on M3 to M7), in 469 s; 2,382 overflow in 1,433 cells before the bank row went into class order | fourth placement record, 2cf3c47; third placement record, f5973b6 |
+| detailed route, DRC, LVS | clean | RTL of main: the first router pass at 12 threads was stopped at 90% with 31,460 violations, after it outgrew the memory (48.8 GB); frozen design: two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | fourth placement record, 2cf3c47; route record, 1650d96 |
 | IR drop | at most 3% | 8.57% on VDD, 8.93% on VSS (the route's shorts join the rails) | route record, 1650d96 |
 | clocks | port skew at most 50 ps, clock slew at most 60 ps at TT | port skew 123 ps at SS, clock slew 300.9 ps at TT | route record, 1650d96 |
 | power | reported | 196.4 mW at TT on the workload run | route record, 1650d96 |
-| slot latency (bench) | at most 8 cycles | 8 (4 on the live path) | CI on a clean clone of 83e65eb |
-| cancel latency (bench) | at most 7 cycles | 6 | CI on a clean clone of 83e65eb |
-| cycles per flit (workload) | 4.0 for any traffic | 4.00 on the workload and on CXL.mem alone at seven slots a half (`test=mem_seven`); the read-side bench's every-channel mix keeps up at 12 to 16 banks, seeds 1 to 10 (50 of 50 runs) | CI on a clean clone of 83e65eb; read-side bench on 23dda2f |
-| bench runs | all pass | 12 of 12 at NUM_BANKS = 16 and 12 of 12 at 12 (both in CI); on the frozen design also on the synthesized and final netlists from four starts (gatesim) | CI on a clean clone of 83e65eb; route record, 1650d96 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 (one more proved equivalent by the tool); the six survivors each have a written reason in doc/mutants.rst, none a proof; coverage 99.78% of lines, 99.55% of branches | function group on a40a89f (the RTL and bench of d3ed759) |
+| slot latency (bench) | at most 8 cycles | 8 (4 on the live path) | CI on a clean clone of e0f79b6 |
+| cancel latency (bench) | at most 7 cycles | 6 | CI on a clean clone of e0f79b6 |
+| cycles per flit (workload) | 4.0 for any traffic | 4.00 on the workload and on CXL.mem alone at seven slots a half (`test=mem_seven`); the read-side bench's every-channel mix keeps up at 12 to 16 banks, seeds 1 to 10 (50 of 50 runs) | CI on a clean clone of e0f79b6; read-side bench on 23dda2f |
+| bench runs | all pass | 12 of 12 at NUM_BANKS = 16 and 12 of 12 at 12 (both in CI); on the frozen design also on the synthesized and final netlists from four starts (gatesim) | CI on a clean clone of e0f79b6; route record, 1650d96 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 (one more proved equivalent by the tool); the six survivors each have a written reason in doc/mutants.rst, none a proof; coverage 99.78% of lines, 99.55% of branches | function group on 2cf3c47 |
 | equivalence | final netlist equal to the synthesized one and the RTL | passes on the frozen design (2 of 48,956 RTL compare points rest on random cycles) | route record, 1650d96 |
-| cells | about 50,000 (ceiling 150,000 at synthesis) | 78,381 at synthesis (NUM_BANKS = 16, the only bank count with the planned 24 macros; by unit in the specification's Size section), 82,548 for the frozen RTL | synthesis of 23dda2f; freeze synthesis, 50bc634 |
+| cells | about 50,000 (ceiling 150,000 at synthesis) | 77,327 at synthesis (NUM_BANKS = 16, the only bank count with the planned 24 macros; by unit in the specification's Size section), 82,548 for the frozen RTL | synthesis of ea53e2f; freeze synthesis, 50bc634 |
 | macros | 24 | 16 banks, 8 shadow-queue macros | freeze synthesis, 50bc634 |
 | outline | L, 2:1 with a 40% x 50% notch, 48% start | die 439.560 x 219.780 um (96,607 um2), notch 175.824 x 109.890 um, L core 75,068 um2, 48.0%; written into the settings | freeze floorplan, 50bc634; 20ba2ec |
 | SLVT share | at most 25% | 2.1% after placement repair (687df6f); 1.2% on the routed frozen design | timing record, 687df6f; route record, 1650d96 |
 | L utilization | at most 62% at the end | 54.0% on the routed frozen design | route record, 1650d96 |
-| clock tree (own check) | skew at most 100 ps, insertion at most 400 ps | RTL of main after the tree, at SS on estimated wires: flops 372 to 463 ps, bank clock pins 380 to 464 ps (skew 91 ps, insertion over target); routed frozen design: clk skew 217.4 ps, insertion up to 609.9 ps | third placement record, f5973b6; route record, 1650d96 |
+| clock tree (own check) | skew at most 100 ps, insertion at most 400 ps | RTL of main after the tree, at SS on estimated wires: flops 375 to 470 ps, bank and shadow clock pins 355 to 423 ps (skew 95 ps at the flops, insertion over target); routed frozen design: clk skew 217.4 ps, insertion up to 609.9 ps | fourth placement record, 2cf3c47; route record, 1650d96 |
 | clock slew (own check) | the SDC's clock-path limit | not judged: neither SDC sets one; worst clk slew 319.6 ps at SS | route record, 1650d96 |
 | final-netlist latency (own check) | slot 8, cancel 7 | 8 and 6 over 12 runs from 4 starts | route record, 1650d96 |
 | scan | full scan, 16 chains | 14,843 scan flops in 16 chains (687df6f); on the routed frozen design the shift simulation passes on all 16 chains | placement log, 687df6f; route record, 1650d96 |
@@ -73,12 +74,12 @@ a report, a review or a failing test. These are the changes since:
 | assertion that `flit_done` never comes before its flit's last piece | flitrx (ebc3d2e) | the descriptor rule of the first fix relies on that order |
 | read crossbar by bank class: bank b feeds lane b mod 4 only, and a read loses every class that a channel ahead asks for (NUM_BANKS 12 and 16) | read_xbar, read_sched (23dda2f) | the routed layout's violations lay in the band under the bank row, where every bank read bit had four loads (route record, design review F1); now one, and 3,652 cells in the crossbar against 7,561 |
 | write lanes registered in class order: bank b takes lane b mod 4 with no select of its own (NUM_BANKS 12 and 16), and the bank row holds the banks by class | write_xbar (96c74d6), floorplan | global route after placement overflowed by 4,186 under the row's middle, where every write lane and every read lane spanned the whole row (third placement record); 9 after (fourth placement record), and 1,913 fewer cells |
+| channel place data behind a clock gate per 32 bits, and the write lanes' class picked by the replay load from classes worked out for both sources | chan_out, write_xbar (ea53e2f) | after the tree the channel places' clock gates missed setup by 153.8 ps, their own clock 210 ps ahead of their 256 flops, and the write lane register by 63.9 ps from the live load's decode (fourth placement record, design review K2); -47.8 and -31.7 ps after |
 
 The bench at 12 banks (`test=full_region`) was a bench fault, not an RTL
 one: at 12 banks the CXL.io slot credits bind before the flit credits, and
-the case now sizes its fill from the sender's credits. The routed layout
-and the whole sign-off run below are of the frozen RTL; the RTL of main has
-been taken to global route only.
+the case now sizes its fill from the sender's credits. The whole sign-off
+run below is of the frozen RTL.
 
 ## What is closed and what is open
 
@@ -87,50 +88,44 @@ Closed: the specification and interface (doc/), the two Murphi models
 twelve self-checking runs (run at 16 and at 12 banks in CI), the
 throughput at every bank count from 12 to 16 and on CXL.mem alone at seven
 slots a half, the framing rule, the sign-off's lock, design, bench,
-coverage and mutants checks in CI, the flow through legal placement and
-the clock tree (global route overflows), and on the frozen design a routed layout, GDS, hand-off views and
-one whole sign-off run, in which gate-level simulation, equivalence,
-structure, crossings, placement, macros, grid, antenna, power, parasitics
-and corners pass. The project's own checks (doc/own_checks.rst) are each
-seen failing on a broken input.
+coverage and mutants checks in CI, the flow through legal placement, the
+clock tree and a global route without overflow, and on the frozen design a
+routed layout, GDS, hand-off views and one whole sign-off run, in which
+gate-level simulation, equivalence, structure, crossings, placement,
+macros, grid, antenna, power, parasitics and corners pass. The project's
+own checks (doc/own_checks.rst) are each seen failing on a broken input.
 
-Open, each listed with its figure in `signoff/pending`: a clean detailed
-route (the router did not converge in the crowded band under the bank row,
-so routing, DRC, LVS and IR drop fail on the layout of the whole run);
-setup, hold, clock skew and slew on a routed layout of the current RTL.
-Detailed routing at 14 threads peaked at 48.9 GB, more than this machine's
-47 GB of memory, so it needed swap.
+Open, each listed with its figure in `signoff/pending`: a detailed route of
+the current RTL (the frozen design's did not converge in the crowded band
+under the bank row, so routing, DRC, LVS and IR drop fail on the layout of
+the whole run, and the current RTL's first route was stopped for memory);
+setup, hold, clock skew and slew on a routed layout of the current RTL, and
+the clock tree's insertion (over 400 ps at SS).
 
-Legal placement, which no floorplan of the second floorplan record reached
-in reasonable time, is closed: the 1,107 port buffers of the north-edge
-pins had no placement row within the legalizer's reach (the bank row ends
-at the core's top edge), and they now go to the row's foot with the cells
-over the row, so legalization takes under a minute. The bank pairs are
-flipped, so their clock pins face the band (third placement record). The
-clock stage takes out the delay buffers that the tool's latency balancer
-put too many of ahead of the ungated flops, and the shift chains follow
-the clock gates, which cuts hold repair from 13,833 to 4,995 endpoints but
-costs 84 mm of wire.
-
-Global routing of the band is the open problem. After the tree it ends at
-2,382 overflow in 1,433 cells, under pairs 2 and 3, where the write data
-to all banks and the read data of all banks meet at the middle of the
-row's span, and at the west end of the notch. Spreading the cells (padding,
-a lower density) made it worse. The load has to come down in the netlist
-or the floorplan: write data selected beside each pair from a lane bus
-that runs once along the band, and the read gathers chained from pair to
-pair, are the next things to try; the read side north of the bank row is
-not tried. The design review's second floorplan section lists the faults
-found in the change (G1 to G9) and what became of them. The floorplan
-check of the CI stage judges cells against the notch and the macros by
-their centres, so it does not hold the 1.08 um halo.
+The band under the bank row, which no floorplan before routed, now routes
+globally: lane ``l`` of the read crossbar gathers banks ``l``, ``l+4``,
+``l+8`` and ``l+12``, and with the banks in number order every lane ran the
+length of the row, as did every write lane. In class order a lane's banks
+stand side by side, and global route after placement went from 4,186
+overflow to 9, and after the tree to none (fourth placement record). The
+flow now repairs setup in the functional mode, with ``scan_en`` held as
+sign-off does, since its free paths to the clock gates' SE pins were the
+worst endpoint and kept repair from the real ones. The tree's hold repair
+needs 9,785 buffers at a 25 ps margin and still stops at its limit, and
+hold at global route is left to the ECO stage, because the repair on the
+global route's parasitics did not end in 30 minutes. The design review's
+sections list the faults found in each floorplan change (G1 to G9, K1 to
+K13) and what became of them. The floorplan check of the CI stage judges
+cells against the notch and the macros by their centres, so it does not
+hold the 1.08 um halo. Two syntheses of one RTL give the same cells with
+different net names, so a rebuild does not repeat a placement exactly.
 
 The new power grid (straps sized from the current, nothing in the notch)
 reads 2.46% on VDD and 2.49% on VSS in OpenROAD's static analysis of the
 placed design at the sign-off's per-instance power, against 3%. The same
 session with the cells' Liberty loaded read 112 mV, and the cause of that
 gap was not found, so the sign-off's ir check on a clean route is what will
-judge it. The hand-off views (`make views`) now include an L-shaped LEF
+judge it. The hand-off views (`make views`) include an L-shaped LEF
 abstract, stand-alone SDCs for both modes and their checks, and
 doc/integration.rst gives the pin order, clocks, resets, grid and notch,
 with tables generated from the final layout (so far from the frozen
