@@ -599,7 +599,12 @@ What became of the faults:
 * K1, K3 and K11 are fixed (4340528, ea53e2f). CI's floorplan check passes
   on the class order, and its bad case now fails on one bank turned the
   wrong way as well as on the moved pin.
-* K2 is fixed in ea53e2f. K5 and K6 are judged on its tree below.
+* K2 is fixed in ea53e2f: after its tree the write lane register's worst
+  input is -31.7 ps, 54 inputs. K5 is recorded in the fourth placement
+  record (-81.0 ps / -5.44 ns after the tree of ea53e2f). K6 was not
+  measured again.
 * K7 and K10 are fixed in the fourth placement record and the
   specification.
-* K4, K8, K9, K12 and K13 are open.
+* K12 is fixed: the floorplan prints a warning when the class order falls
+  back to number order.
+* K4, K8, K9 and K13 are open.

@@ -34,7 +34,9 @@ if {$::env(BANK_ORDER) eq "class" && [llength $banks] % 4 == 0} {
     lappend by_class [lindex $banks [expr {($position / $per_class) + 4 * ($position % $per_class)}]]
   }
   set banks $by_class
-} elseif {$::env(BANK_ORDER) ne "number" && $::env(BANK_ORDER) ne "class"} {
+} elseif {$::env(BANK_ORDER) eq "class"} {
+  puts "macros: WARNING class order needs a multiple of 4 banks, [llength $banks] are placed in number order"
+} elseif {$::env(BANK_ORDER) ne "number"} {
   error "macros: BANK_ORDER must be number or class, not $::env(BANK_ORDER)"
 }
 puts "macros: bank order [join [lmap name $banks {regsub -all {.*u_bank\\?\[([0-9]+)\\?\].*} $name {\1}}] { }]"

@@ -408,7 +408,7 @@ module chan_out #(
 
   // One clock gate for every 32 bits of a place. Behind a gate of the whole place, the tree under
   // the gate took 210 ps, so the gate's clock came that much ahead of the flops' and its enable
-  // lost the difference. Behind 32 flops it needs one buffer level.
+  // lost the difference. Behind 32 flops the tree is two buffer levels deep.
   localparam int GATE_BITS = 32;
 
   for (genvar place = 0; place < 4; place++) begin : gen_place

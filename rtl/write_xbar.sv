@@ -5,8 +5,8 @@
 // tracker releases the half, and every released write cycle is announced as a piece one cycle
 // later with its slots for the forward path. When NUM_BANKS is a multiple of 4, the write register
 // holds the four lanes in class order (lane b mod 4 for bank b), rotated ahead of it, so each lane
-// drives its four banks with no select; other bank counts keep the lanes unrotated with a lane
-// select per bank between the register and the macros.
+// drives the banks of its class with no select; other bank counts keep the lanes unrotated with a
+// lane select per bank between the register and the macros.
 module write_xbar
   import flitrx_pkg::*;
 #(
