@@ -177,7 +177,8 @@ guides before detailed routing (5_1_grt_guides.odb, 1b291e6), so that a
 detailed route can start over without the 30 minutes before it; the
 global route of the tree of ea53e2f was run again with that change to
 write it, and gave the same figures as the first (0 congested cells in
-470 s, -105.9 ps and -35.9 ps before repair). The commits after it change
+470 s, -105.9 ps and -35.9 ps before repair, -64.9 ps and -18.6 ps
+after). The commits after it change
 only comments in the RTL and a warning in the floorplan script, but the
 stages' content stamps follow them, so ``make`` starts again from synthesis
 unless it is told to keep the databases (``make -o``).
