@@ -601,8 +601,10 @@ What became of the faults:
   wrong way as well as on the moved pin.
 * K2 is fixed in ea53e2f: after its tree the write lane register's worst
   input is -31.7 ps, 54 inputs. K5 is recorded in the fourth placement
-  record (-81.0 ps / -5.44 ns after the tree of ea53e2f). K6 was not
-  measured again.
+  record (-81.0 ps / -5.44 ns after the tree of ea53e2f). K6 holds for now:
+  after repair at global route the io outputs keep +7.7 ps and the cache
+  outputs +19.6 ps (placement estimates), with the FIFO heads where they
+  were, so a routed layout still has to show it.
 * K7 and K10 are fixed in the fourth placement record and the
   specification.
 * K12 is fixed: the floorplan prints a warning when the class order falls

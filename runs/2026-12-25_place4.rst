@@ -146,8 +146,13 @@ and detailed route.
    route: after repair: hold WNS -18.6 ps, TNS -1096.6 ps
    route: after repair: 123 slew, 0 capacitance violations
 
-Global route used 1,771,752 um of wire. Detailed routing then ran its first
-pass:
+Global route used 1,771,752 um of wire. Read again from the repaired
+database on placement estimates (scan_en free for hold), 116 endpoints miss
+hold, 104 of them the ``rx_ingress`` beat registers behind the ``phy_data``
+inputs, and the channel outputs keep +7.7 ps (``io_data[104]``) and
++19.6 ps (``cache_data[175]``) with ``scan_en`` held.
+
+Detailed routing then ran its first pass:
 
 ==========  ============  ===========  ===========
 progress    elapsed       violations   memory (GB)
