@@ -69,12 +69,14 @@ proc report_tree {label} {
 }
 
 # Slack summary of a stage: setup at SS, hold at FF, design rules, area
+proc setup_slack {} {
+  return "WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+}
+
 proc report_stage_timing {stage} {
-  puts "$stage: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+  puts "$stage: setup [setup_slack]"
   if {[info exists ::flow_scan_free]} {
-    set_case_analysis 0 [get_ports scan_en]
-    puts "$stage: setup with scan_en held WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
-    unset_case_analysis [get_ports scan_en]
+    puts "$stage: setup with scan_en held [with_scan_held setup_slack]"
   }
   puts "$stage: hold WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps"
   # The fanout count crashed OpenSTA (signal 11 in CheckFanouts) on global-route parasitics, so it is left out.

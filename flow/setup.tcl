@@ -31,17 +31,18 @@ read_sdc $::env(SDC_FILE)
 # Setup repair with scan_en held at 0, as sign-off times the functional mode. Left free, scan_en's own paths
 # to the clock gates' SE pins (which no mode times, since both hold it) were the worst endpoint, and repair
 # at 0% TNS then worked on them alone. Hold repair keeps scan_en free, so the shift paths are repaired too.
+proc with_scan_held {body} {
+  if {![info exists ::flow_scan_free]} {
+    return [uplevel 1 $body]
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set status [catch {uplevel 1 $body} result]
+  unset_case_analysis [get_ports scan_en]
+  return -code $status $result
+}
+
 proc repair_setup {args} {
-  if {[info exists ::flow_scan_free]} {
-    set_case_analysis 0 [get_ports scan_en]
-  }
-  set status [catch {repair_timing -setup {*}$args} message]
-  if {[info exists ::flow_scan_free]} {
-    unset_case_analysis [get_ports scan_en]
-  }
-  if {$status} {
-    error $message
-  }
+  with_scan_held [list repair_timing -setup {*}$args]
 }
 
 # Parasitics estimates. The kit gives M8 and M9 no resistance, and clock nets are routed on M5.
