@@ -65,4 +65,9 @@ hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert -mapped
 tee -o $out_dir/synth_stat.txt stat {*}$liberty_args -liberty $icg_lib {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
+# Names that repeat
+# insbuf adds its buffers in an order that changes from run to run, so the buffers take the names of the nets
+# that they drive and the design is sorted, so that two runs write the same netlist.
+autoname t:BUFx2_ASAP7_75t_L
+sort
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
