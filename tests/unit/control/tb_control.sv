@@ -18,6 +18,9 @@ module tb_control;
 
   typedef logic [7:0][127:0] half_t;
 
+  // turns the IO channel of a run descriptor into MEM
+  localparam logic [15:0] DESC_FLIP = 16'h0002;
+
   typedef struct {
     int          start;
     int          seq;
@@ -26,9 +29,11 @@ module tb_control;
     bit          fail0;
     bit          fail1;
     bit          corrupt0;
+    bit          desc_hit;
     bit          fec_error;
     bit          fec_uncorrectable;
     bit [1:0]    touches;
+    bit          desc_touched;
     bit [1:0]    recheck;
     int          path0;
     int          path1;
@@ -71,16 +76,22 @@ module tb_control;
   logic         s_crc_ok [CYCLES];
   logic [9:0]   s_live_seq [CYCLES];
   logic [15:0]  s_live_desc [CYCLES];
+  logic [15:0]  s_live_desc_early [CYCLES];
+  logic         s_live_desc_early_valid [CYCLES];
   logic         s_replay_valid [CYCLES];
   logic         s_replay_index [CYCLES];
   logic [3:0]   s_replay_slot [CYCLES];
   logic [511:0] s_replay_even [CYCLES];
   logic [511:0] s_replay_odd [CYCLES];
+  logic [15:0]  s_replay_desc_next [CYCLES];
+  bit           s_replay_desc_set [CYCLES];
   logic         s_fec_valid [CYCLES];
   logic [3:0]   s_fec_slot [CYCLES];
   logic         s_fec_error [CYCLES];
   logic         s_fec_uncorrectable [CYCLES];
   logic [1:0]   s_fec_touches [CYCLES];
+  logic         s_fec_corrects_half0 [CYCLES];
+  logic         s_fec_desc_touched [CYCLES];
   logic [1:0]   s_recheck [CYCLES];
   logic         s_start_valid [CYCLES];
   logic [3:0]   s_start_slot [CYCLES];
@@ -122,6 +133,8 @@ module tb_control;
   logic                live_crc_ok;
   logic [9:0]          live_seq;
   logic [15:0]         live_desc;
+  logic [15:0]         live_desc_early;
+  logic                live_desc_early_valid;
   logic                replay_half_valid;
   logic                replay_half_index;
   logic [3:0]          replay_flit_slot;
@@ -129,17 +142,21 @@ module tb_control;
   logic [511:0]        replay_beat_odd;
   logic [9:0]          replay_seq;
   logic [15:0]         replay_desc;
+  logic [15:0]         replay_desc_next;
   logic                fec_valid;
   logic [3:0]          fec_flit_slot;
   logic                fec_error;
   logic                fec_uncorrectable;
   logic [1:0]          fec_touches_half;
   logic [1:0]          fec_recheck_ok;
+  logic                fec_desc_touched;
+  logic                fec_corrects_half0;
   logic                flit_start_valid;
   logic [3:0]          flit_start_slot;
 
   logic                write_live_load;
   logic                write_replay_load;
+  logic                write_replay_rewind;
   logic                write_cancel;
   logic                write_release;
   logic                write_release_replay;
@@ -187,12 +204,16 @@ module tb_control;
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (1'b0),
+    .live_desc_early      (live_desc_early),
+    .live_desc_early_valid (live_desc_early_valid),
     .live_beat_even       (live_beat_even),
     .live_beat_odd        (live_beat_odd),
     .replay_beat_even     (replay_beat_even),
     .replay_beat_odd      (replay_beat_odd),
+    .replay_desc_next     (replay_desc_next),
     .write_live_load      (write_live_load),
     .write_replay_load    (write_replay_load),
+    .write_replay_rewind  (write_replay_rewind),
     .write_cancel         (write_cancel),
     .write_release        (write_release),
     .write_release_replay (write_release_replay),
@@ -341,6 +362,7 @@ module tb_control;
     half_t live [2];
     half_t replay [2];
     logic [15:0] desc [2];
+    logic [15:0] live_desc [2];
     bit fail [2];
     int path [2];
     int fate [2];
@@ -367,8 +389,15 @@ module tb_control;
       if (fail[h] || (h == 0 && flit.corrupt0)) begin
         live[h] = corrupt(truth[h], fail[h]);
       end
+      if (h == 0 && flit.desc_hit) begin
+        live[h][0][31:16] = live[h][0][31:16] ^ DESC_FLIP;
+      end
+      live_desc[h] = live[h][0][31:16];
       // the replay engine corrects only a flit with a failed half
       replay[h] = truth[h];
+      if (!flit.fail0 && !flit.fail1) begin
+        replay[h] = live[h];
+      end
       if (flit.fec_uncorrectable && (flit.fail0 || flit.fail1)) begin
         replay[h] = live[h];
         replay[h][0][9:0] = replay[h][0][9:0] ^ 10'h0F0;
@@ -376,6 +405,9 @@ module tb_control;
       l = f - 2 + 2 * h;
 
       // live path
+      s_live_desc_early[l] = live_desc[h];
+      s_live_desc_early_valid[l] = 1'b1;
+      s_live_desc_early[l + 1] = live[h][4][31:16];
       s_live_valid[l + 1] = 1'b1;
       s_live_index[l + 1] = 1'(h);
       s_live_slot[l + 1] = 4'(slot);
@@ -383,9 +415,14 @@ module tb_control;
       s_live_odd[l + 1] = live[h][7:4];
       s_crc_ok[l + 2] = !fail[h];
       s_live_seq[l + 2] = live[h][0][9:0];
-      s_live_desc[l + 2] = desc[h];
+      s_live_desc[l + 2] = live_desc[h];
 
-      // replay path
+      // Replay path. The even beat sits in its hold register from L+4, and only half 1 has its
+      // descriptor corrected there, so a replayed half 0 is decoded from the descriptor as received.
+      for (int offset = 4; offset < 6; offset++) begin
+        s_replay_desc_next[l + offset] = (h == 0) ? live_desc[h] : replay[h][0][31:16];
+        s_replay_desc_set[l + offset] = 1'b1;
+      end
       s_replay_valid[l + 5] = 1'b1;
       s_replay_index[l + 5] = 1'(h);
       s_replay_slot[l + 5] = 4'(slot);
@@ -397,7 +434,7 @@ module tb_control;
       end
 
       // speculative cycle A
-      if (path[h] == PATH_LIVE && count_a(desc[h]) > 0) begin
+      if (path[h] == PATH_LIVE && count_a(live_desc[h]) > 0) begin
         we_allowed[l + 2] = 1'b1;
         we_required[l + 2] = 1'b1;
       end
@@ -408,7 +445,7 @@ module tb_control;
 
       // released pieces
       if (fate[h] == FATE_LIVE || fate[h] == FATE_REISSUE) begin
-        expect_pieces(l + 3, desc[h], live[h], flit.seq, 1'b0, h == 0);
+        expect_pieces(l + 3, live_desc[h], live[h], flit.seq, 1'b0, h == 0);
       end
       if (fate[h] == FATE_REPLAY || fate[h] == FATE_REISSUE) begin
         expect_pieces(l + 7, desc[h], truth[h], flit.seq, 1'b1, 1'b0);
@@ -420,6 +457,9 @@ module tb_control;
     s_fec_error[f + 3] = flit.fec_error;
     s_fec_uncorrectable[f + 3] = flit.fec_uncorrectable;
     s_fec_touches[f + 3] = flit.touches;
+    s_fec_corrects_half0[f + 3] = flit.fec_error && !flit.fec_uncorrectable && flit.touches[0];
+    s_fec_desc_touched[f + 3] = flit.desc_touched;
+    if (flit.desc_touched && !(flit.fec_error && flit.touches[0])) $fatal(1, "scenario: descriptor correction outside half 0");
     s_recheck[f + 4] = flit.recheck;
 
     if (flit.status) begin
@@ -430,7 +470,7 @@ module tb_control;
     if (flit.cancel) begin
       e_rewind[f + 4] = 1'b1;
       e_rewind_seq[f + 4] = flit.seq;
-      e_rewind_mask[f + 4] = desc_mask(desc[0]);
+      e_rewind_mask[f + 4] = desc_mask(live_desc[0]);
       expected_cancel++;
     end
     if (flit.retry) begin
@@ -460,9 +500,11 @@ module tb_control;
     flit.fail0 = 1'b0;
     flit.fail1 = 1'b0;
     flit.corrupt0 = 1'b0;
+    flit.desc_hit = 1'b0;
     flit.fec_error = 1'b0;
     flit.fec_uncorrectable = 1'b0;
     flit.touches = 2'b00;
+    flit.desc_touched = 1'b0;
     flit.recheck = 2'b11;
     flit.path0 = PATH_LIVE;
     flit.path1 = PATH_LIVE;
@@ -542,18 +584,21 @@ module tb_control;
     flit.retry_seq = 6;
     add_flit(flit);
 
-    // the two flits already sent behind it are dropped silently
+    // The two flits already sent behind it are ahead of 6 in discard mode. Each is taken as
+    // a sign that the replayed 6 was lost, so each asks for 6 again.
     flit = replayed(clean(104, 7, one_run(CHANNEL_CACHE, 2), one_run(CHANNEL_IO, 1)));
     flit.fate0 = FATE_NONE;
     flit.fate1 = FATE_NONE;
-    flit.status = 1'b0;
-    flit.seq_drops = 2;
+    flit.status_seq = 6;
+    flit.retry = 1'b1;
+    flit.retry_seq = 6;
     add_flit(flit);
     flit = replayed(clean(108, 8, one_run(CHANNEL_MEM, 3), one_run(CHANNEL_MEM, 1)));
     flit.fate0 = FATE_NONE;
     flit.fate1 = FATE_NONE;
-    flit.status = 1'b0;
-    flit.seq_drops = 2;
+    flit.status_seq = 6;
+    flit.retry = 1'b1;
+    flit.retry_seq = 6;
     add_flit(flit);
 
     // in discard mode an uncorrectable flit asks for 6 again, although its half 0 carries 9
@@ -693,8 +738,10 @@ module tb_control;
     flit.seq_drops = 1;
     add_flit(flit);
 
-    // the replayed flit arrives in replay mode: its committed half 0 is dropped on the replay
-    // path and discard mode ends there, so the flit behind it is released
+    // Flit 19 is retried with half 0 committed. The flits behind it in discard mode ask for 19
+    // again, the corrected 21 as well, because a corrected half is classed like one that
+    // passed live. The replayed 19 then comes in replay mode, its committed half 0 is dropped
+    // on the replay path and discard mode ends there, so the flit behind it is released.
     flit = clean(430, 19, one_run(CHANNEL_IO, 4), one_run(CHANNEL_MEM, 3));
     flit.fail1 = 1'b1;
     flit.fec_error = 1'b1;
@@ -707,8 +754,9 @@ module tb_control;
     flit = replayed(clean(434, 20, one_run(CHANNEL_CACHE, 3), one_run(CHANNEL_IO, 3)));
     flit.fate0 = FATE_NONE;
     flit.fate1 = FATE_NONE;
-    flit.status = 1'b0;
-    flit.seq_drops = 2;
+    flit.status_seq = 19;
+    flit.retry = 1'b1;
+    flit.retry_seq = 19;
     add_flit(flit);
     flit = clean(450, 21, one_run(CHANNEL_MEM, 2), one_run(CHANNEL_CACHE, 2));
     flit.fail0 = 1'b1;
@@ -717,9 +765,9 @@ module tb_control;
     flit.path1 = PATH_REPLAY;
     flit.fate0 = FATE_NONE;
     flit.fate1 = FATE_NONE;
-    flit.status = 1'b0;
-    flit.seq_drops = 2;
-    flit.corrected = 1'b1;
+    flit.status_seq = 19;
+    flit.retry = 1'b1;
+    flit.retry_seq = 19;
     add_flit(flit);
     flit = replayed(clean(454, 19, one_run(CHANNEL_IO, 4), one_run(CHANNEL_MEM, 3)));
     flit.fate0 = FATE_NONE;
@@ -816,7 +864,40 @@ module tb_control;
     for (int index = 0; index < 80; index++) begin
       add_flit(clean(600 + 4 * index, 28 + index, one_run(CHANNEL_IO, 7), one_run(1 + index % 3, 7)));
     end
-    final_expected = 28 + 80;
+
+    // Half 0 fails with its run descriptor hit. The replay load decodes half 0's descriptor
+    // as received, so the correction cannot be used and the flit is retried as uncorrectable.
+    flit = clean(940, 108, one_run(CHANNEL_IO, 5), one_run(CHANNEL_CACHE, 3));
+    flit.fail0 = 1'b1;
+    flit.desc_hit = 1'b1;
+    flit.fec_error = 1'b1;
+    flit.touches = 2'b01;
+    flit.desc_touched = 1'b1;
+    flit.path1 = PATH_REPLAY;
+    flit.fate0 = FATE_NONE;
+    flit.fate1 = FATE_NONE;
+    flit.retry = 1'b1;
+    flit.retry_seq = 108;
+    add_flit(flit);
+    add_flit(clean(960, 108, one_run(CHANNEL_IO, 5), one_run(CHANNEL_CACHE, 3)));
+
+    // Half 0 passes its CRC with the descriptor hit and is released on MEM instead of IO, and
+    // half 1 fails. The correction of half 0 cancels it, and the reissue would again be
+    // decoded as received, so the flit is retried with half 0 not committed.
+    flit = clean(980, 109, one_run(CHANNEL_IO, 6), one_run(CHANNEL_MEM, 2));
+    flit.corrupt0 = 1'b1;
+    flit.desc_hit = 1'b1;
+    flit.fail1 = 1'b1;
+    flit.fec_error = 1'b1;
+    flit.touches = 2'b11;
+    flit.desc_touched = 1'b1;
+    flit.fate1 = FATE_NONE;
+    flit.cancel = 1'b1;
+    flit.retry = 1'b1;
+    flit.retry_seq = 109;
+    add_flit(flit);
+    add_flit(clean(1000, 109, one_run(CHANNEL_IO, 6), one_run(CHANNEL_MEM, 2)));
+    final_expected = 110;
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -866,6 +947,8 @@ module tb_control;
     live_crc_ok = s_crc_ok[cycle];
     live_seq = s_live_seq[cycle];
     live_desc = s_live_desc[cycle];
+    live_desc_early = s_live_desc_early[cycle];
+    live_desc_early_valid = s_live_desc_early_valid[cycle];
     replay_half_valid = s_replay_valid[cycle];
     replay_half_index = s_replay_index[cycle];
     replay_flit_slot = s_replay_slot[cycle];
@@ -873,11 +956,14 @@ module tb_control;
     replay_beat_odd = s_replay_odd[cycle];
     replay_seq = s_replay_even[cycle][9:0];
     replay_desc = s_replay_even[cycle][31:16];
+    replay_desc_next = s_replay_desc_next[cycle];
     fec_valid = s_fec_valid[cycle];
     fec_flit_slot = s_fec_slot[cycle];
     fec_error = s_fec_error[cycle];
     fec_uncorrectable = s_fec_uncorrectable[cycle];
     fec_touches_half = s_fec_touches[cycle];
+    fec_corrects_half0 = s_fec_corrects_half0[cycle];
+    fec_desc_touched = s_fec_desc_touched[cycle];
     fec_recheck_ok = s_recheck[cycle];
     flit_start_valid = s_start_valid[cycle];
     flit_start_slot = s_start_slot[cycle];
@@ -986,16 +1072,22 @@ module tb_control;
       s_crc_ok[index] = 1'b0;
       s_live_seq[index] = '0;
       s_live_desc[index] = '0;
+      s_live_desc_early[index] = '0;
+      s_live_desc_early_valid[index] = 1'b0;
       s_replay_valid[index] = 1'b0;
       s_replay_index[index] = 1'b0;
       s_replay_slot[index] = '0;
       s_replay_even[index] = '0;
       s_replay_odd[index] = '0;
+      s_replay_desc_next[index] = '0;
+      s_replay_desc_set[index] = 1'b0;
       s_fec_valid[index] = 1'b0;
       s_fec_slot[index] = '0;
       s_fec_error[index] = 1'b0;
       s_fec_uncorrectable[index] = 1'b0;
       s_fec_touches[index] = '0;
+      s_fec_corrects_half0[index] = 1'b0;
+      s_fec_desc_touched[index] = 1'b0;
       s_recheck[index] = '0;
       s_start_valid[index] = 1'b0;
       s_start_slot[index] = '0;
@@ -1019,6 +1111,25 @@ module tb_control;
     errors = 0;
     flit_count = 0;
     build_scenario();
+
+    // The locator and the recheck registers hold their last result, as does the replay
+    // engine's even hold register.
+    for (int index = 1; index < CYCLES; index++) begin
+      if (!s_fec_valid[index]) begin
+        s_fec_slot[index] = s_fec_slot[index - 1];
+        s_fec_error[index] = s_fec_error[index - 1];
+        s_fec_uncorrectable[index] = s_fec_uncorrectable[index - 1];
+        s_fec_touches[index] = s_fec_touches[index - 1];
+        s_fec_corrects_half0[index] = s_fec_corrects_half0[index - 1];
+        s_fec_desc_touched[index] = s_fec_desc_touched[index - 1];
+      end
+      if (!s_fec_valid[index - 1]) begin
+        s_recheck[index] = s_recheck[index - 1];
+      end
+      if (!s_replay_desc_set[index]) begin
+        s_replay_desc_next[index] = s_replay_desc_next[index - 1];
+      end
+    end
 
     repeat (10) @(posedge clk);
     #0.2;
