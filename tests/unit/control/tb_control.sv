@@ -532,12 +532,15 @@ module tb_control;
     return changed;
   endfunction
 
+  // one add_flit call site keeps the verilated model small
+  flit_t scenario [$];
+
   task automatic build_scenario();
     flit_t flit;
 
     // clean flits, back to back
-    add_flit(clean(20, 0, one_run(CHANNEL_IO, 7), two_runs(CHANNEL_CACHE, 3, CHANNEL_MEM, 4)));
-    add_flit(clean(24, 1, one_run(CHANNEL_MEM, 5), one_run(CHANNEL_IO, 2)));
+    scenario.push_back(clean(20, 0, one_run(CHANNEL_IO, 7), two_runs(CHANNEL_CACHE, 3, CHANNEL_MEM, 4)));
+    scenario.push_back(clean(24, 1, one_run(CHANNEL_MEM, 5), one_run(CHANNEL_IO, 2)));
 
     // half 0 fails with a corrupted sequence number, and the next flit follows in replay mode
     flit = clean(40, 2, one_run(CHANNEL_CACHE, 6), two_runs(CHANNEL_MEM, 4, CHANNEL_CACHE, 3));
@@ -549,8 +552,8 @@ module tb_control;
     flit.fate0 = FATE_REPLAY;
     flit.fate1 = FATE_REPLAY;
     flit.corrected = 1'b1;
-    add_flit(flit);
-    add_flit(replayed(clean(44, 3, one_run(CHANNEL_CACHE, 4), one_run(CHANNEL_MEM, 7))));
+    scenario.push_back(flit);
+    scenario.push_back(replayed(clean(44, 3, one_run(CHANNEL_CACHE, 4), one_run(CHANNEL_MEM, 7))));
 
     // half 1 fails after half 0 was released: no cancel
     flit = clean(60, 4, one_run(CHANNEL_IO, 6), one_run(CHANNEL_CACHE, 3));
@@ -559,7 +562,7 @@ module tb_control;
     flit.touches = 2'b10;
     flit.fate1 = FATE_REPLAY;
     flit.corrected = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // cancel: half 0 passed its CRC with an error that the FEC corrects
     flit = clean(80, 5, one_run(CHANNEL_MEM, 6), one_run(CHANNEL_IO, 3));
@@ -571,7 +574,7 @@ module tb_control;
     flit.fate1 = FATE_REPLAY;
     flit.cancel = 1'b1;
     flit.corrected = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // uncorrectable with half 0 released: commit of half 0, retry, discard mode
     flit = clean(100, 6, one_run(CHANNEL_IO, 3), one_run(CHANNEL_MEM, 2));
@@ -582,7 +585,7 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.retry = 1'b1;
     flit.retry_seq = 6;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // The two flits already sent behind it are ahead of 6 in discard mode. Each is taken as
     // a sign that the replayed 6 was lost, so each asks for 6 again.
@@ -592,14 +595,14 @@ module tb_control;
     flit.status_seq = 6;
     flit.retry = 1'b1;
     flit.retry_seq = 6;
-    add_flit(flit);
+    scenario.push_back(flit);
     flit = replayed(clean(108, 8, one_run(CHANNEL_MEM, 3), one_run(CHANNEL_MEM, 1)));
     flit.fate0 = FATE_NONE;
     flit.fate1 = FATE_NONE;
     flit.status_seq = 6;
     flit.retry = 1'b1;
     flit.retry_seq = 6;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // in discard mode an uncorrectable flit asks for 6 again, although its half 0 carries 9
     flit = clean(120, 9, one_run(CHANNEL_IO, 2), one_run(CHANNEL_CACHE, 2));
@@ -612,7 +615,7 @@ module tb_control;
     flit.status_seq = 6;
     flit.retry = 1'b1;
     flit.retry_seq = 6;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // the replayed flit 6 is uncorrectable again: its committed half 0 is dropped, retry again
     flit = clean(130, 6, one_run(CHANNEL_IO, 3), one_run(CHANNEL_MEM, 2));
@@ -625,15 +628,15 @@ module tb_control;
     flit.retry = 1'b1;
     flit.retry_seq = 6;
     flit.seq_drops = 1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // second replay of flit 6 is clean: half 0 dropped, half 1 released, then 7 and 8
     flit = clean(150, 6, one_run(CHANNEL_IO, 3), one_run(CHANNEL_MEM, 2));
     flit.fate0 = FATE_NONE;
     flit.seq_drops = 1;
-    add_flit(flit);
-    add_flit(clean(154, 7, one_run(CHANNEL_CACHE, 2), one_run(CHANNEL_IO, 1)));
-    add_flit(clean(158, 8, one_run(CHANNEL_MEM, 3), one_run(CHANNEL_MEM, 1)));
+    scenario.push_back(flit);
+    scenario.push_back(clean(154, 7, one_run(CHANNEL_CACHE, 2), one_run(CHANNEL_IO, 1)));
+    scenario.push_back(clean(158, 8, one_run(CHANNEL_MEM, 3), one_run(CHANNEL_MEM, 1)));
 
     // duplicate of an old flit
     flit = clean(170, 5, one_run(CHANNEL_MEM, 6), one_run(CHANNEL_IO, 3));
@@ -641,7 +644,7 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.status = 1'b0;
     flit.seq_drops = 2;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // consecutive failing flits
     flit = clean(190, 9, one_run(CHANNEL_IO, 5), one_run(CHANNEL_CACHE, 4));
@@ -652,13 +655,13 @@ module tb_control;
     flit.fate0 = FATE_REPLAY;
     flit.fate1 = FATE_REPLAY;
     flit.corrected = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
     flit = replayed(clean(194, 10, two_runs(CHANNEL_MEM, 1, CHANNEL_CACHE, 4), one_run(CHANNEL_MEM, 7)));
     flit.fail0 = 1'b1;
     flit.fec_error = 1'b1;
     flit.touches = 2'b01;
     flit.corrected = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // sequence gap: 11 was lost, 13 arrives and is treated as uncorrectable, so its status
     // carries the awaited number
@@ -668,13 +671,13 @@ module tb_control;
     flit.status_seq = 11;
     flit.retry = 1'b1;
     flit.retry_seq = 11;
-    add_flit(flit);
-    add_flit(clean(240, 11, one_run(CHANNEL_CACHE, 7), one_run(CHANNEL_IO, 4)));
+    scenario.push_back(flit);
+    scenario.push_back(clean(240, 11, one_run(CHANNEL_CACHE, 7), one_run(CHANNEL_IO, 4)));
 
     // descriptor error: released as an empty half
     flit = clean(260, 12, two_runs(CHANNEL_IO, 2, CHANNEL_MEM, 2), one_run(CHANNEL_CACHE, 1));
     flit.desc_error = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // catch-up at the boundary: a half five cycles behind the last replayed half stays on the
     // replay path, one six cycles behind goes live
@@ -686,9 +689,9 @@ module tb_control;
     flit.fate0 = FATE_REPLAY;
     flit.fate1 = FATE_REPLAY;
     flit.corrected = 1'b1;
-    add_flit(flit);
-    add_flit(replayed(clean(287, 14, one_run(CHANNEL_IO, 5), two_runs(CHANNEL_CACHE, 2, CHANNEL_MEM, 3))));
-    add_flit(clean(295, 15, one_run(CHANNEL_MEM, 2), one_run(CHANNEL_MEM, 6)));
+    scenario.push_back(flit);
+    scenario.push_back(replayed(clean(287, 14, one_run(CHANNEL_IO, 5), two_runs(CHANNEL_CACHE, 2, CHANNEL_MEM, 3))));
+    scenario.push_back(clean(295, 15, one_run(CHANNEL_MEM, 2), one_run(CHANNEL_MEM, 6)));
 
     // cancel whose corrected half 0 fails its check: cancel stands, the reissue is not
     // released, the retry finds half 0 not committed
@@ -702,8 +705,8 @@ module tb_control;
     flit.cancel = 1'b1;
     flit.retry = 1'b1;
     flit.retry_seq = 16;
-    add_flit(flit);
-    add_flit(clean(330, 16, one_run(CHANNEL_CACHE, 5), one_run(CHANNEL_IO, 2)));
+    scenario.push_back(flit);
+    scenario.push_back(clean(330, 16, one_run(CHANNEL_CACHE, 5), one_run(CHANNEL_IO, 2)));
 
     // both halves fail and the flit is uncorrectable: its number is unknown, so the status
     // and the retry carry the expected one
@@ -719,8 +722,8 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.retry = 1'b1;
     flit.retry_seq = 17;
-    add_flit(flit);
-    add_flit(clean(370, 17, one_run(CHANNEL_IO, 1), one_run(CHANNEL_MEM, 1)));
+    scenario.push_back(flit);
+    scenario.push_back(clean(370, 17, one_run(CHANNEL_IO, 1), one_run(CHANNEL_MEM, 1)));
 
     // half 1 miscorrected: the locator finds a correction but the corrected half fails its
     // check, so the flit is retried with half 0 committed
@@ -732,11 +735,11 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.retry = 1'b1;
     flit.retry_seq = 18;
-    add_flit(flit);
+    scenario.push_back(flit);
     flit = clean(410, 18, two_runs(CHANNEL_MEM, 3, CHANNEL_CACHE, 4), one_run(CHANNEL_CACHE, 7));
     flit.fate0 = FATE_NONE;
     flit.seq_drops = 1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // Flit 19 is retried with half 0 committed. The flits behind it in discard mode ask for 19
     // again, the corrected 21 as well, because a corrected half is classed like one that
@@ -750,14 +753,14 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.retry = 1'b1;
     flit.retry_seq = 19;
-    add_flit(flit);
+    scenario.push_back(flit);
     flit = replayed(clean(434, 20, one_run(CHANNEL_CACHE, 3), one_run(CHANNEL_IO, 3)));
     flit.fate0 = FATE_NONE;
     flit.fate1 = FATE_NONE;
     flit.status_seq = 19;
     flit.retry = 1'b1;
     flit.retry_seq = 19;
-    add_flit(flit);
+    scenario.push_back(flit);
     flit = clean(450, 21, one_run(CHANNEL_MEM, 2), one_run(CHANNEL_CACHE, 2));
     flit.fail0 = 1'b1;
     flit.fec_error = 1'b1;
@@ -768,12 +771,12 @@ module tb_control;
     flit.status_seq = 19;
     flit.retry = 1'b1;
     flit.retry_seq = 19;
-    add_flit(flit);
+    scenario.push_back(flit);
     flit = replayed(clean(454, 19, one_run(CHANNEL_IO, 4), one_run(CHANNEL_MEM, 3)));
     flit.fate0 = FATE_NONE;
     flit.seq_drops = 1;
-    add_flit(flit);
-    add_flit(replayed(clean(458, 20, one_run(CHANNEL_CACHE, 3), one_run(CHANNEL_IO, 3))));
+    scenario.push_back(flit);
+    scenario.push_back(replayed(clean(458, 20, one_run(CHANNEL_CACHE, 3), one_run(CHANNEL_IO, 3))));
 
     // with discard mode over, a gap behind them raises a retry again
     flit = replayed(clean(462, 23, one_run(CHANNEL_IO, 2), one_run(CHANNEL_IO, 2)));
@@ -782,7 +785,7 @@ module tb_control;
     flit.status_seq = 21;
     flit.retry = 1'b1;
     flit.retry_seq = 21;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // the replayed flit's committed half 0 is dropped and the FEC corrects it: no cancel,
     // because half 0 was not released this time
@@ -794,7 +797,7 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.retry = 1'b1;
     flit.retry_seq = 21;
-    add_flit(flit);
+    scenario.push_back(flit);
     flit = clean(500, 21, one_run(CHANNEL_MEM, 2), one_run(CHANNEL_CACHE, 2));
     flit.corrupt0 = 1'b1;
     flit.fail1 = 1'b1;
@@ -804,12 +807,12 @@ module tb_control;
     flit.fate1 = FATE_REPLAY;
     flit.seq_drops = 1;
     flit.corrected = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // two runs of four slots do not fit in seven data slots: an empty half and a protocol error
     flit = clean(520, 22, one_run(CHANNEL_IO, 2), two_runs(CHANNEL_CACHE, 4, CHANNEL_MEM, 4));
     flit.desc_error = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // half 0 corrected but half 1 not: the flit is retried and the corrected half 0 is held
     // back, so the replayed flit releases it
@@ -824,15 +827,15 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.retry = 1'b1;
     flit.retry_seq = 23;
-    add_flit(flit);
-    add_flit(clean(560, 23, two_runs(CHANNEL_CACHE, 1, CHANNEL_MEM, 2), one_run(CHANNEL_IO, 3)));
+    scenario.push_back(flit);
+    scenario.push_back(clean(560, 23, two_runs(CHANNEL_CACHE, 1, CHANNEL_MEM, 2), one_run(CHANNEL_IO, 3)));
 
     // both halves released live: committed although the locator finds the flit uncorrectable
     flit = clean(570, 24, one_run(CHANNEL_MEM, 4), one_run(CHANNEL_IO, 4));
     flit.fec_error = 1'b1;
     flit.fec_uncorrectable = 1'b1;
     flit.recheck = 2'b00;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // both halves released live and a correction located in half 0: no cancel, the locator
     // does not act on a flit without a failed half
@@ -841,7 +844,7 @@ module tb_control;
     flit.fec_error = 1'b1;
     flit.touches = 2'b01;
     flit.corrected = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // in replay mode a flit whose halves both pass is committed from the replay path whatever
     // the locator says
@@ -853,16 +856,16 @@ module tb_control;
     flit.fate0 = FATE_REPLAY;
     flit.fate1 = FATE_REPLAY;
     flit.corrected = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
     flit = replayed(clean(584, 27, one_run(CHANNEL_IO, 6), two_runs(CHANNEL_MEM, 2, CHANNEL_CACHE, 2)));
     flit.fec_error = 1'b1;
     flit.fec_uncorrectable = 1'b1;
     flit.recheck = 2'b00;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // a long clean stream that wraps every region's rows
     for (int index = 0; index < 80; index++) begin
-      add_flit(clean(600 + 4 * index, 28 + index, one_run(CHANNEL_IO, 7), one_run(1 + index % 3, 7)));
+      scenario.push_back(clean(600 + 4 * index, 28 + index, one_run(CHANNEL_IO, 7), one_run(1 + index % 3, 7)));
     end
 
     // Half 0 fails with its run descriptor hit. The replay load decodes half 0's descriptor
@@ -878,8 +881,8 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.retry = 1'b1;
     flit.retry_seq = 108;
-    add_flit(flit);
-    add_flit(clean(960, 108, one_run(CHANNEL_IO, 5), one_run(CHANNEL_CACHE, 3)));
+    scenario.push_back(flit);
+    scenario.push_back(clean(960, 108, one_run(CHANNEL_IO, 5), one_run(CHANNEL_CACHE, 3)));
 
     // Half 0 passes its CRC with the descriptor hit and is released on MEM instead of IO, and
     // half 1 fails. The correction of half 0 cancels it, and the reissue would again be
@@ -895,8 +898,8 @@ module tb_control;
     flit.cancel = 1'b1;
     flit.retry = 1'b1;
     flit.retry_seq = 109;
-    add_flit(flit);
-    add_flit(clean(1000, 109, one_run(CHANNEL_IO, 6), one_run(CHANNEL_MEM, 2)));
+    scenario.push_back(flit);
+    scenario.push_back(clean(1000, 109, one_run(CHANNEL_IO, 6), one_run(CHANNEL_MEM, 2)));
     final_expected = 110;
   endtask
 
@@ -918,6 +921,7 @@ module tb_control;
   int seen_status;
   int seen_done;
   int seen_writes;
+  int checked_cycles;
 
   function automatic logic [11:0] slot_pointer(int channel_index, int slot);
     int base;
@@ -973,6 +977,7 @@ module tb_control;
   always @(negedge clk) begin
     if (rst_n) begin
       check_cycle();
+      checked_cycles++;
     end
   end
 
@@ -1107,10 +1112,14 @@ module tb_control;
     seen_status = 0;
     seen_done = 0;
     seen_writes = 0;
+    checked_cycles = 0;
     cycle = 0;
     errors = 0;
     flit_count = 0;
     build_scenario();
+    foreach (scenario[index]) begin
+      add_flit(scenario[index]);
+    end
 
     // The locator and the recheck registers hold their last result, as does the replay
     // engine's even hold register.
@@ -1137,7 +1146,7 @@ module tb_control;
     while (cycle < CYCLES - 2) @(posedge clk);
     #0.2;
 
-    $display("checked %0d pieces, %0d statuses, %0d flit_done, %0d bank writes", seen_pieces, seen_status, seen_done, seen_writes);
+    $display("checked %0d cycles, %0d pieces, %0d statuses, %0d flit_done, %0d bank writes", checked_cycles, seen_pieces, seen_status, seen_done, seen_writes);
     check_count("crc_fail", seen_crc_fail, expected_crc_fail);
     check_count("corrected", seen_corrected, expected_corrected);
     check_count("uncorrectable", seen_uncorrectable, expected_uncorrectable);
