@@ -29,7 +29,7 @@ module tb_control;
     bit          fail0;
     bit          fail1;
     bit          corrupt0;
-    bit          desc_hit;
+    bit [1:0]    desc_hits;
     bit          fec_error;
     bit          fec_uncorrectable;
     bit [1:0]    touches;
@@ -389,7 +389,7 @@ module tb_control;
       if (fail[h] || (h == 0 && flit.corrupt0)) begin
         live[h] = corrupt(truth[h], fail[h]);
       end
-      if (h == 0 && flit.desc_hit) begin
+      if (flit.desc_hits[h]) begin
         live[h][0][31:16] = live[h][0][31:16] ^ DESC_FLIP;
       end
       live_desc[h] = live[h][0][31:16];
@@ -417,12 +417,13 @@ module tb_control;
       s_live_seq[l + 2] = live[h][0][9:0];
       s_live_desc[l + 2] = live_desc[h];
 
-      // Replay path. The even beat sits in its hold register from L+4, and only half 1 has its
-      // descriptor corrected there, so a replayed half 0 is decoded from the descriptor as received.
-      for (int offset = 4; offset < 6; offset++) begin
-        s_replay_desc_next[l + offset] = (h == 0) ? live_desc[h] : replay[h][0][31:16];
-        s_replay_desc_set[l + offset] = 1'b1;
-      end
+      // Replay path. The even beat sits in its hold register from L+4 on, and only half 1 has
+      // its descriptor corrected there, in L+4 alone, so a replayed half 0 is decoded from the
+      // descriptor as received.
+      s_replay_desc_next[l + 4] = (h == 0) ? live_desc[h] : replay[h][0][31:16];
+      s_replay_desc_next[l + 5] = live_desc[h];
+      s_replay_desc_set[l + 4] = 1'b1;
+      s_replay_desc_set[l + 5] = 1'b1;
       s_replay_valid[l + 5] = 1'b1;
       s_replay_index[l + 5] = 1'(h);
       s_replay_slot[l + 5] = 4'(slot);
@@ -500,7 +501,7 @@ module tb_control;
     flit.fail0 = 1'b0;
     flit.fail1 = 1'b0;
     flit.corrupt0 = 1'b0;
-    flit.desc_hit = 1'b0;
+    flit.desc_hits = 2'b00;
     flit.fec_error = 1'b0;
     flit.fec_uncorrectable = 1'b0;
     flit.touches = 2'b00;
@@ -872,7 +873,7 @@ module tb_control;
     // as received, so the correction cannot be used and the flit is retried as uncorrectable.
     flit = clean(940, 108, one_run(CHANNEL_IO, 5), one_run(CHANNEL_CACHE, 3));
     flit.fail0 = 1'b1;
-    flit.desc_hit = 1'b1;
+    flit.desc_hits = 2'b01;
     flit.fec_error = 1'b1;
     flit.touches = 2'b01;
     flit.desc_touched = 1'b1;
@@ -889,7 +890,7 @@ module tb_control;
     // decoded as received, so the flit is retried with half 0 not committed.
     flit = clean(980, 109, one_run(CHANNEL_IO, 6), one_run(CHANNEL_MEM, 2));
     flit.corrupt0 = 1'b1;
-    flit.desc_hit = 1'b1;
+    flit.desc_hits = 2'b01;
     flit.fail1 = 1'b1;
     flit.fec_error = 1'b1;
     flit.touches = 2'b11;
@@ -900,7 +901,18 @@ module tb_control;
     flit.retry_seq = 109;
     scenario.push_back(flit);
     scenario.push_back(clean(1000, 109, one_run(CHANNEL_IO, 6), one_run(CHANNEL_MEM, 2)));
-    final_expected = 110;
+
+    // Half 1 fails with its run descriptor hit. Its correction is known a cycle before its
+    // replay load, so it is replayed on IO as sent and the flit is committed.
+    flit = clean(1020, 110, one_run(CHANNEL_CACHE, 2), one_run(CHANNEL_IO, 4));
+    flit.fail1 = 1'b1;
+    flit.desc_hits = 2'b10;
+    flit.fec_error = 1'b1;
+    flit.touches = 2'b10;
+    flit.fate1 = FATE_REPLAY;
+    flit.corrected = 1'b1;
+    scenario.push_back(flit);
+    final_expected = 111;
   endtask
 
   // ---------------------------------------------------------------------------------------
