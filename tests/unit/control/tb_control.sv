@@ -533,7 +533,8 @@ module tb_control;
     return changed;
   endfunction
 
-  // one add_flit call site keeps the verilated model small
+  // The flits are queued and added from one call site, because Verilator inlines every call
+  // of add_flit and the model grew to 26 MB of C++ that way.
   flit_t scenario [$];
 
   task automatic build_scenario();
