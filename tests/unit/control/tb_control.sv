@@ -18,6 +18,9 @@ module tb_control;
 
   typedef logic [7:0][127:0] half_t;
 
+  // turns the IO channel of a run descriptor into MEM
+  localparam logic [15:0] DESC_FLIP = 16'h0002;
+
   typedef struct {
     int          start;
     int          seq;
@@ -26,9 +29,11 @@ module tb_control;
     bit          fail0;
     bit          fail1;
     bit          corrupt0;
+    bit [1:0]    desc_hits;
     bit          fec_error;
     bit          fec_uncorrectable;
     bit [1:0]    touches;
+    bit          desc_touched;
     bit [1:0]    recheck;
     int          path0;
     int          path1;
@@ -71,16 +76,22 @@ module tb_control;
   logic         s_crc_ok [CYCLES];
   logic [9:0]   s_live_seq [CYCLES];
   logic [15:0]  s_live_desc [CYCLES];
+  logic [15:0]  s_live_desc_early [CYCLES];
+  logic         s_live_desc_early_valid [CYCLES];
   logic         s_replay_valid [CYCLES];
   logic         s_replay_index [CYCLES];
   logic [3:0]   s_replay_slot [CYCLES];
   logic [511:0] s_replay_even [CYCLES];
   logic [511:0] s_replay_odd [CYCLES];
+  logic [15:0]  s_replay_desc_next [CYCLES];
+  bit           s_replay_desc_set [CYCLES];
   logic         s_fec_valid [CYCLES];
   logic [3:0]   s_fec_slot [CYCLES];
   logic         s_fec_error [CYCLES];
   logic         s_fec_uncorrectable [CYCLES];
   logic [1:0]   s_fec_touches [CYCLES];
+  logic         s_fec_corrects_half0 [CYCLES];
+  logic         s_fec_desc_touched [CYCLES];
   logic [1:0]   s_recheck [CYCLES];
   logic         s_start_valid [CYCLES];
   logic [3:0]   s_start_slot [CYCLES];
@@ -122,6 +133,8 @@ module tb_control;
   logic                live_crc_ok;
   logic [9:0]          live_seq;
   logic [15:0]         live_desc;
+  logic [15:0]         live_desc_early;
+  logic                live_desc_early_valid;
   logic                replay_half_valid;
   logic                replay_half_index;
   logic [3:0]          replay_flit_slot;
@@ -129,17 +142,21 @@ module tb_control;
   logic [511:0]        replay_beat_odd;
   logic [9:0]          replay_seq;
   logic [15:0]         replay_desc;
+  logic [15:0]         replay_desc_next;
   logic                fec_valid;
   logic [3:0]          fec_flit_slot;
   logic                fec_error;
   logic                fec_uncorrectable;
   logic [1:0]          fec_touches_half;
   logic [1:0]          fec_recheck_ok;
+  logic                fec_desc_touched;
+  logic                fec_corrects_half0;
   logic                flit_start_valid;
   logic [3:0]          flit_start_slot;
 
   logic                write_live_load;
   logic                write_replay_load;
+  logic                write_replay_rewind;
   logic                write_cancel;
   logic                write_release;
   logic                write_release_replay;
@@ -187,12 +204,16 @@ module tb_control;
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (1'b0),
+    .live_desc_early      (live_desc_early),
+    .live_desc_early_valid (live_desc_early_valid),
     .live_beat_even       (live_beat_even),
     .live_beat_odd        (live_beat_odd),
     .replay_beat_even     (replay_beat_even),
     .replay_beat_odd      (replay_beat_odd),
+    .replay_desc_next     (replay_desc_next),
     .write_live_load      (write_live_load),
     .write_replay_load    (write_replay_load),
+    .write_replay_rewind  (write_replay_rewind),
     .write_cancel         (write_cancel),
     .write_release        (write_release),
     .write_release_replay (write_release_replay),
@@ -341,6 +362,7 @@ module tb_control;
     half_t live [2];
     half_t replay [2];
     logic [15:0] desc [2];
+    logic [15:0] live_desc [2];
     bit fail [2];
     int path [2];
     int fate [2];
@@ -367,8 +389,15 @@ module tb_control;
       if (fail[h] || (h == 0 && flit.corrupt0)) begin
         live[h] = corrupt(truth[h], fail[h]);
       end
+      if (flit.desc_hits[h]) begin
+        live[h][0][31:16] = live[h][0][31:16] ^ DESC_FLIP;
+      end
+      live_desc[h] = live[h][0][31:16];
       // the replay engine corrects only a flit with a failed half
       replay[h] = truth[h];
+      if (!flit.fail0 && !flit.fail1) begin
+        replay[h] = live[h];
+      end
       if (flit.fec_uncorrectable && (flit.fail0 || flit.fail1)) begin
         replay[h] = live[h];
         replay[h][0][9:0] = replay[h][0][9:0] ^ 10'h0F0;
@@ -376,6 +405,9 @@ module tb_control;
       l = f - 2 + 2 * h;
 
       // live path
+      s_live_desc_early[l] = live_desc[h];
+      s_live_desc_early_valid[l] = 1'b1;
+      s_live_desc_early[l + 1] = live[h][4][31:16];
       s_live_valid[l + 1] = 1'b1;
       s_live_index[l + 1] = 1'(h);
       s_live_slot[l + 1] = 4'(slot);
@@ -383,9 +415,15 @@ module tb_control;
       s_live_odd[l + 1] = live[h][7:4];
       s_crc_ok[l + 2] = !fail[h];
       s_live_seq[l + 2] = live[h][0][9:0];
-      s_live_desc[l + 2] = desc[h];
+      s_live_desc[l + 2] = live_desc[h];
 
-      // replay path
+      // Replay path. The even beat sits in its hold register from L+4 on, and only half 1 has
+      // its descriptor corrected there, in L+4 alone, so a replayed half 0 is decoded from the
+      // descriptor as received.
+      s_replay_desc_next[l + 4] = (h == 0) ? live_desc[h] : replay[h][0][31:16];
+      s_replay_desc_next[l + 5] = live_desc[h];
+      s_replay_desc_set[l + 4] = 1'b1;
+      s_replay_desc_set[l + 5] = 1'b1;
       s_replay_valid[l + 5] = 1'b1;
       s_replay_index[l + 5] = 1'(h);
       s_replay_slot[l + 5] = 4'(slot);
@@ -397,7 +435,7 @@ module tb_control;
       end
 
       // speculative cycle A
-      if (path[h] == PATH_LIVE && count_a(desc[h]) > 0) begin
+      if (path[h] == PATH_LIVE && count_a(live_desc[h]) > 0) begin
         we_allowed[l + 2] = 1'b1;
         we_required[l + 2] = 1'b1;
       end
@@ -408,7 +446,7 @@ module tb_control;
 
       // released pieces
       if (fate[h] == FATE_LIVE || fate[h] == FATE_REISSUE) begin
-        expect_pieces(l + 3, desc[h], live[h], flit.seq, 1'b0, h == 0);
+        expect_pieces(l + 3, live_desc[h], live[h], flit.seq, 1'b0, h == 0);
       end
       if (fate[h] == FATE_REPLAY || fate[h] == FATE_REISSUE) begin
         expect_pieces(l + 7, desc[h], truth[h], flit.seq, 1'b1, 1'b0);
@@ -420,6 +458,9 @@ module tb_control;
     s_fec_error[f + 3] = flit.fec_error;
     s_fec_uncorrectable[f + 3] = flit.fec_uncorrectable;
     s_fec_touches[f + 3] = flit.touches;
+    s_fec_corrects_half0[f + 3] = flit.fec_error && !flit.fec_uncorrectable && flit.touches[0];
+    s_fec_desc_touched[f + 3] = flit.desc_touched;
+    if (flit.desc_touched && !(flit.fec_error && flit.touches[0])) $fatal(1, "scenario: descriptor correction outside half 0");
     s_recheck[f + 4] = flit.recheck;
 
     if (flit.status) begin
@@ -430,7 +471,7 @@ module tb_control;
     if (flit.cancel) begin
       e_rewind[f + 4] = 1'b1;
       e_rewind_seq[f + 4] = flit.seq;
-      e_rewind_mask[f + 4] = desc_mask(desc[0]);
+      e_rewind_mask[f + 4] = desc_mask(live_desc[0]);
       expected_cancel++;
     end
     if (flit.retry) begin
@@ -460,9 +501,11 @@ module tb_control;
     flit.fail0 = 1'b0;
     flit.fail1 = 1'b0;
     flit.corrupt0 = 1'b0;
+    flit.desc_hits = 2'b00;
     flit.fec_error = 1'b0;
     flit.fec_uncorrectable = 1'b0;
     flit.touches = 2'b00;
+    flit.desc_touched = 1'b0;
     flit.recheck = 2'b11;
     flit.path0 = PATH_LIVE;
     flit.path1 = PATH_LIVE;
@@ -490,12 +533,16 @@ module tb_control;
     return changed;
   endfunction
 
+  // The flits are queued and added from one call site, because Verilator inlines every call
+  // of add_flit and the model grew to 26 MB of C++ that way.
+  flit_t scenario [$];
+
   task automatic build_scenario();
     flit_t flit;
 
     // clean flits, back to back
-    add_flit(clean(20, 0, one_run(CHANNEL_IO, 7), two_runs(CHANNEL_CACHE, 3, CHANNEL_MEM, 4)));
-    add_flit(clean(24, 1, one_run(CHANNEL_MEM, 5), one_run(CHANNEL_IO, 2)));
+    scenario.push_back(clean(20, 0, one_run(CHANNEL_IO, 7), two_runs(CHANNEL_CACHE, 3, CHANNEL_MEM, 4)));
+    scenario.push_back(clean(24, 1, one_run(CHANNEL_MEM, 5), one_run(CHANNEL_IO, 2)));
 
     // half 0 fails with a corrupted sequence number, and the next flit follows in replay mode
     flit = clean(40, 2, one_run(CHANNEL_CACHE, 6), two_runs(CHANNEL_MEM, 4, CHANNEL_CACHE, 3));
@@ -507,8 +554,8 @@ module tb_control;
     flit.fate0 = FATE_REPLAY;
     flit.fate1 = FATE_REPLAY;
     flit.corrected = 1'b1;
-    add_flit(flit);
-    add_flit(replayed(clean(44, 3, one_run(CHANNEL_CACHE, 4), one_run(CHANNEL_MEM, 7))));
+    scenario.push_back(flit);
+    scenario.push_back(replayed(clean(44, 3, one_run(CHANNEL_CACHE, 4), one_run(CHANNEL_MEM, 7))));
 
     // half 1 fails after half 0 was released: no cancel
     flit = clean(60, 4, one_run(CHANNEL_IO, 6), one_run(CHANNEL_CACHE, 3));
@@ -517,7 +564,7 @@ module tb_control;
     flit.touches = 2'b10;
     flit.fate1 = FATE_REPLAY;
     flit.corrected = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // cancel: half 0 passed its CRC with an error that the FEC corrects
     flit = clean(80, 5, one_run(CHANNEL_MEM, 6), one_run(CHANNEL_IO, 3));
@@ -529,7 +576,7 @@ module tb_control;
     flit.fate1 = FATE_REPLAY;
     flit.cancel = 1'b1;
     flit.corrected = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // uncorrectable with half 0 released: commit of half 0, retry, discard mode
     flit = clean(100, 6, one_run(CHANNEL_IO, 3), one_run(CHANNEL_MEM, 2));
@@ -540,21 +587,24 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.retry = 1'b1;
     flit.retry_seq = 6;
-    add_flit(flit);
+    scenario.push_back(flit);
 
-    // the two flits already sent behind it are dropped silently
+    // The two flits already sent behind it are ahead of 6 in discard mode. Each is taken as
+    // a sign that the replayed 6 was lost, so each asks for 6 again.
     flit = replayed(clean(104, 7, one_run(CHANNEL_CACHE, 2), one_run(CHANNEL_IO, 1)));
     flit.fate0 = FATE_NONE;
     flit.fate1 = FATE_NONE;
-    flit.status = 1'b0;
-    flit.seq_drops = 2;
-    add_flit(flit);
+    flit.status_seq = 6;
+    flit.retry = 1'b1;
+    flit.retry_seq = 6;
+    scenario.push_back(flit);
     flit = replayed(clean(108, 8, one_run(CHANNEL_MEM, 3), one_run(CHANNEL_MEM, 1)));
     flit.fate0 = FATE_NONE;
     flit.fate1 = FATE_NONE;
-    flit.status = 1'b0;
-    flit.seq_drops = 2;
-    add_flit(flit);
+    flit.status_seq = 6;
+    flit.retry = 1'b1;
+    flit.retry_seq = 6;
+    scenario.push_back(flit);
 
     // in discard mode an uncorrectable flit asks for 6 again, although its half 0 carries 9
     flit = clean(120, 9, one_run(CHANNEL_IO, 2), one_run(CHANNEL_CACHE, 2));
@@ -567,7 +617,7 @@ module tb_control;
     flit.status_seq = 6;
     flit.retry = 1'b1;
     flit.retry_seq = 6;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // the replayed flit 6 is uncorrectable again: its committed half 0 is dropped, retry again
     flit = clean(130, 6, one_run(CHANNEL_IO, 3), one_run(CHANNEL_MEM, 2));
@@ -580,15 +630,15 @@ module tb_control;
     flit.retry = 1'b1;
     flit.retry_seq = 6;
     flit.seq_drops = 1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // second replay of flit 6 is clean: half 0 dropped, half 1 released, then 7 and 8
     flit = clean(150, 6, one_run(CHANNEL_IO, 3), one_run(CHANNEL_MEM, 2));
     flit.fate0 = FATE_NONE;
     flit.seq_drops = 1;
-    add_flit(flit);
-    add_flit(clean(154, 7, one_run(CHANNEL_CACHE, 2), one_run(CHANNEL_IO, 1)));
-    add_flit(clean(158, 8, one_run(CHANNEL_MEM, 3), one_run(CHANNEL_MEM, 1)));
+    scenario.push_back(flit);
+    scenario.push_back(clean(154, 7, one_run(CHANNEL_CACHE, 2), one_run(CHANNEL_IO, 1)));
+    scenario.push_back(clean(158, 8, one_run(CHANNEL_MEM, 3), one_run(CHANNEL_MEM, 1)));
 
     // duplicate of an old flit
     flit = clean(170, 5, one_run(CHANNEL_MEM, 6), one_run(CHANNEL_IO, 3));
@@ -596,7 +646,7 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.status = 1'b0;
     flit.seq_drops = 2;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // consecutive failing flits
     flit = clean(190, 9, one_run(CHANNEL_IO, 5), one_run(CHANNEL_CACHE, 4));
@@ -607,13 +657,13 @@ module tb_control;
     flit.fate0 = FATE_REPLAY;
     flit.fate1 = FATE_REPLAY;
     flit.corrected = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
     flit = replayed(clean(194, 10, two_runs(CHANNEL_MEM, 1, CHANNEL_CACHE, 4), one_run(CHANNEL_MEM, 7)));
     flit.fail0 = 1'b1;
     flit.fec_error = 1'b1;
     flit.touches = 2'b01;
     flit.corrected = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // sequence gap: 11 was lost, 13 arrives and is treated as uncorrectable, so its status
     // carries the awaited number
@@ -623,13 +673,13 @@ module tb_control;
     flit.status_seq = 11;
     flit.retry = 1'b1;
     flit.retry_seq = 11;
-    add_flit(flit);
-    add_flit(clean(240, 11, one_run(CHANNEL_CACHE, 7), one_run(CHANNEL_IO, 4)));
+    scenario.push_back(flit);
+    scenario.push_back(clean(240, 11, one_run(CHANNEL_CACHE, 7), one_run(CHANNEL_IO, 4)));
 
     // descriptor error: released as an empty half
     flit = clean(260, 12, two_runs(CHANNEL_IO, 2, CHANNEL_MEM, 2), one_run(CHANNEL_CACHE, 1));
     flit.desc_error = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // catch-up at the boundary: a half five cycles behind the last replayed half stays on the
     // replay path, one six cycles behind goes live
@@ -641,9 +691,9 @@ module tb_control;
     flit.fate0 = FATE_REPLAY;
     flit.fate1 = FATE_REPLAY;
     flit.corrected = 1'b1;
-    add_flit(flit);
-    add_flit(replayed(clean(287, 14, one_run(CHANNEL_IO, 5), two_runs(CHANNEL_CACHE, 2, CHANNEL_MEM, 3))));
-    add_flit(clean(295, 15, one_run(CHANNEL_MEM, 2), one_run(CHANNEL_MEM, 6)));
+    scenario.push_back(flit);
+    scenario.push_back(replayed(clean(287, 14, one_run(CHANNEL_IO, 5), two_runs(CHANNEL_CACHE, 2, CHANNEL_MEM, 3))));
+    scenario.push_back(clean(295, 15, one_run(CHANNEL_MEM, 2), one_run(CHANNEL_MEM, 6)));
 
     // cancel whose corrected half 0 fails its check: cancel stands, the reissue is not
     // released, the retry finds half 0 not committed
@@ -657,8 +707,8 @@ module tb_control;
     flit.cancel = 1'b1;
     flit.retry = 1'b1;
     flit.retry_seq = 16;
-    add_flit(flit);
-    add_flit(clean(330, 16, one_run(CHANNEL_CACHE, 5), one_run(CHANNEL_IO, 2)));
+    scenario.push_back(flit);
+    scenario.push_back(clean(330, 16, one_run(CHANNEL_CACHE, 5), one_run(CHANNEL_IO, 2)));
 
     // both halves fail and the flit is uncorrectable: its number is unknown, so the status
     // and the retry carry the expected one
@@ -674,8 +724,8 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.retry = 1'b1;
     flit.retry_seq = 17;
-    add_flit(flit);
-    add_flit(clean(370, 17, one_run(CHANNEL_IO, 1), one_run(CHANNEL_MEM, 1)));
+    scenario.push_back(flit);
+    scenario.push_back(clean(370, 17, one_run(CHANNEL_IO, 1), one_run(CHANNEL_MEM, 1)));
 
     // half 1 miscorrected: the locator finds a correction but the corrected half fails its
     // check, so the flit is retried with half 0 committed
@@ -687,14 +737,16 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.retry = 1'b1;
     flit.retry_seq = 18;
-    add_flit(flit);
+    scenario.push_back(flit);
     flit = clean(410, 18, two_runs(CHANNEL_MEM, 3, CHANNEL_CACHE, 4), one_run(CHANNEL_CACHE, 7));
     flit.fate0 = FATE_NONE;
     flit.seq_drops = 1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
-    // the replayed flit arrives in replay mode: its committed half 0 is dropped on the replay
-    // path and discard mode ends there, so the flit behind it is released
+    // Flit 19 is retried with half 0 committed. The flits behind it in discard mode ask for 19
+    // again, the corrected 21 as well, because a corrected half is classed like one that
+    // passed live. The replayed 19 then comes in replay mode, its committed half 0 is dropped
+    // on the replay path and discard mode ends there, so the flit behind it is released.
     flit = clean(430, 19, one_run(CHANNEL_IO, 4), one_run(CHANNEL_MEM, 3));
     flit.fail1 = 1'b1;
     flit.fec_error = 1'b1;
@@ -703,13 +755,14 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.retry = 1'b1;
     flit.retry_seq = 19;
-    add_flit(flit);
+    scenario.push_back(flit);
     flit = replayed(clean(434, 20, one_run(CHANNEL_CACHE, 3), one_run(CHANNEL_IO, 3)));
     flit.fate0 = FATE_NONE;
     flit.fate1 = FATE_NONE;
-    flit.status = 1'b0;
-    flit.seq_drops = 2;
-    add_flit(flit);
+    flit.status_seq = 19;
+    flit.retry = 1'b1;
+    flit.retry_seq = 19;
+    scenario.push_back(flit);
     flit = clean(450, 21, one_run(CHANNEL_MEM, 2), one_run(CHANNEL_CACHE, 2));
     flit.fail0 = 1'b1;
     flit.fec_error = 1'b1;
@@ -717,15 +770,15 @@ module tb_control;
     flit.path1 = PATH_REPLAY;
     flit.fate0 = FATE_NONE;
     flit.fate1 = FATE_NONE;
-    flit.status = 1'b0;
-    flit.seq_drops = 2;
-    flit.corrected = 1'b1;
-    add_flit(flit);
+    flit.status_seq = 19;
+    flit.retry = 1'b1;
+    flit.retry_seq = 19;
+    scenario.push_back(flit);
     flit = replayed(clean(454, 19, one_run(CHANNEL_IO, 4), one_run(CHANNEL_MEM, 3)));
     flit.fate0 = FATE_NONE;
     flit.seq_drops = 1;
-    add_flit(flit);
-    add_flit(replayed(clean(458, 20, one_run(CHANNEL_CACHE, 3), one_run(CHANNEL_IO, 3))));
+    scenario.push_back(flit);
+    scenario.push_back(replayed(clean(458, 20, one_run(CHANNEL_CACHE, 3), one_run(CHANNEL_IO, 3))));
 
     // with discard mode over, a gap behind them raises a retry again
     flit = replayed(clean(462, 23, one_run(CHANNEL_IO, 2), one_run(CHANNEL_IO, 2)));
@@ -734,7 +787,7 @@ module tb_control;
     flit.status_seq = 21;
     flit.retry = 1'b1;
     flit.retry_seq = 21;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // the replayed flit's committed half 0 is dropped and the FEC corrects it: no cancel,
     // because half 0 was not released this time
@@ -746,7 +799,7 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.retry = 1'b1;
     flit.retry_seq = 21;
-    add_flit(flit);
+    scenario.push_back(flit);
     flit = clean(500, 21, one_run(CHANNEL_MEM, 2), one_run(CHANNEL_CACHE, 2));
     flit.corrupt0 = 1'b1;
     flit.fail1 = 1'b1;
@@ -756,12 +809,12 @@ module tb_control;
     flit.fate1 = FATE_REPLAY;
     flit.seq_drops = 1;
     flit.corrected = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // two runs of four slots do not fit in seven data slots: an empty half and a protocol error
     flit = clean(520, 22, one_run(CHANNEL_IO, 2), two_runs(CHANNEL_CACHE, 4, CHANNEL_MEM, 4));
     flit.desc_error = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // half 0 corrected but half 1 not: the flit is retried and the corrected half 0 is held
     // back, so the replayed flit releases it
@@ -776,15 +829,15 @@ module tb_control;
     flit.fate1 = FATE_NONE;
     flit.retry = 1'b1;
     flit.retry_seq = 23;
-    add_flit(flit);
-    add_flit(clean(560, 23, two_runs(CHANNEL_CACHE, 1, CHANNEL_MEM, 2), one_run(CHANNEL_IO, 3)));
+    scenario.push_back(flit);
+    scenario.push_back(clean(560, 23, two_runs(CHANNEL_CACHE, 1, CHANNEL_MEM, 2), one_run(CHANNEL_IO, 3)));
 
     // both halves released live: committed although the locator finds the flit uncorrectable
     flit = clean(570, 24, one_run(CHANNEL_MEM, 4), one_run(CHANNEL_IO, 4));
     flit.fec_error = 1'b1;
     flit.fec_uncorrectable = 1'b1;
     flit.recheck = 2'b00;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // both halves released live and a correction located in half 0: no cancel, the locator
     // does not act on a flit without a failed half
@@ -793,7 +846,7 @@ module tb_control;
     flit.fec_error = 1'b1;
     flit.touches = 2'b01;
     flit.corrected = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // in replay mode a flit whose halves both pass is committed from the replay path whatever
     // the locator says
@@ -805,18 +858,62 @@ module tb_control;
     flit.fate0 = FATE_REPLAY;
     flit.fate1 = FATE_REPLAY;
     flit.corrected = 1'b1;
-    add_flit(flit);
+    scenario.push_back(flit);
     flit = replayed(clean(584, 27, one_run(CHANNEL_IO, 6), two_runs(CHANNEL_MEM, 2, CHANNEL_CACHE, 2)));
     flit.fec_error = 1'b1;
     flit.fec_uncorrectable = 1'b1;
     flit.recheck = 2'b00;
-    add_flit(flit);
+    scenario.push_back(flit);
 
     // a long clean stream that wraps every region's rows
     for (int index = 0; index < 80; index++) begin
-      add_flit(clean(600 + 4 * index, 28 + index, one_run(CHANNEL_IO, 7), one_run(1 + index % 3, 7)));
+      scenario.push_back(clean(600 + 4 * index, 28 + index, one_run(CHANNEL_IO, 7), one_run(1 + index % 3, 7)));
     end
-    final_expected = 28 + 80;
+
+    // Half 0 fails with its run descriptor hit. The replay load decodes half 0's descriptor
+    // as received, so the correction cannot be used and the flit is retried as uncorrectable.
+    flit = clean(940, 108, one_run(CHANNEL_IO, 5), one_run(CHANNEL_CACHE, 3));
+    flit.fail0 = 1'b1;
+    flit.desc_hits = 2'b01;
+    flit.fec_error = 1'b1;
+    flit.touches = 2'b01;
+    flit.desc_touched = 1'b1;
+    flit.path1 = PATH_REPLAY;
+    flit.fate0 = FATE_NONE;
+    flit.fate1 = FATE_NONE;
+    flit.retry = 1'b1;
+    flit.retry_seq = 108;
+    scenario.push_back(flit);
+    scenario.push_back(clean(960, 108, one_run(CHANNEL_IO, 5), one_run(CHANNEL_CACHE, 3)));
+
+    // Half 0 passes its CRC with the descriptor hit and is released on MEM instead of IO, and
+    // half 1 fails. The correction of half 0 cancels it, and the reissue would again be
+    // decoded as received, so the flit is retried with half 0 not committed.
+    flit = clean(980, 109, one_run(CHANNEL_IO, 6), one_run(CHANNEL_MEM, 2));
+    flit.corrupt0 = 1'b1;
+    flit.desc_hits = 2'b01;
+    flit.fail1 = 1'b1;
+    flit.fec_error = 1'b1;
+    flit.touches = 2'b11;
+    flit.desc_touched = 1'b1;
+    flit.fate1 = FATE_NONE;
+    flit.cancel = 1'b1;
+    flit.retry = 1'b1;
+    flit.retry_seq = 109;
+    scenario.push_back(flit);
+    scenario.push_back(clean(1000, 109, one_run(CHANNEL_IO, 6), one_run(CHANNEL_MEM, 2)));
+
+    // Half 1 fails with its run descriptor hit. Its correction is known a cycle before its
+    // replay load, so it is replayed on IO as sent and the flit is committed.
+    flit = clean(1020, 110, one_run(CHANNEL_CACHE, 2), one_run(CHANNEL_IO, 4));
+    flit.fail1 = 1'b1;
+    flit.desc_hits = 2'b10;
+    flit.fec_error = 1'b1;
+    flit.touches = 2'b10;
+    flit.fate1 = FATE_REPLAY;
+    flit.corrected = 1'b1;
+    scenario.push_back(flit);
+    final_expected = 111;
   endtask
 
   // ---------------------------------------------------------------------------------------
@@ -837,6 +934,7 @@ module tb_control;
   int seen_status;
   int seen_done;
   int seen_writes;
+  int checked_cycles;
 
   function automatic logic [11:0] slot_pointer(int channel_index, int slot);
     int base;
@@ -866,6 +964,8 @@ module tb_control;
     live_crc_ok = s_crc_ok[cycle];
     live_seq = s_live_seq[cycle];
     live_desc = s_live_desc[cycle];
+    live_desc_early = s_live_desc_early[cycle];
+    live_desc_early_valid = s_live_desc_early_valid[cycle];
     replay_half_valid = s_replay_valid[cycle];
     replay_half_index = s_replay_index[cycle];
     replay_flit_slot = s_replay_slot[cycle];
@@ -873,11 +973,14 @@ module tb_control;
     replay_beat_odd = s_replay_odd[cycle];
     replay_seq = s_replay_even[cycle][9:0];
     replay_desc = s_replay_even[cycle][31:16];
+    replay_desc_next = s_replay_desc_next[cycle];
     fec_valid = s_fec_valid[cycle];
     fec_flit_slot = s_fec_slot[cycle];
     fec_error = s_fec_error[cycle];
     fec_uncorrectable = s_fec_uncorrectable[cycle];
     fec_touches_half = s_fec_touches[cycle];
+    fec_corrects_half0 = s_fec_corrects_half0[cycle];
+    fec_desc_touched = s_fec_desc_touched[cycle];
     fec_recheck_ok = s_recheck[cycle];
     flit_start_valid = s_start_valid[cycle];
     flit_start_slot = s_start_slot[cycle];
@@ -887,6 +990,7 @@ module tb_control;
   always @(negedge clk) begin
     if (rst_n) begin
       check_cycle();
+      checked_cycles++;
     end
   end
 
@@ -986,16 +1090,22 @@ module tb_control;
       s_crc_ok[index] = 1'b0;
       s_live_seq[index] = '0;
       s_live_desc[index] = '0;
+      s_live_desc_early[index] = '0;
+      s_live_desc_early_valid[index] = 1'b0;
       s_replay_valid[index] = 1'b0;
       s_replay_index[index] = 1'b0;
       s_replay_slot[index] = '0;
       s_replay_even[index] = '0;
       s_replay_odd[index] = '0;
+      s_replay_desc_next[index] = '0;
+      s_replay_desc_set[index] = 1'b0;
       s_fec_valid[index] = 1'b0;
       s_fec_slot[index] = '0;
       s_fec_error[index] = 1'b0;
       s_fec_uncorrectable[index] = 1'b0;
       s_fec_touches[index] = '0;
+      s_fec_corrects_half0[index] = 1'b0;
+      s_fec_desc_touched[index] = 1'b0;
       s_recheck[index] = '0;
       s_start_valid[index] = 1'b0;
       s_start_slot[index] = '0;
@@ -1015,10 +1125,33 @@ module tb_control;
     seen_status = 0;
     seen_done = 0;
     seen_writes = 0;
+    checked_cycles = 0;
     cycle = 0;
     errors = 0;
     flit_count = 0;
     build_scenario();
+    foreach (scenario[index]) begin
+      add_flit(scenario[index]);
+    end
+
+    // The locator and the recheck registers hold their last result, as does the replay
+    // engine's even hold register.
+    for (int index = 1; index < CYCLES; index++) begin
+      if (!s_fec_valid[index]) begin
+        s_fec_slot[index] = s_fec_slot[index - 1];
+        s_fec_error[index] = s_fec_error[index - 1];
+        s_fec_uncorrectable[index] = s_fec_uncorrectable[index - 1];
+        s_fec_touches[index] = s_fec_touches[index - 1];
+        s_fec_corrects_half0[index] = s_fec_corrects_half0[index - 1];
+        s_fec_desc_touched[index] = s_fec_desc_touched[index - 1];
+      end
+      if (!s_fec_valid[index - 1]) begin
+        s_recheck[index] = s_recheck[index - 1];
+      end
+      if (!s_replay_desc_set[index]) begin
+        s_replay_desc_next[index] = s_replay_desc_next[index - 1];
+      end
+    end
 
     repeat (10) @(posedge clk);
     #0.2;
@@ -1026,7 +1159,7 @@ module tb_control;
     while (cycle < CYCLES - 2) @(posedge clk);
     #0.2;
 
-    $display("checked %0d pieces, %0d statuses, %0d flit_done, %0d bank writes", seen_pieces, seen_status, seen_done, seen_writes);
+    $display("checked %0d cycles, %0d pieces, %0d statuses, %0d flit_done, %0d bank writes", checked_cycles, seen_pieces, seen_status, seen_done, seen_writes);
     check_count("crc_fail", seen_crc_fail, expected_crc_fail);
     check_count("corrected", seen_corrected, expected_corrected);
     check_count("uncorrectable", seen_uncorrectable, expected_uncorrectable);
