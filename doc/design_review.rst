@@ -609,4 +609,12 @@ What became of the faults:
   specification.
 * K12 is fixed: the floorplan prints a warning when the class order falls
   back to number order.
-* K4, K8, K9 and K13 are open.
+* K8 is fixed in the test alone. The control unit test now drives the
+  tracker's and the crossbar's new ports as the top does, runs with the
+  RTL's assertions on, and passes at 16 and 12 banks. Its model had
+  expected a silent drop for a flit ahead of ``E`` in discard mode, where the
+  retry rules ask for another retry of ``E``. With bank ``b`` taking lane
+  ``b+1 mod 4`` in a scratch copy of the write crossbar it fails with 1,374
+  errors at both counts. It runs the class-order branch only (12 and 16
+  banks), and 13 to 15 banks were run once by hand.
+* K4, K9 and K13 are open.

@@ -403,8 +403,9 @@ number ``E`` for its status and raises ``tx_retry_valid`` with
 * a flit whose halves pass with a number ahead of ``E`` shows that the
   replayed flit ``E`` itself was lost, so it raises the retry for ``E``
   again, like an uncorrectable flit;
-* a flit that fails and is corrected is processed if its corrected number is
-  ``E`` and dropped otherwise;
+* a flit that fails and is corrected is judged by its corrected number, as
+  a flit whose halves pass: processed if it is ``E``, dropped if behind, and
+  a retry of ``E`` again if ahead;
 * every uncorrectable or cut flit raises the retry again, always for ``E``,
   even if one of its halves passed with another number.
 
