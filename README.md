@@ -117,8 +117,10 @@ global route's parasitics did not end in 30 minutes. The design review's
 sections list the faults found in each floorplan change (G1 to G9, K1 to
 K13) and what became of them. The floorplan check of the CI stage judges
 cells against the notch and the macros by their centres, so it does not
-hold the 1.08 um halo. Two syntheses of one RTL give the same cells with
-different net names, so a rebuild does not repeat a placement exactly.
+hold the 1.08 um halo. Synthesis names its inserted buffers after their nets and
+sorts the design, and two builds from a clean checkout gave the same
+netlist and the same placed database byte for byte (1aa4547). Whether the
+later stages repeat has not been run.
 
 The new power grid (straps sized from the current, nothing in the notch)
 reads 2.46% on VDD and 2.49% on VSS in OpenROAD's static analysis of the
