@@ -79,8 +79,10 @@ global_connect
 check_placement -verbose
 
 # Detailed route
-# The layers are those of set_routing_layers above.
-detailed_route -output_drc $::env(RESULTS_DIR)/route_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+# The layers are those of set_routing_layers above. A pass takes more than an hour, so the violations are
+# written after every pass, where a stopped run can still be read.
+detailed_route -output_drc $::env(RESULTS_DIR)/route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 puts "route: detailed route done after [expr {[clock seconds] - $stage_start}] s"
 global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb
