@@ -46,7 +46,11 @@ signoff-early: $(BUILD)/flitrx/3_1_global.odb
 -include flow/ir.mk
 -include scripts/scripts.mk
 
-ci: signoff-function ci-flow signoff-early check-floorplan check-floorplan-bad
+# control unit test: tracker and write crossbar at 16, 12 and 14 banks, then a smoke run of the top
+unit-control:
+	bash tests/unit/control/run.sh
+
+ci: signoff-function bench-banks12 unit-control ci-flow signoff-early check-floorplan check-floorplan-bad
 
 # The whole sign-off: every stage from a clean checkout to GDS and the hand-off views, then the sign-off
 # command and the project's own checks (own-checks runs the command first, into build/signoff/flitrx).
@@ -56,7 +60,7 @@ signoff: final views
 
 .PHONY: signoff
 
-.PHONY: help lint bench model signoff-function signoff-early ci
+.PHONY: help lint bench model signoff-function signoff-early unit-control ci
 
 # the bench at the other end of the bank range, outside the sign-off bench (which takes the default):
 # copies of the top and the bench with 12 banks as their default, made in build/

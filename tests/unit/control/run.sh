@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds and runs the control unit test at 16 and 12 banks, then the smoke run of the top
+# Builds and runs the control unit test at 16, 12 and 14 banks (14 takes the write crossbar's number-order branch), then the smoke run of the top
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 out=${OUT:-build/control/unit}
@@ -10,7 +10,7 @@ mkdir -p "$out"
 # and the build is most of the time.
 flags="--binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0"
 
-for banks in 16 12; do
+for banks in 16 12 14; do
   verilator $flags --top-module tb_control -GNUM_BANKS=$banks \
     rtl/flitrx_pkg.sv rtl/clock_gate.sv rtl/flit_tracker.sv rtl/write_xbar.sv tests/unit/control/tb_control.sv \
     --Mdir "$out/obj$banks" -o tb > "$out/build$banks.log" 2>&1 || { echo "build failed ($banks banks)"; status=1; continue; }

@@ -140,7 +140,8 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run signoff/flitrx.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with its checks (unconstrained endpoints,
+the bench at 12 banks, the control unit test (`tests/unit/control/run.sh`, the
+tracker and write crossbar at 16, 12 and 14 banks), the flow through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies), the
 early sign-off on the placed database, and the floorplan and scan check,
 which is also seen to fail on a bad input.
