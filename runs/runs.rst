@@ -1,35 +1,36 @@
 Runs
 ====
 
-==========  =====================  ==========  ===========  ===========  =====  ========  =====  ==========  ==========================
-date        stage reached          WNS (ns)    TNS (ns)     hold (ns)    ovfl   DRC       cells  area (um2)  record
-==========  =====================  ==========  ===========  ===========  =====  ========  =====  ==========  ==========================
-2026-12-24  RTL, function checks   n/a         n/a          n/a          n/a    n/a       n/a    n/a         2026-12-24_function.rst
-2026-12-24  placement (legalized)  -2.099      -8427.2      not run      n/a    not run   87419  35933       2026-12-24_place.rst
-2026-12-24  clock tree, GRT        -1.635      -9155        -0.107 (FF)  4611   not run   87419  35933       2026-12-24_route.rst
-2026-12-24  placement, repaired    -0.290      -934         not run      n/a    not run   83618  35509       2026-12-24_timing.rst
-2026-12-24  placement, repaired    -0.0915     -23.2        not run      n/a    not run   81134  35329       2026-12-24_timing.rst
-2026-12-24  placement, repaired    -0.114      -55.6        not run      n/a    not run   80625  35330       2026-12-24_timing.rst
-2026-12-24  clock tree, GRT        -0.703      -1578        -0.165 (FF)  open   not run   80922  35405       2026-12-24_timing.rst
-2026-12-24  GRT without tree       -0.950      -2820        not run      2334   not run   82548  35516       2026-12-24_floorplan.rst
-2026-12-24  placement, repaired    -0.234      -857         not run      n/a    not run   82548  35516       2026-12-24_floorplan.rst
-2026-12-24  GRT without tree       -0.901      -2780        not run      233    not run   82548  35516       2026-12-24_floorplan.rst
-2026-12-24  clock tree, GRT        -1.052      -3338        -0.085 (FF)  0      stopped   82548  35516       2026-12-24_backend.rst
-2026-12-25  routed, extracted      -1.231      -3842        -0.119 (SS)  0      99760     82548  35516       2026-12-25_route.rst
-2026-12-25  placement, repaired    -0.0256     -0.178       not run      n/a    not run   80855  35397       2026-12-25_timing.rst
-2026-12-25  clock tree, GRT        -0.174      -117.0       -0.103 (FF)  7793   not run   80855  35397       2026-12-25_floorplan2.rst
-2026-12-25  placement, repaired    -1.202      n/a          not run      n/a    not run   80855  35397       2026-12-25_floorplan2.rst
-2026-12-25  placement, repaired    -0.0476     -0.562       not run      n/a    not run   78381  35204       2026-12-25_floorplan2.rst
-2026-12-25  placement, repaired    -0.0864     -0.243       not run      n/a    not run   78381  35204       2026-12-25_floorplan2.rst
-2026-12-25  placement, repaired    -0.0233     -1.185       not run      n/a    not run   78381  35204       2026-12-25_floorplan2.rst
-2026-12-25  placement (legalized)  -0.0310     -0.165       not run      n/a    not run   78381  35204       2026-12-25_place3.rst
-2026-12-25  placement (legalized)  -0.118      -0.136       not run      n/a    not run   78381  35204       2026-12-25_place3.rst
-2026-12-25  clock tree, GRT        -0.1375     -32.3        -0.0075 (FF) 2382   not run   78381  35204       2026-12-25_place3.rst
-2026-12-25  placement (legalized)  -0.0180     -0.099       not run      1688   not run   78381  35204       2026-12-25_place4.rst
-2026-12-25  placement (legalized)  -0.0258     -0.628       not run      9      not run   76468  34774       2026-12-25_place4.rst
-2026-12-25  clock tree, GRT        -0.1538     -34.0        -0.0132 (FF) 0      not run   76468  34774       2026-12-25_place4.rst
-2026-12-25  clock tree             -0.0810     -5.44        -0.0100 (FF) n/a    not run   77327  34835       2026-12-25_place4.rst
-==========  =====================  ==========  ===========  ===========  =====  ========  =====  ==========  ==========================
+==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
+date        stage reached          WNS (ns)    TNS (ns)     hold (ns)     ovfl   DRC       cells  area (um2)  record
+==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
+2026-12-24  RTL, function checks   n/a         n/a          n/a           n/a    n/a       n/a    n/a         2026-12-24_function.rst
+2026-12-24  placement (legalized)  -2.099      -8427.2      not run       n/a    not run   87419  35933       2026-12-24_place.rst
+2026-12-24  clock tree, GRT        -1.635      -9155        -0.107 (FF)   4611   not run   87419  35933       2026-12-24_route.rst
+2026-12-24  placement, repaired    -0.290      -934         not run       n/a    not run   83618  35509       2026-12-24_timing.rst
+2026-12-24  placement, repaired    -0.0915     -23.2        not run       n/a    not run   81134  35329       2026-12-24_timing.rst
+2026-12-24  placement, repaired    -0.114      -55.6        not run       n/a    not run   80625  35330       2026-12-24_timing.rst
+2026-12-24  clock tree, GRT        -0.703      -1578        -0.165 (FF)   open   not run   80922  35405       2026-12-24_timing.rst
+2026-12-24  GRT without tree       -0.950      -2820        not run       2334   not run   82548  35516       2026-12-24_floorplan.rst
+2026-12-24  placement, repaired    -0.234      -857         not run       n/a    not run   82548  35516       2026-12-24_floorplan.rst
+2026-12-24  GRT without tree       -0.901      -2780        not run       233    not run   82548  35516       2026-12-24_floorplan.rst
+2026-12-24  clock tree, GRT        -1.052      -3338        -0.085 (FF)   0      stopped   82548  35516       2026-12-24_backend.rst
+2026-12-25  routed, extracted      -1.231      -3842        -0.119 (SS)   0      99760     82548  35516       2026-12-25_route.rst
+2026-12-25  placement, repaired    -0.0256     -0.178       not run       n/a    not run   80855  35397       2026-12-25_timing.rst
+2026-12-25  clock tree, GRT        -0.174      -117.0       -0.103 (FF)   7793   not run   80855  35397       2026-12-25_floorplan2.rst
+2026-12-25  placement, repaired    -1.202      n/a          not run       n/a    not run   80855  35397       2026-12-25_floorplan2.rst
+2026-12-25  placement, repaired    -0.0476     -0.562       not run       n/a    not run   78381  35204       2026-12-25_floorplan2.rst
+2026-12-25  placement, repaired    -0.0864     -0.243       not run       n/a    not run   78381  35204       2026-12-25_floorplan2.rst
+2026-12-25  placement, repaired    -0.0233     -1.185       not run       n/a    not run   78381  35204       2026-12-25_floorplan2.rst
+2026-12-25  placement (legalized)  -0.0310     -0.165       not run       n/a    not run   78381  35204       2026-12-25_place3.rst
+2026-12-25  placement (legalized)  -0.118      -0.136       not run       n/a    not run   78381  35204       2026-12-25_place3.rst
+2026-12-25  clock tree, GRT        -0.1375     -32.3        -0.0075 (FF)  2382   not run   78381  35204       2026-12-25_place3.rst
+2026-12-25  placement (legalized)  -0.0180     -0.099       not run       1688   not run   78381  35204       2026-12-25_place4.rst
+2026-12-25  placement (legalized)  -0.0258     -0.628       not run       9      not run   76468  34774       2026-12-25_place4.rst
+2026-12-25  clock tree, GRT        -0.1538     -34.0        -0.0132 (FF)  0      not run   76468  34774       2026-12-25_place4.rst
+2026-12-25  clock tree             -0.0810     -5.44        -0.0100 (FF)  n/a    not run   77327  34835       2026-12-25_place4.rst
+2026-12-26  router pass 1          not run     not run      not run       0      47469     77327  n/a         2026-12-26_route.rst
+==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
 are at SS, after placement with ideal clocks or after the clock tree with
@@ -62,3 +63,6 @@ overflow figures are global route after placement with three iterations;
 the tree of 96c74d6 (setup with ``scan_en`` held, global route after the
 tree without overflow); and the tree of ea53e2f with the clock gates per 32
 bits and setup repair in the functional mode.
+The row of the class-order route record is the router's first pass on the
+repaired global route of 2cf3c47 (RTL of ea53e2f), from its saved guides;
+no timing was read on it, and the second pass was stopped at 40%.
