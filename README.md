@@ -24,9 +24,14 @@ are registered in class order, so no lane spans the row: global route of
 the RTL of main has no overflow after the clock tree (fourth placement
 record), where it had 2,382. Its setup after the tree is -81.0 ps at SS on
 estimated wires, and -64.9 ps after repair on the global route's
-parasitics. Its first detailed route at 12 threads outgrew the machine's
-memory (48.8 GB, into swap) and was stopped at 90% of the router's first
-pass with 31,460 violations, so no layout of the current RTL is routed yet.
+parasitics. The router's first pass on that global route leaves 47,469
+violations, a third of the frozen design's, most of them end-of-line
+keep-out on M2, and takes 1 h 40 min at eight threads with a peak of
+45.8 GiB on the 47 GiB machine. A second pass was stopped at 40% with
+37,253 (class-order route record), so no layout of the current RTL is
+routed yet. The cells stand at 45 to 73% per 20 um square between the
+shadow and bank rows, against 30% over the L, which is the next thing to
+change.
 
 ## Targets and results
 
@@ -35,7 +40,7 @@ pass with 31,460 violations, so no layout of the current RTL is routed yet.
 | clock `clk` | 1.0 GHz at SS | RTL of main with `scan_en` held: -81.0 ps (TNS -5.44 ns) after the tree and -64.9 ps (TNS -4.87 ns) after repair on the global route's parasitics, the worst in the `chan_io` data selects and the channel clock gates; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | fourth placement record, 2cf3c47; route record, 1650d96 |
 | hold | met at every corner | RTL of main: -10.0 ps at FF after the tree's hold repair (18,863 endpoints inside the 25 ps margin, 9,785 buffers, stopped at its limit), -18.6 ps on the global route's parasitics; -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | fourth placement record, 2cf3c47; route record, 1650d96 |
 | global route | no overflow, M2 to M7 | RTL of main after the tree: no overflow with the capacity held back (0.4 on M2, 0.25 on M3 to M7), in 469 s; 2,382 overflow in 1,433 cells before the bank row went into class order | fourth placement record, 2cf3c47; third placement record, f5973b6 |
-| detailed route, DRC, LVS | clean | RTL of main: the first router pass at 12 threads was stopped at 90% with 31,460 violations, after it outgrew the memory (48.8 GB); frozen design: two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | fourth placement record, 2cf3c47; route record, 1650d96 |
+| detailed route, DRC, LVS | clean | RTL of main: 47,469 router violations after the first pass (13,908 end-of-line keep-out on M2), 37,253 at 40% of the second pass, where it was stopped; peak 45.8 GiB at 8 threads without swap; frozen design: two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | class-order route record, 2cf3c47; route record, 1650d96 |
 | IR drop | at most 3% | 8.57% on VDD, 8.93% on VSS (the route's shorts join the rails) | route record, 1650d96 |
 | clocks | port skew at most 50 ps, clock slew at most 60 ps at TT | port skew 123 ps at SS, clock slew 300.9 ps at TT | route record, 1650d96 |
 | power | reported | 196.4 mW at TT on the workload run | route record, 1650d96 |
@@ -98,7 +103,8 @@ own checks (doc/own_checks.rst) are each seen failing on a broken input.
 Open, each listed with its figure in `signoff/pending`: a detailed route of
 the current RTL (the frozen design's did not converge in the crowded band
 under the bank row, so routing, DRC, LVS and IR drop fail on the layout of
-the whole run, and the current RTL's first route was stopped for memory);
+the whole run, and the current RTL's route has not got past the router's
+second pass);
 setup, hold, clock skew and slew on a routed layout of the current RTL, and
 the clock tree's insertion (over 400 ps at SS).
 
