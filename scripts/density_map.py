@@ -56,6 +56,10 @@ for match in re.finditer(r"- (\S+) (\S+)[^;]*?\( (-?\d+) (-?\d+) \) (\S+)", comp
     cells[(int((x + width / 2) // square), int((y + height / 2) // square))] += width * height
 if unknown:
     raise SystemExit("density_map: masters without a size: " + " ".join(sorted(unknown)))
+read = sum(cells.values()) > 0 and len(re.findall(r"\n\s*- ", components))
+placed = len(re.findall(r"- \S+ \S+[^;]*?\( -?\d+ -?\d+ \) \S+", components))
+if not read or placed != read:
+    raise SystemExit(f"density_map: {placed} of {read} components have a location")
 
 columns = max(key[0] for key in list(cells) + list(macros)) + 1
 rows = max(key[1] for key in list(cells) + list(macros)) + 1
