@@ -108,15 +108,38 @@ largest kind of violation. That the violations lie in the dense squares
 is a reading of these two figures, not a measurement, since no report
 placed them.
 
-The next route is to be judged against this one with a lower density
-target (and the corner's cap of 0.3 raised or dropped), so that the cells
-spread over the 30% that the L allows. The timing cost of the longer wires
-has to be read at placement and after the tree before such a route is
-started.
+A lower density target
+----------------------
+
+The obvious change, a lower placement density target, was tried at
+placement and global route after placement (three congestion iterations,
+the route stage's layer adjustments) on a clean-checkout build of 1aa4547
+at the committed four threads. The placer takes no target under 0.46 on
+this floorplan (its minimum feasible density, so 0.40 and 0.45 both ran
+at 0.46):
+
+=========================================  ============  ============
+figure                                     target 0.62   target 0.46
+=========================================  ============  ============
+setup with scan_en held (ps), legal        -3.5          -188.5
+TNS with scan_en held (ns)                 -0.023        -98.0
+hold (ps)                                  -13.5         -8.4
+busiest 20 um square (%)                   67            59
+most squares between the rows (%)          45 to 60      33 to 45
+corner east of the bank row (%)            0 to 4        3 to 14
+global route usage, M2 to M7               30.2%         36.0%
+global route overflow                      23            26
+=========================================  ============  ============
+
+The cells spread as asked, but the wire grew by a fifth and setup lost
+185 ps, which repair at placement did not win back. So the density target
+stays at 0.62, and the crowding has to be relieved where it is, for example
+with more padding on the cells of the densest squares or by moving whole
+units into the corner, and judged the same way before a route is started.
 
 What was not run
 ----------------
 
 No final stage, extraction, timing, ECO, views or sign-off run was made of
-these routes. The placement density and the corner's cap were not changed or tried in
-this record.
+these routes. The 0.46 placement had no clock tree or route, and the
+corner's density cap (0.3) was not changed.

@@ -30,8 +30,9 @@ keep-out on M2, and takes 1 h 40 min at eight threads with a peak of
 45.8 GiB on the 47 GiB machine. A second pass was stopped at 40% with
 37,253 (class-order route record), so no layout of the current RTL is
 routed yet. The cells stand at 45 to 73% per 20 um square between the
-shadow and bank rows, against 30% over the L, which is the next thing to
-change.
+shadow and bank rows, against 30% over the L. A lower placement density
+target (0.46, the placer's least) spreads them but costs 185 ps of setup at
+placement, so it was not kept.
 
 ## Targets and results
 
