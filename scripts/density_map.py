@@ -30,7 +30,9 @@ components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 cells = collections.Counter()
 macros = collections.Counter()
 unknown = set()
+located = 0
 for match in re.finditer(r"- (\S+) (\S+)[^;]*?\( (-?\d+) (-?\d+) \) (\S+)", components):
+    located += 1
     name, master, x, y, orient = match.groups()
     x = int(x) / dbu
     y = int(y) / dbu
@@ -56,10 +58,9 @@ for match in re.finditer(r"- (\S+) (\S+)[^;]*?\( (-?\d+) (-?\d+) \) (\S+)", comp
     cells[(int((x + width / 2) // square), int((y + height / 2) // square))] += width * height
 if unknown:
     raise SystemExit("density_map: masters without a size: " + " ".join(sorted(unknown)))
-read = sum(cells.values()) > 0 and len(re.findall(r"\n\s*- ", components))
-placed = len(re.findall(r"- \S+ \S+[^;]*?\( -?\d+ -?\d+ \) \S+", components))
-if not read or placed != read:
-    raise SystemExit(f"density_map: {placed} of {read} components have a location")
+listed = len(re.findall(r"\n\s*- ", components))
+if located != listed or not cells:
+    raise SystemExit(f"density_map: {located} of {listed} components have a location, {len(cells)} squares hold cells")
 
 columns = max(key[0] for key in list(cells) + list(macros)) + 1
 rows = max(key[1] for key in list(cells) + list(macros)) + 1
