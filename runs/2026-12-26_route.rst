@@ -131,6 +131,16 @@ global route usage, M2 to M7               30.2%         36.0%
 global route overflow                      23            26
 =========================================  ============  ============
 
+Both placements, drawn by ``make picture`` from the clean-checkout builds
+of 1aa4547 (cells in light blue, macros dark, the notch shaded, pins in
+red):
+
+.. image:: 2026-12-26_place_density_0_62.png
+   :alt: Placement at the density target of 0.62, cells packed between the shadow row and the bank row, the corner east of the bank row nearly empty
+
+.. image:: 2026-12-26_place_density_0_46.png
+   :alt: Placement at the density target of 0.46, cells spread over the whole L including the corner east of the bank row
+
 The cells spread as asked, but the wire grew by a fifth and setup lost
 185 ps, which repair at placement did not win back. So the density target
 stays at 0.62, and the crowding has to be relieved where it is, for example

@@ -32,7 +32,7 @@ keep-out on M2, and takes 1 h 40 min at eight threads with a peak of
 routed yet. The cells stand at 45 to 73% per 20 um square between the
 shadow and bank rows, against 30% over the L. A lower placement density
 target (0.46, the placer's least) spreads them but costs 185 ps of setup at
-placement, so it was not kept.
+placement (clean-checkout builds of 1aa4547), so it was not kept.
 
 ## Targets and results
 
