@@ -105,6 +105,18 @@ route-from-guides: $(RESULTS)/5_route.sha1 | $(LIB_FILES)
 	grep -E "^route:" $(RESULTS)/5_route.log
 	$(call peak_memory,$(RESULTS)/5_route.odb)
 
+# Detailed route continued from the database that the router wrote after one of its passes (RESUME_DB, such
+# as $(RESULTS_DIR)/drt_snapshots/drt_iter2.odb), for a route that a stopped session left unfinished. The
+# database is copied out first, since the run empties the snapshot folder; the passes count from 0 again.
+RESUME_DB ?=
+route-resume: $(RESULTS)/5_route.sha1 | $(LIB_FILES)
+	test -n "$(RESUME_DB)" && test -f "$(RESUME_DB)"
+	cp "$(RESUME_DB)" $(RESULTS_DIR)/5_2_resume.odb
+	ROUTE_FROM_GUIDES=1 INPUT_DB=$(RESULTS_DIR)/5_2_resume.odb $(call backend_openroad,$(RESULTS)/5_route.odb) flow/route.tcl \
+	  > $(RESULTS)/5_route_resume.log 2>&1 || { tail -20 $(RESULTS)/5_route_resume.log; exit 1; }
+	grep -E "^route:" $(RESULTS)/5_route_resume.log
+	$(call peak_memory,$(RESULTS)/5_route.odb)
+
 # Global route alone, on the tree's database, to judge layer adjustments and congestion
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/5_route.sha1 $(RESULTS)/4_cts.odb | $(LIB_FILES)
 	STOP_AFTER_GLOBAL=1 INPUT_DB=$(RESULTS_DIR)/4_cts.odb $(BACKEND_OPENROAD) flow/route.tcl > $(RESULTS)/5_1_grt.log 2>&1 || { tail -20 $(RESULTS)/5_1_grt.log; exit 1; }
@@ -296,4 +308,4 @@ route-picture: $(RESULTS)/final.odb
 	klayout -zz -r flow/picture.py -rd def=$(RESULTS_DIR)/final.def -rd png=$(abspath $(PICTURE))
 	ls -l $(PICTURE)
 
-.PHONY: route-from-guides cts route global-route congestion-map drc-map final eco views check-views check-views-bad route-picture
+.PHONY: route-from-guides route-resume cts route global-route congestion-map drc-map final eco views check-views check-views-bad route-picture

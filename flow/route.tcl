@@ -73,7 +73,18 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
 
 # Detailed route
 # The layers are those of set_routing_layers above. A pass takes more than an hour, so the violations are
-# written after every pass, where a stopped run can still be read.
+# written after every pass, where a stopped run can still be read, and so is the database: the router
+# writes drt_snapshots/drt_iter<N>.odb after each pass that leaves violations. A route continues from such
+# a database with make route-resume (ROUTE_FROM_GUIDES with the snapshot as INPUT_DB): the router then keeps
+# the wires it finds, passes 0 to 2 route only what is not routed, and repair goes on from pass 3.
+# The router's time and violations in each window of each pass go to the log (DRT autotuner lines), for
+# flow/drt_time_map.py.
+set snapshot_dir $::env(RESULTS_DIR)/drt_snapshots
+file delete -force $snapshot_dir
+file mkdir $snapshot_dir
+detailed_route_debug -snapshot_dir $snapshot_dir
+set_debug_level DRT snapshot 1
+set_debug_level DRT autotuner 1
 detailed_route -output_drc $::env(RESULTS_DIR)/route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 puts "route: detailed route done after [expr {[clock seconds] - $stage_start}] s"

@@ -184,7 +184,7 @@ Other targets: `make bench` (the twelve bench runs outside the sign-off),
 `make bench-banks12` (the same bench at NUM_BANKS = 12), `make model` (the
 Murphi models, outside CI, about five minutes), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
-`make route-from-guides` (detailed routing from saved global-route guides), `make drc-map` (the router's violations in 20 um squares and a picture), `make views`, `make report` (grouped failing paths of a stage), `make bumps`
+`make route-from-guides` (detailed routing from saved global-route guides), `make route-resume RESUME_DB=build/flitrx/drt_snapshots/drt_iterN.odb` (a detailed route continued from the database that the router writes after each pass, for a route that a stopped session left unfinished), `python3 flow/drt_time_map.py build/flitrx/5_route.log` (the router's time by pass and by 20 um square), `make drc-map` (the router's violations in 20 um squares and a picture), `make views`, `make report` (grouped failing paths of a stage), `make bumps`
 (the bump sites of the drop analysis), `make ir` (static drop of a placed or routed database),
 `make check-grid-notch` (no supply shape or bump site in the notch), `make check-views-bad`
 (the view checks on broken copies), `tests/unit/formal/run.sh` (the shadow-row proof), `make own-checks` and
