@@ -338,9 +338,48 @@ foreach net [$block getNets] {
 }
 puts "place: $fanout_nets high-fanout nets buffered with $fanout_buffers buffers"
 
+# Nets across the bank row
+# A north-edge port's net runs over the banks, where no row can take a repeater. Buffered at the north
+# edge and repaired there, each of the 1,104 north outputs had 3 to 6 buffers behind its port (1aa4547),
+# and the clearing after repair stacked the port buffer and the repeaters that repair had put over the row
+# at the row's foot, 1,174 cells in its lowest 2 um; global route then overflowed at that foot. So the port
+# buffers go to the foot before repair, each under its pin, and the net from the port buffer to the pin is
+# dont_touch from here on: its driver is the only cell on it, and the row keeps no repeater.
+proc hold_row_crossings {} {
+  set block [ord::get_db_block]
+  set row_top ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(BANK_MASTER)} {
+      set top [[$inst getBBox] yMax]
+      if {$row_top eq "" || $top > $row_top} {
+        set row_top $top
+      }
+    }
+  }
+  set held 0
+  foreach bterm [$block getBTerms] {
+    set pin [lindex [$bterm getBPins] 0]
+    if {$pin eq "" || [[$pin getBBox] yMin] < $row_top} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      error "place: north port [$bterm getName] is not buffered by one cell"
+    }
+    $net setDoNotTouch 1
+    incr held
+  }
+  puts "place: $held nets across the bank row held (dont_touch) with their port buffer at the row's foot"
+}
+
 # Repair
 estimate_parasitics -placement
 buffer_ports
+if {$::env(BANK_ROW_CLEAR)} {
+  clear_bank_row
+  hold_row_crossings
+  estimate_parasitics -placement
+}
 repair_design
 puts "place: repair_design done after [expr {[clock seconds] - $stage_start}] s"
 if {$::env(BANK_ROW_CLEAR)} {
