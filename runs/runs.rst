@@ -37,6 +37,8 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)     ovfl  
 2026-12-26  clock tree             -0.0670     -4.81        -0.0149 (FF)  0      not run   77327  34835       2026-12-26_passes.rst
 2026-12-26  clock tree, GRT        -0.1185     -17.9        -0.0392 (FF)  0      not run   77327  34835       2026-12-26_passes.rst
 2026-12-26  clock tree             -0.0626     -2.89        -0.0121 (FF)  51     not run   77327  34835       2026-12-26_passes.rst
+2026-12-26  clock tree, GRT        -0.0531     -5.75        -0.0186 (FF)  0      not run   77327  34835       2026-12-26_crossings.rst
+2026-12-26  clock tree, GRT        -0.0800     -1.57        -0.0369 (FF)  0      not run   77327  34835       2026-12-26_crossings.rst
 ==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -82,3 +84,10 @@ buffers (28 overflow), the placement with a free site beside every cell
 through the tree and through global route and its repair (no overflow),
 and that placement with the SLVT tree, the flow of 99e37b7 (global route
 then stopped on 51 overflow in 20 cells). Setup is with ``scan_en`` held.
+The rows of the bank-row crossing record are the placement of 1aa4547's
+synthesis with a 50% density cap on the 10 um under the bank row, and
+with the north-edge port buffers at the row's foot before repair and the
+nets across the row held (9572809, the flow since), each through the
+tree and global route (no overflow) and its repair; the figures are on
+the global route's parasitics after repair, setup with ``scan_en`` held,
+and hold is the worse of SS and FF.

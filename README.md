@@ -44,10 +44,14 @@ abutted, was tried against that: the router's first pass then left
 46,027 violations against 48,583, its global route overflowed with the SLVT tree (51 in 20 cells;
 none with the LVT one), and its setup after repair at global route read
 -118.5 ps, about 50 ps worse than an unpadded placement read, so the flow
-does not pad. Every placement and tree of the record crowds global route
+does not pad. Every placement and tree of the record crowded global route
 at one spot, the foot of pairs 2 and 3 under the CXL.mem part of the north
-edge (0 to 51 overflow), so the flow as committed stops at global route
-(28 overflow in 9 cells) until that spot gets its own fix. The clock
+edge (0 to 51 overflow). The cause was repair: it buffered each north-edge
+port's net over the bank row, and the clearing of the row then stacked
+those repeaters with the port buffers at the row's foot. The port buffers
+now go to the foot before repair and the nets that cross the row to the
+pins are held, which takes 1,020 buffers out, and global route after the
+tree has no overflow (bank-row crossing record, 9572809). The clock
 tree now uses SLVT buffers, which bring the flops' insertion at SS from up to 460 ps to up to 400 ps on
 estimated wires, and fill and decap are placed after routing, which saves
 4 GB of the router's memory and no time.
@@ -56,9 +60,9 @@ estimated wires, and fill and decap are placed after routing, which saves
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS | RTL of main with `scan_en` held, SLVT tree: -66.9 ps (TNS -2.09 ns) after the tree as the flow now builds it, its global route stopped on overflow (28 in 9 cells), so no repair followed; with a free site beside every cell -62.6 ps (TNS -2.89 ns), global route 51 overflow in 20 cells; padded with the LVT tree: -67.0 ps after the tree and -118.5 ps (TNS -17.9 ns) after repair on the global route's parasitics; unpadded, LVT tree, extracted after one router pass (48,583 violations, no repair after global route): -469.9 ps; on the unpadded placement of 2cf3c47 -81.0 ps (TNS -5.44 ns) after the tree and -64.9 ps (TNS -4.87 ns) after repair at global route, the worst in the `chan_io` data selects and the channel clock gates; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
-| hold | met at every corner | RTL of main, SLVT tree: -17.4 ps after the tree's hold repair (9,785 buffers, its limit), -12.1 ps with padding; padded with the LVT tree -39.2 ps after repair on the global route's parasitics (router pass record); on 2cf3c47: -10.0 ps at FF after the tree's hold repair (18,863 endpoints inside the 25 ps margin, 9,785 buffers, stopped at its limit), -18.6 ps on the global route's parasitics; -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
-| global route | no overflow, M2 to M7 | RTL of main after the tree, with the capacity held back (0.4 on M2, 0.25 on M3 to M7): 28 overflow in 9 cells as the flow now builds it (SLVT tree, 20 iterations), so the stage stops; 0 to 51 in the other placements and trees of the router pass record, always at the same spots under pairs 2 and 3 (none only for padded cells with the LVT tree); 29 overflow in 14 cells on the unpadded placement of 1aa4547 (20 iterations), where that of 2cf3c47 had none; 2,382 overflow in 1,433 cells before the bank row went into class order | router pass record; fourth placement record, 2cf3c47; third placement record, f5973b6 |
+| clock `clk` | 1.0 GHz at SS | RTL of main with `scan_en` held, as the flow now builds it (crossing nets held, SLVT tree): -57.6 ps (TNS -2.18 ns) after the tree and -80.0 ps (TNS -1.57 ns) after repair on the global route's parasitics (bank-row crossing record, 9572809); before that change -66.9 ps (TNS -2.09 ns) after the tree, its global route stopped on overflow (28 in 9 cells); with a free site beside every cell -62.6 ps (TNS -2.89 ns), global route 51 overflow in 20 cells; padded with the LVT tree: -67.0 ps after the tree and -118.5 ps (TNS -17.9 ns) after repair on the global route's parasitics; unpadded, LVT tree, extracted after one router pass (48,583 violations, no repair after global route): -469.9 ps; on the unpadded placement of 2cf3c47 -81.0 ps (TNS -5.44 ns) after the tree and -64.9 ps (TNS -4.87 ns) after repair at global route, the worst in the `chan_io` data selects and the channel clock gates; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
+| hold | met at every corner | RTL of main as the flow now builds it: -4.8 ps after the tree's hold repair and -36.9 ps on the global route's parasitics, where the flow leaves hold to the ECO stage (bank-row crossing record, 9572809); before that change, SLVT tree: -17.4 ps after the tree's hold repair (9,785 buffers, its limit), -12.1 ps with padding; padded with the LVT tree -39.2 ps after repair on the global route's parasitics (router pass record); on 2cf3c47: -10.0 ps at FF after the tree's hold repair (18,863 endpoints inside the 25 ps margin, 9,785 buffers, stopped at its limit), -18.6 ps on the global route's parasitics; -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
+| global route | no overflow, M2 to M7 | RTL of main after the tree, with the capacity held back (0.4 on M2, 0.25 on M3 to M7): no overflow as the flow now builds it (crossing nets held, 11 extra iterations), setup with `scan_en` held -80.0 ps (TNS -1.57 ns) and hold -36.9 ps after repair on its parasitics (bank-row crossing record, 9572809); before that change 28 overflow in 9 cells (SLVT tree, 20 iterations; 13 in 3 cells with 50); 0 to 51 in the other placements and trees of the router pass record, always at the same spots under pairs 2 and 3 (none only for padded cells with the LVT tree); 29 overflow in 14 cells on the unpadded placement of 1aa4547 (20 iterations), where that of 2cf3c47 had none; 2,382 overflow in 1,433 cells before the bank row went into class order | bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; third placement record, f5973b6 |
 | detailed route, DRC, LVS | clean | RTL of main: 48,583 router violations after the first pass on the placement of 1aa4547, spread over all the standard cells (peak 45.5 GB at 8 threads); 47,469 after the first pass on that of 2cf3c47 (13,908 end-of-line keep-out on M2), 37,253 at 40% of the second pass, where it was stopped; frozen design: two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | router pass record, flow of 3ae9abb; class-order route record, 2cf3c47; route record, 1650d96 |
 | IR drop | at most 3% | 8.57% on VDD, 8.93% on VSS (the route's shorts join the rails) | route record, 1650d96 |
 | clocks | port skew at most 50 ps, clock slew at most 60 ps at TT | port skew 123 ps at SS, clock slew 300.9 ps at TT | route record, 1650d96 |
@@ -119,9 +123,7 @@ gate-level simulation, equivalence, structure, crossings, placement,
 macros, grid, antenna, power, parasitics and corners pass. The project's
 own checks (doc/own_checks.rst) are each seen failing on a broken input.
 
-Open, each listed with its figure in `signoff/pending`: a global route
-without overflow as the flow now builds it (28 overflow in 9 cells at the
-foot of bank pairs 2 and 3; the placement of 2cf3c47 had none); a detailed route of
+Open, each listed with its figure in `signoff/pending`: a detailed route of
 the current RTL (the frozen design's did not converge in the crowded band
 under the bank row, so routing, DRC, LVS and IR drop fail on the layout of
 the whole run; the current RTL's route has not got past the router's
