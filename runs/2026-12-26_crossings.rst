@@ -102,7 +102,112 @@ global route was 89, against 86 for B.
 Detailed route of C
 -------------------
 
-The router started on C's repaired global route (``make route-from-guides``
-on the flow of 9572809, twelve threads) with its new snapshots and
-window-time lines. Its figures follow in this record's next section when
-a pass has finished.
+The router ran on C's repaired global route (``make route-from-guides``
+on the flow of 9572809, twelve threads, nothing else on the machine after
+the first 23 minutes), with the snapshots and window-time lines of
+b8c4e87. It was stopped 20 seconds into its third pass (pass 2), so that
+the session could extract its second pass and end; its database after
+each of the first two passes is kept (``drt_snapshots/drt_iter0.odb`` and
+``drt_iter1.odb``), from which ``make route-resume`` goes on.
+
+======================================  ==================  ==================
+figure                                  pass 0              pass 1
+======================================  ==================  ==================
+violations after the pass               44,535              9,661
+end-of-line keep-out on M2              13,467              3,111
+shorts (all layers)                     6,683               1,107
+time (12 threads)                       1 h 05 min 49 s     1 h 45 min 59 s
+CPU time                                12 h 22 min         20 h 05 min
+router's peak memory (its own report)   47.5 GB             47.8 GB
+wire length (um)                        1,579,087           1,576,464
+======================================  ==================  ==================
+
+The previous record's first pass (placement of 1aa4547 without this
+change, LVT tree, guides with 29 overflow) left 48,583 violations in 1 h
+44 min at eight threads with 1,657,705 um of wire. The second pass here
+cuts the violations by 78%; the frozen design's second pass had left
+99,760. At twelve threads the machine's 47 GiB were full from the middle
+of pass 0, and the system swapped up to 8 GB during pass 1 (vmstat showed
+no swap traffic at the moments read), so twelve threads is the most this
+machine takes, and fewer would leave room.
+
+The router's window lines, summed by ``flow/drt_time_map.py`` over
+20 um squares, put its time where the violations are:
+
+.. code-block:: text
+
+   pass 0: 6105 windows, 12.35 thread hours
+     x 80, y 100   4.9%     x 160, y 100  3.7%
+     x 120, y 100  4.5%     x 40, y 80    3.5%
+     x 40, y 100   4.0%     x 160, y 80   3.3%
+     x 140, y 100  3.9%     x 120, y 80   3.0%
+     x 60, y 100   3.7%     x 100, y 100  2.8%
+   pass 1: 6216 windows, 20.03 thread hours
+     x 80, y 100   6.2%     x 160, y 80   4.3%
+     x 160, y 100  4.7%     x 140, y 100  4.2%
+     x 40, y 100   4.6%     x 40, y 80    3.7%
+     x 120, y 100  4.5%     x 60, y 100   3.3%
+
+Ten squares of the band from y 80 to 120 um between x 40 and 180 um, 1%
+of the die, take over a third of each pass. The placement of 1aa4547
+(before this change, read from its DEF) holds 19,267 cells there, 3.4 a
+square micron: 3,927 scan flops, 2,794 AO21, 1,526 AND2, 687 OA222 and
+most of the three channels' named flops (u_chan_mem 1,348, u_chan_cache
+805, u_chan_io 776) and the write crossbar's (822). That band is where
+the next change to the placement should go; none was tried here.
+
+The violations after pass 1, from the router's report of that pass
+(``route_drc.rpt-1.rpt``), over the macros of the extracted layout's DEF
+(``flow/drc_map.py``): 4,821 on M2, 2,575 on M3, 1,476 on M4; by kind
+4,583 end-of-line keep-out, 2,033 metal spacing, 1,071 shorts. They lie
+between the shadow row and the bank row, densest at y 100 to 120 um
+(289 to 547 in each 20 um square from x 40 to 180 um), and hardly any over
+the notch strip or the corner:
+
+.. image:: 2026-12-26_second_pass_drc.png
+   :alt: Router violations after the second pass, red dots over the standard-cell area between the shadow-queue row and the bank row, densest just under the bank row's left two thirds
+
+The same layout's cells (``flow/picture.py`` on its DEF):
+
+.. image:: 2026-12-26_second_pass.png
+   :alt: Cells of the routed layout after the second pass, packed between the shadow row and the bank row over the left part, the corner east of the bank row nearly empty, the notch shaded
+
+Extraction of the second pass
+-----------------------------
+
+The database after pass 1 (no fill, 9,661 violations) went through the
+final stage (``flow/final.tcl``: extraction with the kit's rules, timing
+at SS and FF, 7 min 37 s at 12 threads, 3.4 GB). This is a route with
+violations, not a finished layout:
+
+=========================================  ==================  ==================
+figure                                     this route, pass 1  router pass record
+=========================================  ==================  ==================
+router violations                          9,661               48,583 (one pass)
+setup with scan_en held (ps / TNS ns)      -127.9 / -33.6      -469.9 / -194.7
+setup, scan_en free (ps)                   -240.9              -469.9
+hold (ps / TNS ns)                         -49.0 / -1.16       -92.3 / -3.95
+slew / capacitance violations              424 / 0             1,409 / 11
+flop clock pins at SS (ps)                 331.7 to 413.5      389 to 516
+                                           (mean 357.9)        (mean 418)
+macro clock pins at SS (ps)                307.8 to 359.0      up to 425
+=========================================  ==================  ==================
+
+The worst setup endpoints with ``scan_en`` held (a separate session on
+the same database and parasitics at SS) are the write crossbar's bank
+data registers (``bank_wdata[266]`` -127.9 ps, 14 of the worst 30), the
+CXL.io place 3 clock-gate enables (-100.2 ps) and CXL.cache's ``data``
+registers (-88.9 ps); no output port is among the worst 30. The hold
+misses are the replay engine's scan input (``read_beat[9]`` SI, -49.0 ps)
+and the PHY beat registers (``beat_data``, -16.7 to -34.9 ps), which the
+flow leaves to the ECO stage. The flops' insertion tops the 400 ps target
+by 13.5 ps on these wires, and its spread (sinks 307.8 to 413.5 ps) is
+over the 100 ps skew target.
+
+What was not run
+----------------
+
+The router's passes from 2 on, fill, GDS, the ECO stage, the views, the
+sign-off run and the latencies on a final netlist; a placement change for
+the band at y 80 to 120 um; B and C together. The second pass's
+extraction is of an unfilled layout with 9,661 violations.

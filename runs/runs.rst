@@ -39,6 +39,9 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)     ovfl  
 2026-12-26  clock tree             -0.0626     -2.89        -0.0121 (FF)  51     not run   77327  34835       2026-12-26_passes.rst
 2026-12-26  clock tree, GRT        -0.0531     -5.75        -0.0186 (FF)  0      not run   77327  34835       2026-12-26_crossings.rst
 2026-12-26  clock tree, GRT        -0.0800     -1.57        -0.0369 (FF)  0      not run   77327  34835       2026-12-26_crossings.rst
+2026-12-26  router pass 1          not run     not run      not run       0      44535     77327  34835       2026-12-26_crossings.rst
+2026-12-26  router pass 2          not run     not run      not run       0      9661      77327  34835       2026-12-26_crossings.rst
+2026-12-26  routed, extracted      -0.1279     -33.6        -0.0490       0      9661      77327  34835       2026-12-26_crossings.rst
 ==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -91,3 +94,7 @@ nets across the row held (9572809, the flow since), each through the
 tree and global route (no overflow) and its repair; the figures are on
 the global route's parasitics after repair, setup with ``scan_en`` held,
 and hold is the worse of SS and FF.
+The router rows of that record are its first and second passes on the
+repaired global route of the held crossings, and the extracted row is the
+database after the second pass (no fill, stopped in the third pass),
+setup with ``scan_en`` held, hold the worse of SS and FF.

@@ -51,7 +51,16 @@ port's net over the bank row, and the clearing of the row then stacked
 those repeaters with the port buffers at the row's foot. The port buffers
 now go to the foot before repair and the nets that cross the row to the
 pins are held, which takes 1,020 buffers out, and global route after the
-tree has no overflow (bank-row crossing record, 9572809). The clock
+tree has no overflow (bank-row crossing record, 9572809). On that global
+route the router left 44,535 violations after its first pass and 9,661
+after its second (1 h 06 min and 1 h 46 min at twelve threads), and the
+database after the second pass, extracted without fill, reads -127.9 ps
+of setup with `scan_en` held and -49.0 ps of hold
+(`runs/2026-12-26_second_pass_drc.png`). Both passes spent over a third
+of their time in ten 20 um squares of the band at y 80 to 120 um, where
+the violations lie. The router now writes its database after each pass,
+and `make route-resume` continues a route from one, so a route no longer
+has to fit in one session. The clock
 tree now uses SLVT buffers, which bring the flops' insertion at SS from up to 460 ps to up to 400 ps on
 estimated wires, and fill and decap are placed after routing, which saves
 4 GB of the router's memory and no time.
@@ -60,10 +69,10 @@ estimated wires, and fill and decap are placed after routing, which saves
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS | RTL of main with `scan_en` held, as the flow now builds it (crossing nets held, SLVT tree): -57.6 ps (TNS -2.18 ns) after the tree and -80.0 ps (TNS -1.57 ns) after repair on the global route's parasitics (bank-row crossing record, 9572809); before that change -66.9 ps (TNS -2.09 ns) after the tree, its global route stopped on overflow (28 in 9 cells); with a free site beside every cell -62.6 ps (TNS -2.89 ns), global route 51 overflow in 20 cells; padded with the LVT tree: -67.0 ps after the tree and -118.5 ps (TNS -17.9 ns) after repair on the global route's parasitics; unpadded, LVT tree, extracted after one router pass (48,583 violations, no repair after global route): -469.9 ps; on the unpadded placement of 2cf3c47 -81.0 ps (TNS -5.44 ns) after the tree and -64.9 ps (TNS -4.87 ns) after repair at global route, the worst in the `chan_io` data selects and the channel clock gates; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
-| hold | met at every corner | RTL of main as the flow now builds it: -4.8 ps after the tree's hold repair and -36.9 ps on the global route's parasitics, where the flow leaves hold to the ECO stage (bank-row crossing record, 9572809); before that change, SLVT tree: -17.4 ps after the tree's hold repair (9,785 buffers, its limit), -12.1 ps with padding; padded with the LVT tree -39.2 ps after repair on the global route's parasitics (router pass record); on 2cf3c47: -10.0 ps at FF after the tree's hold repair (18,863 endpoints inside the 25 ps margin, 9,785 buffers, stopped at its limit), -18.6 ps on the global route's parasitics; -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
+| clock `clk` | 1.0 GHz at SS | RTL of main with `scan_en` held, as the flow now builds it (crossing nets held, SLVT tree): -57.6 ps (TNS -2.18 ns) after the tree and -80.0 ps (TNS -1.57 ns) after repair on the global route's parasitics (bank-row crossing record, 9572809), and -127.9 ps (TNS -33.6 ns) extracted after the router's second pass (9,661 violations, no fill; write crossbar bank data the worst); before that change -66.9 ps (TNS -2.09 ns) after the tree, its global route stopped on overflow (28 in 9 cells); with a free site beside every cell -62.6 ps (TNS -2.89 ns), global route 51 overflow in 20 cells; padded with the LVT tree: -67.0 ps after the tree and -118.5 ps (TNS -17.9 ns) after repair on the global route's parasitics; unpadded, LVT tree, extracted after one router pass (48,583 violations, no repair after global route): -469.9 ps; on the unpadded placement of 2cf3c47 -81.0 ps (TNS -5.44 ns) after the tree and -64.9 ps (TNS -4.87 ns) after repair at global route, the worst in the `chan_io` data selects and the channel clock gates; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
+| hold | met at every corner | RTL of main as the flow now builds it: -4.8 ps after the tree's hold repair and -36.9 ps on the global route's parasitics, where the flow leaves hold to the ECO stage, and -49.0 ps extracted after the router's second pass (bank-row crossing record, 9572809); before that change, SLVT tree: -17.4 ps after the tree's hold repair (9,785 buffers, its limit), -12.1 ps with padding; padded with the LVT tree -39.2 ps after repair on the global route's parasitics (router pass record); on 2cf3c47: -10.0 ps at FF after the tree's hold repair (18,863 endpoints inside the 25 ps margin, 9,785 buffers, stopped at its limit), -18.6 ps on the global route's parasitics; -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
 | global route | no overflow, M2 to M7 | RTL of main after the tree, with the capacity held back (0.4 on M2, 0.25 on M3 to M7): no overflow as the flow now builds it (crossing nets held, 11 extra iterations), setup with `scan_en` held -80.0 ps (TNS -1.57 ns) and hold -36.9 ps after repair on its parasitics (bank-row crossing record, 9572809); before that change 28 overflow in 9 cells (SLVT tree, 20 iterations; 13 in 3 cells with 50); 0 to 51 in the other placements and trees of the router pass record, always at the same spots under pairs 2 and 3 (none only for padded cells with the LVT tree); 29 overflow in 14 cells on the unpadded placement of 1aa4547 (20 iterations), where that of 2cf3c47 had none; 2,382 overflow in 1,433 cells before the bank row went into class order | bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; third placement record, f5973b6 |
-| detailed route, DRC, LVS | clean | RTL of main: 48,583 router violations after the first pass on the placement of 1aa4547, spread over all the standard cells (peak 45.5 GB at 8 threads); 47,469 after the first pass on that of 2cf3c47 (13,908 end-of-line keep-out on M2), 37,253 at 40% of the second pass, where it was stopped; frozen design: two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | router pass record, flow of 3ae9abb; class-order route record, 2cf3c47; route record, 1650d96 |
+| detailed route, DRC, LVS | clean | RTL of main as the flow now builds it: 44,535 router violations after the first pass and 9,661 after the second (1 h 06 min and 1 h 46 min at 12 threads, peak 47.8 GB), stopped in the third (bank-row crossing record, 9572809); before that change 48,583 router violations after the first pass on the placement of 1aa4547, spread over all the standard cells (peak 45.5 GB at 8 threads); 47,469 after the first pass on that of 2cf3c47 (13,908 end-of-line keep-out on M2), 37,253 at 40% of the second pass, where it was stopped; frozen design: two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | bank-row crossing record, 9572809; router pass record, flow of 3ae9abb; class-order route record, 2cf3c47; route record, 1650d96 |
 | IR drop | at most 3% | 8.57% on VDD, 8.93% on VSS (the route's shorts join the rails) | route record, 1650d96 |
 | clocks | port skew at most 50 ps, clock slew at most 60 ps at TT | port skew 123 ps at SS, clock slew 300.9 ps at TT | route record, 1650d96 |
 | power | reported | 196.4 mW at TT on the workload run | route record, 1650d96 |
@@ -78,7 +87,7 @@ estimated wires, and fill and decap are placed after routing, which saves
 | outline | L, 2:1 with a 40% x 50% notch, 48% start | die 439.560 x 219.780 um (96,607 um2), notch 175.824 x 109.890 um, L core 75,068 um2, 48.0%; written into the settings | freeze floorplan, 50bc634; 20ba2ec |
 | SLVT share | at most 25% | 2.1% after placement repair (687df6f); 1.2% on the routed frozen design | timing record, 687df6f; route record, 1650d96 |
 | L utilization | at most 62% at the end | 54.0% on the routed frozen design | route record, 1650d96 |
-| clock tree (own check) | skew at most 100 ps, insertion at most 400 ps | RTL of main after the tree, at SS on estimated wires: with SLVT tree buffers flops 334 to 403 ps and bank and shadow clock pins at most 389 ps on the padded placement (335 to 400 and 390 unpadded), against flops 387 to 460 ps with LVT, and 389 to 516 ps (mean 418) on the extracted wires of the LVT tree's first router pass; earlier flops 375 to 470 ps, bank and shadow clock pins 355 to 423 ps; routed frozen design: clk skew 217.4 ps, insertion up to 609.9 ps | router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
+| clock tree (own check) | skew at most 100 ps, insertion at most 400 ps | RTL of main as the flow now builds it, extracted after the router's second pass: flops 331.7 to 413.5 ps (mean 357.9) and macros 307.8 to 359.0 ps at SS (bank-row crossing record, 9572809); after the tree, at SS on estimated wires: with SLVT tree buffers flops 334 to 403 ps and bank and shadow clock pins at most 389 ps on the padded placement (335 to 400 and 390 unpadded), against flops 387 to 460 ps with LVT, and 389 to 516 ps (mean 418) on the extracted wires of the LVT tree's first router pass; earlier flops 375 to 470 ps, bank and shadow clock pins 355 to 423 ps; routed frozen design: clk skew 217.4 ps, insertion up to 609.9 ps | bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
 | clock slew (own check) | the SDC's clock-path limit | not judged: neither SDC sets one; worst clk slew 319.6 ps at SS | route record, 1650d96 |
 | final-netlist latency (own check) | slot 8, cancel 7 | 8 and 6 over 12 runs from 4 starts | route record, 1650d96 |
 | scan | full scan, 16 chains | 14,843 scan flops in 16 chains (687df6f); on the routed frozen design the shift simulation passes on all 16 chains | placement log, 687df6f; route record, 1650d96 |
@@ -126,13 +135,13 @@ own checks (doc/own_checks.rst) are each seen failing on a broken input.
 Open, each listed with its figure in `signoff/pending`: a detailed route of
 the current RTL (the frozen design's did not converge in the crowded band
 under the bank row, so routing, DRC, LVS and IR drop fail on the layout of
-the whole run; the current RTL's route has not got past the router's
-second pass, its first pass leaves about 48,000 violations spread over the
-standard cells, and a pass takes one and a half to two hours, so a route
-to zero does not fit in one session as it stands);
+the whole run; the current RTL's route has got to 9,661 violations after
+the router's second pass, a pass takes one to two hours at twelve threads
+with the machine's memory full, and the route goes on from the saved
+database of its last pass with `make route-resume`);
 setup, hold, clock skew and slew on a routed layout of the current RTL, and
 the clock tree's insertion, at the 400 ps target on estimated wires with
-SLVT buffers and not yet measured on routed ones.
+SLVT buffers and 13.5 ps over it on the extracted wires of the router's second pass.
 
 The band under the bank row, which no floorplan before routed, now routes
 globally: lane ``l`` of the read crossbar gathers banks ``l``, ``l+4``,
