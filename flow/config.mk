@@ -45,6 +45,9 @@ export BANK_BAND_DENSITY = 1.0
 export CORNER_DENSITY = 0.3
 export NOTCH_STRIP_DENSITY = 0.4
 export NOTCH_STRIP_REACH_UM = 20
+# Density caps on boxes for global placement, x0 y0 x1 y1 share in um, repeated; none in the flow. The router
+# spends over a third of each pass in the band at y 80 to 120 um (bank-row crossing record).
+export PLACE_DENSITY_CAPS ?=
 export LEGAL_DISPLACEMENT_UM = 200 60
 
 # Placement and repair

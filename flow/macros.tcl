@@ -119,6 +119,17 @@ if {$::env(BANK_BAND_DENSITY) < 1.0} {
     [expr {$bank_y - $halo}] [expr {$::env(BANK_BAND_DENSITY) * 100}]]
 }
 
+# Density caps on given boxes (PLACE_DENSITY_CAPS: x0 y0 x1 y1 share, in um, repeated), for global placement only
+if {[info exists ::env(PLACE_DENSITY_CAPS)] && [llength $::env(PLACE_DENSITY_CAPS)]} {
+  if {[llength $::env(PLACE_DENSITY_CAPS)] % 5} {
+    error "macros: PLACE_DENSITY_CAPS takes x0 y0 x1 y1 share for each box"
+  }
+  foreach {x0 y0 x1 y1 share} $::env(PLACE_DENSITY_CAPS) {
+    create_blockage -region [list $x0 $y0 $x1 $y1] -max_density [expr {round($share * 100)}]
+    puts [format "macros: box %.1f %.1f %.1f %.1f um at most %.0f%% cells" $x0 $y0 $x1 $y1 [expr {$share * 100}]]
+  }
+}
+
 # Corner east of the last pair: its rows take overflow, not whole units. Open, it drew credit_return and
 # the read scheduler 80 um east of the write crossbar, and placement repair started 1.3 ns further behind.
 if {$::env(CORNER_DENSITY) < 1.0} {

@@ -204,10 +204,34 @@ flow leaves to the ECO stage. The flops' insertion tops the 400 ps target
 by 13.5 ps on these wires, and its spread (sinks 307.8 to 413.5 ps) is
 over the 100 ps skew target.
 
+A density cap on that band, at placement
+----------------------------------------
+
+The flow can now cap the cell density of given boxes for global placement
+(``PLACE_DENSITY_CAPS``, none in the flow). Two caps on the box x 20 to
+200 um, y 80 to 120 um were placed (the flow of the commit that adds the
+setting, six threads each, side by side), and the cell area per 20 um square read
+from the legal placement:
+
+=========================================  ===============  ===============  ===============
+figure                                     flow (9572809)   cap 50%          cap 40%
+=========================================  ===============  ===============  ===============
+cell area in the box                       50%              28%              23%
+busiest 20 um squares                      54 to 62%        52 to 64%        53 to 65%
+setup after placement repair (ps, ns TNS)  -74.3 / -122.8   -116.9 / -362.0  -146.7 / -456.4
+design area (um2)                          38,127           38,269           38,291
+=========================================  ===============  ===============  ===============
+
+Setup here is the flow's placement report, ``scan_en`` free. The placer
+empties the box far below its cap and packs the cells just as tightly
+south of it (x 60 to 80, y 20 to 60 um joins the busiest squares), at
+a cost of 43 to 72 ps. Neither was routed; the band's crowding needs a
+change in where the units stand, not a cap.
+
 What was not run
 ----------------
 
 The router's passes from 2 on, fill, GDS, the ECO stage, the views, the
 sign-off run and the latencies on a final netlist; a placement change for
-the band at y 80 to 120 um; B and C together. The second pass's
+the band at y 80 to 120 um beyond the two caps above; B and C together. The second pass's
 extraction is of an unfilled layout with 9,661 violations.

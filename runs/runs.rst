@@ -42,6 +42,8 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)     ovfl  
 2026-12-26  router pass 1          not run     not run      not run       0      44535     77327  34835       2026-12-26_crossings.rst
 2026-12-26  router pass 2          not run     not run      not run       0      9661      77327  34835       2026-12-26_crossings.rst
 2026-12-26  routed, extracted      -0.1279     -33.6        -0.0490       0      9661      77327  34835       2026-12-26_crossings.rst
+2026-12-26  placement, repaired    -0.1169     -362.0       not run       n/a    not run   77327  34835       2026-12-26_crossings.rst
+2026-12-26  placement, repaired    -0.1467     -456.4       not run       n/a    not run   77327  34835       2026-12-26_crossings.rst
 ==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -98,3 +100,6 @@ The router rows of that record are its first and second passes on the
 repaired global route of the held crossings, and the extracted row is the
 database after the second pass (no fill, stopped in the third pass),
 setup with ``scan_en`` held, hold the worse of SS and FF.
+The two placement rows of that record are density caps of 50% and 40% on
+the box x 20 to 200 um, y 80 to 120 um (``PLACE_DENSITY_CAPS``), with
+``scan_en`` free as the placement report gives it.
