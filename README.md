@@ -55,8 +55,8 @@ tree has no overflow (bank-row crossing record, 9572809). On that global
 route the router left 44,535 violations after its first pass and 9,661
 after its second (1 h 06 min and 1 h 46 min at twelve threads), and the
 database after the second pass, extracted without fill, reads -127.9 ps
-of setup with `scan_en` held and -49.0 ps of hold
-(`runs/2026-12-26_second_pass_drc.png`). Both passes spent over a third
+of setup with `scan_en` held and -49.0 ps of hold (bank-row crossing
+record, 9572809; `runs/2026-12-26_second_pass_drc.png`). Both passes spent over a third
 of their time in ten 20 um squares of the band at y 80 to 120 um, where
 the violations lie. The router now writes its database after each pass,
 and `make route-resume` continues a route from one, so a route no longer
@@ -136,7 +136,7 @@ Open, each listed with its figure in `signoff/pending`: a detailed route of
 the current RTL (the frozen design's did not converge in the crowded band
 under the bank row, so routing, DRC, LVS and IR drop fail on the layout of
 the whole run; the current RTL's route has got to 9,661 violations after
-the router's second pass, a pass takes one to two hours at twelve threads
+the router's second pass (bank-row crossing record, 9572809), a pass takes one to two hours at twelve threads
 with the machine's memory full, and the route goes on from the saved
 database of its last pass with `make route-resume`);
 setup, hold, clock skew and slew on a routed layout of the current RTL, and
