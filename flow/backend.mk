@@ -105,14 +105,16 @@ route-from-guides: $(RESULTS)/5_route.sha1 | $(LIB_FILES)
 	grep -E "^route:" $(RESULTS)/5_route.log
 	$(call peak_memory,$(RESULTS)/5_route.odb)
 
-# Detailed route continued from the database that the router wrote after one of its passes (RESUME_DB, such
-# as $(RESULTS_DIR)/drt_snapshots/drt_iter2.odb), for a route that a stopped session left unfinished. The
-# database is copied out first, since the run empties the snapshot folder; the passes count from 0 again.
+# Detailed route continued from a routed database with violations (RESUME_DB, such as
+# $(RESULTS_DIR)/drt_snapshots/drt_iter1.odb or drt_resume_end.odb), for a route that a stopped session left
+# unfinished. flow/route_resume.tcl steps the router: one incremental pass, then repair passes only. The
+# database is copied out first. Touch $(RESULTS_DIR)/route_stop (or set ROUTE_DEADLINE, in seconds from the
+# stage's start) to stop it at the end of a pass with its database written.
 RESUME_DB ?=
 route-resume: $(RESULTS)/5_route.sha1 | $(LIB_FILES)
 	test -n "$(RESUME_DB)" && test -f "$(RESUME_DB)"
 	cp "$(RESUME_DB)" $(RESULTS_DIR)/5_2_resume.odb
-	ROUTE_FROM_GUIDES=1 INPUT_DB=$(RESULTS_DIR)/5_2_resume.odb $(call backend_openroad,$(RESULTS)/5_route.odb) flow/route.tcl \
+	INPUT_DB=$(RESULTS_DIR)/5_2_resume.odb $(call backend_openroad,$(RESULTS)/5_route.odb) flow/route_resume.tcl \
 	  > $(RESULTS)/5_route_resume.log 2>&1 || { tail -20 $(RESULTS)/5_route_resume.log; exit 1; }
 	grep -E "^route:" $(RESULTS)/5_route_resume.log
 	$(call peak_memory,$(RESULTS)/5_route.odb)
