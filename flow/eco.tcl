@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/backend.tcl
+source $flow_dir/drt_steps.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -83,10 +84,15 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_eco.rpt
 
-# Detailed route, then fill and supplies (fill after routing, as in the routing stage)
+# Detailed route by the stepped router (flow/drt_steps.tcl): its incremental pass routes the nets whose
+# wires were removed, and repair passes follow where violations are. Touch $RESULTS_DIR/eco_stop, or set
+# ECO_DEADLINE (seconds from the stage's start), to stop it at the end of a pass. Then fill and supplies
+# (fill after routing, as in the routing stage).
 global_connect
-detailed_route -output_drc $::env(RESULTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+set stop_file $::env(RESULTS_DIR)/eco_stop
+file delete -force $stop_file
+stepped_route eco $::env(RESULTS_DIR)/eco_drc.rpt $stop_file \
+  [expr {[info exists ::env(ECO_DEADLINE)] ? $::env(ECO_DEADLINE) : 0}] $stage_start
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

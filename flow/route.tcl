@@ -75,8 +75,8 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
 # The layers are those of set_routing_layers above. A pass takes more than an hour, so the violations are
 # written after every pass, where a stopped run can still be read, and so is the database: the router
 # writes drt_snapshots/drt_iter<N>.odb after each pass that leaves violations. A route continues from such
-# a database with make route-resume (ROUTE_FROM_GUIDES with the snapshot as INPUT_DB): the router then keeps
-# the wires it finds, passes 0 to 2 route only what is not routed, and repair goes on from pass 3.
+# a database with make route-resume (flow/route_resume.tcl), which keeps the wires it finds and steps the
+# router through one incremental pass and then repair passes only.
 # The router's time and violations in each window of each pass go to the log (DRT autotuner lines), for
 # flow/drt_time_map.py.
 set snapshot_dir $::env(RESULTS_DIR)/drt_snapshots

@@ -1,21 +1,14 @@
-# Detailed route continued on a routed database that still has violations (a router snapshot), pass by pass.
-#
-# Started plainly on such a database, the router treats its first three passes as incremental: it routes only
-# unrouted nets, yet still visits every window. On the held row crossings each of those passes took as long
-# as a full pass (about 11 s of thread time a window, about 1 h 50 min at 10 threads), so three of them came
-# before any repair (bank-row crossing record). Here the router is set up once (-single_step_dr) and then
-# stepped: one incremental pass, which finds the violations where they are, then the repair passes of the
-# router's default schedule from its pass 3 on, which visit only windows with violations.
-#
-# The stepped router keeps its violations only in memory, so nothing is written between passes. It stops at
-# a pass boundary when no violation is left, after DRT_END_ITERATION, when the file ROUTE_STOP_FILE exists,
-# or when the next pass (estimated as long as the last) would end after ROUTE_DEADLINE seconds from the
-# stage's start. It then writes the database without fill (drt_snapshots/drt_resume_end.odb, to resume from
-# again), places fill and writes 5_route.odb as the routing stage does.
+# Detailed route continued on a routed database that still has violations (a router snapshot, or the
+# database that an earlier resumed route wrote), by the stepped router of flow/drt_steps.tcl: one incremental
+# pass, then repair passes only. It stops at a pass boundary on no violation, DRT_END_ITERATION, the file
+# ROUTE_STOP_FILE, or ROUTE_DEADLINE (seconds from the stage's start), and then writes the database without
+# fill (drt_snapshots/drt_resume_end.odb, to resume from again), places fill and writes 5_route.odb as the
+# routing stage does.
 set ::clock_tree_built 1
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/backend.tcl
+source $flow_dir/drt_steps.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
 set stage_start [clock seconds]
@@ -26,80 +19,7 @@ file delete -force $stop_file
 set snapshot_dir $::env(RESULTS_DIR)/drt_snapshots
 file mkdir $snapshot_dir
 
-# The router's default schedule from pass 3, with its default costs written out (route shape cost 8, marker
-# cost 32): window size in gcells, offset, maze iterations, DRC cost, marker cost, fixed-shape cost, marker
-# decay, rip-up mode (0 violations only, 1 all nets of the window, 2 nets near violations). The router's own
-# loop also widens the window by up to a few gcells while windows fail; the stepped one does not.
-set schedule {
-  {3  7  0  8   8  32  16 0.95  0} {4  7 -1  8   8  32  16 0.95  0} {5  7 -2  8   8  32  16 0.95  0}
-  {6  7 -3  8   8  32  16 0.95  0} {7  7 -4  8   8  32  16 0.95  0} {8  7 -5  8   8  32  16 0.95  0}
-  {9  7 -6  8   8  32  16 0.95  0} {10 7  0  8  16  32  24 0.95  0} {11 7 -1  8  16  32  24 0.95  0}
-  {12 7 -2  8  16  32  24 0.95  0} {13 7 -3  8  16  32  24 0.95  0} {14 7 -4  8  16  32  24 0.95  0}
-  {15 7 -5  8  16  32  32 0.95  0} {16 7 -6  8  16  32  32 0.95  0} {17 7 -3  8   8  32  32 0.95  1}
-  {18 7  0  8  32  32  32 0.95  0} {19 7 -1  8  32  32  32 0.95  0} {20 7 -2  8  32  32  80 0.95  0}
-  {21 7 -3  8  32  32  80 0.95  0} {22 7 -4  8  32  32  80 0.95  0} {23 7 -5  8   8  32  80 0.95  2}
-  {24 7 -6  8  32  32  80 0.95  0} {25 5 -2  8   8  32  80 0.95  1} {26 7  0  8  64  64  80 0.95  0}
-  {27 7 -1  8  64  64  80 0.95  0} {28 7 -2  8  64  64  80 0.95  0} {29 7 -3  8  64  64  80 0.95  0}
-  {30 7 -4  8   8  32 400 0.95  2} {31 7 -5  8  64  64 400 0.95  0} {32 7 -6  8  64  64 400 0.95  0}
-  {33 3 -1  8   8  32 400 0.95  1} {34 7  0  8 128 128 400 0.95  0} {35 7 -1  8 128 128 400 0.95  0}
-  {36 7 -2  8 128 128 400 0.95  0} {37 7 -3  8   8  32 400 0.95  2} {38 7 -4  8 128 128 400 0.95  0}
-  {39 7 -5  8 128 128 400 0.95  0} {40 7 -6  8 128 128 800 0.99  0} {41 3 -2  8   8  32 800 0.99  1}
-  {42 7  0 16 128 128 800 0.99  0} {43 7 -1 16 128 128 800 0.99  0} {44 7 -2 16   8  32 800 0.99  2}
-  {45 7 -3 16 128 128 800 0.99  0} {46 7 -4 16 128 128 800 0.99  0} {47 7 -5 16 128 128 800 0.99  0}
-  {48 7 -6 16 128 128 800 0.99  0} {49 3  0  8   8  32 800 0.99  1} {50 7  0 32 256 256 800 0.999 0}
-  {51 7 -1 32   8  32 800 0.999 2} {52 7 -2 32 256 256 800 0.999 0} {53 7 -3 32 256 256 800 0.999 0}
-  {54 7 -4 32 256 256 800 0.999 0} {55 7 -5 32 256 256 800 0.999 0} {56 7 -6 32 256 256 800 0.999 0}
-  {57 3 -1  8   8  32 800 0.999 1} {58 7  0 64   8  32 800 0.999 2} {59 7 -1 64 512 512 800 0.999 0}
-  {60 7 -2 64 512 512 800 0.999 0} {61 7 -3 64 512 512 800 0.999 0} {62 7 -4 64 512 512 800 0.999 0}
-  {63 7 -5 64 512 512 800 0.999 0} {64 7 -6 64 512 512 800 0.999 0}
-}
-
-set_debug_level DRT autotuner 1
-detailed_route -single_step_dr -output_drc $::env(RESULTS_DIR)/route_drc.rpt -verbose 1
-puts "route: router set up after [expr {[clock seconds] - $stage_start}] s"
-
-proc stop_reason {pass last_seconds} {
-  global stop_file deadline stage_start
-  set drvs [detailed_route_num_drvs]
-  if {$drvs == 0} {
-    return "no violation left"
-  }
-  if {$pass >= $::env(DRT_END_ITERATION)} {
-    return "pass $pass is DRT_END_ITERATION"
-  }
-  if {[file exists $stop_file]} {
-    return "stop file $stop_file"
-  }
-  if {$deadline > 0 && [clock seconds] - $stage_start + $last_seconds > $deadline} {
-    return "the next pass would end after ROUTE_DEADLINE ($deadline s)"
-  }
-  return ""
-}
-
-# Incremental pass: routes what is unrouted and finds the violations
-set step_start [clock seconds]
-drt::step_dr 7 0 3 8 0 8 0.95 3 1
-set last [expr {[clock seconds] - $step_start}]
-puts "route: resume pass incremental, [detailed_route_num_drvs] violations, $last s"
-set reason [stop_reason 2 $last]
-
-foreach row $schedule {
-  if {$reason ne ""} {
-    break
-  }
-  lassign $row pass size offset maze drc_cost marker_cost fixed_cost decay mode
-  set step_start [clock seconds]
-  drt::step_dr $size $offset $maze $drc_cost $marker_cost $fixed_cost $decay $mode 0
-  set last [expr {[clock seconds] - $step_start}]
-  puts "route: resume pass $pass, [detailed_route_num_drvs] violations, $last s"
-  set reason [stop_reason $pass $last]
-}
-if {$reason eq ""} {
-  set reason "end of the schedule"
-}
-puts "route: stepped router stops: $reason"
-drt::step_end
-puts "route: detailed route done after [expr {[clock seconds] - $stage_start}] s, [detailed_route_num_drvs] violations"
+stepped_route route $::env(RESULTS_DIR)/route_drc.rpt $stop_file $deadline $stage_start
 write_db $snapshot_dir/drt_resume_end.odb
 
 # Fill and decap after detailed routing, as in the routing stage
