@@ -106,8 +106,8 @@ route-from-guides: $(RESULTS)/5_route.sha1 | $(LIB_FILES)
 	$(call peak_memory,$(RESULTS)/5_route.odb)
 
 # Detailed route continued from a routed database with violations (RESUME_DB, such as
-# $(RESULTS_DIR)/drt_snapshots/drt_iter1.odb or drt_resume_end.odb), for a route that a stopped session left
-# unfinished. flow/route_resume.tcl steps the router: one incremental pass, then repair passes only. The
+# $(RESULTS_DIR)/drt_snapshots/drt_iter1.odb or 5_route_unfilled.odb), for a route that a stopped session
+# left unfinished. flow/route_resume.tcl steps the router: one incremental pass, then repair passes only. The
 # database is copied out first. Touch $(RESULTS_DIR)/route_stop (or set ROUTE_DEADLINE, in seconds from the
 # stage's start) to stop it at the end of a pass with its database written.
 RESUME_DB ?=
@@ -168,13 +168,34 @@ $(RESULTS)/final.gds: $(RESULTS)/final.odb $(RESULTS)/klayout.lyt
 
 final: $(RESULTS)/final.odb $(RESULTS)/final.gds
 
-# ECO round on the routed layout, from the final parasitics. It writes 6_eco.odb only when it changed
-# something, and the final views are then made again from it.
+# ECO round on the routed layout, from the final parasitics: repair and incremental global route
+# (flow/eco.tcl, which writes 6_1_eco_grt.odb only when it changed something), then the stepped detailed
+# route in a session of its own (6_eco.odb; touch $(RESULTS_DIR)/eco_stop to stop it at the end of a pass),
+# and the final views again from it. eco-route continues that route from ECO_RESUME_DB.
+# The ECO repairs hold to a margin of its own: at the tree's 25 ps, 18,863 endpoints lay inside the margin
+# (fourth placement record) and the repair on the global route's parasitics did not end in 30 minutes.
+# Hold inside a block reads a few picoseconds worse in the chip's flat timing than alone, so 10 ps is kept.
+ECO_HOLD_MARGIN_PS ?= 10
+ECO_ROUTE = ROUTE_OUTPUT=6_eco ROUTE_STOP_FILE=$(RESULTS_DIR)/eco_stop $(call backend_openroad,$(RESULTS)/6_eco.odb) \
+  flow/route_resume.tcl > $(RESULTS)/6_eco_route.log 2>&1 || { tail -20 $(RESULTS)/6_eco_route.log; exit 1; }
 eco: $(RESULTS)/final.odb
-	INPUT_DB=$(RESULTS_DIR)/final.odb SPEF_DIR=$(RESULTS_DIR)/spef $(BACKEND_OPENROAD) flow/eco.tcl > $(RESULTS)/6_eco.log 2>&1 || { tail -20 $(RESULTS)/6_eco.log; exit 1; }
+	rm -f $(RESULTS)/6_1_eco_grt.odb
+	INPUT_DB=$(RESULTS_DIR)/final.odb SPEF_DIR=$(RESULTS_DIR)/spef HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	  $(call backend_openroad,$(RESULTS)/6_1_eco_grt.odb) flow/eco.tcl \
+	  > $(RESULTS)/6_eco.log 2>&1 || { tail -20 $(RESULTS)/6_eco.log; exit 1; }
 	grep -E "^eco:" $(RESULTS)/6_eco.log
-	@grep -E "Elapsed|Maximum resident" eco.time; rm -f eco.time
-	if [ $(RESULTS)/6_eco.odb -nt $(RESULTS)/final.odb ]; then $(MAKE) final FINAL_SOURCE=6_eco; fi
+	if [ -f $(RESULTS)/6_1_eco_grt.odb ]; then \
+	  INPUT_DB=$(RESULTS_DIR)/6_1_eco_grt.odb $(ECO_ROUTE); \
+	  grep -E "^route:" $(RESULTS)/6_eco_route.log; \
+	  grep -E "Elapsed|Maximum resident" $(RESULTS)/6_1_eco_grt.odb.time $(RESULTS)/6_eco.odb.time; \
+	  $(MAKE) final FINAL_SOURCE=6_eco; fi
+
+ECO_RESUME_DB ?= $(RESULTS_DIR)/6_eco_unfilled.odb
+eco-route:
+	test -f $(ECO_RESUME_DB)
+	cp $(ECO_RESUME_DB) $(RESULTS_DIR)/6_2_eco_resume.odb
+	INPUT_DB=$(RESULTS_DIR)/6_2_eco_resume.odb $(ECO_ROUTE)
+	grep -E "^route:" $(RESULTS)/6_eco_route.log
 
 # Hand-off views, one corner or mode a session: LEF, Liberty, SPEF, netlist, SDC and GDS
 VIEW_CORNERS = ss tt ff
@@ -310,4 +331,4 @@ route-picture: $(RESULTS)/final.odb
 	klayout -zz -r flow/picture.py -rd def=$(RESULTS_DIR)/final.def -rd png=$(abspath $(PICTURE))
 	ls -l $(PICTURE)
 
-.PHONY: route-from-guides route-resume cts route global-route congestion-map drc-map final eco views check-views check-views-bad route-picture
+.PHONY: route-from-guides route-resume eco-route cts route global-route congestion-map drc-map final eco views check-views check-views-bad route-picture

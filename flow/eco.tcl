@@ -1,10 +1,10 @@
 # ECO round on the routed layout: repair from the extracted parasitics with unchanged cells held, then
-# incremental global and detailed route. It writes 6_eco.odb only when the repair changed the netlist.
+# incremental global route. It writes 6_1_eco_grt.odb, for the detailed route, only when the repair changed
+# the netlist.
 set ::clock_tree_built 1
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/backend.tcl
-source $flow_dir/drt_steps.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -84,17 +84,8 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_eco.rpt
 
-# Detailed route by the stepped router (flow/drt_steps.tcl): its incremental pass routes the nets whose
-# wires were removed, and repair passes follow where violations are. Touch $RESULTS_DIR/eco_stop, or set
-# ECO_DEADLINE (seconds from the stage's start), to stop it at the end of a pass. Then fill and supplies
-# (fill after routing, as in the routing stage).
-global_connect
-set stop_file $::env(RESULTS_DIR)/eco_stop
-file delete -force $stop_file
-stepped_route eco $::env(RESULTS_DIR)/eco_drc.rpt $stop_file \
-  [expr {[info exists ::env(ECO_DEADLINE)] ? $::env(ECO_DEADLINE) : 0}] $stage_start
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_eco.odb
-puts "eco: 6_eco.odb written after [expr {[clock seconds] - $stage_start}] s"
+# Database for the detailed route, which flow/route_resume.tcl runs in a session of its own (make eco), so
+# that the timing data of this session does not add to the router's memory: the removed wires are routed
+# by its incremental pass from the guides that the incremental global route stored.
+write_db $::env(RESULTS_DIR)/6_1_eco_grt.odb
+puts "eco: 6_1_eco_grt.odb written after [expr {[clock seconds] - $stage_start}] s"
