@@ -61,12 +61,31 @@ foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of every net whose pins changed or moved are drawn again
+# Wires of every net whose pins changed or moved are drawn again. A cell swapped to another threshold
+# voltage keeps its wires: in the kit's LEFs the L, R and SL twins of each of the 212 cells differ only in
+# the name of the implant layer, so they share their outline and pin shapes. In the
+# first ECO round, on the router's second pass, 828 of the 911 resized cells were such swaps, and their nets
+# were routed again with the rest (stepped route record).
+proc vt_twin {a b} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $a {} base_a
+  regsub {_ASAP7_75t_(L|R|SL)$} $b {} base_b
+  return [expr {$base_a eq $base_b}]
+}
 set nets {}
+set kept_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] old_master old_location
+    if {$old_location eq [$inst getLocation]} {
+      if {$old_master eq [[$inst getMaster] getName]} {
+        continue
+      }
+      if {[vt_twin $old_master [[$inst getMaster] getName]]} {
+        incr kept_swaps
+        continue
+      }
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -81,8 +100,10 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $nets] nets to route again"
+puts "eco: [dict size $nets] nets to route again ($kept_swaps threshold-voltage swaps keep their wires)"
 global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/congestion_eco.rpt
+# Timing on the routed parasitics of the nets kept and estimates (wire load) for those routed again
+report_stage_timing "eco: after repair"
 
 # Database for the detailed route, which flow/route_resume.tcl runs in a session of its own (make eco), so
 # that the timing data of this session does not add to the router's memory: the removed wires are routed
