@@ -44,6 +44,8 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)     ovfl  
 2026-12-26  routed, extracted      -0.1279     -33.6        -0.0490       0      9661      77327  34835       2026-12-26_crossings.rst
 2026-12-26  placement, repaired    -0.1169     -362.0       not run       n/a    not run   77327  34835       2026-12-26_crossings.rst
 2026-12-26  placement, repaired    -0.1467     -456.4       not run       n/a    not run   77327  34835       2026-12-26_crossings.rst
+2026-12-27  router, ECO, pass 3    not run     not run      not run       0      10232     77327  34835       2026-12-27_stepped_route.rst
+2026-12-27  routed, extracted      -0.0766     -6.82        +0.0072       0      10232     77327  34835       2026-12-27_stepped_route.rst
 ==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -103,3 +105,8 @@ setup with ``scan_en`` held, hold the worse of SS and FF.
 The two placement rows of that record are density caps of 50% and 40% on
 the box x 20 to 200 um, y 80 to 120 um (``PLACE_DENSITY_CAPS``), with
 ``scan_en`` free as the placement report gives it.
+The rows of the stepped route record are the ECO round on the extracted
+second pass of the held crossings (615 hold buffers, 1,652 cells new or
+resized) followed by the stepped router's incremental pass and its first
+repair pass (the schedule's pass 3), and that layout's extraction after
+fill, setup with ``scan_en`` held, hold the worse of SS and FF.
