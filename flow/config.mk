@@ -48,6 +48,9 @@ export NOTCH_STRIP_REACH_UM = 20
 # Density caps on boxes for global placement, x0 y0 x1 y1 share in um, repeated; none in the flow. The router
 # spends over a third of each pass in the band at y 80 to 120 um (bank-row crossing record).
 export PLACE_DENSITY_CAPS ?=
+# Global placement in the placer's routability mode (1), which inflates cells where its own congestion
+# estimate runs high; off in the flow
+export PLACE_ROUTABILITY ?= 0
 export LEGAL_DISPLACEMENT_UM = 200 60
 
 # Placement and repair

@@ -39,7 +39,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Global placement
-global_placement -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 \
+  {*}[expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
 
 # Partial blockages only steer global placement. They go before legalization, because check_placement
 # counts the fixed taps inside one as placed off the rows (DPL-0004).
