@@ -172,9 +172,18 @@ The cause stays the one the crossing record found: about 50% cell area
 in the band at y 80 to 120 um, with most of the three channels' and the
 write crossbar's registers there. Neither a placement with a free site
 beside every cell (router pass record) nor density caps on the band
-(crossing record) helped enough at placement. Not tried: the placer's
-routability mode, and placing the channel FIFOs and the write crossbar's
-registers apart from each other. The route goes on with ``make
+(crossing record) helped enough at placement. The placer's routability
+mode (``PLACE_ROUTABILITY = 1``, e5c8a5a) on the same floorplan changed
+nothing at global placement: it ended at the same iteration (454) with
+the same cell area and no inflation (+0.00%), as its own congestion
+estimate finds nothing to relieve. The placement of the held crossings
+(9572809, read with ``scripts/density_map.py``) holds 41 to 57% in every
+20 um square from x 40 to 260 um and y 40 to 120 um, so the band at y 80
+to 120 um is hardly denser than the rest; what sets it apart is the wiring between the
+channels' and the write crossbar's registers there, the bank row above
+and the north-edge pins. The corner east of the bank row and the strip
+over the notch hold 0 to 11%. Not tried: placing the channel FIFOs and the
+write crossbar's registers apart from each other, or using the corner. The route goes on with ``make
 eco-route`` from ``6_eco_unfilled.odb`` in the build folder that ran it,
 which a later session may not have.
 
@@ -197,3 +206,6 @@ record's databases.
   second pass's final database and parasitics, then its stepped route
   (``6_eco_route.log``), stopped by ``eco_stop`` after its first repair
   pass; the final stage after it with ``FINAL_SOURCE=6_eco``.
+- Routability mode: ``make place PLACE_ROUTABILITY=1`` (e5c8a5a) on the
+  held crossings' synthesis and floorplan, four threads, beside CI; its
+  global placement compared with the flow's log.
