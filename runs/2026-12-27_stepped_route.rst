@@ -176,7 +176,8 @@ beside every cell (router pass record) nor density caps on the band
 mode (``PLACE_ROUTABILITY = 1``, e5c8a5a) on the same floorplan changed
 nothing at global placement: it ended at the same iteration (454) with
 the same cell area and no inflation (+0.00%), as its own congestion
-estimate finds nothing to relieve. The placement of the held crossings
+estimate finds nothing to relieve, and the placed database it wrote is
+byte for byte the flow's. The placement of the held crossings
 (9572809, read with ``scripts/density_map.py``) holds 41 to 57% in every
 20 um square from x 40 to 260 um and y 40 to 120 um, so the band at y 80
 to 120 um is hardly denser than the rest; what sets it apart is the wiring between the
@@ -208,4 +209,5 @@ record's databases.
   pass; the final stage after it with ``FINAL_SOURCE=6_eco``.
 - Routability mode: ``make place PLACE_ROUTABILITY=1`` (e5c8a5a) on the
   held crossings' synthesis and floorplan, four threads, beside CI; its
-  global placement compared with the flow's log.
+  global placement compared with the flow's log, its ``3_place.odb`` with
+  the flow's by ``cmp``.
