@@ -3,9 +3,10 @@
 # Started plainly on a database that is already routed, the router treats its first three passes as
 # incremental: it routes only unrouted nets, yet still visits every window. On the held row crossings the
 # first of those passes spent as much time a window as the route's first full pass, so three of them would
-# have come before any repair (stepped route record). stepped_route sets the router up once (-single_step_dr) and steps it: one incremental pass, which
-# routes what is unrouted and finds the violations, then the repair passes of the router's default schedule
-# from its pass 3 on, which visit only windows with violations.
+# have come before any repair (stepped route record). stepped_route sets the router up once
+# (-single_step_dr) and steps it: one incremental pass, which routes what is unrouted and finds the
+# violations, then the repair passes of the router's default schedule from its pass 3 on, which visit only
+# windows with violations.
 #
 # The stepped router keeps its violations only in memory, so nothing is written between passes. It stops at
 # a pass boundary when no violation is left, after pass DRT_END_ITERATION, when the stop file exists, or when

@@ -63,9 +63,9 @@ foreach inst $unchanged {
 
 # Wires of every net whose pins changed or moved are drawn again. A cell swapped to another threshold
 # voltage keeps its wires: in the kit's LEFs the L, R and SL twins of each of the 212 cells differ only in
-# the name of the implant layer, so they share their outline and pin shapes. In the
-# first ECO round, on the router's second pass, 828 of the 911 resized cells were such swaps, and their nets
-# were routed again with the rest (stepped route record).
+# the name of the implant layer, so they share their outline and pin shapes. In the first ECO round, on the
+# router's second pass, 828 of the 911 resized cells were such swaps, and their nets were routed again with
+# the rest (stepped route record). vt_twin is true for the same master too.
 proc vt_twin {a b} {
   regsub {_ASAP7_75t_(L|R|SL)$} $a {} base_a
   regsub {_ASAP7_75t_(L|R|SL)$} $b {} base_b
@@ -77,14 +77,12 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] old_master old_location
-    if {$old_location eq [$inst getLocation]} {
-      if {$old_master eq [[$inst getMaster] getName]} {
-        continue
-      }
-      if {[vt_twin $old_master [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {$old_location eq [$inst getLocation] && [vt_twin $old_master $master]} {
+      if {$old_master ne $master} {
         incr kept_swaps
-        continue
       }
+      continue
     }
   }
   foreach iterm [$inst getITerms] {
