@@ -127,6 +127,12 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/5_route.sha1 $(RESULTS)/4_cts.odb | $(LIB_FIL
 
 global-route: $(RESULTS)/5_1_grt.odb
 
+# Guide usage of a global route by 20 um square and layer, against each layer's own tracks, with what the nets
+# in the busiest squares connect (flow/guide_usage.py)
+GUIDE_USAGE_DB ?= $(RESULTS_DIR)/5_1_grt_guides.odb
+guide-usage:
+	openroad -python -exit -no_init flow/guide_usage.py $(GUIDE_USAGE_DB) | grep "^guide_usage:"
+
 # Congestion map of a global route that overflowed, over the macros
 CONGESTION_PICTURE ?= $(RESULTS)/congestion.png
 congestion-map:
@@ -331,4 +337,4 @@ route-picture: $(RESULTS)/final.odb
 	klayout -zz -r flow/picture.py -rd def=$(RESULTS_DIR)/final.def -rd png=$(abspath $(PICTURE))
 	ls -l $(PICTURE)
 
-.PHONY: route-from-guides route-resume eco-route cts route global-route congestion-map drc-map final eco views check-views check-views-bad route-picture
+.PHONY: route-from-guides route-resume eco-route cts route global-route congestion-map drc-map final eco views check-views check-views-bad route-picture guide-usage
