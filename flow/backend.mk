@@ -38,9 +38,12 @@ export HOLD_BUFFER_PERCENT ?= 10
 
 # Routing
 # The frozen design's global route showed no overflow at M2 0.2, M3 0.1 and 0.05 above, and its detailed route
-# then left 99,760 violations, so those capacities were not routable. A quarter of every layer is held back, and
-# more of M2, which carries the pin access and the rails' vias.
-export GRT_LAYER_ADJUSTMENTS = M2 0.4 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# then left 99,760 violations, so those capacities were not routable. At M2 0.4 and 0.25 above, the guides in
+# the band under the bank row still asked for up to 89% of the M3 tracks and the router's violations were half
+# on M2. Holding back more of M2 to M4 sends the band's wiring up to M5 to M7, and on the same tree the
+# router's first pass had 27% fewer violations at its halfway mark (band wiring record). Global route then
+# takes about 50 minutes on that tree, against 7.
+export GRT_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.35 M5 0.25 M6 0.25 M7 0.25
 export GRT_CONGESTION_ITERATIONS ?= 20
 export GRT_OVERFLOW_LIMIT ?= 0
 # Repair after global route runs on the global route's parasitics once the route has no overflow. The detailed

@@ -46,6 +46,16 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)     ovfl  
 2026-12-26  placement, repaired    -0.1467     -456.4       not run       n/a    not run   77327  34835       2026-12-26_crossings.rst
 2026-12-27  router, ECO, pass 3    not run     not run      not run       0      10232     77327  34835       2026-12-27_stepped_route.rst
 2026-12-27  routed, extracted      -0.0766     -6.82        +0.0072       0      10232     77327  34835       2026-12-27_stepped_route.rst
+2026-12-27  clock tree, GRT        -0.0576     -2.18        -0.0048       0      not run   77327  34835       2026-12-27_band_wiring.rst
+2026-12-27  router pass 1, 50%     not run     not run      not run       0      14851     77327  34835       2026-12-27_band_wiring.rst
+2026-12-27  placement, repaired    -0.1958     n/a          not run       n/a    not run   77327  34835       2026-12-27_band_wiring.rst
+2026-12-27  placement, repaired    -0.4910     n/a          not run       n/a    not run   77327  34835       2026-12-27_band_wiring.rst
+2026-12-27  placement, repaired    -0.0227     n/a          not run       n/a    not run   77327  34835       2026-12-27_band_wiring.rst
+2026-12-27  placement, repaired    -0.0408     n/a          not run       n/a    not run   77327  34835       2026-12-27_band_wiring.rst
+2026-12-27  clock tree, GRT        -0.1001     -25.0        -0.0185       0      not run   77327  34835       2026-12-27_band_wiring.rst
+2026-12-27  router pass 1, 50%     not run     not run      not run       0      13863     77327  34835       2026-12-27_band_wiring.rst
+2026-12-27  placement, repaired    -0.0407     n/a          not run       n/a    not run   77327  34835       2026-12-27_band_wiring.rst
+2026-12-27  clock tree, GRT        -0.0939     -15.4        -0.0393       0      not run   77327  34835       2026-12-27_band_wiring.rst
 ==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -110,3 +120,14 @@ second pass of the held crossings (615 hold buffers, 1,652 cells new or
 resized) followed by the stepped router's incremental pass and its first
 repair pass (the schedule's pass 3), and that layout's extraction after
 fill, setup with ``scan_en`` held, hold the worse of SS and FF.
+The rows of the band wiring record are the crossing record's tree with
+the global-route adjustments M2 0.5, M3 0.4 and M4 0.35 (0.25 above),
+through global route and the router's first pass, stopped at its halfway
+mark; then placements at density 0.50 with the corner and strip opened
+(e1), at 0.55 with a 45% cap under the row (e3), at 0.50 with the corner
+shut (e4) and at 0.50 (e2), e2's tree and global route with the new
+adjustments and its router's first pass at the same mark, and the
+placement at 0.55 (e5) with its tree and global route. Placement figures
+are the setup repair's own at its end, with ``scan_en`` held as it
+repairs; the tree's are with ``scan_en`` held and hold after the tree's
+repair; there is no repair after global route.
