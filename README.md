@@ -75,9 +75,10 @@ and the ports at most 8% (band wiring record). With more of M2 to M4 held
 back in global route (M2 0.5, M3 0.4, M4 0.35, 0.25 above), the router's
 first pass on the same tree had 27% fewer violations at its halfway mark,
 so the flow now uses those adjustments; its global route then takes about
-50 minutes. A lower placement density on top (0.50) took 7% more off, but
-lengthened the clock tree by about 95 ps and cost 42 ps of setup after the
-tree, so the flow keeps 0.62. The clock
+50 minutes. A lower placement density on top (0.50) took 7% more off, and its first
+pass ended 28% under the crossing record's, but it lengthened the clock
+tree by about 95 ps and cost 42 ps of setup after the tree, so the flow
+keeps 0.62. The clock
 tree now uses SLVT buffers, which bring the flops' insertion at SS from up to 460 ps to up to 400 ps on
 estimated wires, and fill and decap are placed after routing, which saves
 4 GB of the router's memory and no time.
@@ -89,7 +90,7 @@ estimated wires, and fill and decap are placed after routing, which saves
 | clock `clk` | 1.0 GHz at SS | RTL of main with `scan_en` held, as the flow now builds it (crossing nets held, SLVT tree): -57.6 ps (TNS -2.18 ns) after the tree and -80.0 ps (TNS -1.57 ns) after repair on the global route's parasitics (bank-row crossing record, 9572809), and -127.9 ps (TNS -33.6 ns) extracted after the router's second pass (9,661 violations, no fill; write crossbar bank data the worst); after an ECO round on that pass and one more repair pass, -76.6 ps (TNS -6.82 ns) extracted with fill (10,232 violations; stepped route record, 970fe42); before that change -66.9 ps (TNS -2.09 ns) after the tree, its global route stopped on overflow (28 in 9 cells); with a free site beside every cell -62.6 ps (TNS -2.89 ns), global route 51 overflow in 20 cells; padded with the LVT tree: -67.0 ps after the tree and -118.5 ps (TNS -17.9 ns) after repair on the global route's parasitics; unpadded, LVT tree, extracted after one router pass (48,583 violations, no repair after global route): -469.9 ps; on the unpadded placement of 2cf3c47 -81.0 ps (TNS -5.44 ns) after the tree and -64.9 ps (TNS -4.87 ns) after repair at global route, the worst in the `chan_io` data selects and the channel clock gates; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
 | hold | met at every corner | RTL of main as the flow now builds it: -4.8 ps after the tree's hold repair and -36.9 ps on the global route's parasitics, where the flow leaves hold to the ECO stage, and -49.0 ps extracted after the router's second pass (bank-row crossing record, 9572809); +7.2 ps after an ECO round on that pass (10 ps margin, 615 buffers) and one more repair pass, extracted (stepped route record, 970fe42); before that change, SLVT tree: -17.4 ps after the tree's hold repair (9,785 buffers, its limit), -12.1 ps with padding; padded with the LVT tree -39.2 ps after repair on the global route's parasitics (router pass record); on 2cf3c47: -10.0 ps at FF after the tree's hold repair (18,863 endpoints inside the 25 ps margin, 9,785 buffers, stopped at its limit), -18.6 ps on the global route's parasitics; -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
 | global route | no overflow, M2 to M7 | with M2 0.5, M3 0.4, M4 0.35 and 0.25 above, as the flow now sets them, the crossing record's tree routes globally without overflow in 51 minutes, its M3 guides at most 79% of the tracks in a 20 um square where they were at 89% (band wiring record); RTL of main after the tree, with the capacity held back (0.4 on M2, 0.25 on M3 to M7): no overflow as the flow now builds it (crossing nets held, 11 extra iterations), setup with `scan_en` held -80.0 ps (TNS -1.57 ns) and hold -36.9 ps after repair on its parasitics (bank-row crossing record, 9572809); before that change 28 overflow in 9 cells (SLVT tree, 20 iterations; 13 in 3 cells with 50); 0 to 51 in the other placements and trees of the router pass record, always at the same spots under pairs 2 and 3 (none only for padded cells with the LVT tree); 29 overflow in 14 cells on the unpadded placement of 1aa4547 (20 iterations), where that of 2cf3c47 had none; 2,382 overflow in 1,433 cells before the bank row went into class order | band wiring record, flow of c61a69f; bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; third placement record, f5973b6 |
-| detailed route, DRC, LVS | clean | with the flow's new global-route adjustments, the router's first pass on the crossing record's tree had 14,851 violations at its halfway mark against 20,360, and on a placement at density 0.50 13,863 (band wiring record, both stopped); RTL of main as the flow now builds it: 44,535 router violations after the first pass and 9,661 after the second (1 h 06 min and 1 h 46 min at 12 threads, peak 47.8 GB), stopped in the third (bank-row crossing record, 9572809); after an ECO round on the second pass, 24,266 after the stepped router's incremental pass and 10,232 after its first repair pass (1 h 21 min and 2 h 15 min at 10 threads, peak 47.8 GB, up to 8 GB of swap; stepped route record, 970fe42); before that change 48,583 router violations after the first pass on the placement of 1aa4547, spread over all the standard cells (peak 45.5 GB at 8 threads); 47,469 after the first pass on that of 2cf3c47 (13,908 end-of-line keep-out on M2), 37,253 at 40% of the second pass, where it was stopped; frozen design: two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | band wiring record; bank-row crossing record, 9572809; router pass record, flow of 3ae9abb; class-order route record, 2cf3c47; route record, 1650d96 |
+| detailed route, DRC, LVS | clean | with the flow's new global-route adjustments, the router's first pass on the crossing record's tree had 14,851 violations at its halfway mark against 20,360, and on a placement at density 0.50 13,863 there and 32,184 at its end against 44,535 (band wiring record; the first stopped at halfway, the second after its first pass); RTL of main as the flow now builds it: 44,535 router violations after the first pass and 9,661 after the second (1 h 06 min and 1 h 46 min at 12 threads, peak 47.8 GB), stopped in the third (bank-row crossing record, 9572809); after an ECO round on the second pass, 24,266 after the stepped router's incremental pass and 10,232 after its first repair pass (1 h 21 min and 2 h 15 min at 10 threads, peak 47.8 GB, up to 8 GB of swap; stepped route record, 970fe42); before that change 48,583 router violations after the first pass on the placement of 1aa4547, spread over all the standard cells (peak 45.5 GB at 8 threads); 47,469 after the first pass on that of 2cf3c47 (13,908 end-of-line keep-out on M2), 37,253 at 40% of the second pass, where it was stopped; frozen design: two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | band wiring record; bank-row crossing record, 9572809; router pass record, flow of 3ae9abb; class-order route record, 2cf3c47; route record, 1650d96 |
 | IR drop | at most 3% | 8.57% on VDD, 8.93% on VSS (the route's shorts join the rails) | route record, 1650d96 |
 | clocks | port skew at most 50 ps, clock slew at most 60 ps at TT | port skew 123 ps at SS, clock slew 300.9 ps at TT | route record, 1650d96 |
 | power | reported | 196.4 mW at TT on the workload run | route record, 1650d96 |
