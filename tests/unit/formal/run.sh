@@ -1,20 +1,35 @@
 #!/bin/sh
-# Runs both tasks of shadow_rows.sby: prove must pass, strict must fail (sby then exits 0)
+# Runs every task of the formal checks: prove must pass, strict must fail (sby then exits 0)
 set -u
 cd "$(dirname "$0")"
 out=${FORMAL_BUILD:-../../../build/formal}
+mkdir -p "$out"
 status=0
-for task in prove strict; do
-  case $task in
-    prove) want="DONE (PASS, rc=0)" ;;
-    *) want="DONE (FAIL, rc=0)" ;;
-  esac
-  if timeout 900 sby -f -d "$out/shadow_rows_$task" shadow_rows.sby "$task" > /dev/null 2>&1 \
-     && grep -qF "$want" "$out/shadow_rows_$task/logfile.txt"; then
-    echo "PASS shadow_rows $task"
-  else
-    echo "MISS shadow_rows $task, see $out/shadow_rows_$task/logfile.txt"
-    status=1
-  fi
+
+# chan_out with ~flit_status_cancel stuck at 1 in alloc_commit, made here and never kept in rtl/
+STUCK_DIR=$(cd "$out" && pwd)
+export STUCK_DIR
+sed -e 's/^module chan_out #(/module chan_out_stuck #(/' \
+    -e 's/(alloc_match & ~flit_status_cancel)/(alloc_match \& 1'"'"'b1)/' \
+    ../../../rtl/chan_out.sv > "$STUCK_DIR/chan_out_stuck.sv"
+if [ "$(diff ../../../rtl/chan_out.sv "$STUCK_DIR/chan_out_stuck.sv" | grep -c '^>')" != 2 ]; then
+  echo "MISS chan_out_commit, the stuck copy of chan_out.sv was not made"
+  status=1
+fi
+
+for check in shadow_rows chan_out_commit; do
+  for task in prove strict; do
+    case $task in
+      prove) want="DONE (PASS, rc=0)" ;;
+      *) want="DONE (FAIL, rc=0)" ;;
+    esac
+    if timeout 1800 sby -f -d "$out/${check}_$task" $check.sby "$task" > /dev/null 2>&1 \
+       && grep -qF "$want" "$out/${check}_$task/logfile.txt"; then
+      echo "PASS $check $task"
+    else
+      echo "MISS $check $task, see $out/${check}_$task/logfile.txt"
+      status=1
+    fi
+  done
 done
 exit $status
