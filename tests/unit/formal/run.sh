@@ -1,5 +1,5 @@
 #!/bin/sh
-# Runs every task of the formal checks: prove must pass and the others fail (sby then exits 0)
+# Runs every task of the formal checks: prove and bounded must pass, the others fail (sby then exits 0)
 set -u
 cd "$(dirname "$0")"
 out=${FORMAL_BUILD:-../../../build/formal}
@@ -28,11 +28,12 @@ if [ "$(diff ../../../rtl/flit_tracker.sv "$STUCK_DIR/flit_tracker_stuck.sv" | g
 fi
 
 for job in shadow_rows:prove shadow_rows:strict chan_out_commit:prove chan_out_commit:strict \
-           tracker_table:prove tracker_table:strict; do
+           tracker_table:prove tracker_table:strict \
+           tracker_order:bounded tracker_order:early_append tracker_order:early_release; do
   check=${job%%:*}
   task=${job#*:}
   case $task in
-    prove) want="DONE (PASS, rc=0)" ;;
+    prove | bounded) want="DONE (PASS, rc=0)" ;;
     *) want="DONE (FAIL, rc=0)" ;;
   esac
   if timeout 1800 sby -f -d "$out/${check}_$task" $check.sby "$task" > /dev/null 2>&1 \

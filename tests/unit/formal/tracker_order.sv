@@ -1,0 +1,250 @@
+// flit_tracker behind the real framing: releases against statuses
+module tracker_order
+  import flitrx_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 phy_valid,
+  input  logic                 phy_start,
+  input  logic [BEAT_BITS-1:0] phy_data,
+  input  logic [BEAT_BITS-1:0] shadow_read_data,
+  input  logic                 live_crc_ok,
+  input  logic [SEQ_BITS-1:0]  start_seq,
+  input  logic [DESC_BITS-1:0] live_desc,
+  input  logic [SEQ_BITS-1:0]  replay_seq,
+  input  logic [DESC_BITS-1:0] replay_desc,
+  input  logic                 fec_error,
+  input  logic                 fec_uncorrectable,
+  input  logic [1:0]           fec_touches_half,
+  input  logic [1:0]           fec_recheck_ok,
+  input  logic                 fec_desc_touched,
+  input  logic                 fec_corrects_half0,
+  output logic                 append_status_ok,
+  output logic                 release_order_ok,
+  output logic                 append_status_early,
+  output logic                 release_order_early
+);
+
+  // framing
+  logic       beat_valid;
+  logic [1:0] beat_index;
+  logic [3:0] beat_slot;
+  logic       live_half_valid;
+  logic       live_half_index;
+  logic [3:0] live_flit_slot;
+  logic       flit_start_valid;
+  logic [3:0] flit_start_slot;
+
+  rx_ingress u_rx_ingress (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (1'b0),
+    .phy_valid            (phy_valid),
+    .phy_start            (phy_start),
+    .phy_data             (phy_data),
+    .beat_valid           (beat_valid),
+    .beat_index           (beat_index),
+    .beat_slot            (beat_slot),
+    .beat_data            (),
+    .live_half_valid      (live_half_valid),
+    .live_half_index      (live_half_index),
+    .live_flit_slot       (live_flit_slot),
+    .live_beat_even       (),
+    .live_beat_odd        (),
+    .live_seq             (),
+    .live_desc            (),
+    .live_desc_early      (),
+    .live_desc_early_valid(),
+    .flit_start_valid     (flit_start_valid),
+    .flit_start_slot      (flit_start_slot),
+    .framing_error        ()
+  );
+
+  // Both halves carry the flit's number, taken with its start: the even beat of a half is on
+  // the live inputs in L+1, before the next start can change it, and held through L+2.
+  logic [SEQ_BITS-1:0] live_even_seq;
+  logic [SEQ_BITS-1:0] live_seq;
+
+  always_ff @(posedge clk) begin
+    if (phy_valid && phy_start) begin
+      live_even_seq <= start_seq;
+    end
+    live_seq <= live_even_seq;
+  end
+
+  // locator timing: beat 3 in F+1, syndromes in F+2, result in F+3, as fec_syndrome and
+  // fec_locator register them; the result's contents are free inputs
+  logic       syndrome_valid;
+  logic [3:0] syndrome_slot;
+  logic       fec_valid;
+  logic [3:0] fec_flit_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      syndrome_valid <= 1'b0;
+      fec_valid <= 1'b0;
+    end else begin
+      syndrome_valid <= beat_valid & (beat_index == 2'd3);
+      fec_valid <= syndrome_valid;
+    end
+    if (beat_valid) begin
+      syndrome_slot <= beat_slot;
+    end
+    if (syndrome_valid | ~rst_n) begin
+      fec_flit_slot <= syndrome_slot;
+    end
+  end
+
+  // replay timing
+  logic       replay_half_valid;
+  logic       replay_half_index;
+  logic [3:0] replay_flit_slot;
+
+  replay_engine u_replay_engine (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .scan_en                (1'b0),
+    .beat_valid             (beat_valid),
+    .beat_index             (beat_index),
+    .beat_slot              (beat_slot),
+    .shadow_read_enable     (),
+    .shadow_read_row        (),
+    .shadow_read_data       (shadow_read_data),
+    .live_half_valid        (live_half_valid),
+    .live_half_index        (live_half_index),
+    .live_flit_slot         (live_flit_slot),
+    .live_remainder         (16'd0),
+    .fec_valid              (fec_valid),
+    .fec_code_beat_hot      ('0),
+    .fec_code_half_byte_hot ('0),
+    .fec_code_magnitude     ('0),
+    .fec_replay_valid       (fec_valid),
+    .fec_write_beat_hot     ('0),
+    .fec_write_half_byte_hot('0),
+    .fec_write_magnitude    ('0),
+    .replay_half_valid      (replay_half_valid),
+    .replay_half_index      (replay_half_index),
+    .replay_flit_slot       (replay_flit_slot),
+    .replay_beat_even       (),
+    .replay_beat_odd        (),
+    .replay_seq             (),
+    .replay_desc            (),
+    .replay_desc_next       (),
+    .fec_desc_touched       (),
+    .fec_recheck_ok         ()
+  );
+
+  logic                write_release;
+  logic                write_release_replay;
+  logic [SEQ_BITS-1:0] write_release_seq;
+  logic                status_valid;
+  logic [SEQ_BITS-1:0] status_seq;
+  logic                status_cancel;
+
+  flit_tracker u_tracker (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .live_half_valid      (live_half_valid),
+    .live_half_index      (live_half_index),
+    .live_flit_slot       (live_flit_slot),
+    .live_even_seq        (live_even_seq),
+    .live_crc_ok          (live_crc_ok),
+    .live_seq             (live_seq),
+    .live_desc            (live_desc),
+    .replay_half_valid    (replay_half_valid),
+    .replay_half_index    (replay_half_index),
+    .replay_flit_slot     (replay_flit_slot),
+    .replay_seq           (replay_seq),
+    .replay_desc          (replay_desc),
+    .fec_valid            (fec_valid),
+    .fec_flit_slot        (fec_flit_slot),
+    .fec_error            (fec_error),
+    .fec_uncorrectable    (fec_uncorrectable),
+    .fec_touches_half     (fec_touches_half),
+    .fec_recheck_ok       (fec_recheck_ok),
+    .fec_desc_touched     (fec_desc_touched),
+    .fec_corrects_half0   (fec_corrects_half0),
+    .flit_start_valid     (flit_start_valid),
+    .flit_start_slot      (flit_start_slot),
+    .write_live_load      (),
+    .write_replay_load    (),
+    .write_replay_rewind  (),
+    .write_cancel         (),
+    .write_release        (write_release),
+    .write_release_replay (write_release_replay),
+    .write_checkpoint     (),
+    .write_release_seq    (write_release_seq),
+    .flit_done            (),
+    .flit_done_seq        (),
+    .rewind_valid         (),
+    .rewind_seq           (),
+    .status_valid         (status_valid),
+    .status_seq           (status_seq),
+    .status_cancel        (status_cancel),
+    .tx_retry_valid       (),
+    .tx_retry_seq         (),
+    .event_crc_fail       (),
+    .event_corrected      (),
+    .event_uncorrectable  (),
+    .event_retry          (),
+    .event_cancel         (),
+    .event_seq_drop       (),
+    .event_protocol       (),
+    .expected_seq         (),
+    .discard_mode         ()
+  );
+
+  // A half 1 released on the live path (L+2 of half 1, one cycle after it is on the live
+  // inputs) has its pieces announced from the next cycle, and its flit's commit must follow
+  // exactly two cycles after the first announcement.
+  logic                live2_half1;
+  logic [2:0]          append_age;
+  logic [2:0][SEQ_BITS-1:0] append_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live2_half1 <= 1'b0;
+      append_age <= '0;
+    end else begin
+      live2_half1 <= live_half_valid & live_half_index;
+      append_age <= {append_age[1:0], write_release & ~write_release_replay & live2_half1};
+    end
+    append_seq <= {append_seq[1:0], write_release_seq};
+  end
+
+  assign append_status_ok = !append_age[2] || (status_valid && !status_cancel && status_seq == append_seq[2]);
+  assign append_status_early = !append_age[1] || (status_valid && !status_cancel && status_seq == append_seq[1]);
+
+  // A half released on the live path is announced as uncommitted, and its flit's status is
+  // due no later than the cycle after the next release of another number, when that
+  // release's first piece is announced. A replayed half is announced as committed.
+  logic                pending;
+  logic [SEQ_BITS-1:0] pending_seq;
+  logic                due;
+  logic [SEQ_BITS-1:0] due_seq;
+  logic                pending_status;
+
+  assign pending_status = status_valid && status_seq == pending_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      due <= 1'b0;
+    end else begin
+      due <= pending && write_release && (write_release_seq != pending_seq) && !pending_status;
+      if (write_release && !write_release_replay) begin
+        pending <= 1'b1;
+      end else if (pending_status) begin
+        pending <= 1'b0;
+      end
+    end
+    if (write_release && !write_release_replay) begin
+      pending_seq <= write_release_seq;
+    end
+    due_seq <= pending_seq;
+  end
+
+  assign release_order_ok = !due || (status_valid && status_seq == due_seq);
+  assign release_order_early = !(pending && write_release && (write_release_seq != pending_seq) && !pending_status);
+
+endmodule
