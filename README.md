@@ -98,7 +98,7 @@ estimated wires, and fill and decap are placed after routing, which saves
 | cancel latency (bench) | at most 7 cycles | 6 | CI on a clean clone of e0f79b6 |
 | cycles per flit (workload) | 4.0 for any traffic | 4.00 on the workload and on CXL.mem alone at seven slots a half (`test=mem_seven`); the read-side bench's every-channel mix keeps up at 12 to 16 banks, seeds 1 to 10 (50 of 50 runs) | CI on a clean clone of e0f79b6; read-side bench on 23dda2f |
 | bench runs | all pass | 12 of 12 at NUM_BANKS = 16 and 12 of 12 at 12 (both in CI); on the frozen design also on the synthesized and final netlists from four starts (gatesim) | CI on a clean clone of e0f79b6; route record, 1650d96 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 (one more proved equivalent by the tool); the six survivors each have a written reason in doc/mutants.rst, none a proof; coverage 99.78% of lines, 99.55% of branches | function group on 2cf3c47 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 (one more proved equivalent by the tool); the six survivors each have a written reason in doc/mutants.rst; two of them (`alloc_commit` in chan_out and the tracker table) are proven by formal checks to change outputs only while their valid is low, which no port rule judges, and the tracker's release order is checked for 40 cycles from reset; the other four rest on reasoning; coverage 99.78% of lines, 99.55% of branches | function group on 2cf3c47; function group and `tests/unit/formal/run.sh` on c61a69f |
 | equivalence | final netlist equal to the synthesized one and the RTL | passes on the frozen design (2 of 48,956 RTL compare points rest on random cycles) | route record, 1650d96 |
 | cells | about 50,000 (ceiling 150,000 at synthesis) | 77,327 at synthesis (NUM_BANKS = 16, the only bank count with the planned 24 macros; by unit in the specification's Size section), 82,548 for the frozen RTL | synthesis of ea53e2f; freeze synthesis, 50bc634 |
 | macros | 24 | 16 banks, 8 shadow-queue macros | freeze synthesis, 50bc634 |
@@ -220,7 +220,7 @@ Murphi models, outside CI, about five minutes), `make synth`,
 `make route-from-guides` (detailed routing from saved global-route guides), `make route-resume RESUME_DB=build/flitrx/drt_snapshots/drt_iterN.odb` (a detailed route continued, by the stepped router of `flow/drt_steps.tcl`, from the database that the router writes after each pass or from `5_route_unfilled.odb`, for a route that a stopped session left unfinished; `touch build/flitrx/route_stop` ends it at the end of a pass with its database written), `make eco` (repair on the final parasitics and incremental global route, then the stepped route in a session of its own and the final stage; `eco_stop` ends its route) and `make eco-route` (that route continued from `6_eco_unfilled.odb`), `python3 flow/drt_time_map.py build/flitrx/5_route.log` (the router's time by pass and by 20 um square), `make drc-map` (the router's violations in 20 um squares and a picture), `make views`, `make report` (grouped failing paths of a stage), `make bumps`
 (the bump sites of the drop analysis), `make ir` (static drop of a placed or routed database),
 `make check-grid-notch` (no supply shape or bump site in the notch), `make check-views-bad`
-(the view checks on broken copies), `tests/unit/formal/run.sh` (the shadow-row proof), `make own-checks` and
+(the view checks on broken copies), `tests/unit/formal/run.sh` (the shadow-row proof and the survivors' formal checks, about 25 minutes, outside CI), `make own-checks` and
 `make own-checks-bad`, `make lint`.
 
 The project needs the tools installed on this machine: the sign-off command
