@@ -159,7 +159,7 @@ notch, 1,115 of them credit_return registers near their credit pins. At
      - 20,360
      - 14,851
      - 13,863
-     - not run
+     - 14,194
      -
 
 Runs e1 and e3 were stopped after placement, at -195.8 ps (e1, credit_return
@@ -176,30 +176,29 @@ The router's first pass
 -----------------------
 
 The router's first pass was run from the saved guides of cal1 (8
-threads) and e2 (10 threads), each while other runs shared the machine,
+threads), e2 and e5 (10 threads), each while other runs shared the machine,
 and compared with the crossing record's pass at its progress marks. The
 windows come in the same order on the same die, so the counts at a mark
 compare, and the times do not.
 
-==========  ==========  ==========  ==========
-progress    crossing    cal1        e2
-==========  ==========  ==========  ==========
-20%         10,641      7,829       6,909
-30%         10,666      7,868       7,499
-50%         20,360      14,851      13,863
-70%         28,532      stopped     19,328
-80%         28,575      stopped     19,702
-end         44,535      stopped     32,184
-==========  ==========  ==========  ==========
+==========  ==========  ==========  ==========  ==========
+progress    crossing    cal1        e2          e5
+==========  ==========  ==========  ==========  ==========
+20%         10,641      7,829       6,909       7,567
+30%         10,666      7,868       7,499       7,669
+50%         20,360      14,851      13,863      14,194
+70%         28,532      stopped     19,328      stopped
+80%         28,575      stopped     19,702      stopped
+end         44,535      stopped     32,184      stopped
+==========  ==========  ==========  ==========  ==========
 
 The held-back layers take a quarter of the violations off by the halfway
 mark, and the lower density little more, although its guides ask for
 less of every layer. e2's first pass ended at 32,184 violations, 28%
 under the crossing record's, in 1 h 48 min with a peak of 42.8 GB; it was
 stopped as its second pass began, and its database after the pass is
-kept (``drt_snapshots/drt_iter0.odb`` of the run's folder). Its
-violations no longer gather in the band: they lie over all the standard
-cells at 100 to 950 a 20 um square, the band at y 100 to 120 um still
+kept in the run's build folder (``drt_snapshots/drt_iter0.odb``). Its
+violations lie over all the standard cells at 100 to 950 a 20 um square, the band at y 100 to 120 um still
 the densest (``runs/2026-12-27_density50_pass1_drc.png``), and 18,984 of
 them are on M2 (10,701 end-of-line keep-out). In the crossing record's first pass, 24,798 of the
 44,535 violations were on M2, 13,467 of them end-of-line keep-out, and
@@ -215,14 +214,19 @@ global route (``GRT_LAYER_ADJUSTMENTS``). It keeps the placement density
 of 0.62: at 0.50 the router's first pass gained 7% more at its halfway
 mark and 28% in all against the crossing record, at 42 ps of setup and
 about 95 ps of clock latency after the tree, and at 0.55 the latency was
-back near the crossing record's but setup after the tree was still
-36 ps worse and the router was not run on it.
+back near the crossing record's, setup after the tree was still 36 ps
+worse, and the router's first pass had 14,194 violations at its halfway
+mark, 4% under cal1's (stopped there).
+
+Holding back still more, M2 0.65, M3 0.5 and M4 0.4 on e5's tree (e6),
+global route needed two rounds of extra iterations and 1 h 56 min to end
+without overflow. Its guides then ask at most 61% of M2 and 71% of M3, but
+78% of M4 and 76% of M5, so the demand only moves up a layer; the router
+was not run on it.
 
 Not run or not finished here: a route of the flow with the new
-adjustments past the halfway mark of its first pass, and any repair pass;
-the router on e5; the global route of e6 (e5's tree with M2 0.65, M3 0.5
-and M4 0.4), which was still removing overflow in its second round of
-extra iterations when the runs were stopped. Timing was not read on any
+adjustments past the halfway mark of its first pass, and any repair
+pass. Timing was not read on any
 routed wire here. The guide share overstates short guides and is a
 comparison between runs, not a capacity that the router can meet, and on
 e2 it fell from 89% to 71% while the first pass gained only 7% over cal1.
