@@ -56,6 +56,7 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)     ovfl  
 2026-12-27  router pass 1, 50%     not run     not run      not run       0      13863     77327  34835       2026-12-27_band_wiring.rst
 2026-12-27  placement, repaired    -0.0407     n/a          not run       n/a    not run   77327  34835       2026-12-27_band_wiring.rst
 2026-12-27  clock tree, GRT        -0.0939     -15.4        -0.0393       0      not run   77327  34835       2026-12-27_band_wiring.rst
+2026-12-27  router pass 1, 50%     not run     not run      not run       0      14194     77327  34835       2026-12-27_band_wiring.rst
 ==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -127,7 +128,8 @@ mark; then placements at density 0.50 with the corner and strip opened
 (e1), at 0.55 with a 45% cap under the row (e3), at 0.50 with the corner
 shut (e4) and at 0.50 (e2), e2's tree and global route with the new
 adjustments and its router's first pass at the same mark, and the
-placement at 0.55 (e5) with its tree and global route. Placement figures
+placement at 0.55 (e5) with its tree, global route and router's first
+pass to the same mark. Placement figures
 are the setup repair's own at its end, with ``scan_en`` held as it
 repairs; the tree's are with ``scan_en`` held and hold after the tree's
 repair; there is no repair after global route.
