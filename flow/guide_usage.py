@@ -19,9 +19,6 @@ block = db.getChip().getBlock()
 if block is None:
     sys.exit("guide_usage: no block in " + db_path)
 dbu = block.getDbUnitsPerMicron()
-die = block.getDieArea()
-nx = int(die.xMax() / dbu // square) + 1
-ny = int(die.yMax() / dbu // square) + 1
 tech = db.getTech()
 
 

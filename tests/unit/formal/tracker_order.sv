@@ -25,39 +25,35 @@ module tracker_order
   output logic                 release_order_early
 );
 
-  // framing
-  logic       beat_valid;
-  logic [1:0] beat_index;
-  logic [3:0] beat_slot;
+  // framing, locator timing and replay
   logic       live_half_valid;
   logic       live_half_index;
   logic [3:0] live_flit_slot;
   logic       flit_start_valid;
   logic [3:0] flit_start_slot;
+  logic       fec_valid;
+  logic [3:0] fec_flit_slot;
+  logic       replay_half_valid;
+  logic       replay_half_index;
+  logic [3:0] replay_flit_slot;
 
-  rx_ingress u_rx_ingress (
-    .clk                  (clk),
-    .rst_n                (rst_n),
-    .scan_en              (1'b0),
-    .phy_valid            (phy_valid),
-    .phy_start            (phy_start),
-    .phy_data             (phy_data),
-    .beat_valid           (beat_valid),
-    .beat_index           (beat_index),
-    .beat_slot            (beat_slot),
-    .beat_data            (),
-    .live_half_valid      (live_half_valid),
-    .live_half_index      (live_half_index),
-    .live_flit_slot       (live_flit_slot),
-    .live_beat_even       (),
-    .live_beat_odd        (),
-    .live_seq             (),
-    .live_desc            (),
-    .live_desc_early      (),
-    .live_desc_early_valid(),
-    .flit_start_valid     (flit_start_valid),
-    .flit_start_slot      (flit_start_slot),
-    .framing_error        ()
+  tracker_front u_front (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .phy_valid        (phy_valid),
+    .phy_start        (phy_start),
+    .phy_data         (phy_data),
+    .shadow_read_data (shadow_read_data),
+    .live_half_valid  (live_half_valid),
+    .live_half_index  (live_half_index),
+    .live_flit_slot   (live_flit_slot),
+    .flit_start_valid (flit_start_valid),
+    .flit_start_slot  (flit_start_slot),
+    .fec_valid        (fec_valid),
+    .fec_flit_slot    (fec_flit_slot),
+    .replay_half_valid(replay_half_valid),
+    .replay_half_index(replay_half_index),
+    .replay_flit_slot (replay_flit_slot)
   );
 
   // Both halves carry the flit's number, taken with its start: the even beat of a half is on
@@ -71,68 +67,6 @@ module tracker_order
     end
     live_seq <= live_even_seq;
   end
-
-  // locator timing: beat 3 in F+1, syndromes in F+2, result in F+3, as fec_syndrome and
-  // fec_locator register them; the result's contents are free inputs
-  logic       syndrome_valid;
-  logic [3:0] syndrome_slot;
-  logic       fec_valid;
-  logic [3:0] fec_flit_slot;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      syndrome_valid <= 1'b0;
-      fec_valid <= 1'b0;
-    end else begin
-      syndrome_valid <= beat_valid & (beat_index == 2'd3);
-      fec_valid <= syndrome_valid;
-    end
-    if (beat_valid) begin
-      syndrome_slot <= beat_slot;
-    end
-    if (syndrome_valid | ~rst_n) begin
-      fec_flit_slot <= syndrome_slot;
-    end
-  end
-
-  // replay timing
-  logic       replay_half_valid;
-  logic       replay_half_index;
-  logic [3:0] replay_flit_slot;
-
-  replay_engine u_replay_engine (
-    .clk                    (clk),
-    .rst_n                  (rst_n),
-    .scan_en                (1'b0),
-    .beat_valid             (beat_valid),
-    .beat_index             (beat_index),
-    .beat_slot              (beat_slot),
-    .shadow_read_enable     (),
-    .shadow_read_row        (),
-    .shadow_read_data       (shadow_read_data),
-    .live_half_valid        (live_half_valid),
-    .live_half_index        (live_half_index),
-    .live_flit_slot         (live_flit_slot),
-    .live_remainder         (16'd0),
-    .fec_valid              (fec_valid),
-    .fec_code_beat_hot      ('0),
-    .fec_code_half_byte_hot ('0),
-    .fec_code_magnitude     ('0),
-    .fec_replay_valid       (fec_valid),
-    .fec_write_beat_hot     ('0),
-    .fec_write_half_byte_hot('0),
-    .fec_write_magnitude    ('0),
-    .replay_half_valid      (replay_half_valid),
-    .replay_half_index      (replay_half_index),
-    .replay_flit_slot       (replay_flit_slot),
-    .replay_beat_even       (),
-    .replay_beat_odd        (),
-    .replay_seq             (),
-    .replay_desc            (),
-    .replay_desc_next       (),
-    .fec_desc_touched       (),
-    .fec_recheck_ok         ()
-  );
 
   logic                write_release;
   logic                write_release_replay;

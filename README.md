@@ -71,7 +71,7 @@ with `scan_en` held and +7.2 ps of hold extracted (stepped route record,
 2 h 15 min at ten threads, so the band still decides whether the route
 can end. What fills the band's guides is the wiring of the logic placed
 in it, 81 to 94% of the demand in its busiest squares, with the bank data
-and the ports at most 8% (band wiring record). With more of M2 to M4 held
+and the ports at most 8% (band wiring record, flow of c61a69f). With more of M2 to M4 held
 back in global route (M2 0.5, M3 0.4, M4 0.35, 0.25 above), the router's
 first pass on the same tree had 27% fewer violations at its halfway mark,
 so the flow now uses those adjustments; its global route then takes about
