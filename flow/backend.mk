@@ -149,6 +149,15 @@ drc-map: $(RESULTS)/final.odb
 	klayout -zz -r flow/drc_map.py -rd def=$(RESULTS_DIR)/final.def -rd report=$(RESULTS_DIR)/route_drc.rpt \
 	  -rd png=$(abspath $(DRC_PICTURE)) | grep "^drc_map:"
 
+# Router violations on M1 to V2 by cell master, per instance, over the die and at one local density
+# (flow/drc_by_master.py), from a database and a router report of the same route
+DRC_MASTERS_DB ?= $(RESULTS_DIR)/4_cts.odb
+DRC_MASTERS_REPORT ?= $(RESULTS_DIR)/route_drc.rpt
+drc-masters:
+	openroad -python -exit -no_init flow/drc_by_master.py $(DRC_MASTERS_DB) $(DRC_MASTERS_REPORT) > $(RESULTS)/drc_masters.txt 2>&1 \
+	  || { tail -3 $(RESULTS)/drc_masters.txt; exit 1; }
+	sed -n '/^drc_by_master:/,$$p' $(RESULTS)/drc_masters.txt
+
 # Final layout: database and DEF, then the netlist, parasitics and timing, then the GDS
 # FINAL_SOURCE is 5_route, or 6_eco once an ECO round has written one.
 FINAL_SOURCE ?= $(if $(wildcard $(RESULTS)/6_eco.odb),6_eco,5_route)
@@ -340,4 +349,4 @@ route-picture: $(RESULTS)/final.odb
 	klayout -zz -r flow/picture.py -rd def=$(RESULTS_DIR)/final.def -rd png=$(abspath $(PICTURE))
 	ls -l $(PICTURE)
 
-.PHONY: route-from-guides route-resume eco-route cts route global-route congestion-map drc-map final eco views check-views check-views-bad route-picture guide-usage
+.PHONY: route-from-guides route-resume eco-route cts route global-route congestion-map drc-map drc-masters final eco views check-views check-views-bad route-picture guide-usage
