@@ -5,7 +5,12 @@ export THREADS ?= 4
 
 # Synthesis
 export CLOCK_PERIOD_PS = 1000
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# AO221x1, AO222x2, OA222x2, AO32x1 and OA211x2 reach their inputs by short M1 bars on neighbouring tracks, and
+# the router's first pass left 0.4 to 1.6 violations on each instance, against 0.08 on AO22x1 at the same local
+# density; without them (AO22x1, OA22x2 and OA21x2 take their place), synthesis gives 2,018 more cells and
+# that pass had 17% fewer violations at its halfway mark (cell access record).
+export HARD_ACCESS_CELLS = AO221x1_ASAP7* AO222x2_ASAP7* OA222x2_ASAP7* AO32x1_ASAP7* OA211x2_ASAP7*
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* $(HARD_ACCESS_CELLS)
 
 # Floorplan: a 2:1 rectangle whose lower right corner (notch) belongs to the transmit flit layer.
 # The width is the one that the frozen RTL's area gave at 48% utilization. With it empty, the outline is derived
@@ -54,7 +59,7 @@ export PLACE_ROUTABILITY ?= 0
 export LEGAL_DISPLACEMENT_UM = 200 60
 
 # Placement and repair
-export REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN*
+export REPAIR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* $(HARD_ACCESS_CELLS)
 export PLACE_DENSITY = 0.62
 export DPL_PAD_SITES = 0
 export FANOUT_LIMIT = 32
