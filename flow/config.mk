@@ -5,11 +5,14 @@ export THREADS ?= 4
 
 # Synthesis
 export CLOCK_PERIOD_PS = 1000
-# AO221x1, AO222x2, OA222x2, AO32x1 and OA211x2 reach their inputs by short M1 bars on neighbouring tracks, and
-# the router's first pass left 0.4 to 1.6 violations on each instance, against 0.08 on AO22x1 at the same local
-# density; without them (AO22x1, OA22x2 and OA21x2 take their place), synthesis gives 2,018 more cells and
-# that pass had 17% fewer violations at its halfway mark (cell access record).
-export HARD_ACCESS_CELLS = AO221x1_ASAP7* AO222x2_ASAP7* OA222x2_ASAP7* AO32x1_ASAP7* OA211x2_ASAP7*
+# Masters whose inputs are reached only through short M1 bars on neighbouring tracks. The router's first pass
+# left 0.4 to 2.0 violations on each instance of AO221x1, AO221x2, AO222x2, OA222x2, AO32x1, AO32x2 and OA211x2,
+# against 0.08 to 0.10 on AO22x1 at the same local density (cell access record). The list is every master with
+# at least four inputs that are one M1 bar no taller than 0.131 um (flow/hard_access_cells.py on the kit's
+# cell LEF, which also names AO33x2, OA33x2 and the AO331 to OA333 sizes, of the same layout and little used), and
+# OA211x2 on its measured rate.
+export HARD_ACCESS_CELLS = $(foreach cell,AO221x1 AO221x2 AO222x2 AO32x1 AO32x2 AO331x1 AO331x2 AO332x1 AO332x2 AO333x1 \
+  AO333x2 AO33x2 OA222x2 OA331x1 OA331x2 OA332x1 OA332x2 OA333x1 OA333x2 OA33x2 OA211x2,$(cell)_ASAP7*)
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* $(HARD_ACCESS_CELLS)
 
 # Floorplan: a 2:1 rectangle whose lower right corner (notch) belongs to the transmit flit layer.

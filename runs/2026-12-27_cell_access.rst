@@ -129,6 +129,8 @@ router's first pass at 30%                 7,868                   6,719
 router's first pass at 50%                 14,851                  12,308
 time to the 50% mark                       36 min (8 threads,      29 min (10 threads)
                                            shared)
+router's first pass at its end             not run (stopped at     30,690 (1 h 44 min 45 s,
+                                           50%)                    peak 45.2 GB)
 =========================================  ======================  ======================
 
 The tree's figures are the clock-tree stage's own (``flow/clock.tcl``),
@@ -140,9 +142,52 @@ its 50% mark at 13,863 in 32 min.
 
 Left out, the five masters take 17% of the first pass's violations off
 at its halfway mark at the flow's density, more than the density of 0.50
-did (7%), with the tree's setup 10 ps better, its hold 4 ps worse and its flop
-latency 10 to 20 ps longer. The flow leaves them out since this record (``HARD_ACCESS_CELLS``
-in ``flow/config.mk``).
+did (7%), with the tree's setup 10 ps better, its hold 4 ps worse and its
+flop latency 10 to 20 ps longer (37a160e). The pass ended at 30,690
+violations, against 32,184 for e2 and 44,535 for the crossing record; it
+took as long as e2's (1 h 45 min against 1 h 48 min at ten threads).
+
+Their twins
+-----------
+
+The same reading of du's first pass shows where the logic went:
+synthesis took the x2 sizes of two of the five instead, and those carry
+the same pins.
+
+============  =========  ==========  ==============  ======================
+master        instances  violations  per instance    per instance at 40-60%
+============  =========  ==========  ==============  ======================
+AO221x2       1,796      3,413       1.900           1.981
+SDFHx1        15,117     1,963       0.130           0.129
+AO21x1        9,370      1,757       0.188           0.189
+OA22x2        2,162      773         0.358           0.357
+AO32x2        806        522         0.648           0.629
+OAI22x1       2,029      362         0.178           0.188
+AO22x1        2,794      318         0.114           0.103
+OA21x2        5,465      297         0.054           0.056
+XNOR2x2       6,920      242         0.035           0.034
+============  =========  ==========  ==============  ======================
+
+AO221x2 and AO32x2 hold 3,935 of du's 11,995 violations on M1 to V2
+(33%). The kit's cell LEF gives the common cause: every one of these
+masters has at least four inputs that are a single M1 bar no taller than
+0.131 um (the measured AO221x1, AO221x2, AO222x2, OA222x2, AO32x1 and
+AO32x2), where AO22x1 has one and OA21x2 two. ``flow/hard_access_cells.py``
+lists every master of that kind in the kit's cell LEF (the same twenty in
+the L, R and SL LEFs): the six above and fourteen that synthesis used
+little or not at all (AO33x2 twice and OA33x2 eight times in du, the
+AO331 to OA333 sizes never). The flow's
+``HARD_ACCESS_CELLS`` is now those twenty and OA211x2, which has three such
+pins and was left out on its measured rate. OA22x2 (0.36) and AO21x1
+(0.19) stay: their other inputs are longer or L-shaped, and AO21x1 is the
+most used logic master.
+
+The flow with that list (du2, eight threads for synthesis, five for the
+rest, beside du's router) synthesizes 80,422 cells, 10,790 um2 of
+standard cells (AO22x1 4,140, OA22x2 2,995, AO21x1 10,270, OA21x2 4,516;
+none of the twenty-one).
+
+RESULTS_DU2
 
 What was noticed and left alone
 -------------------------------
