@@ -146,6 +146,15 @@ did (7%), with the tree's setup 10 ps better, its hold 4 ps worse and its
 flop latency 10 to 20 ps longer (37a160e). The pass ended at 30,690
 violations, against 32,184 for e2 and 44,535 for the crossing record; it
 took as long as e2's (1 h 45 min against 1 h 48 min at ten threads).
+Its second pass reached 10% of its windows in 26 min, beside CI and the
+next run with up to 3 GB of swap in use, and was stopped there: it would
+not have ended within the session, and the next netlist replaces du's.
+
+Its violations after the pass (``flow/drc_map.py`` on the DEF of the
+database that the router wrote after the pass) lie over all the standard cells, as e2's did:
+
+.. image:: 2026-12-27_cell_access_pass1_drc.png
+   :alt: Router violations after du's first pass, red dots over the whole of the logic between the shadow-queue row and the bank row, left of the notch, few over the macros and none in the notch
 
 Their twins
 -----------
@@ -182,10 +191,9 @@ pins and was left out on its measured rate. OA22x2 (0.36) and AO21x1
 (0.19) stay: their other inputs are longer or L-shaped, and AO21x1 is the
 most used logic master.
 
-The flow with that list (du2, eight threads for synthesis, five for the
-rest, beside du's router) synthesizes 80,422 cells, 10,790 um2 of
-standard cells (AO22x1 4,140, OA22x2 2,995, AO21x1 10,270, OA21x2 4,516;
-none of the twenty-one).
+The flow with that list (du2, five threads, beside du's router)
+synthesizes 80,422 cells, 10,790 um2 of standard cells (AO22x1 4,140,
+OA22x2 2,995, AO21x1 10,270, OA21x2 4,516; none of the twenty-one).
 
 RESULTS_DU2
 

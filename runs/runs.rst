@@ -57,6 +57,10 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)     ovfl  
 2026-12-27  placement, repaired    -0.0407     n/a          not run       n/a    not run   77327  34835       2026-12-27_band_wiring.rst
 2026-12-27  clock tree, GRT        -0.0939     -15.4        -0.0393       0      not run   77327  34835       2026-12-27_band_wiring.rst
 2026-12-27  router pass 1, 50%     not run     not run      not run       0      14194     77327  34835       2026-12-27_band_wiring.rst
+2026-12-27  placement, repaired    -0.0046     n/a          not run       n/a    not run   79345  35073       2026-12-27_cell_access.rst
+2026-12-27  clock tree, GRT        -0.0471     -4.17        -0.0088       0      not run   79345  35073       2026-12-27_cell_access.rst
+2026-12-27  router pass 1, 50%     not run     not run      not run       0      12308     79345  35073       2026-12-27_cell_access.rst
+2026-12-27  router pass 1          not run     not run      not run       0      30690     79345  35073       2026-12-27_cell_access.rst
 ==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -133,3 +137,8 @@ pass to the same mark. Placement figures
 are the setup repair's own at its end, with ``scan_en`` held as it
 repairs; the tree's are with ``scan_en`` held and hold after the tree's
 repair; there is no repair after global route.
+The rows of the cell access record are du, the flow with the five
+masters AO221x1, AO222x2, OA222x2, AO32x1 and OA211x2 left out (37a160e):
+its placement (the setup repair's own figure), tree and global route
+(no repair after global route, as in the band wiring record), and its
+router's first pass at its halfway mark and at its end.
