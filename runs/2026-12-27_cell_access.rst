@@ -195,7 +195,48 @@ The flow with that list (du2, five threads, beside du's router)
 synthesizes 80,422 cells, 10,790 um2 of standard cells (AO22x1 4,140,
 OA22x2 2,995, AO21x1 10,270, OA21x2 4,516; none of the twenty-one).
 
-RESULTS_DU2
+Placement ran at five threads beside du's router, the tree and global
+route at twelve once that router was stopped:
+
+=========================================  ======================  ======================
+figure                                     du (five left out)      du2 (twenty-one left
+                                                                   out)
+=========================================  ======================  ======================
+cells at synthesis                         79,345                  80,422
+standard-cell area at synthesis (um2)      10,728                  10,790
+setup at placement, repair's own figure    -4.6 ps (3 endpoints)   -2.2 ps (2 endpoints)
+setup after placement, ``scan_en`` free    -66.6 ps                -68.2 ps
+tree: setup with ``scan_en`` held          -47.1 ps (TNS -4.17 ns) -62.8 ps (TNS -3.39 ns)
+tree: hold after its repair                -8.8 ps (9,881          -29.7 ps (TNS -0.69 ns;
+                                           buffers, the limit)     9,986 buffers, the limit)
+tree: slew violations                      29                      0
+tree: ungated and gated flop latency       380.2 and 377.3 ps      381.3 and 379.7 ps
+global route time, overflow                25 min, 0 (8 threads)   18 min, 0 (12 threads)
+M3 guides, worst 20 um square              76% (5 over 70%)        74% (4 over 70%)
+router's first pass at 20%                 6,661                   5,969
+router's first pass at 30%                 6,719                   5,999
+router's first pass at 50%                 12,308                  10,845
+time to the 50% mark (10 threads)          29 min 18 s             24 min 47 s
+=========================================  ======================  ======================
+
+du2's router ran alone at ten threads, as du's did, so here the times
+compare too. Left out as a family, the masters take a further 12% off
+the first pass at its halfway mark (27% under the same flow with all of
+them, cal1), and the pass reaches that mark 15% sooner. The tree's
+setup is 16 ps worse than du's and its hold 21 ps worse (the hold repair
+stopped at its buffer limit in both), on estimated wires before any
+repair after global route. The pass was stopped at its halfway mark to end the
+session; du2's database after global route is kept in its build folder,
+so the router can start there from the guides (``make route-from-guides``).
+
+What was not run
+----------------
+
+No router pass of du2 past its halfway mark, no second pass of any run
+here, no repair after global route, extraction, ECO or sign-off run.
+The flow's own route of the committed settings (repair after global
+route included) has not been run; du2 differs from it only in skipping
+that repair and in its thread counts.
 
 What was noticed and left alone
 -------------------------------

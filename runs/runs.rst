@@ -61,6 +61,9 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)     ovfl  
 2026-12-27  clock tree, GRT        -0.0471     -4.17        -0.0088       0      not run   79345  35073       2026-12-27_cell_access.rst
 2026-12-27  router pass 1, 50%     not run     not run      not run       0      12308     79345  35073       2026-12-27_cell_access.rst
 2026-12-27  router pass 1          not run     not run      not run       0      30690     79345  35073       2026-12-27_cell_access.rst
+2026-12-27  placement, repaired    -0.0022     n/a          not run       n/a    not run   80422  35134       2026-12-27_cell_access.rst
+2026-12-27  clock tree, GRT        -0.0628     -3.39        -0.0297       0      not run   80422  35134       2026-12-27_cell_access.rst
+2026-12-27  router pass 1, 50%     not run     not run      not run       0      10845     80422  35134       2026-12-27_cell_access.rst
 ==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -141,4 +144,6 @@ The rows of the cell access record are du, the flow with the five
 masters AO221x1, AO222x2, OA222x2, AO32x1 and OA211x2 left out (37a160e):
 its placement (the setup repair's own figure), tree and global route
 (no repair after global route, as in the band wiring record), and its
-router's first pass at its halfway mark and at its end.
+router's first pass at its halfway mark and at its end; then du2, the
+flow of b19ffe0 with all twenty-one masters left out, through the same
+stages and its router's first pass to its halfway mark.
