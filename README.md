@@ -93,7 +93,8 @@ x2 sizes of two of them instead, with the same pins, so the flow now
 leaves out every master with at least four inputs that are short single
 M1 bars (twenty in the kit) and OA211x2: its first pass then had 10,845
 violations at the halfway mark, 27% under the same flow with all of them,
-and got there 15% sooner than with five left out (cell access record).
+and got there 15% sooner than with five left out (cell access record:
+du of 37a160e, du2 of b19ffe0).
 
 ## Targets and results
 
@@ -101,7 +102,7 @@ and got there 15% sooner than with five left out (cell access record).
 |---|---|---|---|
 | clock `clk` | 1.0 GHz at SS | RTL of main with `scan_en` held, as the flow now builds it (twenty-one hard-access masters left out): -2.2 ps at the end of placement repair and -62.8 ps (TNS -3.39 ns) after the tree, not yet routed (cell access record, du2 of b19ffe0); with five of them left out -4.6 ps and -47.1 ps (TNS -4.17 ns) (37a160e); before that change (crossing nets held, SLVT tree): -57.6 ps (TNS -2.18 ns) after the tree and -80.0 ps (TNS -1.57 ns) after repair on the global route's parasitics (bank-row crossing record, 9572809), and -127.9 ps (TNS -33.6 ns) extracted after the router's second pass (9,661 violations, no fill; write crossbar bank data the worst); after an ECO round on that pass and one more repair pass, -76.6 ps (TNS -6.82 ns) extracted with fill (10,232 violations; stepped route record, 970fe42); before that change -66.9 ps (TNS -2.09 ns) after the tree, its global route stopped on overflow (28 in 9 cells); with a free site beside every cell -62.6 ps (TNS -2.89 ns), global route 51 overflow in 20 cells; padded with the LVT tree: -67.0 ps after the tree and -118.5 ps (TNS -17.9 ns) after repair on the global route's parasitics; unpadded, LVT tree, extracted after one router pass (48,583 violations, no repair after global route): -469.9 ps; on the unpadded placement of 2cf3c47 -81.0 ps (TNS -5.44 ns) after the tree and -64.9 ps (TNS -4.87 ns) after repair at global route, the worst in the `chan_io` data selects and the channel clock gates; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | cell access record, 37a160e; bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
 | hold | met at every corner | RTL of main as the flow now builds it (twenty-one hard-access masters left out): -29.7 ps after the tree's hold repair, which stopped at its buffer limit (cell access record, du2 of b19ffe0); with five left out -8.8 ps (37a160e); before that change: -4.8 ps after the tree's hold repair and -36.9 ps on the global route's parasitics, where the flow leaves hold to the ECO stage, and -49.0 ps extracted after the router's second pass (bank-row crossing record, 9572809); +7.2 ps after an ECO round on that pass (10 ps margin, 615 buffers) and one more repair pass, extracted (stepped route record, 970fe42); before that change, SLVT tree: -17.4 ps after the tree's hold repair (9,785 buffers, its limit), -12.1 ps with padding; padded with the LVT tree -39.2 ps after repair on the global route's parasitics (router pass record); on 2cf3c47: -10.0 ps at FF after the tree's hold repair (18,863 endpoints inside the 25 ps margin, 9,785 buffers, stopped at its limit), -18.6 ps on the global route's parasitics; -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | cell access record, 37a160e; bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
-| global route | no overflow, M2 to M7 | as the flow now builds it (twenty-one hard-access masters left out), 18 minutes at twelve threads to no overflow, M3 guides at most 74% of a 20 um square, and with five left out 25 minutes at eight threads, 76% (cell access record); with M2 0.5, M3 0.4, M4 0.35 and 0.25 above, as the flow now sets them, the crossing record's tree routes globally without overflow in 51 minutes, its M3 guides at most 79% of the tracks in a 20 um square where they were at 89% (band wiring record); RTL of main after the tree, with the capacity held back (0.4 on M2, 0.25 on M3 to M7): no overflow as the flow now builds it (crossing nets held, 11 extra iterations), setup with `scan_en` held -80.0 ps (TNS -1.57 ns) and hold -36.9 ps after repair on its parasitics (bank-row crossing record, 9572809); before that change 28 overflow in 9 cells (SLVT tree, 20 iterations; 13 in 3 cells with 50); 0 to 51 in the other placements and trees of the router pass record, always at the same spots under pairs 2 and 3 (none only for padded cells with the LVT tree); 29 overflow in 14 cells on the unpadded placement of 1aa4547 (20 iterations), where that of 2cf3c47 had none; 2,382 overflow in 1,433 cells before the bank row went into class order | cell access record, 37a160e; band wiring record, flow of c61a69f; bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; third placement record, f5973b6 |
+| global route | no overflow, M2 to M7 | as the flow now builds it (twenty-one hard-access masters left out), 18 minutes at twelve threads to no overflow, M3 guides at most 74% of a 20 um square, and with five left out 25 minutes at eight threads, 76% (cell access record, du2 of b19ffe0 and du of 37a160e); with M2 0.5, M3 0.4, M4 0.35 and 0.25 above, as the flow now sets them, the crossing record's tree routes globally without overflow in 51 minutes, its M3 guides at most 79% of the tracks in a 20 um square where they were at 89% (band wiring record); RTL of main after the tree, with the capacity held back (0.4 on M2, 0.25 on M3 to M7): no overflow as the flow now builds it (crossing nets held, 11 extra iterations), setup with `scan_en` held -80.0 ps (TNS -1.57 ns) and hold -36.9 ps after repair on its parasitics (bank-row crossing record, 9572809); before that change 28 overflow in 9 cells (SLVT tree, 20 iterations; 13 in 3 cells with 50); 0 to 51 in the other placements and trees of the router pass record, always at the same spots under pairs 2 and 3 (none only for padded cells with the LVT tree); 29 overflow in 14 cells on the unpadded placement of 1aa4547 (20 iterations), where that of 2cf3c47 had none; 2,382 overflow in 1,433 cells before the bank row went into class order | cell access record, 37a160e; band wiring record, flow of c61a69f; bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; third placement record, f5973b6 |
 | detailed route, DRC, LVS | clean | as the flow now builds it (twenty-one hard-access masters left out, du2 of b19ffe0): the router's first pass had 10,845 violations at its halfway mark, reached in 24 min 47 s at ten threads, and was stopped there (cell access record); with five left out it had 12,308 violations at its halfway mark against 14,851 on the crossing record's tree with the same adjustments, and 30,690 at its end (1 h 45 min at ten threads, peak 45.2 GB) against 32,184 at density 0.50 and 44,535 on the crossing record's tree with the earlier adjustments; synthesis then used the x2 sizes AO221x2 and AO32x2 of the same pins, which held a third of that pass's violations on M1 to V2, so the flow now leaves out every master with at least four inputs that are short single M1 bars, and OA211x2 (cell access record); with the flow's new global-route adjustments, the router's first pass on the crossing record's tree had 14,851 violations at its halfway mark against 20,360, and on a placement at density 0.50 13,863 there and 32,184 at its end against 44,535 (band wiring record; the first stopped at halfway, the second after its first pass); RTL of main as the flow now builds it: 44,535 router violations after the first pass and 9,661 after the second (1 h 06 min and 1 h 46 min at 12 threads, peak 47.8 GB), stopped in the third (bank-row crossing record, 9572809); after an ECO round on the second pass, 24,266 after the stepped router's incremental pass and 10,232 after its first repair pass (1 h 21 min and 2 h 15 min at 10 threads, peak 47.8 GB, up to 8 GB of swap; stepped route record, 970fe42); before that change 48,583 router violations after the first pass on the placement of 1aa4547, spread over all the standard cells (peak 45.5 GB at 8 threads); 47,469 after the first pass on that of 2cf3c47 (13,908 end-of-line keep-out on M2), 37,253 at 40% of the second pass, where it was stopped; frozen design: two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | cell access record, 37a160e; band wiring record; bank-row crossing record, 9572809; router pass record, flow of 3ae9abb; class-order route record, 2cf3c47; route record, 1650d96 |
 | IR drop | at most 3% | 8.57% on VDD, 8.93% on VSS (the route's shorts join the rails) | route record, 1650d96 |
 | clocks | port skew at most 50 ps, clock slew at most 60 ps at TT | port skew 123 ps at SS, clock slew 300.9 ps at TT | route record, 1650d96 |
@@ -112,7 +113,7 @@ and got there 15% sooner than with five left out (cell access record).
 | bench runs | all pass | 12 of 12 at NUM_BANKS = 16 and 12 of 12 at 12 (both in CI); on the frozen design also on the synthesized and final netlists from four starts (gatesim) | CI on a clean clone of e0f79b6; route record, 1650d96 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 (one more proved equivalent by the tool); the six survivors each have a written reason in doc/mutants.rst; two of them (`alloc_commit` in chan_out and the tracker table) are proven by formal checks to change outputs only while their valid is low, which no port rule judges, and the tracker's release order is checked for 40 cycles from reset; the other four rest on reasoning; coverage 99.78% of lines, 99.55% of branches | function group on 2cf3c47; function group and `tests/unit/formal/run.sh` on c61a69f |
 | equivalence | final netlist equal to the synthesized one and the RTL | passes on the frozen design (2 of 48,956 RTL compare points rest on random cycles) | route record, 1650d96 |
-| cells | about 50,000 (ceiling 150,000 at synthesis) | 80,422 at synthesis as the flow now builds it, with the twenty-one masters of poor pin access left out, and 79,345 with five of them left out (cell access record); 77,327 before that (NUM_BANKS = 16, the only bank count with the planned 24 macros; by unit in the specification's Size section), 82,548 for the frozen RTL | cell access record; synthesis of ea53e2f; freeze synthesis, 50bc634 |
+| cells | about 50,000 (ceiling 150,000 at synthesis) | 80,422 at synthesis as the flow now builds it, with the twenty-one masters of poor pin access left out, and 79,345 with five of them left out (cell access record, b19ffe0 and 37a160e); 77,327 before that (NUM_BANKS = 16, the only bank count with the planned 24 macros; by unit in the specification's Size section), 82,548 for the frozen RTL | cell access record, b19ffe0 and 37a160e; synthesis of ea53e2f; freeze synthesis, 50bc634 |
 | macros | 24 | 16 banks, 8 shadow-queue macros | freeze synthesis, 50bc634 |
 | outline | L, 2:1 with a 40% x 50% notch, 48% start | die 439.560 x 219.780 um (96,607 um2), notch 175.824 x 109.890 um, L core 75,068 um2, 48.0%; written into the settings | freeze floorplan, 50bc634; 20ba2ec |
 | SLVT share | at most 25% | 2.1% after placement repair (687df6f); 1.2% on the routed frozen design | timing record, 687df6f; route record, 1650d96 |
@@ -172,7 +173,9 @@ the router's second pass (bank-row crossing record, 9572809), and to
 hours at ten or twelve threads with the machine's memory full, a resumed
 route first spends 1 h 20 min finding its violations again, and the
 route goes on with `make route-resume` or `make eco-route` from the
-saved database of its last pass);
+saved database of its last pass; with the hard-access masters left out,
+the flow's settings of b19ffe0 have had one router pass to its halfway
+mark only, 10,845 violations, cell access record);
 setup, hold, clock skew and slew on a routed layout of the current RTL, and
 the clock tree's insertion, at the 400 ps target on estimated wires with
 SLVT buffers and 13.5 ps over it on the extracted wires of the router's second pass.
