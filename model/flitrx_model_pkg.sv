@@ -686,6 +686,8 @@ package flitrx_model_pkg;
     int restart_index;
     int retry_delay_low;
     int retry_delay_high;
+    int restart_gap;
+    longint hold_until;
     int blocked_channel;
     longint blocked_cycles;
     longint longest_block[4];
@@ -695,12 +697,14 @@ package flitrx_model_pkg;
     int transmissions;
     int kind_count[ERROR_KINDS];
     int duplicates[$];
+    int duplicate_kinds[$];
 
     function new(model_random generator);
       source = generator;
       injector = new(generator);
       retry_delay_low = 6;
       retry_delay_high = 24;
+      restart_gap = 4;
       reset();
     endfunction
 
@@ -739,6 +743,8 @@ package flitrx_model_pkg;
       blocked_channel = 0;
       blocked_cycles = 0;
       duplicates.delete();
+      duplicate_kinds.delete();
+      hold_until = 0;
       retries = 0;
       restarts = 0;
       transmissions = 0;
@@ -768,6 +774,10 @@ package flitrx_model_pkg;
         flit_index--;
       end
       retries++;
+      // a retry for the next new flit asks for nothing that was sent
+      if (int'(seq) == next_new % SEQ_MODULUS) begin
+        return;
+      end
       if (flit_index < 0) begin
         report_error($sformatf("retry for sequence number %0d, which was never sent", seq));
         return;
@@ -857,10 +867,15 @@ package flitrx_model_pkg;
         end
         return;
       end
+      // a pause that a test asks for, between flits
+      if (cycle < hold_until) begin
+        idle_count++;
+        return;
+      end
       if (restart_pending && cycle >= restart_at) begin
         restart_pending = 0;
         next_send = restart_index;
-        gap_needed = 4;
+        gap_needed = restart_gap;
         restarts++;
       end
       if (idle_count < gap_needed) begin
@@ -869,11 +884,15 @@ package flitrx_model_pkg;
       end
       if (duplicates.size() > 0 && !restart_pending) begin
         flit_index = duplicates.pop_front();
+        current_kind = duplicate_kinds.pop_front();
         if (clean.exists(flit_index)) begin
-          current = clean[flit_index];
+          current = injector.inject(clean[flit_index], current_kind, CHANNEL_IO);
           current_index = flit_index;
-          current_kind = ERROR_NONE;
-          cut_beat = 4;
+          case (current_kind)
+            ERROR_CUT_BEAT2: cut_beat = 2;
+            ERROR_CUT_BEAT3: cut_beat = 3;
+            default: cut_beat = 4;
+          endcase
           transmissions++;
           valid = 1;
           start = 1;
@@ -954,6 +973,13 @@ package flitrx_model_pkg;
     // an older flit sent once more, outside the plan
     function void send_duplicate(int flit_index);
       duplicates.push_back(flit_index);
+      duplicate_kinds.push_back(ERROR_NONE);
+    endfunction
+
+    // a duplicate with an error pattern or a cut (beat 2 or 3)
+    function void send_duplicate_with(int flit_index, int kind);
+      duplicates.push_back(flit_index);
+      duplicate_kinds.push_back(kind);
     endfunction
   endclass
 
@@ -1093,6 +1119,11 @@ package flitrx_model_pkg;
     function bit ahead(logic [9:0] seq);
       logic [9:0] distance = seq - expected;
       return distance >= 1 && distance <= 511;
+    endfunction
+
+    function bit behind(logic [9:0] seq);
+      logic [9:0] distance = seq - expected;
+      return distance >= 512;
     endfunction
 
     function bit write_conflict(longint first_write);
@@ -1306,7 +1337,13 @@ package flitrx_model_pkg;
         end
         count(COUNTER_UNCORRECTABLE, 1, !known_other);
         count(COUNTER_RETRY, 1, !known_other);
-        count(COUNTER_SEQ_DROP, 2, 0);
+        // a half 0 that passed its CRC behind E is dropped for its number and counted
+        if (crc_ok[0] && behind(live_seq[0])) begin
+          count(COUNTER_SEQ_DROP, 1, 1);
+          count(COUNTER_SEQ_DROP, 1, 0);
+        end else begin
+          count(COUNTER_SEQ_DROP, 2, 0);
+        end
         result.status_valid = 1;
         result.status_seq = expected;
         result.status_cancel = cancel;
@@ -1377,6 +1414,8 @@ package flitrx_model_pkg;
         half0_committed = 1;
       end else if (half0_live && live_seq == expected) begin
         count(COUNTER_SEQ_DROP, 1, 0);
+      end else if (crc_ok && behind(live_seq)) begin
+        count(COUNTER_SEQ_DROP, 1, 1);
       end
       count(COUNTER_UNCORRECTABLE, 1, 1);
       count(COUNTER_RETRY, 1, 1);

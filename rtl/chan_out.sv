@@ -4,7 +4,10 @@
 // oldest other place moves into it, even if it still waits for bank data. A forwarded piece
 // wider than the port leaves its last slots in a copy, which the next cycle's forward takes.
 // The flit status is registered at the end of F+5, and at that edge the queued uncommitted
-// transfers of the flit are committed or withdrawn.
+// transfers that its arrival released are committed or withdrawn. A transfer carries the tag
+// of the arrival that released it (its flit slot), and a status applies to the transfers of its
+// number and tag alone, so the status of one arrival given the number E leaves alone the
+// transfers of E that a later arrival released. Committed transfers are never matched.
 module chan_out #(
   parameter int PORT_SLOTS = 2
 ) (
@@ -17,6 +20,7 @@ module chan_out #(
   input  logic                          alloc_forward,
   input  logic [2:0]                    alloc_count,
   input  logic [9:0]                    alloc_seq,
+  input  logic [3:0]                    alloc_tag,
   input  logic                          alloc_committed,
   output logic                          place_free,
 
@@ -29,6 +33,7 @@ module chan_out #(
   // flit status from the tracker, in F+5
   input  logic                          flit_status_valid,
   input  logic [9:0]                    flit_status_seq,
+  input  logic [3:0]                    flit_status_tag,
   input  logic                          flit_status_cancel,
 
   // channel output
@@ -49,6 +54,7 @@ module chan_out #(
   logic [3:0]                  busy;
   logic [3:0]                  filled;
   logic [3:0][9:0]             place_seq;
+  logic [3:0][3:0]             place_tag;
   logic [3:0][PORT_SLOTS-1:0]  place_keep;
   logic [3:0]                  place_committed;
   logic [DATA_BITS-1:0]        place_data [4];
@@ -72,14 +78,15 @@ module chan_out #(
 
   always_comb begin
     for (int place = 0; place < 4; place++) begin
-      status_match[place] = busy[place] & ~place_committed[place] & flit_status_valid & (place_seq[place] == flit_status_seq);
+      status_match[place] = busy[place] & ~place_committed[place] & flit_status_valid & (place_seq[place] == flit_status_seq)
+                            & (place_tag[place] == flit_status_tag);
       withdraw[place] = status_match[place] & flit_status_cancel;
       commit_now[place] = status_match[place] & ~flit_status_cancel;
     end
   end
 
   // an allocation in the status cycle already sees the status
-  assign alloc_match = flit_status_valid & ~alloc_committed & (alloc_seq == flit_status_seq);
+  assign alloc_match = flit_status_valid & ~alloc_committed & (alloc_seq == flit_status_seq) & (alloc_tag == flit_status_tag);
   assign alloc_take = alloc_valid & ~(alloc_match & flit_status_cancel);
   assign alloc_commit = alloc_committed | (alloc_match & ~flit_status_cancel);
 
@@ -153,6 +160,7 @@ module chan_out #(
   (* keep *) logic [1:0]                 head_busy;
   (* keep *) logic [1:0]                 head_filled;
   (* keep *) logic [1:0][9:0]            head_seq;
+  (* keep *) logic [1:0][3:0]            head_tag;
   (* keep *) logic [1:0][PORT_SLOTS-1:0] head_keep;
   (* keep *) logic [1:0]                 head_committed;
   (* keep *) logic [1:0][3:1]            rest_busy;
@@ -170,6 +178,7 @@ module chan_out #(
       head_busy[leaves] = busy[0];
       head_filled[leaves] = filled[0] | arrive_at[0];
       head_seq[leaves] = place_seq[0];
+      head_tag[leaves] = place_tag[0];
       head_keep[leaves] = place_keep[0];
       head_committed[leaves] = place_committed[0] | commit_now[0];
       if (vacate) begin
@@ -177,12 +186,14 @@ module chan_out #(
           head_busy[leaves] = 1'b1;
           head_filled[leaves] = filled[oldest_place] | arrive_at[oldest_place];
           head_seq[leaves] = place_seq[oldest_place];
+          head_tag[leaves] = place_tag[oldest_place];
           head_keep[leaves] = place_keep[oldest_place];
           head_committed[leaves] = place_committed[oldest_place] | commit_now[oldest_place];
         end else begin
           head_busy[leaves] = alloc_take;
           head_filled[leaves] = alloc_take & alloc_forward;
           head_seq[leaves] = alloc_seq;
+          head_tag[leaves] = alloc_tag;
           head_keep[leaves] = alloc_keep;
           head_committed[leaves] = alloc_commit;
         end
@@ -207,6 +218,7 @@ module chan_out #(
         head_busy[leaves] = 1'b0;
         head_filled[leaves] = 1'b0;
         head_seq[leaves] = '0;
+        head_tag[leaves] = '0;
         head_keep[leaves] = '0;
         head_committed[leaves] = 1'b0;
         rest_busy[leaves] = '0;
@@ -220,6 +232,7 @@ module chan_out #(
   // the head, because a place that stays free is never read.
   logic [3:0]                  filled_next;
   logic [3:0][9:0]             seq_next;
+  logic [3:0][3:0]             tag_next;
   logic [3:0][PORT_SLOTS-1:0]  keep_next;
   logic [3:0]                  committed_next;
   logic [3:0][3:0]             ahead_next;
@@ -227,16 +240,19 @@ module chan_out #(
   always_comb begin
     filled_next[0] = take ? head_filled[1] : head_filled[0];
     seq_next[0] = take ? head_seq[1] : head_seq[0];
+    tag_next[0] = take ? head_tag[1] : head_tag[0];
     keep_next[0] = take ? head_keep[1] : head_keep[0];
     committed_next[0] = take ? head_committed[1] : head_committed[0];
     for (int place = 1; place < 4; place++) begin
       filled_next[place] = filled[place] | arrive_at[place];
       seq_next[place] = place_seq[place];
+      tag_next[place] = place_tag[place];
       keep_next[place] = place_keep[place];
       committed_next[place] = place_committed[place] | commit_now[place];
       if (alloc_valid & free_pick[place]) begin
         filled_next[place] = alloc_forward;
         seq_next[place] = alloc_seq;
+        tag_next[place] = alloc_tag;
         keep_next[place] = alloc_keep;
         committed_next[place] = alloc_commit;
       end
@@ -274,6 +290,7 @@ module chan_out #(
     place_free <= take ? free_next[1] : free_next[0];
     filled[0] <= filled_next[0];
     place_seq[0] <= seq_next[0];
+    place_tag[0] <= tag_next[0];
     place_keep[0] <= keep_next[0];
     place_committed[0] <= committed_next[0];
     out_valid <= take ? valid_next[1] : valid_next[0];
@@ -285,6 +302,7 @@ module chan_out #(
     if (!rst_n) begin
       filled[3:1] <= '0;
       place_seq[3:1] <= '0;
+      place_tag[3:1] <= '0;
       place_keep[3:1] <= '0;
       place_committed[3:1] <= '0;
       ahead <= '0;
@@ -296,6 +314,7 @@ module chan_out #(
     end else begin
       filled[3:1] <= filled_next[3:1];
       place_seq[3:1] <= seq_next[3:1];
+      place_tag[3:1] <= tag_next[3:1];
       place_keep[3:1] <= keep_next[3:1];
       place_committed[3:1] <= committed_next[3:1];
       ahead <= ahead_next;

@@ -1,6 +1,8 @@
 // Flit descriptors and credit returns, with a queue of 64 flit entries per channel.
 // A flit's first piece on a channel opens its entry, later pieces add slots, the status
-// commits it and a rewind drops it. Slot credits follow running totals of announced, read
+// commits it and a rewind drops it. A status commits the uncommitted slots that its own arrival
+// released, found by number and by the arrival's tag. Only the tail entry and the one before it
+// can hold uncommitted slots, each from one arrival, so those two keep a tag. Slot credits follow running totals of announced, read
 // and committed slots, and a flit credit goes back when the oldest entry is complete,
 // committed and read. The initial credits go out first, from the second cycle out of reset.
 module credit_return #(
@@ -15,6 +17,7 @@ module credit_return #(
   input  logic [1:0]                    piece_channel,
   input  logic [2:0]                    piece_count,
   input  logic [9:0]                    piece_seq,
+  input  logic [3:0]                    piece_tag,
   input  logic                          piece_committed,
 
   // tracker
@@ -25,6 +28,7 @@ module credit_return #(
   input  logic [2:0]                    rewind_mask,
   input  logic                          status_valid,
   input  logic [9:0]                    status_seq,
+  input  logic [3:0]                    status_tag,
   input  logic                          status_cancel,
 
   // read side (index 0 io, 1 cache, 2 mem)
@@ -32,7 +36,9 @@ module credit_return #(
   input  logic [2:0][2:0]               forward_count,
   output logic [2:0][3:0]               desc_left,        // bit s: more than s slots left
   output logic [2:0][9:0]               desc_seq,
+  output logic [2:0][3:0]               desc_tag,
   output logic [2:0]                    desc_committed,
+  output logic [2:0]                    rewind_read,      // the rewind drops the entry being read
 
   // credit returns
   output logic [2:0]                    tx_credit_io_slots,
@@ -66,10 +72,12 @@ module credit_return #(
     logic [5:0]  tail;
     logic [6:0]  occupancy;
     logic [9:0]  tail_seq;
+    logic [3:0]  tail_tag;
     logic [3:0]  tail_count;
     logic        tail_committed;
     logic        tail_complete;
     logic [9:0]  prev_seq;
+    logic [3:0]  prev_tag;
     logic        prev_valid;
 
     // The replay of a retried flit adds uncommitted slots to an entry whose first half is
@@ -116,20 +124,26 @@ module credit_return #(
 
     assign my_piece = piece_valid & (piece_channel == 2'(channel + 1));
     assign empty = occupancy == 7'd0;
-    assign piece_commit = piece_committed | (status_commit & (status_seq == piece_seq));
+    assign piece_commit = piece_committed | (status_commit & (status_seq == piece_seq) & (status_tag == piece_tag));
     // A complete tail has seen every piece of its flit, so a piece of the same number comes
     // from the flit 1,024 numbers later and opens its own entry.
     assign opens = my_piece & (empty | tail_complete | (tail_seq != piece_seq));
     assign appends = my_piece & ~opens;
     assign starts_partial = appends & tail_committed & ~piece_commit;
-    assign commit_tail = status_commit & ~empty & (tail_seq == status_seq);
-    assign commit_prev = status_commit & prev_valid & (prev_seq == status_seq);
+    assign commit_tail = status_commit & ~empty & (tail_seq == status_seq) & (tail_tag == status_tag);
+    assign commit_prev = status_commit & prev_valid & (prev_seq == status_seq) & (prev_tag == status_tag);
     // flit_done must not come before the flit's last piece, or that piece would open a
-    // second entry after the first one had returned its flit credit
+    // second entry after the first one had returned its flit credit. Matched by number alone:
+    // E advances at flit_done's half 1, so no later arrival of the number releases anything,
+    // and an older complete entry of the number is only marked complete again.
     assign done_tail = flit_done & ~empty & (flit_done_seq == tail_seq);
     assign done_new = flit_done & (flit_done_seq == piece_seq);
+    // The cancelled half 0 opened the tail entry and nothing was released behind it, so the
+    // tail is dropped; an older flit of the number has an entry of its own before it. The read
+    // position is moved back only when it stands in the dropped entry.
     assign drop = rewind_valid & rewind_mask[channel] & ~empty & (tail_seq == rewind_seq);
     assign drop_read = drop & (read_index == tail);
+    assign rewind_read[channel] = drop_read;
     assign open_index = tail + 6'd1;
     assign prev_index = tail - 6'd1;
 
@@ -200,10 +214,12 @@ module credit_return #(
         tail <= 6'd63;
         occupancy <= 7'd0;
         tail_seq <= '0;
+        tail_tag <= '0;
         tail_count <= '0;
         tail_committed <= 1'b0;
         tail_complete <= 1'b0;
         prev_seq <= '0;
+        prev_tag <= '0;
         prev_valid <= 1'b0;
       end else begin
         head <= head + 6'(retire);
@@ -211,6 +227,7 @@ module credit_return #(
         if (drop) begin
           tail <= prev_index;
           tail_seq <= prev_seq;
+          tail_tag <= prev_tag;
           tail_count <= entry_count[prev_index];
           tail_committed <= entry_committed[prev_index];
           tail_complete <= 1'b1;
@@ -218,14 +235,17 @@ module credit_return #(
         end else if (opens) begin
           tail <= open_index;
           tail_seq <= piece_seq;
+          tail_tag <= piece_tag;
           tail_count <= {1'b0, piece_count};
           tail_committed <= piece_commit;
           tail_complete <= done_new;
           prev_seq <= tail_seq;
+          prev_tag <= tail_tag;
           prev_valid <= ~empty & ~(retire & (head == tail));
         end else begin
           if (appends) begin
             tail_count <= write_count;
+            tail_tag <= piece_tag;
           end
           tail_committed <= (tail_committed & ~starts_partial) | commit_tail | (appends & piece_commit);
           tail_complete <= tail_complete | done_tail;
@@ -360,9 +380,12 @@ module credit_return #(
     // the scheduler does not wait for a 64-way read of the array. Each follows the array's
     // next state at the read position's next index.
     logic [9:0] read_seq;
+    logic [3:0] read_tag;
     logic       read_committed;
     logic [9:0] seq_at_read;
     logic [9:0] seq_at_next;
+    logic [3:0] tag_at_read;
+    logic [3:0] tag_at_next;
     logic       committed_at_read;
     logic       committed_at_next;
     logic       committed_at_prev;
@@ -382,6 +405,10 @@ module credit_return #(
 
     assign seq_at_read = (((opens & (open_index == read_index)) | (appends & read_is_tail))) ? piece_seq : read_seq;
     assign seq_at_next = (((opens & (open_index == next_index)) | (appends & (tail == next_index)))) ? piece_seq : entry_seq[next_index];
+    // an entry that can still be committed is the tail or the one before it
+    assign tag_at_read = (((opens & (open_index == read_index)) | (appends & read_is_tail))) ? piece_tag : read_tag;
+    assign tag_at_next = (((opens & (open_index == next_index)) | (appends & (tail == next_index)))) ? piece_tag
+                         : ((next_index == tail) ? tail_tag : prev_tag);
     assign committed_at_read = committed_after(read_index, read_committed);
     assign committed_at_next = committed_after(next_index, entry_committed[next_index]);
     assign committed_at_prev = entry_committed[prev_index] | commit_prev;
@@ -389,24 +416,24 @@ module credit_return #(
     // A drop of the entry being read leaves the read position on the new tail, whose number
     // is prev_seq, as the tail register takes it. Reset and drop are folded into the
     // candidates, and each grant count gets its own, so that the count's bits pick last.
-    logic [16:0] position_stay;
-    logic [16:0] position_move;
+    logic [20:0] position_stay;
+    logic [20:0] position_move;
     logic [3:0]  read_more;
 
     assign next_index = read_index + 6'd1;
 
     always_comb begin
-      position_stay = {read_index, seq_at_read, committed_at_read};
-      position_move = {next_index, seq_at_next, committed_at_next};
+      position_stay = {read_index, seq_at_read, tag_at_read, committed_at_read};
+      position_move = {next_index, seq_at_next, tag_at_next, committed_at_next};
       if (!rst_n) begin
-        position_stay = {6'd63, 10'd0, 1'b0};
+        position_stay = {6'd63, 10'd0, 4'd0, 1'b0};
       end else if (drop_read) begin
-        position_stay = {prev_index, prev_seq, committed_at_prev};
+        position_stay = {prev_index, prev_seq, prev_tag, committed_at_prev};
       end
     end
 
-    (* keep *) logic [4:0][16:0] position_at;
-    (* keep *) logic [1:0][16:0] position_half;
+    (* keep *) logic [4:0][20:0] position_at;
+    (* keep *) logic [1:0][20:0] position_half;
 
     always_comb begin
       for (int slots = 0; slots < 5; slots++) begin
@@ -417,7 +444,7 @@ module credit_return #(
     end
 
     always_ff @(posedge clk) begin
-      {read_index, read_seq, read_committed} <= count[0] ? position_half[1] : position_half[0];
+      {read_index, read_seq, read_tag, read_committed} <= count[0] ? position_half[1] : position_half[0];
       read_left <= read_left_next;
       read_hold <= read_hold_next;
       read_more <= read_more_next;
@@ -425,6 +452,7 @@ module credit_return #(
 
     assign desc_left[channel] = read_more;
     assign desc_seq[channel] = read_seq;
+    assign desc_tag[channel] = read_tag;
     assign desc_committed[channel] = (read_committed & ~empty) | (read_hold != 4'd0);
 
     // slot totals

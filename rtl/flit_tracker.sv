@@ -5,6 +5,10 @@
 // the releases, the locator and the corrected-half checks: commit, cancel with a rewind of half 0,
 // or retry with discard mode until the awaited number comes back. A flit cut short after its
 // half 0 takes the same decision slots and is retried like an uncorrectable one.
+// A status decides one arrival, so it carries the arrival's flit slot (its tag) beside the
+// number, and every released half carries the tag of the arrival that released it: a status
+// of number E given to an arrival ahead of E, or to an uncorrectable one, then leaves alone
+// what a later arrival of E released.
 module flit_tracker
   import flitrx_pkg::*;
 (
@@ -45,6 +49,7 @@ module flit_tracker
   output logic                 write_release_replay,
   output logic                 write_checkpoint,
   output logic [SEQ_BITS-1:0]  write_release_seq,
+  output logic [3:0]           write_release_tag,
 
   output logic                 flit_done,
   output logic [SEQ_BITS-1:0]  flit_done_seq,
@@ -52,6 +57,7 @@ module flit_tracker
   output logic [SEQ_BITS-1:0]  rewind_seq,
   output logic                 status_valid,
   output logic [SEQ_BITS-1:0]  status_seq,
+  output logic [3:0]           status_tag,
   output logic                 status_cancel,
 
   output logic                 tx_retry_valid,
@@ -330,8 +336,10 @@ module flit_tracker
   assign flit_retry = flit4_valid && flit_bad;
   assign replay_release0 = flit4_valid && flit_good && need_replay0;
 
-  // A committed half 0 is not counted as dropped when it was replayed and the flit is bad.
-  assign drop_half0 = flit4_valid && (flit_dropped || ((flit4_class == CLASS_COMMITTED) && (flit_good || flit4_decided0)));
+  // A committed half 0 is not counted as dropped when it was replayed and the flit is bad. A
+  // half 0 that passed its CRC behind E is counted whatever becomes of its flit.
+  assign drop_half0 = flit4_valid && (flit_dropped || ((flit4_class == CLASS_COMMITTED) && (flit_good || flit4_decided0))
+                                      || (flit4_live_ok0 && (flit4_class == CLASS_DROP)));
 
   // status to the read side at F+5
   always_ff @(posedge clk) begin
@@ -341,6 +349,7 @@ module flit_tracker
       status_valid <= flit4_valid && !flit_dropped;
     end
     status_seq <= flit_good ? flit4_seq : expected;
+    status_tag <= flit4_slot;
     status_cancel <= flit4_cancel;
   end
 
@@ -397,6 +406,7 @@ module flit_tracker
   logic                 replay6_half1_due;
   logic                 replay6_half1;
   logic                 replay6_desc_invalid;
+  logic [3:0]           replay6_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -407,6 +417,7 @@ module flit_tracker
       replay6_half1_due <= replay5_valid && replay5_index && replay5_needed;
     end
     replay6_half1 <= table_half1[replay5_slot];
+    replay6_slot <= replay5_slot;
     replay6_desc_invalid <= !descriptor_valid(replay_desc);
   end
 
@@ -427,6 +438,9 @@ module flit_tracker
   // released one can be cancelled, and the next half 0 comes after that flit's cancel.
   assign write_checkpoint = live2_valid && live2_on_live && !live2_index;
   assign write_release_seq = expected;
+  // A replayed half is released after its flit's status, so it is committed at release and
+  // its tag only names the arrival.
+  assign write_release_tag = live_release ? live2_slot : (replay_release1 ? replay6_slot : flit4_slot);
 
   // ---------------------------------------------------------------------------------------
   // Tracker state
@@ -447,13 +461,14 @@ module flit_tracker
     end
   end
 
-  // A retry decided at F+4 wins over a live half that ends discard mode in the same cycle.
+  // A retry decided at F+4 wins over a live half that ends discard mode in the same cycle, and
+  // the flit of that half then ends discard mode at its own F+4 if it is good.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       discard <= 1'b0;
     end else if (flit_retry || live_ahead) begin
       discard <= 1'b1;
-    end else if (live_awaited || (flit4_valid && flit_good && !flit4_decided0)) begin
+    end else if (live_awaited || (flit4_valid && flit_good)) begin
       discard <= 1'b0;
     end
   end

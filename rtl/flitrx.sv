@@ -287,12 +287,14 @@ module flitrx
   logic                write_release_replay;
   logic                write_checkpoint;
   logic [SEQ_BITS-1:0] write_release_seq;
+  logic [3:0]          write_release_tag;
   logic                flit_done;
   logic [SEQ_BITS-1:0] flit_done_seq;
   logic                rewind_valid;
   logic [SEQ_BITS-1:0] rewind_seq;
   logic                status_valid;
   logic [SEQ_BITS-1:0] status_seq;
+  logic [3:0]          status_tag;
   logic                status_cancel;
   logic                event_crc_fail;
   logic                event_corrected;
@@ -337,12 +339,14 @@ module flitrx
     .write_release_replay (write_release_replay),
     .write_checkpoint     (write_checkpoint),
     .write_release_seq    (write_release_seq),
+    .write_release_tag    (write_release_tag),
     .flit_done            (flit_done),
     .flit_done_seq        (flit_done_seq),
     .rewind_valid         (rewind_valid),
     .rewind_seq           (rewind_seq),
     .status_valid         (status_valid),
     .status_seq           (status_seq),
+    .status_tag           (status_tag),
     .status_cancel        (status_cancel),
     .tx_retry_valid       (tx_retry_valid),
     .tx_retry_seq         (tx_retry_seq),
@@ -366,6 +370,7 @@ module flitrx
   logic [2:0]                          piece_count;
   logic [PTR_BITS-1:0]                 piece_ptr;
   logic [SEQ_BITS-1:0]                 piece_seq;
+  logic [3:0]                          piece_tag;
   logic                                piece_committed;
   logic                                piece_run_start;
   logic [3:0][SLOT_BITS-1:0]           piece_slots;
@@ -393,6 +398,7 @@ module flitrx
     .write_release_replay (write_release_replay),
     .write_checkpoint     (write_checkpoint),
     .write_release_seq    (write_release_seq),
+    .write_release_tag    (write_release_tag),
     .bank_we              (bank_we),
     .bank_waddr           (bank_waddr),
     .bank_wdata           (bank_wdata),
@@ -402,6 +408,7 @@ module flitrx
     .piece_count          (piece_count),
     .piece_ptr            (piece_ptr),
     .piece_seq            (piece_seq),
+    .piece_tag            (piece_tag),
     .piece_committed      (piece_committed),
     .piece_run_start      (piece_run_start),
     .piece_slots          (piece_slots),
@@ -430,7 +437,9 @@ module flitrx
 
   logic [2:0][3:0]            desc_left;
   logic [2:0][SEQ_BITS-1:0]   desc_seq;
+  logic [2:0][3:0]            desc_tag;
   logic [2:0]                 desc_committed;
+  logic [2:0]                 rewind_read;
   logic [2:0][2:0]            grant_count;
   logic [2:0][2:0]            forward_count;
   logic [2:0]                 place_free;
@@ -438,6 +447,7 @@ module flitrx
   logic [2:0]                 alloc_forward;
   logic [2:0][2:0]            alloc_count;
   logic [2:0][SEQ_BITS-1:0]   alloc_seq;
+  logic [2:0][3:0]            alloc_tag;
   logic [2:0]                 alloc_committed;
   logic [2:0]                 forward_rest;
   logic [3:0][NUM_BANKS-1:0]  lane_select;
@@ -454,14 +464,14 @@ module flitrx
     .piece_count     (piece_count),
     .piece_ptr       (piece_ptr),
     .piece_seq       (piece_seq),
+    .piece_tag       (piece_tag),
     .piece_committed (piece_committed),
     .piece_run_start (piece_run_start),
-    .rewind_valid    (rewind_valid),
-    .rewind_seq      (rewind_seq),
-    .rewind_mask     (rewind_mask),
+    .rewind_read     (rewind_read),
     .rewind_ptr      (rewind_ptr),
     .desc_left       (desc_left),
     .desc_seq        (desc_seq),
+    .desc_tag        (desc_tag),
     .desc_committed  (desc_committed),
     .grant_count     (grant_count),
     .forward_count   (forward_count),
@@ -470,6 +480,7 @@ module flitrx
     .alloc_forward   (alloc_forward),
     .alloc_count     (alloc_count),
     .alloc_seq       (alloc_seq),
+    .alloc_tag       (alloc_tag),
     .alloc_committed (alloc_committed),
     .forward_rest    (forward_rest),
     .bank_re         (bank_re),
@@ -504,6 +515,7 @@ module flitrx
     .alloc_forward      (alloc_forward[0]),
     .alloc_count        (alloc_count[0]),
     .alloc_seq          (alloc_seq[0]),
+    .alloc_tag          (alloc_tag[0]),
     .alloc_committed    (alloc_committed[0]),
     .place_free         (place_free[0]),
     .forward_rest       (forward_rest[0]),
@@ -512,6 +524,7 @@ module flitrx
     .fill_data          (fill_data_io),
     .flit_status_valid  (status_valid),
     .flit_status_seq    (status_seq),
+    .flit_status_tag    (status_tag),
     .flit_status_cancel (status_cancel),
     .valid              (io_valid),
     .ready              (io_ready),
@@ -534,6 +547,7 @@ module flitrx
     .alloc_forward      (alloc_forward[1]),
     .alloc_count        (alloc_count[1]),
     .alloc_seq          (alloc_seq[1]),
+    .alloc_tag          (alloc_tag[1]),
     .alloc_committed    (alloc_committed[1]),
     .place_free         (place_free[1]),
     .forward_rest       (forward_rest[1]),
@@ -542,6 +556,7 @@ module flitrx
     .fill_data          (fill_data_cache),
     .flit_status_valid  (status_valid),
     .flit_status_seq    (status_seq),
+    .flit_status_tag    (status_tag),
     .flit_status_cancel (status_cancel),
     .valid              (cache_valid),
     .ready              (cache_ready),
@@ -564,6 +579,7 @@ module flitrx
     .alloc_forward      (alloc_forward[2]),
     .alloc_count        (alloc_count[2]),
     .alloc_seq          (alloc_seq[2]),
+    .alloc_tag          (alloc_tag[2]),
     .alloc_committed    (alloc_committed[2]),
     .place_free         (place_free[2]),
     .forward_rest       (forward_rest[2]),
@@ -572,6 +588,7 @@ module flitrx
     .fill_data          (fill_data_mem),
     .flit_status_valid  (status_valid),
     .flit_status_seq    (status_seq),
+    .flit_status_tag    (status_tag),
     .flit_status_cancel (status_cancel),
     .valid              (mem_valid),
     .ready              (mem_ready),
@@ -594,6 +611,7 @@ module flitrx
     .piece_channel         (piece_channel),
     .piece_count           (piece_count),
     .piece_seq             (piece_seq),
+    .piece_tag             (piece_tag),
     .piece_committed       (piece_committed),
     .flit_done             (flit_done),
     .flit_done_seq         (flit_done_seq),
@@ -602,12 +620,15 @@ module flitrx
     .rewind_mask           (rewind_mask),
     .status_valid          (status_valid),
     .status_seq            (status_seq),
+    .status_tag            (status_tag),
     .status_cancel         (status_cancel),
     .grant_count           (grant_count),
     .forward_count         (forward_count),
     .desc_left             (desc_left),
     .desc_seq              (desc_seq),
+    .desc_tag              (desc_tag),
     .desc_committed        (desc_committed),
+    .rewind_read           (rewind_read),
     .tx_credit_io_slots    (tx_credit_io_slots),
     .tx_credit_io_flits    (tx_credit_io_flits),
     .tx_credit_cache_slots (tx_credit_cache_slots),

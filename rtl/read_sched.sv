@@ -21,18 +21,20 @@ module read_sched #(
   input  logic [2:0]                    piece_count,
   input  logic [11:0]                   piece_ptr,
   input  logic [9:0]                    piece_seq,
+  input  logic [3:0]                    piece_tag,
   input  logic                          piece_committed,
   input  logic                          piece_run_start,
 
-  // rewind (index 0 io, 1 cache, 2 mem)
-  input  logic                          rewind_valid,
-  input  logic [9:0]                    rewind_seq,
-  input  logic [2:0]                    rewind_mask,
+  // rewind (index 0 io, 1 cache, 2 mem): rewind_read from credit_return marks a channel whose
+  // entry being read is the one dropped, found by its place in the queue and not by its number,
+  // so an older flit of the cancelled number keeps its unread slots
+  input  logic [2:0]                    rewind_read,
   input  logic [2:0][11:0]              rewind_ptr,
 
   // current read flit of each channel, from credit_return (desc_left bit s: more than s slots)
   input  logic [2:0][3:0]               desc_left,
   input  logic [2:0][9:0]               desc_seq,
+  input  logic [2:0][3:0]               desc_tag,
   input  logic [2:0]                    desc_committed,
   output logic [2:0][2:0]               grant_count,
   output logic [2:0][2:0]               forward_count,
@@ -43,6 +45,7 @@ module read_sched #(
   output logic [2:0]                    alloc_forward,
   output logic [2:0][2:0]               alloc_count,
   output logic [2:0][9:0]               alloc_seq,
+  output logic [2:0][3:0]               alloc_tag,
   output logic [2:0]                    alloc_committed,
   output logic [2:0]                    forward_rest,
 
@@ -431,6 +434,7 @@ module read_sched #(
       alloc_forward[channel] = forward[channel] | forward_rest[channel];
       alloc_count[channel] = advance[channel];
       alloc_seq[channel] = forward[channel] ? piece_seq : desc_seq[channel];
+      alloc_tag[channel] = forward[channel] ? piece_tag : desc_tag[channel];
       alloc_committed[channel] = forward[channel] ? piece_committed : desc_committed[channel];
     end
   end
@@ -453,7 +457,7 @@ module read_sched #(
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      rewind_here[channel] = rewind_valid & rewind_mask[channel] & (desc_seq[channel] == rewind_seq);
+      rewind_here[channel] = rewind_read[channel];
       stay[channel] = ~(|advance_by[channel]) & ~rewind_here[channel];
       rewind_hot[channel] = '0;
       for (int bank = 0; bank < NB; bank++) begin

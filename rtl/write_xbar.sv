@@ -32,6 +32,7 @@ module write_xbar
   input  logic                                 write_release_replay,
   input  logic                                 write_checkpoint,
   input  logic [SEQ_BITS-1:0]                  write_release_seq,
+  input  logic [3:0]                           write_release_tag,
 
   output logic [NUM_BANKS-1:0]                 bank_we,
   output logic [NUM_BANKS-1:0][7:0]            bank_waddr,
@@ -43,6 +44,7 @@ module write_xbar
   output logic [2:0]                           piece_count,
   output logic [PTR_BITS-1:0]                  piece_ptr,
   output logic [SEQ_BITS-1:0]                  piece_seq,
+  output logic [3:0]                           piece_tag,
   output logic                                 piece_committed,
   output logic                                 piece_run_start,
   output logic [3:0][SLOT_BITS-1:0]            piece_slots,
@@ -489,6 +491,7 @@ module write_xbar
 
   logic                b_pending;
   logic [SEQ_BITS-1:0] b_pending_seq;
+  logic [3:0]          b_pending_tag;
   logic                b_pending_committed;
   logic                piece_a_next;
   logic                piece_next;
@@ -509,6 +512,7 @@ module write_xbar
       piece_valid <= piece_next;
     end
     b_pending_seq <= write_release_seq;
+    b_pending_tag <= write_release_tag;
     b_pending_committed <= write_release_replay;
   end
 
@@ -527,6 +531,7 @@ module write_xbar
       piece_count <= held_a_count;
       piece_ptr <= held_a_ptr;
       piece_seq <= write_release_seq;
+      piece_tag <= write_release_tag;
       piece_committed <= write_release_replay;
       piece_run_start <= 1'b1;
       piece_slots <= held_a_lanes;
@@ -535,6 +540,7 @@ module write_xbar
       piece_count <= held_b_count;
       piece_ptr <= held_b_ptr;
       piece_seq <= b_pending_seq;
+      piece_tag <= b_pending_tag;
       piece_committed <= b_pending_committed;
       piece_run_start <= held_two_runs;
       piece_slots <= held_b_lanes;

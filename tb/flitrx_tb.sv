@@ -164,6 +164,9 @@ module flitrx_tb;
   int commit_statuses = 0;
   int retries_seen = 0;
   int arrivals_seen = 0;
+  longint arrival_end[$];
+  logic [9:0] arrival_seq[$];
+  string arrival_outcome[$];
   int outcome_count[string];
 
   // register side state
@@ -435,6 +438,9 @@ module flitrx_tb;
   function automatic void arrival(flit_bits_t sent, longint last_beat, bit cut);
     arrival_result result = cut ? tracker.process_cut(sent, last_beat) : tracker.process(sent, last_beat);
     arrivals_seen++;
+    arrival_end.push_back(last_beat);
+    arrival_seq.push_back(half_seq(sent[1023:0]));
+    arrival_outcome.push_back(result.outcome);
     if (verbose) begin
       $display("ARRIVAL %0d F %0d seq %0d/%0d crc %b path %b %s expected %0d discard %0d kind %s", result.arrival, last_beat,
                half_seq(sent[1023:0]), half_seq(sent[2047:1024]), result.crc_ok, result.replay_path, result.outcome,
@@ -1022,6 +1028,7 @@ module flitrx_tb;
       end
     end
     framing_cases();
+    arrival_cases();
     check_registers_end();
   endtask
 
@@ -1167,6 +1174,8 @@ module flitrx_tb;
 
     // the same number again with no io flit between
     seq_merge_case();
+    old_flit_rewind_case(CHANNEL_CACHE);
+    old_flit_rewind_case(CHANNEL_IO);
     check_registers_end();
   endtask
 
@@ -1194,6 +1203,225 @@ module flitrx_tb;
     end
     set_ready(CHANNEL_IO, READY_ALWAYS, 100);
     wait_drained(20000);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Directed cases: a status, a rewind or a counter of one arrival against another arrival or
+  // an older flit of the same number (specification, Status and committed flag; Cancel and
+  // rewind; Retry, discard and sequence numbers). The model judges the outputs and credits as
+  // in every run; each case also checks that its cycles came out as planned, and the counter
+  // and register cases check exact values.
+
+  // the next arrival of a plan entry's number in the arrival log, from position from
+  function automatic int find_arrival(int from, int flit_index);
+    for (int i = from; i < arrival_end.size(); i++) begin
+      if (arrival_seq[i] == 10'(flit_index % SEQ_MODULUS)) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_sends(int flit_index, int count, int limit);
+    int waited = 0;
+    while (!(tx.sends.exists(flit_index) && tx.sends[flit_index] >= count) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      report_error($sformatf("flit %0d was not sent %0d times within %0d cycles", flit_index, count, limit));
+    end
+  endtask
+
+  // Flit E (F its beat 3) is uncorrectable with half 0 failing, E+1 follows clean after four
+  // idle cycles, ahead of E, and the transmitter's copy of E comes directly behind E+1. The
+  // copy's half 0 is released on the live path at F+12 and its first transfer is valid at
+  // F+14, the status cycle of E+1's arrival (commit of E), while the copy's own status is in
+  // F+18. With cancel_copy the copy's half 0 carries an uncovered byte error and its half 1 a
+  // data byte error in another code, so the copy is cancelled at F+18.
+  task automatic later_arrival_case(bit cancel_copy);
+    flit_plan entry;
+    int index;
+    int first;
+    int at[3];
+    set_ready_all(READY_ALWAYS, 100);
+    tx.retry_delay_low = 3;
+    tx.retry_delay_high = 3;
+    tx.restart_gap = 0;
+    index = tx.plan.size();
+    first = arrival_end.size();
+    entry = plans.make(make_descriptor(CHANNEL_IO, 4, 0, 0), make_descriptor(CHANNEL_IO, 2, 0, 0), 8);
+    entry.error_kind[0] = ERROR_UNC_HALF0;
+    entry.error_kind[1] = cancel_copy ? ERROR_CANCEL : ERROR_NONE;
+    tx.add(entry);
+    tx.add(plans.make(make_descriptor(CHANNEL_CACHE, 2, 0, 0), 16'h0000, 4));
+    // the copy starts at F+9; later retries of E wait
+    wait_sends(index, 2, 4000);
+    tx.retry_delay_low = 40;
+    tx.retry_delay_high = 40;
+    tx.restart_gap = 4;
+    wait_drained(20000);
+    tx.retry_delay_low = 6;
+    tx.retry_delay_high = 24;
+    at[0] = find_arrival(first, index);
+    at[1] = (at[0] < 0) ? -1 : find_arrival(at[0] + 1, index + 1);
+    at[2] = (at[1] < 0) ? -1 : find_arrival(at[1] + 1, index);
+    if (at[2] < 0 || arrival_end[at[1]] != arrival_end[at[0]] + 8 || arrival_end[at[2]] != arrival_end[at[0]] + 12) begin
+      report_error($sformatf("later arrival: flit E, E+1 and the copy of E did not end in F, F+8 and F+12 (arrivals %0d %0d %0d)",
+                             at[0], at[1], at[2]));
+    end else begin
+      $display("INFO later arrival (copy %s): E (seq %0d) %s at F = %0d, E+1 %s at F+8, the copy %s at F+12",
+               error_name(cancel_copy ? ERROR_CANCEL : ERROR_NONE), index % SEQ_MODULUS, arrival_outcome[at[0]],
+               arrival_end[at[0]], arrival_outcome[at[1]], arrival_outcome[at[2]]);
+    end
+  endtask
+
+  // Flit n, a run of 7 slots in each half on a stalled channel, stays committed in the block:
+  // the output takes four transfers and the rest waits in the banks. Flit n+1024, of the
+  // same number, is cancelled after its half 0 wrote the same channel (a bad byte among half 0
+  // bytes 6 to 11 and a data byte of half 1 in another code). Its rewind must leave flit n's
+  // unread slots in place, so all 14 leave before the reissued half.
+  task automatic old_flit_rewind_case(int channel);
+    flit_plan entry;
+    int old_index;
+    int first;
+    int found;
+    longint taken_before;
+    set_ready_all(READY_ALWAYS, 100);
+    set_ready(channel, READY_STALL, 0);
+    taken_before = boards[channel].taken_slots;
+    old_index = tx.plan.size();
+    first = arrival_end.size();
+    tx.add(plans.make(make_descriptor(channel, 7, 0, 0), make_descriptor(channel, 7, 0, 0), 8));
+    for (int i = 1; i < SEQ_MODULUS; i++) begin
+      tx.add(plans.make(16'h0000, 16'h0000, 0));
+    end
+    entry = plans.make(make_descriptor(channel, 3, 0, 0), make_descriptor(channel, 2, 0, 0), 0);
+    entry.error_kind[0] = ERROR_CANCEL;
+    tx.add(entry);
+    wait_sent(tx.plan.size(), 20000);
+    wait_cycles(200);
+    found = find_arrival(first + 1, old_index + SEQ_MODULUS);
+    if (found < 0 || arrival_outcome[found] != "cancel") begin
+      report_error($sformatf("old flit rewind: flit %0d was not cancelled", old_index + SEQ_MODULUS));
+    end
+    if (boards[channel].taken_slots != taken_before || boards[channel].stream.size() != 14 + 5
+        || boards[channel].stream[0].owner.flit_index != old_index) begin
+      report_error($sformatf("old flit rewind: %s took %0d slots before its ready rose and has %0d due, expected 0 and 19 from flit %0d",
+                             channel_name(channel), boards[channel].taken_slots - taken_before,
+                             boards[channel].stream.size(), old_index));
+    end
+    set_ready(channel, READY_ALWAYS, 100);
+    wait_drained(20000);
+    if (boards[channel].taken_slots - taken_before != 14 + 5) begin
+      report_error($sformatf("old flit rewind: %s took %0d slots, expected 14 of the old flit and 5 of the new",
+                             channel_name(channel), boards[channel].taken_slots - taken_before));
+    end
+    $display("INFO old flit rewind on %s: %0d slots taken", channel_name(channel), boards[channel].taken_slots - taken_before);
+  endtask
+
+  // Flit n is accepted, so E = n+1. Twenty idle cycles later flit n comes again, half 0
+  // clean and behind E, with the given error or cut. SEQ_DROP counts its half 0 whatever
+  // becomes of the flit, and half 1 too when the flit is dropped whole.
+  task automatic behind_drop_case(int kind, int drops);
+    int index;
+    set_ready_all(READY_ALWAYS, 100);
+    regs.w(REG_COUNTER + 8'(4 * COUNTER_SEQ_DROP), 32'h0);
+    reg_run();
+    index = tx.plan.size();
+    tx.add(plans.make(make_descriptor(CHANNEL_IO, 3, 0, 0), make_descriptor(CHANNEL_IO, 2, 0, 0), 8));
+    wait_sent(index + 1, 4000);
+    wait_cycles(3 + 20);
+    tx.send_duplicate_with(index, kind);
+    wait_cycles(60);
+    tx.add(plans.make(make_descriptor(CHANNEL_IO, 2, 0, 0), 16'h0000, 4));
+    wait_drained(20000);
+    regs.e(REG_COUNTER + 8'(4 * COUNTER_SEQ_DROP), 32'(drops),
+           $sformatf("SEQ_DROP after a duplicate behind E with error %s", error_name(kind)));
+    reg_run();
+  endtask
+
+  // Flit E (no slots) is uncorrectable with half 0 failing, E+1 follows clean after four idle
+  // cycles, ahead of E, and the copy of E comes directly behind it with a data byte error in
+  // half 1. The copy's half 0 passes in the cycle in which E+1's retry is decided, and the
+  // copy is committed at F+18. The transmitter then pauses for 60 cycles, and EXPECTED_SEQ
+  // read in that pause shows E+1 with discard mode ended.
+  task automatic discard_end_case();
+    flit_plan entry;
+    int index;
+    int first;
+    int at;
+    logic [9:0] next_seq;
+    set_ready_all(READY_ALWAYS, 100);
+    tx.retry_delay_low = 3;
+    tx.retry_delay_high = 3;
+    tx.restart_gap = 0;
+    index = tx.plan.size();
+    next_seq = 10'((index + 1) % SEQ_MODULUS);
+    first = arrival_end.size();
+    entry = plans.make(16'h0000, 16'h0000, 8);
+    entry.error_kind[0] = ERROR_UNC_HALF0;
+    entry.error_kind[1] = ERROR_HALF1;
+    tx.add(entry);
+    tx.add(plans.make(make_descriptor(CHANNEL_IO, 2, 0, 0), 16'h0000, 4));
+    wait_sends(index, 2, 4000);
+    tx.hold_until = cycle + 60;
+    tx.retry_delay_low = 40;
+    tx.retry_delay_high = 40;
+    tx.restart_gap = 4;
+    // the copy's status is in F+18, nine cycles after its start
+    wait_cycles(12);
+    at = find_arrival(first, index);
+    at = (at < 0) ? -1 : find_arrival(at + 1, index);
+    if (at < 0 || arrival_end[at] != arrival_end[find_arrival(first, index)] + 12 || arrival_outcome[at] != "commit") begin
+      report_error("discard end: the copy of E did not end at F+12 with a commit");
+    end
+    regs.e(REG_EXPECTED_SEQ, {15'b0, 1'b0, 6'b0, next_seq}, "EXPECTED_SEQ after the copy of the awaited flit was committed");
+    reg_run();
+    if (cycle >= tx.hold_until) begin
+      report_error("discard end: the register read ended after the transmitter's pause");
+    end
+    wait_drained(20000);
+    tx.retry_delay_low = 6;
+    tx.retry_delay_high = 24;
+  endtask
+
+  // the cases of one arrival against another of the same number, in the retry run
+  task automatic arrival_cases();
+    later_arrival_case(0);
+    later_arrival_case(1);
+    behind_drop_case(ERROR_UNC_HALF1, 1);
+    behind_drop_case(ERROR_CUT_BEAT2, 1);
+    behind_drop_case(ERROR_CUT_BEAT3, 1);
+    behind_drop_case(ERROR_NONE, 2);
+    behind_drop_case(ERROR_HALF1, 2);
+    discard_end_case();
+  endtask
+
+  task automatic test_arrival_status();
+    later_arrival_case(0);
+    later_arrival_case(1);
+    check_registers_end();
+  endtask
+
+  task automatic test_old_flit_rewind();
+    old_flit_rewind_case(CHANNEL_CACHE);
+    old_flit_rewind_case(CHANNEL_IO);
+    check_registers_end();
+  endtask
+
+  task automatic test_behind_drop();
+    behind_drop_case(ERROR_UNC_HALF1, 1);
+    behind_drop_case(ERROR_CUT_BEAT2, 1);
+    behind_drop_case(ERROR_CUT_BEAT3, 1);
+    behind_drop_case(ERROR_NONE, 2);
+    behind_drop_case(ERROR_HALF1, 2);
+    check_registers_end();
+  endtask
+
+  task automatic test_discard_end();
+    discard_end_case();
+    check_registers_end();
   endtask
 
   task automatic test_seq_merge();
@@ -1895,6 +2123,10 @@ module flitrx_tb;
       "full_region": test_full_region();
       "seq_merge": test_seq_merge();
       "mem_seven": test_mem_seven();
+      "arrival_status": test_arrival_status();
+      "old_flit_rewind": test_old_flit_rewind();
+      "behind_drop": test_behind_drop();
+      "discard_end": test_discard_end();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

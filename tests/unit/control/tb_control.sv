@@ -54,6 +54,7 @@ module tb_control;
     int          channel;
     int          count;
     int          seq;
+    int          tag;
     bit          committed;
     bit          run_start;
     bit          snapshot;
@@ -100,6 +101,7 @@ module tb_control;
   piece_t       e_piece [CYCLES];
   bit           e_status [CYCLES];
   int           e_status_seq [CYCLES];
+  int           e_status_tag [CYCLES];
   bit           e_status_cancel [CYCLES];
   bit           e_retry [CYCLES];
   int           e_retry_seq [CYCLES];
@@ -162,12 +164,14 @@ module tb_control;
   logic                write_release_replay;
   logic                write_checkpoint;
   logic [9:0]          write_release_seq;
+  logic [3:0]          write_release_tag;
   logic                flit_done;
   logic [9:0]          flit_done_seq;
   logic                rewind_valid;
   logic [9:0]          rewind_seq;
   logic                status_valid;
   logic [9:0]          status_seq;
+  logic [3:0]          status_tag;
   logic                status_cancel;
   logic                tx_retry_valid;
   logic [9:0]          tx_retry_seq;
@@ -190,6 +194,7 @@ module tb_control;
   logic [2:0]                    piece_count;
   logic [11:0]                   piece_ptr;
   logic [9:0]                    piece_seq;
+  logic [3:0]                    piece_tag;
   logic                          piece_committed;
   logic                          piece_run_start;
   logic [3:0][127:0]             piece_slots;
@@ -219,6 +224,7 @@ module tb_control;
     .write_release_replay (write_release_replay),
     .write_checkpoint     (write_checkpoint),
     .write_release_seq    (write_release_seq),
+    .write_release_tag    (write_release_tag),
     .bank_we              (bank_we),
     .bank_waddr           (bank_waddr),
     .bank_wdata           (bank_wdata),
@@ -228,6 +234,7 @@ module tb_control;
     .piece_count          (piece_count),
     .piece_ptr            (piece_ptr),
     .piece_seq            (piece_seq),
+    .piece_tag            (piece_tag),
     .piece_committed      (piece_committed),
     .piece_run_start      (piece_run_start),
     .piece_slots          (piece_slots),
@@ -318,7 +325,8 @@ module tb_control;
     return bad;
   endfunction
 
-  task automatic expect_pieces(int cycle, logic [15:0] desc, half_t half, int seq, bit committed, bit snapshot);
+  // tag: the flit slot of the arrival that releases the half
+  task automatic expect_pieces(int cycle, logic [15:0] desc, half_t half, int seq, int tag, bit committed, bit snapshot);
     int kind;
     int first_b;
     kind = desc_kind(desc);
@@ -329,6 +337,7 @@ module tb_control;
       e_piece[cycle].channel = int'(desc[1:0]);
       e_piece[cycle].count = count_a(desc);
       e_piece[cycle].seq = seq;
+      e_piece[cycle].tag = tag;
       e_piece[cycle].committed = committed;
       e_piece[cycle].run_start = 1'b1;
       e_piece[cycle].snapshot = snapshot;
@@ -344,6 +353,7 @@ module tb_control;
       e_piece[cycle + 1].channel = (kind == 2) ? int'(desc[9:8]) : int'(desc[1:0]);
       e_piece[cycle + 1].count = count_b(desc);
       e_piece[cycle + 1].seq = seq;
+      e_piece[cycle + 1].tag = tag;
       e_piece[cycle + 1].committed = committed;
       e_piece[cycle + 1].run_start = (kind == 2);
       e_piece[cycle + 1].snapshot = 1'b0;
@@ -446,10 +456,10 @@ module tb_control;
 
       // released pieces
       if (fate[h] == FATE_LIVE || fate[h] == FATE_REISSUE) begin
-        expect_pieces(l + 3, live_desc[h], live[h], flit.seq, 1'b0, h == 0);
+        expect_pieces(l + 3, live_desc[h], live[h], flit.seq, slot, 1'b0, h == 0);
       end
       if (fate[h] == FATE_REPLAY || fate[h] == FATE_REISSUE) begin
-        expect_pieces(l + 7, desc[h], truth[h], flit.seq, 1'b1, 1'b0);
+        expect_pieces(l + 7, desc[h], truth[h], flit.seq, slot, 1'b1, 1'b0);
       end
     end
 
@@ -466,6 +476,7 @@ module tb_control;
     if (flit.status) begin
       e_status[f + 5] = 1'b1;
       e_status_seq[f + 5] = flit.status_seq;
+      e_status_tag[f + 5] = slot;
       e_status_cancel[f + 5] = flit.cancel;
     end
     if (flit.cancel) begin
@@ -1021,6 +1032,7 @@ module tb_control;
       if (int'(piece_channel) != expected.channel) fail($sformatf("piece channel %0d, expected %0d", piece_channel, expected.channel));
       if (int'(piece_count) != expected.count) fail($sformatf("piece count %0d, expected %0d", piece_count, expected.count));
       if (int'(piece_seq) != expected.seq) fail($sformatf("piece seq %0d, expected %0d", piece_seq, expected.seq));
+      if (int'(piece_tag) != expected.tag) fail($sformatf("piece tag %0d, expected %0d", piece_tag, expected.tag));
       if (piece_committed != expected.committed) fail($sformatf("piece committed %0d", piece_committed));
       if (piece_run_start != expected.run_start) fail($sformatf("piece run_start %0d", piece_run_start));
       if (piece_ptr != pointer) fail($sformatf("piece ptr %h, expected %h", piece_ptr, pointer));
@@ -1052,6 +1064,7 @@ module tb_control;
     if (status_valid != e_status[cycle]) fail($sformatf("status_valid %0d", status_valid));
     if (status_valid && e_status[cycle]) begin
       if (int'(status_seq) != e_status_seq[cycle]) fail($sformatf("status seq %0d, expected %0d", status_seq, e_status_seq[cycle]));
+      if (int'(status_tag) != e_status_tag[cycle]) fail($sformatf("status tag %0d, expected %0d", status_tag, e_status_tag[cycle]));
       if (status_cancel != e_status_cancel[cycle]) fail($sformatf("status cancel %0d", status_cancel));
     end
     if (tx_retry_valid != e_retry[cycle]) fail($sformatf("tx_retry_valid %0d", tx_retry_valid));
