@@ -212,8 +212,8 @@ of the same bank, and the FIFO with its reserved places.
 Besides data, order and ownership, the pipeline model checks the timing
 claims. Every offered transfer carries ``committed = 1`` exactly when its
 flit's status has gone out, which makes the cancel at F+6 observable. Every
-released half with slots, whose own CRC passed and which met no contention
-in the specification's sense, has its first slot at the output by L+8. A
+released half with slots that met no contention in the specification's
+sense, a corrected one included, has its first slot at the output by L+8. A
 reissued half 0 that met no contention is at the output at F+6. No retry is
 raised for a flit that met no error, because this model loses no flit.
 Contention is taken literally from the specification (Latency bounds): a

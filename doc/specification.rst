@@ -558,9 +558,9 @@ A half's first slot reaches its channel output at most 8 cycles after the
 half's last beat, and the live path gives 4. The bound covers every half
 that meets no contention. Contention is an output that is not ready, an
 older slot of the same channel not yet taken at the output by cycle L, or a
-reissued half ahead in the write crossbar. A half that failed its own CRC waits for the FEC and
-is outside the bound. The cancel reaches the outputs 6 cycles after the
-flit's last beat (bound 7).
+reissued half ahead in the write crossbar. A half that failed its CRC and
+was corrected is held to the same bound. The cancel reaches the outputs 6
+cycles after the flit's last beat (bound 7).
 
 Credits
 -------

@@ -1465,6 +1465,8 @@ package flitrx_model_pkg;
     longint withdrawn_slots;
     int latency_max;
     int latency_count;
+    int latency_corrected;
+    int latency_corrected_max;
     int latency_histogram[16];
     longint last_take;
     longint flit_take[int];
@@ -1493,6 +1495,8 @@ package flitrx_model_pkg;
       withdrawn_slots = 0;
       latency_max = 0;
       latency_count = 0;
+      latency_corrected = 0;
+      latency_corrected_max = 0;
       for (int i = 0; i < 16; i++) begin
         latency_histogram[i] = 0;
       end
@@ -1544,15 +1548,15 @@ package flitrx_model_pkg;
       end
     endfunction
 
-    // a half meets contention when its own CRC failed, a reissue shares its write cycles, its output was not
-    // ready since its last beat, or an older slot of the channel was still in the block at that beat
+    // a half meets contention when a reissue shares its write cycles, its output was not ready since its
+    // last beat, or an older slot of the channel was still in the block at that beat; a half that failed its
+    // CRC and was corrected is held to the bound like any other
     function bit latency_contended(half_release owner);
       longint older = owner.older_gone;
       if (owner.reissue && owner.counterpart != null && owner.counterpart.head_seen) begin
         older = owner.counterpart.older_gone;
       end
-      return owner.failed_crc || owner.reissue_conflict || last_not_ready >= owner.last_beat
-             || older >= owner.last_beat;
+      return owner.reissue_conflict || last_not_ready >= owner.last_beat || older >= owner.last_beat;
     endfunction
 
     // one cycle of the port, returning the slots taken
@@ -1631,6 +1635,12 @@ package flitrx_model_pkg;
                 latency_count++;
                 if (latency > latency_max) begin
                   latency_max = latency;
+                end
+                if (entry.owner.failed_crc) begin
+                  latency_corrected++;
+                  if (latency > latency_corrected_max) begin
+                    latency_corrected_max = latency;
+                  end
                 end
                 latency_histogram[(latency > 15) ? 15 : latency]++;
                 if (latency > 8) begin

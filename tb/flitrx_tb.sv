@@ -1979,6 +1979,8 @@ module flitrx_tb;
   task automatic finish_run();
     int latency_max = -1;
     int latency_count = 0;
+    int corrected_count = 0;
+    int corrected_max = -1;
     int histogram[16];
     string latency_text = "";
     string pattern_text = "";
@@ -1987,6 +1989,10 @@ module flitrx_tb;
     end
     for (int c = 1; c < 4; c++) begin
       latency_count += boards[c].latency_count;
+      corrected_count += boards[c].latency_corrected;
+      if (boards[c].latency_corrected > 0 && boards[c].latency_corrected_max > corrected_max) begin
+        corrected_max = boards[c].latency_corrected_max;
+      end
       if (boards[c].latency_count > 0 && boards[c].latency_max > latency_max) begin
         latency_max = boards[c].latency_max;
       end
@@ -2022,6 +2028,10 @@ module flitrx_tb;
                boards[c].taken_transfers, boards[c].withdrawn_slots);
     end
     $display("INFO slot latency over %0d uncontended halves:%s", latency_count, latency_text);
+    if (corrected_count > 0) begin
+      $display("INFO slot latency over the %0d of them that failed their CRC and were corrected: at most %0d",
+               corrected_count, corrected_max);
+    end
     $display("INFO longest register access %0d reg_clk cycles", access_latency_max);
     if (latency_count > 0) begin
       $display("FIGURE slot_latency %0d", latency_max);

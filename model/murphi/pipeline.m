@@ -1004,7 +1004,6 @@ begin
         if entries[j].age = last_beat(h) + 8
            & (entries[j].fate[h] = fate_live | entries[j].fate[h] = fate_replayed)
            & tx_slots[entries[j].flit][h] > 0
-           & entries[j].crc[h] != crc_fail
            & !entries[j].contended[h] then
           assert entries[j].delivered[h] "half misses the L+8 bound";
           if entries[j].route[h] = route_replay then
