@@ -25,7 +25,7 @@ lint:
 # testbench, outside sign-off
 $(BUILD)/bench/flitrx_tb: $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
 	mkdir -p $(BUILD)/bench
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module flitrx_tb \
+	verilator --binary --timing --assert -Wno-fatal -j $(THREADS) --top-module flitrx_tb \
 	  $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) --Mdir $(BUILD)/bench/obj -o ../flitrx_tb
 
 bench: $(BUILD)/bench/flitrx_tb
@@ -77,7 +77,7 @@ $(BUILD)/bench12/flitrx_tb.sv: tb/flitrx_tb.sv
 	grep -q "NUM_BANKS *= *12" $@
 
 $(BUILD)/bench12/flitrx_tb: $(BANKS12_RTL) $(MACRO_MODELS) model/flitrx_model_pkg.sv $(BUILD)/bench12/flitrx_tb.sv
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module flitrx_tb \
+	verilator --binary --timing --assert -Wno-fatal -j $(THREADS) --top-module flitrx_tb \
 	  $(BANKS12_RTL) $(MACRO_MODELS) model/flitrx_model_pkg.sv $(BUILD)/bench12/flitrx_tb.sv --Mdir $(BUILD)/bench12/obj -o ../flitrx_tb
 
 bench-banks12: $(BUILD)/bench12/flitrx_tb

@@ -5,9 +5,10 @@
 // wider than the port leaves its last slots in a copy, which the next cycle's forward takes.
 // The flit status is registered at the end of F+5, and at that edge the queued uncommitted
 // transfers that its arrival released are committed or withdrawn. A transfer carries the tag
-// of the arrival that released it (its flit slot), and a status applies to the transfers of its
-// number and tag alone, so the status of one arrival given the number E leaves alone the
-// transfers of E that a later arrival released. Committed transfers are never matched.
+// of the arrival that released it (its flit slot), and a status applies to the uncommitted
+// transfers of its own tag, so the status of one arrival given the number E leaves alone the
+// transfers of E that a later arrival released. Only arrivals within a few cycles of each
+// other have uncommitted transfers, so no two of them share a tag.
 module chan_out #(
   parameter int PORT_SLOTS = 2
 ) (
@@ -78,15 +79,14 @@ module chan_out #(
 
   always_comb begin
     for (int place = 0; place < 4; place++) begin
-      status_match[place] = busy[place] & ~place_committed[place] & flit_status_valid & (place_seq[place] == flit_status_seq)
-                            & (place_tag[place] == flit_status_tag);
+      status_match[place] = busy[place] & ~place_committed[place] & flit_status_valid & (place_tag[place] == flit_status_tag);
       withdraw[place] = status_match[place] & flit_status_cancel;
       commit_now[place] = status_match[place] & ~flit_status_cancel;
     end
   end
 
   // an allocation in the status cycle already sees the status
-  assign alloc_match = flit_status_valid & ~alloc_committed & (alloc_seq == flit_status_seq) & (alloc_tag == flit_status_tag);
+  assign alloc_match = flit_status_valid & ~alloc_committed & (alloc_tag == flit_status_tag);
   assign alloc_take = alloc_valid & ~(alloc_match & flit_status_cancel);
   assign alloc_commit = alloc_committed | (alloc_match & ~flit_status_cancel);
 

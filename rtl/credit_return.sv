@@ -1,8 +1,8 @@
 // Flit descriptors and credit returns, with a queue of 64 flit entries per channel.
 // A flit's first piece on a channel opens its entry, later pieces add slots, the status
 // commits it and a rewind drops it. A status commits the uncommitted slots that its own arrival
-// released, found by number and by the arrival's tag. Only the tail entry and the one before it
-// can hold uncommitted slots, each from one arrival, so those two keep a tag. Slot credits follow running totals of announced, read
+// released, found by the arrival's tag. Only the tail entry and the one before it can hold
+// uncommitted slots, each from one arrival, so those two keep a tag. Slot credits follow running totals of announced, read
 // and committed slots, and a flit credit goes back when the oldest entry is complete,
 // committed and read. The initial credits go out first, from the second cycle out of reset.
 module credit_return #(
@@ -124,26 +124,29 @@ module credit_return #(
 
     assign my_piece = piece_valid & (piece_channel == 2'(channel + 1));
     assign empty = occupancy == 7'd0;
-    assign piece_commit = piece_committed | (status_commit & (status_seq == piece_seq) & (status_tag == piece_tag));
+    assign piece_commit = piece_committed | (status_commit & (status_tag == piece_tag));
     // A complete tail has seen every piece of its flit, so a piece of the same number comes
     // from the flit 1,024 numbers later and opens its own entry.
     assign opens = my_piece & (empty | tail_complete | (tail_seq != piece_seq));
     assign appends = my_piece & ~opens;
     assign starts_partial = appends & tail_committed & ~piece_commit;
-    assign commit_tail = status_commit & ~empty & (tail_seq == status_seq) & (tail_tag == status_tag);
-    assign commit_prev = status_commit & prev_valid & (prev_seq == status_seq) & (prev_tag == status_tag);
+    assign commit_tail = status_commit & ~empty & (tail_tag == status_tag);
+    assign commit_prev = status_commit & prev_valid & (prev_tag == status_tag);
     // flit_done must not come before the flit's last piece, or that piece would open a
     // second entry after the first one had returned its flit credit. Matched by number alone:
     // E advances at flit_done's half 1, so no later arrival of the number releases anything,
     // and an older complete entry of the number is only marked complete again.
     assign done_tail = flit_done & ~empty & (flit_done_seq == tail_seq);
     assign done_new = flit_done & (flit_done_seq == piece_seq);
-    // The cancelled half 0 opened the tail entry and nothing was released behind it, so the
-    // tail is dropped; an older flit of the number has an entry of its own before it. The read
-    // position is moved back only when it stands in the dropped entry.
-    assign drop = rewind_valid & rewind_mask[channel] & ~empty & (tail_seq == rewind_seq);
+    // The cancelled half 0 opened the tail entry of every channel that it wrote, and nothing was
+    // released behind it, so the tail is dropped; an older flit of the number has an entry of
+    // its own before it. The read position is moved back only when it stands in the dropped
+    // entry.
+    assign drop = rewind_valid & rewind_mask[channel];
     assign drop_read = drop & (read_index == tail);
     assign rewind_read[channel] = drop_read;
+
+    assert property (@(posedge clk) disable iff (!rst_n) drop |-> ~empty & (tail_seq == rewind_seq) & ~tail_committed);
     assign open_index = tail + 6'd1;
     assign prev_index = tail - 6'd1;
 

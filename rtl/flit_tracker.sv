@@ -5,10 +5,10 @@
 // the releases, the locator and the corrected-half checks: commit, cancel with a rewind of half 0,
 // or retry with discard mode until the awaited number comes back. A flit cut short after its
 // half 0 takes the same decision slots and is retried like an uncorrectable one.
-// A status decides one arrival, so it carries the arrival's flit slot (its tag) beside the
-// number, and every released half carries the tag of the arrival that released it: a status
-// of number E given to an arrival ahead of E, or to an uncorrectable one, then leaves alone
-// what a later arrival of E released.
+// A status decides one arrival, so it carries the arrival's flit slot (its tag), and every
+// released half carries the tag of the arrival that released it: a status of number E given to
+// an arrival ahead of E, or to an uncorrectable one, then leaves alone what a later arrival of E
+// released.
 module flit_tracker
   import flitrx_pkg::*;
 (
