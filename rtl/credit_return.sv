@@ -78,7 +78,7 @@ module credit_return #(
     logic        tail_complete;
     logic [9:0]  prev_seq;
     logic [3:0]  prev_tag;
-    logic        prev_valid;
+    logic        prev_valid;       // the entry before the tail still waits for its status
 
     // The replay of a retried flit adds uncommitted slots to an entry whose first half is
     // already committed. That entry is partial: its committed slots are read first, with
@@ -130,7 +130,8 @@ module credit_return #(
     assign opens = my_piece & (empty | tail_complete | (tail_seq != piece_seq));
     assign appends = my_piece & ~opens;
     assign starts_partial = appends & tail_committed & ~piece_commit;
-    assign commit_tail = status_commit & ~empty & (tail_tag == status_tag);
+    // Tags repeat every 16 flit slots, so only an entry that still waits for its status may match.
+    assign commit_tail = status_commit & ~empty & ~tail_committed & (tail_tag == status_tag);
     assign commit_prev = status_commit & prev_valid & (prev_tag == status_tag);
     // flit_done must not come before the flit's last piece, or that piece would open a
     // second entry after the first one had returned its flit credit. Matched by number alone:
@@ -244,7 +245,7 @@ module credit_return #(
           tail_complete <= done_new;
           prev_seq <= tail_seq;
           prev_tag <= tail_tag;
-          prev_valid <= ~empty & ~(retire & (head == tail));
+          prev_valid <= ~empty & ~(retire & (head == tail)) & ~tail_committed & ~commit_tail;
         end else begin
           if (appends) begin
             tail_count <= write_count;
@@ -252,7 +253,7 @@ module credit_return #(
           end
           tail_committed <= (tail_committed & ~starts_partial) | commit_tail | (appends & piece_commit);
           tail_complete <= tail_complete | done_tail;
-          prev_valid <= prev_valid & ~(retire & (head == prev_index));
+          prev_valid <= prev_valid & ~(retire & (head == prev_index)) & ~commit_prev;
         end
       end
     end

@@ -1176,6 +1176,7 @@ module flitrx_tb;
     seq_merge_case();
     old_flit_rewind_case(CHANNEL_CACHE);
     old_flit_rewind_case(CHANNEL_IO);
+    stale_tag_case();
     check_registers_end();
   endtask
 
@@ -1320,6 +1321,30 @@ module flitrx_tb;
     $display("INFO old flit rewind on %s: %0d slots taken", channel_name(channel), boards[channel].taken_slots - taken_before);
   endtask
 
+  // Tags repeat every 16 flit slots. On a stalled CXL.io, flit A (14 slots, 6 of them left in
+  // the banks) and flit B (2 slots) are committed, and then 15 flits without CXL.io slots
+  // follow, the last of them in A's flit slot. Its status must not touch A's or B's entries:
+  // every CXL.io slot credit comes back once the port takes the slots.
+  task automatic stale_tag_case();
+    int first;
+    longint taken_before;
+    set_ready_all(READY_ALWAYS, 100);
+    set_ready(CHANNEL_IO, READY_STALL, 0);
+    taken_before = boards[CHANNEL_IO].taken_slots;
+    tx.add(plans.make(make_descriptor(CHANNEL_IO, 7, 0, 0), make_descriptor(CHANNEL_IO, 7, 0, 0), 8));
+    tx.add(plans.make(make_descriptor(CHANNEL_IO, 2, 0, 0), 16'h0000, 0));
+    for (int i = 0; i < 15; i++) begin
+      tx.add(plans.make(make_descriptor(CHANNEL_CACHE, 1, 0, 0), 16'h0000, 0));
+    end
+    wait_sent(tx.plan.size(), 4000);
+    wait_cycles(100);
+    set_ready(CHANNEL_IO, READY_ALWAYS, 100);
+    wait_drained(4000);
+    if (boards[CHANNEL_IO].taken_slots - taken_before != 16) begin
+      report_error($sformatf("stale tag: io took %0d slots, expected 16", boards[CHANNEL_IO].taken_slots - taken_before));
+    end
+  endtask
+
   // Flit n is accepted, so E = n+1. Twenty idle cycles later flit n comes again, half 0
   // clean and behind E, with the given error or cut. SEQ_DROP counts its half 0 whatever
   // becomes of the flit, and half 1 too when the flit is dropped whole.
@@ -1407,6 +1432,11 @@ module flitrx_tb;
   task automatic test_old_flit_rewind();
     old_flit_rewind_case(CHANNEL_CACHE);
     old_flit_rewind_case(CHANNEL_IO);
+    check_registers_end();
+  endtask
+
+  task automatic test_stale_tag();
+    stale_tag_case();
     check_registers_end();
   endtask
 
@@ -2135,6 +2165,7 @@ module flitrx_tb;
       "mem_seven": test_mem_seven();
       "arrival_status": test_arrival_status();
       "old_flit_rewind": test_old_flit_rewind();
+      "stale_tag": test_stale_tag();
       "behind_drop": test_behind_drop();
       "discard_end": test_discard_end();
       default: report_error($sformatf("unknown test %s", test_name));
