@@ -24,20 +24,24 @@ Survivors
 ======================================  =========  ==============================================
 mutant (file and line of the draw)      channel    outcome
 ======================================  =========  ==============================================
-``flit_tracker.sv:511``, the write      all        changes only ``*_status_seq`` while
+``flit_tracker.sv:526``, the write      all        changes only ``*_status_seq`` while
 condition of ``table_live_ok1``                    ``*_status_valid`` is low (formal check
 stuck at 1                                         ``tracker_table``)
 ``shadow_ram.sv:16``, write clock of    all        not visible at a port (formal check of the
 shadow macro 7 inverted                            rows, bench case, reasoning, probe)
-``credit_return.sv:246``, the clear     CXL.cache  changes only how committed slots are packed
+``credit_return.sv:270``, the clear     CXL.cache  changes only how committed slots are packed
 of ``part_valid`` inverted                         into transfers (reasoning, bounded formal
                                                    check ``tracker_order``, probe)
-``credit_return.sv:496``, bit 1 of      CXL.mem    not visible at 16 banks (arithmetic); caught
+``credit_return.sv:528``, bit 1 of      CXL.mem    not visible at 16 banks (arithmetic); caught
 the 7 in ``init_slots > 12'd7``                    by the bench at 12 banks
-``credit_return.sv:373``,               CXL.mem    not visible at a port (reasoning, bounded
+``credit_return.sv:400``,               CXL.mem    not visible at a port (reasoning, bounded
 ``tail == index`` stuck at 1 in                    formal check ``tracker_order``, coverage,
 ``committed_at_next``                              probe)
-``chan_out.sv:84``,                     CXL.cache  changes only ``cache_committed`` while
+``credit_return.sv:403``, the value     CXL.io     not visible at a port: the ``commit_prev``
+after ``return 1'b0`` stuck at 0 in                branch that it changes is never taken
+``committed_at_read``                              (reasoning as for ``committed_at_next``,
+                                                   coverage)
+``chan_out.sv:91``,                     CXL.cache  changes only ``cache_committed`` while
 ``~flit_status_cancel`` stuck at 1 in              ``cache_valid`` is low (formal check
 ``alloc_commit``                                   ``chan_out_commit``)
 ======================================  =========  ==============================================
@@ -221,13 +225,36 @@ the entry before it, committed, as the new tail.
 
 So only the tail is ever uncommitted, and ``commit_prev`` is never needed.
 The coverage check agrees, as no run reaches the ``commit_prev`` branch
-(``credit_return.sv:462``). The check holds for any channel, because it
+(``credit_return.sv:494``). The check holds for any channel, because it
 looks at releases of the tracker, not at channels. The steps from releases to
 entries are reasoning, as for ``part_valid``.
 
 A probe found the two values different in 4 to 70 cycles of eleven runs (none
 in ``test=mem_seven``), always with the read position staying where it was,
 so the value was not taken.
+
+Commit of the entry before the tail, in ``committed_at_read``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``committed_after`` returns the first of: the opening piece's flag, 1 for a
+commit of the tail, 0 for the tail turning partial, 1 for ``commit_prev``,
+and otherwise the flag as it stands. Synthesis gives the value of the last
+three branches as the commit of the tail OR NOT the partial condition, and
+the mutant sticks that NOT at 0 in the CXL.io queue's ``committed_at_read``.
+Taken with a partial tail the value is 0 either way, so the mutant only
+turns the ``commit_prev`` branch from 1 to 0. ``prev_valid`` is set only
+when a new entry opens while the tail still waits for its status and is
+not committed in that cycle, which by the reasoning above never happens, so
+``commit_prev`` is never true. The coverage check agrees (its branches are
+the ones not reached), and the mutant bench of the sign-off run passes
+``test=arrival_status``, ``old_flit_rewind``, ``behind_drop``,
+``discard_end``, ``stale_tag``, ``framing`` and ``seq_merge`` with it, seeds 1
+to 3. This mutant entered the draw with df2ebc3, whose netlist differs from
+the one before, and it takes the count of the whole draw to 25 of 30, one
+under the bar. That shortfall stands in ``signoff/pending``. Before df2ebc3
+the tag compare alone let ``commit_prev`` fire on an older committed entry of
+the same flit slot, which lost credits (``stale_tag_case``), and the same
+mutant was caught then.
 
 Allocation that meets its cancel, ``alloc_commit``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,29 +346,30 @@ carry different numbers.
 Function run
 ------------
 
-Run: ``nice -n 19 signoff run signoff/flitrx.toml --only lock,design,bench,coverage,mutants``,
-first with ``-j 2`` on the branch as it came from the merged RTL (c61a69f),
-then with ``-j 1`` and the formal checks added, while a proof held the
-other core. The bench, the model and the RTL are the same in both.
+Run: Run: ``make signoff-function SIGNOFF_CORES=5`` (``signoff run
+signoff/flitrx.toml --only lock,design,bench,coverage,mutants -j 5``) on
+df2ebc3, beside a flow run.
 
-=========================  ==================  ==================  ==========
-figure                     c61a69f             formal checks       bound
-=========================  ==================  ==================  ==========
-bench runs                 12 of 12            12 of 12
-lines covered              99.78%              99.78%              90%
-branches covered           99.55%              99.55%              90%
-mutants caught (all)       26 of 30            26 of 30            26 of 30
-mutants caught (control)   18 of 20 (1 equiv)  18 of 20 (1 equiv)  14 of 20
-RTL simulation             3.7 s               4.3 s               40 s
-=========================  ==================  ==================  ==========
+=========================  ==================  ==========
+figure                     measured            bound
+=========================  ==================  ==========
+bench runs                 12 of 12
+lines covered              99.64%              90%
+branches covered           99.35%              90%
+mutants caught (all)       25 of 30            26 of 30
+mutants caught (control)   18 of 20 (1 equiv)  14 of 20
+RTL simulation             3.9 s               40 s
+=========================  ==================  ==========
 
-The survivors are the same six in both runs, at the same lines as in the
-table above. None of the new checks changes a figure, as they add no bench
-case. The simulation time moves with the load on the machine. The lines and
-branches not reached are ``credit_return.sv:192`` (a retire and a drop in one
-cycle with no new entry) and ``credit_return.sv:462`` and 463 (the commit of
-the previous entry, which by the reasoning on ``committed_at_next`` is never
-needed).
+The survivors are the seven of the table above. Six are the mutants that
+survived before the tags were added, at moved lines. The simulation time
+moves with the load on the machine. The five lines not reached are
+``credit_return.sv:210`` (a retire and a drop in one cycle with no new
+entry), 189 and 190, and 494 and one more (the report names four of the
+five; the commit of the entry before the tail, in the flag array and in the
+committed total, which by the reasoning on ``committed_at_next`` is never
+needed). The three branches not reached are those of lines 189, 210 and
+494.
 
 What is not checked
 -------------------
