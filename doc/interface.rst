@@ -24,7 +24,8 @@ port                         dir    clock       meaning
 ``io_data[255:0]``           out    clk         slot 0 of the transfer on bits 127:0
 ``io_keep[1:0]``             out    clk         slot i is present (low bits first)
 ``io_seq[9:0]``              out    clk         the transfer's flit sequence number
-``io_committed``             out    clk         the flit's status has gone out
+``io_committed``             out    clk         the status of the arrival that released the
+                                                transfer has gone out
 ``io_status_valid``          out    clk         a flit status
 ``io_status_seq[9:0]``       out    clk         its sequence number
 ``io_status_cancel``         out    clk         1: cancel, 0: commit
@@ -80,27 +81,33 @@ Channel outputs
 
 A transfer moves when ``valid`` and ``ready`` are both high at a rising
 edge. Once offered, a transfer stays on the port unchanged until it is
-taken, with one exception: in the cycle in which a cancel status for flit
-``n`` is on the port (``status_valid`` high, ``status_cancel`` high,
-``status_seq = n``), every queued transfer of flit ``n`` with ``committed =
-0`` is withdrawn, the one being offered included. In that cycle the port
-offers the next queued transfer, or none. ``ready`` may be low for any
-number of cycles.
+taken, with one exception: in the cycle in which the cancel status of an
+arrival of flit ``n`` is on the port (``status_valid`` high,
+``status_cancel`` high, ``status_seq = n``), every queued transfer with
+``committed = 0`` that this arrival released is withdrawn, the one being
+offered included. In that cycle the port offers the next queued transfer,
+or none. ``ready`` may be low for any number of cycles.
 
 A transfer carries consecutive slots of one flit, slot 0 of the transfer
 being the oldest. The keep mask has its set bits at the bottom. Slots of a
 channel leave in the order in which their halves were released, which is
 sequence order, and within a half in slot order.
 
-The status of flit ``n`` is on all three channels in the same cycle, F+6,
-for one cycle, whatever ``ready`` is. Every transfer of flit ``n`` offered
-before that cycle has ``committed = 0``. Every transfer of flit ``n``
-offered in that cycle or later has ``committed = 1``, and is never
-withdrawn. The status applies to the uncommitted transfers of flit ``n``
-taken before the status cycle. When a retried flit's half 0 was committed
-by an earlier arrival (an uncorrectable one, or one cut short) and its half
-1 comes with the replay, each half follows its own arrival's status, and
-slots of the two halves share a transfer only once both statuses are out.
+A status decides one arrival of a flit. It is on all three channels in the
+same cycle, F+6 of that arrival, for one cycle, whatever ``ready`` is. Every
+transfer that the arrival released and that is offered before that cycle
+has ``committed = 0``. Every one offered in that cycle or later has
+``committed = 1``, and is never withdrawn. The status applies to the
+uncommitted transfers of its number taken before the status cycle, and
+these are exactly the ones that its arrival released, because a later
+arrival's first transfer comes no earlier than that cycle. An arrival ahead
+of the expected number ``E``, or an uncorrectable or cut one, gets a status
+with the number ``E``. A transfer of ``E`` that a later arrival released
+keeps ``committed = 0`` until that arrival's own status. When a retried
+flit's half 0 was committed by an earlier arrival (an uncorrectable one, or
+one cut short) and its half 1 comes with the replay, each half follows its
+own arrival's status, and slots of the two halves share a transfer only
+once both statuses are out.
 
 The transaction layer is expected to hold uncommitted transfers until their
 status and then keep them (commit) or drop them (cancel).
@@ -122,9 +129,9 @@ dropped.
 
 Credits are returned on ``tx_credit_<ch>_slots`` (0 to 7 slots a cycle) and
 ``tx_credit_<ch>_flits`` (0 or 1 a cycle). After the core reset the block
-first returns its initial credits on the same ports, starting in the third
-cycle after the reset ends: per channel, the region's slots less four
-(1,020 for CXL.io and CXL.cache and 2,044 for CXL.mem at 16 banks, that is
+first returns its initial credits on the same ports, from cycle k+3 (see
+Resets): per channel, the region's slots less four (1,020 for CXL.io and
+CXL.cache and 2,044 for CXL.mem at 16 banks, that is
 64 x NUM_BANKS - 4 and 128 x NUM_BANKS - 4) and 64 flit credits. A
 transmitter spends one slot credit for each data slot that it sends and one
 flit credit for each flit and channel that the flit carries slots of.
@@ -137,11 +144,15 @@ requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable, the block raises ``reg_ack`` (with ``reg_rdata`` for a
 read), the requester lowers ``reg_req`` and the block lowers ``reg_ack``.
 The inputs must not change while ``reg_req`` is high. An access takes
-effect in the ``clk`` domain, so ``reg_ack`` follows ``reg_req`` after about
-two ``reg_clk`` cycles plus three ``clk`` cycles. The fall of ``reg_ack``
-comes at least three ``reg_clk`` cycles after the fall of ``reg_req``, once
-the core's acknowledge has dropped, except that a reset of the core ends
-that acknowledge early.
+effect in the ``clk`` domain: the request crosses into ``clk`` through two
+flops, the access takes three ``clk`` cycles, and the acknowledge crosses
+back through two ``reg_clk`` flops and is registered. At the rated clocks
+``reg_ack`` rises at the fourth ``reg_clk`` edge after the one that samples
+``reg_req``, at every phase of the two clocks (20 ns after a request raised
+just after a ``reg_clk`` edge). The fall of ``reg_ack`` comes at least three
+``reg_clk`` cycles after the fall of ``reg_req``, once the core's
+acknowledge has dropped, except that a reset of the core ends that
+acknowledge early.
 
 Registers
 ~~~~~~~~~
@@ -154,15 +165,28 @@ address  name                  access  contents
 0x08     ``IRQ_STATUS``        RW1C    bits 6:0, set when a counter reaches its
                                        threshold
 0x0C     ``EXPECTED_SEQ``      RO      bits 9:0: the tracker's expected sequence
-                                       number; bit 16: discard mode
+                                       number; bit 16: discard mode, see below
 0x10     ``CRC_FAIL``          RW      halves that failed their CRC on the live path
-0x14     ``CORRECTED``         RW      flits with a valid correction
-0x18     ``UNCORRECTABLE``     RW      uncorrectable flits, including sequence gaps
-                                       and flits cut short after their beat 1
+0x14     ``CORRECTED``         RW      flits whose locator finds a correctable error
+                                       outside half 0's run descriptor and whose
+                                       corrected halves pass their check, also when
+                                       both halves passed their CRC and when the
+                                       flit is then dropped as behind ``E``, but
+                                       not a flit ahead of ``E``
+0x18     ``UNCORRECTABLE``     RW      flits retried: uncorrectable by the locator,
+                                       a failing corrected-half check (after a
+                                       cancel too), a correction of half 0's run
+                                       descriptor, a flit ahead of ``E``, and a
+                                       flit cut short after its beat 1
 0x1C     ``RETRY``             RW      retry requests raised
 0x20     ``CANCEL``            RW      cancel statuses sent
-0x24     ``SEQ_DROP``          RW      halves dropped for their sequence number
-0x28     ``PROTOCOL``          RW      framing and descriptor errors
+0x24     ``SEQ_DROP``          RW      halves dropped for their sequence number: a
+                                       replayed half 0 that an earlier arrival
+                                       committed included, and a half 0 behind
+                                       ``E`` whose flit is uncorrectable or cut
+0x28     ``PROTOCOL``          RW      framing errors, and a descriptor error at
+                                       each release of a half (a reissued half 0
+                                       counted again)
 0x30     ``THRESHOLD_0``       RW      bits 15:0, the threshold of ``CRC_FAIL``
 0x34 ..  ``THRESHOLD_1``       RW      thresholds of the counters at 0x14 to 0x28,
 0x48     .. ``_6``                     in that order
@@ -175,6 +199,14 @@ in the cycle in which an increment makes it equal to a non-zero
 ``THRESHOLD_k``. ``reg_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is
 non-zero, seen in the ``reg_clk`` domain two to three ``reg_clk`` cycles
 after the change.
+
+``EXPECTED_SEQ`` bit 16 is set at F+4 of a flit that raises a retry, and
+when a half ahead of ``E`` passes its CRC on the live path (at its L+2). It
+is cleared when a half numbered ``E`` passes its CRC on the live path (half
+0 at its L+2, before ``E`` advances) and when flit ``E`` is decided good at
+its F+4. A retry decided in the same cycle wins, so a flit ``E`` whose half
+0 passed in the cycle of an earlier flit's retry clears the bit at its own
+F+4, and a flit that is then retried sets it again.
 
 Collisions
 ~~~~~~~~~~
@@ -198,12 +230,17 @@ Collisions at the other resources
 =================================================  ==============================================
 requests that meet                                 outcome
 =================================================  ==============================================
-a cancel of flit ``n`` and the transfer of an      the transfer is withdrawn; it was
-uncommitted transfer of ``n`` in the same cycle    offered but is not taken, even with ready high
-a cancel of ``n`` and a committed transfer of      the committed transfer is offered and
-``n`` (a reissued half, or an older flit ``n``)    taken as usual
-a commit of ``n`` and a transfer of ``n``          the transfer already carries committed = 1
-in the status cycle
+a cancel of an arrival of ``n`` and the taking     the transfer is withdrawn; it was
+of an uncommitted transfer that the arrival        offered but is not taken, even with ready high
+released, in the same cycle
+a cancel of an arrival of ``n`` and a committed    the committed transfer is offered and
+transfer of ``n`` (a reissued half, or an older    taken as usual
+flit ``n``)
+a commit of an arrival of ``n`` and a transfer     the transfer already carries committed = 1
+that the arrival released, in the status cycle
+a status of ``n`` and a transfer of ``n`` that a   the transfer keeps committed = 0 until its
+later arrival released (a status of ``E`` given    own arrival's status
+to an arrival ahead of ``E`` or uncorrectable)
 a credit return and a rewind                       a rewind needs no credit back: slot credits
                                                    return only for committed flits
 a bank read and a bank write in one bank           the write wins; the read is made later
@@ -229,12 +266,16 @@ Each reset is synchronized inside by two flops and then held for the rest
 of the minimum length, so a shorter pulse may be missed. The lengths cover
 the synchronizer, the pipeline, and the handshake towards the other clock.
 
-While ``rst_n`` is low, and for two cycles after it rises, the block ignores
+``rst_n`` acts two cycles late at both edges. For an ``rst_n`` that falls in
+cycle j, the ports still work normally in cycles j to j+2 (transfers are
+offered and taken, credits returned), and from cycle j+3 the block ignores
 ``phy_*``, ``io_ready``, ``cache_ready`` and ``mem_ready``, drives every
 ``valid``, ``status_valid``, ``tx_retry_valid`` and credit output low, and
-holds register requests. A register request made during the core reset is
-served after it. Sequence numbers restart at zero, and the transmitter is
-expected to be reset with the block.
+holds register requests. For an ``rst_n`` that is first high at the end of
+cycle k, the block takes ``phy_*`` and the ready inputs from cycle k+2, and
+the first initial credits are on the ports in cycle k+3. A register request
+made during the core reset is served after it. Sequence numbers restart at
+zero, and the transmitter is expected to be reset with the block.
 
 While ``reg_rst_n`` is low, and for two ``reg_clk`` cycles after it rises,
 ``reg_ack`` and ``reg_irq`` are low and ``reg_req`` is ignored. A request

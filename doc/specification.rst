@@ -66,8 +66,8 @@ and are zero. A descriptor is valid when bits 7:5 of both run bytes are zero
 and it has one of these forms:
 
 * no run: both channels 0 and both lengths 0 (an empty half);
-* one run: run A of any channel with length 1 to 7, run B channel 0 and
-  length 0;
+* one run: run A of channel 1, 2 or 3 with length 1 to 7, run B channel 0
+  and length 0;
 * two runs: run A and run B of channels 2 and 3, in either order, each of
   length 1 to 4 and together at most 7.
 
@@ -231,22 +231,35 @@ its beat 3 was due, two cycles after half 0's last beat.
 Status and committed flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every transfer of flit ``n`` that is valid at an output before cycle F+6 of
-flit ``n`` carries ``committed = 0``. Every transfer of flit ``n`` that is
-valid at an output in cycle F+6 or later carries ``committed = 1``. The
-status in cycle F+6 applies only to the flit's uncommitted transfers that
-were accepted before cycle F+6:
+A status decides one arrival. Every transfer that an arrival of flit ``n``
+released and that is valid at an output before cycle F+6 of that arrival
+carries ``committed = 0``. Every such transfer that is valid in cycle F+6 or
+later carries ``committed = 1``. The status in cycle F+6 applies only to the
+uncommitted transfers of the arrival that were accepted before cycle F+6:
 
 * commit: the transaction layer keeps them;
 * cancel: the transaction layer discards them.
 
-A cancel also withdraws every uncommitted transfer of the flit that is still
-queued, including the one in the output register: in cycle F+6 that
+A cancel also withdraws every uncommitted transfer of the arrival that is
+still queued, including the one in the output register: in cycle F+6 that
 register holds the next transfer instead (or nothing), although the previous
 one was offered and not accepted. This is the one exception to the
 valid/ready rule. Committed transfers of the same sequence number (an old
 flit of the same number, or the corrected half reissued after the cancel)
 are never withdrawn.
+
+The status of an arrival ahead of ``E``, or of an uncorrectable or cut one,
+carries the number ``E`` (see Retry), so a status of ``E`` can come while a
+later arrival of ``E`` has released a half that is still uncommitted. That
+half keeps ``committed = 0`` until its own arrival's status. Inside the block
+each released half carries its arrival's flit slot (its tag), and a status
+commits or withdraws only the uncommitted transfers and descriptor slots of
+its own arrival's tag. Arrivals with uncommitted slots lie within a few
+cycles of each other, far fewer than the 16 flit slots, so no two share a
+tag. The transaction layer matches by number alone, which comes to the same:
+a later arrival's first transfer is valid at its L+4, no earlier than F+6 of
+any arrival before it, so none of it is accepted before that arrival's
+status.
 
 A retried flit can have its halves released by two arrivals. Half 0 comes
 with the arrival that was uncorrectable or cut short, whose status commits
@@ -274,10 +287,13 @@ a half failed, correctable, no change  commit; held halves are corrected and
 to a released half                     released by the replay engine
 correctable and the correction         cancel; the tracker rewinds the channel
 changes half 0, which was released     pointers to half 0's checkpoint and the
-                                       replay engine reissues the corrected half 0
+                                       replay engine reissues the corrected half 0,
+                                       unless the correction touches half 0's run
+                                       descriptor: then no reissue, and a retry
 uncorrectable (locator), a correction  commit of what was released (a released
-of half 0's run descriptor, or the     half passed its own CRC), retry request,
-corrected-half CRC check fails         discard mode
+of the run descriptor of a half 0      half passed its own CRC), retry request,
+that was not released, or the          discard mode
+corrected-half CRC check fails
 cut short by framing after half 0      as uncorrectable: commit of what was
                                        released, retry request, discard mode
 =====================================  ===========================================
@@ -305,6 +321,8 @@ finds half 1 unreleased.
 If the cancel case is followed by a failing corrected-half check, the
 status is still cancel (it is decided in F+3 from the locator alone), the
 reissue is not released, and the flit is retried with half 0 not committed.
+A correction of the run descriptor (flit byte 2 or 3) of a released half 0
+takes the same course.
 
 Half 0 is replayed in F+3, the cycle in which the locator's result first
 stands in a register, and its run descriptor (flit bytes 2 and 3) steers the
@@ -354,9 +372,9 @@ at least four idle cycles between two halves. That half and those behind it
 take the live path again. A half in replay mode that meets no other
 contention therefore reaches the output at L+8, which is the bound.
 
-Halves that passed on the live path are not checked again on the replay
-path. A replayed half that belongs to a flit in discard mode is not
-written.
+Halves that passed on the live path and that no correction touches are not
+checked again on the replay path. A replayed half that belongs to a flit in
+discard mode is not written.
 
 Cancel and rewind
 ~~~~~~~~~~~~~~~~~
@@ -365,6 +383,10 @@ When half 0 is released, the tracker records the write pointer of each
 channel that it wrote (the checkpoint). A cancel in F+3 rewinds each such
 channel's write pointer to the checkpoint and, where the read pointer has
 passed it, the read pointer too, and drops the half's descriptor entries.
+The read pointer has passed the checkpoint when the descriptor entry being
+read is the half's own, which the descriptor queue tells by the entry's
+place in it, not by its number. So an older flit of the same number whose
+slots still wait in the banks keeps them, and they leave before the reissue.
 Nothing behind half 0 was released (half 1 failed, so replay mode holds it),
 so nothing else is lost. The replay engine reissues the corrected half 0
 in its own replay slot (write A in F+4, write B, release and forward in
@@ -388,7 +410,8 @@ passes (on the live path, or after correction) is compared with ``E``:
   already committed before the retry, in which case it is dropped);
 * ``seq - E mod 1024`` in 1 to 511 (ahead): flits were lost; the flit is
   treated as uncorrectable;
-* otherwise (behind, a duplicate): the half is dropped silently and counted.
+* otherwise (behind, a duplicate): the half is dropped silently and counted,
+  a half 0 also when its flit then turns out uncorrectable or cut short.
 
 ``E`` advances when half 1 of flit ``E`` has been decided. An uncorrectable
 flit, a flit cut short after its half 0, or one ahead of ``E``, is given the
@@ -397,7 +420,7 @@ number ``E`` for its status and raises ``tx_retry_valid`` with
 ``E``. In discard mode:
 
 * a flit whose halves pass with ``seq == E`` is processed normally, and
-  discard mode ends;
+  discard mode ends, at the latest when the flit is decided in its F+4;
 * a flit whose halves pass with a number behind ``E`` is dropped silently,
   with no status;
 * a flit whose halves pass with a number ahead of ``E`` shows that the
@@ -588,10 +611,10 @@ same number comes from the flit 1,024 numbers later, which is legal once the
 old flit is acknowledged, and it opens a new entry. The flit credits bound
 the queue, so it never overflows. The four slots of the guard are never
 advertised, so the speculative write cycle A can never overwrite an unread
-slot. Note that with 16 banks the flit credits bind
-first on CXL.io and CXL.cache (64 flits of at most 14 slots are 896 slots,
-under the 1,020 slot credits), so a full region needs 12 to 14 banks or
-CXL.mem.
+slot. The flit credits also bound the slots in flight: 64 flits of at most
+14 slots are 896 slots. That is below CXL.mem's 1,532 to 2,044 slot credits
+at every NUM_BANKS and below the 1,020 of CXL.io and CXL.cache at 16 banks,
+so only CXL.io and CXL.cache at 12 to 14 banks can fill their regions.
 
 Size
 ----
@@ -844,6 +867,7 @@ signal                         width                    meaning
 ``piece_count``                3                        1 to 4
 ``piece_ptr``                  12                       pointer of its first slot
 ``piece_seq``                  10                       flit sequence number
+``piece_tag``                  4                        flit slot of the arrival that released the half
 ``piece_committed``            1                        the flit's status has already been decided
                                                         (a reissued half, or a late replayed half)
 ``piece_run_start``            1                        first piece of a run
@@ -857,11 +881,15 @@ signal                         width                    meaning
 ``rewind_ptr``                 3x12                     each channel's checkpoint
 ``status_valid``               1                        F+5
 ``status_seq``,                ``status_cancel`` 10, 1
+``status_tag``                 4                        flit slot of the arrival that the status decides
 =============================  =======================  ====================================================
 
 The read side registers ``status_*`` into the channel outputs at the end of
-F+5, and commits or withdraws the queued transfers of that flit at the same
-edge. It applies a rewind at the end of F+4.
+F+5, and commits or withdraws at the same edge the queued uncommitted
+transfers whose tag is the status's. It applies a rewind at the
+end of F+4, to the descriptor entry at the tail of each channel in
+``rewind_mask`` and, where the read position stands in that entry, to the
+read pointer.
 
 Events to the counters
 ~~~~~~~~~~~~~~~~~~~~~~
