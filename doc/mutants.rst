@@ -302,8 +302,12 @@ with ``sed`` in its build folder, and misses if either edit does not apply.
 ``read_slang`` cannot read the tracker's concurrent assertions, so the
 tracker checks read the RTL with ``--ignore-assertions`` and keep their own
 assertions in a small Verilog top. Every check starts all registers at zero
-(``setundef -init -zero``) and resets in the first cycle. The run takes about
-25 minutes on one core, most of it in ``chan_out_commit``.
+(``setundef -init -zero``) and resets in the first cycle. On the RTL of
+df2ebc3 the run took 16 min 40 s, most of it in ``chan_out_commit``, and the
+times below are from that run. The arrival tags are free inputs to both
+copies in ``chan_out_commit``, ``tracker_table`` compares ``write_release_tag``
+and ``status_tag`` as well, and ``tracker_order`` needs each status to carry
+the number and tag of the release it commits.
 
 ======================  ==============  =========================================  ============  =========
 check                   task            asserts                                    result        time
@@ -312,23 +316,23 @@ check                   task            asserts                                 
                                         row is a beat-0 row
 \                       strict          no same-cycle write and read at all        fails, as     1 s
                                                                                    it must
-``chan_out_commit``     prove           outputs of ``chan_out`` and the mutant     proved (pdr)  18 min
+``chan_out_commit``     prove           outputs of ``chan_out`` and the mutant     proved (pdr)  11 min
                                         equal, ``committed`` and ``data`` with
                                         ``valid`` high
-\                       strict          ``committed`` equal in every cycle         fails, step   5 s
+\                       strict          ``committed`` equal in every cycle         fails, step   4 s
                                                                                    3
 ``tracker_table``       prove           outputs of ``flit_tracker`` and the        proved (pdr)  2 min
                                         mutant equal, ``status_seq`` with
                                         ``status_valid`` high
-\                       strict          ``status_seq`` equal in every cycle        fails, step   4 s
+\                       strict          ``status_seq`` equal in every cycle        fails, step   3 s
                                                                                    7
-``tracker_order``       bounded         a live half 1 is committed 3 cycles after  holds for     4 min
+``tracker_order``       bounded         a live half 1 is committed 3 cycles after  holds for     3 min
                                         its release, and a live-released flit's    40 cycles
                                         status comes by the cycle after the next   (bmc)
                                         release of another number
-\                       early_append    the commit 2 cycles after the release      fails, step   3 s
+\                       early_append    the commit 2 cycles after the release      fails, step   2 s
                                                                                    8
-\                       early_release   the status in the cycle of that release    fails, step   3 s
+\                       early_release   the status in the cycle of that release    fails, step   1 s
                                                                                    8
 ======================  ==============  =========================================  ============  =========
 

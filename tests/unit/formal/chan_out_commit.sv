@@ -7,6 +7,7 @@ module chan_out_commit (
   input  logic         alloc_forward,
   input  logic [2:0]   alloc_count,
   input  logic [9:0]   alloc_seq,
+  input  logic [3:0]   alloc_tag,
   input  logic         alloc_committed,
   input  logic         forward_rest,
   input  logic [255:0] forward_data,
@@ -14,6 +15,7 @@ module chan_out_commit (
   input  logic [255:0] fill_data,
   input  logic         flit_status_valid,
   input  logic [9:0]   flit_status_seq,
+  input  logic [3:0]   flit_status_tag,
   input  logic         flit_status_cancel,
   input  logic         ready
 );
@@ -29,17 +31,17 @@ module chan_out_commit (
   logic         status_cancel [2];
 
   chan_out #(.PORT_SLOTS(2)) u_real (
-    .clk, .rst_n, .scan_en, .alloc_valid, .alloc_forward, .alloc_count, .alloc_seq, .alloc_committed,
+    .clk, .rst_n, .scan_en, .alloc_valid, .alloc_forward, .alloc_count, .alloc_seq, .alloc_tag, .alloc_committed,
     .place_free (place_free[0]), .forward_rest, .forward_data, .forward_upper, .fill_data,
-    .flit_status_valid, .flit_status_seq, .flit_status_cancel,
+    .flit_status_valid, .flit_status_seq, .flit_status_tag, .flit_status_cancel,
     .valid (valid[0]), .ready, .data (data[0]), .keep (keep[0]), .seq (seq[0]), .committed (committed[0]),
     .status_valid (status_valid[0]), .status_seq (status_seq[0]), .status_cancel (status_cancel[0])
   );
 
   chan_out_stuck #(.PORT_SLOTS(2)) u_stuck (
-    .clk, .rst_n, .scan_en, .alloc_valid, .alloc_forward, .alloc_count, .alloc_seq, .alloc_committed,
+    .clk, .rst_n, .scan_en, .alloc_valid, .alloc_forward, .alloc_count, .alloc_seq, .alloc_tag, .alloc_committed,
     .place_free (place_free[1]), .forward_rest, .forward_data, .forward_upper, .fill_data,
-    .flit_status_valid, .flit_status_seq, .flit_status_cancel,
+    .flit_status_valid, .flit_status_seq, .flit_status_tag, .flit_status_cancel,
     .valid (valid[1]), .ready, .data (data[1]), .keep (keep[1]), .seq (seq[1]), .committed (committed[1]),
     .status_valid (status_valid[1]), .status_seq (status_seq[1]), .status_cancel (status_cancel[1])
   );

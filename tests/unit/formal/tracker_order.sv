@@ -71,8 +71,10 @@ module tracker_order
   logic                write_release;
   logic                write_release_replay;
   logic [SEQ_BITS-1:0] write_release_seq;
+  logic [3:0]          write_release_tag;
   logic                status_valid;
   logic [SEQ_BITS-1:0] status_seq;
+  logic [3:0]          status_tag;
   logic                status_cancel;
 
   flit_tracker u_tracker (
@@ -108,12 +110,14 @@ module tracker_order
     .write_release_replay (write_release_replay),
     .write_checkpoint     (),
     .write_release_seq    (write_release_seq),
+    .write_release_tag    (write_release_tag),
     .flit_done            (),
     .flit_done_seq        (),
     .rewind_valid         (),
     .rewind_seq           (),
     .status_valid         (status_valid),
     .status_seq           (status_seq),
+    .status_tag           (status_tag),
     .status_cancel        (status_cancel),
     .tx_retry_valid       (),
     .tx_retry_seq         (),
@@ -129,11 +133,12 @@ module tracker_order
   );
 
   // A half 1 released on the live path (L+2 of half 1, one cycle after it is on the live
-  // inputs) has its pieces announced from the next cycle, and its flit's commit must follow
-  // exactly two cycles after the first announcement.
+  // inputs) has its pieces announced from the next cycle, and the commit of its arrival, with
+  // the release's number and tag, must follow exactly two cycles after the first announcement.
   logic                live2_half1;
   logic [2:0]          append_age;
   logic [2:0][SEQ_BITS-1:0] append_seq;
+  logic [2:0][3:0]     append_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,21 +149,27 @@ module tracker_order
       append_age <= {append_age[1:0], write_release & ~write_release_replay & live2_half1};
     end
     append_seq <= {append_seq[1:0], write_release_seq};
+    append_tag <= {append_tag[1:0], write_release_tag};
   end
 
-  assign append_status_ok = !append_age[2] || (status_valid && !status_cancel && status_seq == append_seq[2]);
-  assign append_status_early = !append_age[1] || (status_valid && !status_cancel && status_seq == append_seq[1]);
+  assign append_status_ok = !append_age[2]
+                            || (status_valid && !status_cancel && status_seq == append_seq[2] && status_tag == append_tag[2]);
+  assign append_status_early = !append_age[1]
+                               || (status_valid && !status_cancel && status_seq == append_seq[1] && status_tag == append_tag[1]);
 
-  // A half released on the live path is announced as uncommitted, and its flit's status is
-  // due no later than the cycle after the next release of another number, when that
-  // release's first piece is announced. A replayed half is announced as committed.
+  // A half released on the live path is announced as uncommitted, and the status of its
+  // arrival (number and tag) is due no later than the cycle after the next release of another
+  // number, when that release's first piece is announced. A replayed half is announced as
+  // committed.
   logic                pending;
   logic [SEQ_BITS-1:0] pending_seq;
+  logic [3:0]          pending_tag;
   logic                due;
   logic [SEQ_BITS-1:0] due_seq;
+  logic [3:0]          due_tag;
   logic                pending_status;
 
-  assign pending_status = status_valid && status_seq == pending_seq;
+  assign pending_status = status_valid && status_seq == pending_seq && status_tag == pending_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,11 +185,13 @@ module tracker_order
     end
     if (write_release && !write_release_replay) begin
       pending_seq <= write_release_seq;
+      pending_tag <= write_release_tag;
     end
     due_seq <= pending_seq;
+    due_tag <= pending_tag;
   end
 
-  assign release_order_ok = !due || (status_valid && status_seq == due_seq);
+  assign release_order_ok = !due || (status_valid && status_seq == due_seq && status_tag == due_tag);
   assign release_order_early = !(pending && write_release && (write_release_seq != pending_seq) && !pending_status);
 
 endmodule

@@ -9,12 +9,14 @@ module chan_out_tb;
   logic         alloc_forward;
   logic [2:0]   alloc_count;
   logic [9:0]   alloc_seq;
+  logic [3:0]   alloc_tag;
   logic         alloc_committed;
   logic         place_free;
   logic [255:0] forward_data;
   logic [255:0] fill_data;
   logic         flit_status_valid;
   logic [9:0]   flit_status_seq;
+  logic [3:0]   flit_status_tag;
   logic         flit_status_cancel;
   logic         valid;
   logic         ready;
@@ -38,6 +40,7 @@ module chan_out_tb;
     .alloc_forward      (alloc_forward),
     .alloc_count        (alloc_count),
     .alloc_seq          (alloc_seq),
+    .alloc_tag          (alloc_tag),
     .alloc_committed    (alloc_committed),
     .place_free         (place_free),
     .forward_rest       (1'b0),
@@ -46,6 +49,7 @@ module chan_out_tb;
     .fill_data          (fill_data),
     .flit_status_valid  (flit_status_valid),
     .flit_status_seq    (flit_status_seq),
+    .flit_status_tag    (flit_status_tag),
     .flit_status_cancel (flit_status_cancel),
     .valid              (valid),
     .ready              (ready),
@@ -63,11 +67,13 @@ module chan_out_tb;
     alloc_forward = 1'b0;
     alloc_count = 3'd0;
     alloc_seq = '0;
+    alloc_tag = '0;
     alloc_committed = 1'b0;
     forward_data = '0;
     fill_data = '0;
     flit_status_valid = 1'b0;
     flit_status_seq = '0;
+    flit_status_tag = '0;
     flit_status_cancel = 1'b0;
   endtask
 
@@ -97,14 +103,17 @@ module chan_out_tb;
     alloc_valid = 1'b1;
     alloc_count = 3'd2;
     alloc_seq = 10'd5;
+    alloc_tag = 4'd1;
     tick();
     flit_status_valid = 1'b1;
     flit_status_seq = 10'd5;
+    flit_status_tag = 4'd1;
     flit_status_cancel = 1'b1;
     alloc_valid = 1'b1;
     alloc_forward = 1'b1;
     alloc_count = 3'd2;
     alloc_seq = 10'd5;
+    alloc_tag = 4'd1;
     alloc_committed = 1'b1;
     forward_data = {8{32'hF0F0_0001}};
     tick();
@@ -122,12 +131,76 @@ module chan_out_tb;
     alloc_forward = 1'b1;
     alloc_count = 3'd1;
     alloc_seq = 10'd6;
+    alloc_tag = 4'd2;
     forward_data = {8{32'h0000_0006}};
     flit_status_valid = 1'b1;
     flit_status_seq = 10'd6;
+    flit_status_tag = 4'd2;
     tick();
     expect_output(1'b1, {8{32'h0000_0006}}, 1'b1, "allocation in the commit cycle");
     tick();
+
+    // the commit and the cancel of another arrival of the number leave two queued transfers
+    // alone, and their own arrival's commit marks both
+    ready = 1'b0;
+    alloc_valid = 1'b1;
+    alloc_forward = 1'b1;
+    alloc_count = 3'd2;
+    alloc_seq = 10'd7;
+    alloc_tag = 4'd3;
+    forward_data = {8{32'h0000_0071}};
+    tick();
+    alloc_valid = 1'b1;
+    alloc_forward = 1'b1;
+    alloc_count = 3'd2;
+    alloc_seq = 10'd7;
+    alloc_tag = 4'd3;
+    forward_data = {8{32'h0000_0072}};
+    tick();
+    flit_status_valid = 1'b1;
+    flit_status_seq = 10'd7;
+    flit_status_tag = 4'd9;
+    tick();
+    expect_output(1'b1, {8{32'h0000_0071}}, 1'b0, "commit of another arrival");
+    flit_status_valid = 1'b1;
+    flit_status_seq = 10'd7;
+    flit_status_tag = 4'd9;
+    flit_status_cancel = 1'b1;
+    tick();
+    expect_output(1'b1, {8{32'h0000_0071}}, 1'b0, "cancel of another arrival");
+    flit_status_valid = 1'b1;
+    flit_status_seq = 10'd7;
+    flit_status_tag = 4'd3;
+    tick();
+    expect_output(1'b1, {8{32'h0000_0071}}, 1'b1, "commit of its own arrival");
+    ready = 1'b1;
+    tick();
+    expect_output(1'b1, {8{32'h0000_0072}}, 1'b1, "second transfer of the arrival");
+    tick();
+    expect_output(1'b0, '0, 1'b0, "empty after the queued transfers");
+
+    // an allocation in the cycle of another arrival's cancel is taken and stays uncommitted
+    ready = 1'b0;
+    alloc_valid = 1'b1;
+    alloc_forward = 1'b1;
+    alloc_count = 3'd1;
+    alloc_seq = 10'd8;
+    alloc_tag = 4'd5;
+    forward_data = {8{32'h0000_0008}};
+    flit_status_valid = 1'b1;
+    flit_status_seq = 10'd8;
+    flit_status_tag = 4'd6;
+    flit_status_cancel = 1'b1;
+    tick();
+    expect_output(1'b1, {8{32'h0000_0008}}, 1'b0, "allocation in another arrival's cancel cycle");
+    flit_status_valid = 1'b1;
+    flit_status_seq = 10'd8;
+    flit_status_tag = 4'd5;
+    tick();
+    expect_output(1'b1, {8{32'h0000_0008}}, 1'b1, "allocation after its own commit");
+    ready = 1'b1;
+    tick();
+    expect_output(1'b0, '0, 1'b0, "empty after the allocation");
 
     if (errors == 0) begin
       $display("CHAN_OUT PASS");

@@ -32,6 +32,7 @@ module readside_tb;
   logic [2:0]             piece_count;
   logic [11:0]            piece_ptr;
   logic [9:0]             piece_seq;
+  logic [3:0]             piece_tag;
   logic                   piece_committed;
   logic                   piece_run_start;
   logic [3:0][127:0]      piece_slots;
@@ -43,6 +44,7 @@ module readside_tb;
   logic [2:0][11:0]       rewind_ptr;
   logic                   status_valid;
   logic [9:0]             status_seq;
+  logic [3:0]             status_tag;
   logic                   status_cancel;
 
   // between the read-side units
@@ -53,7 +55,9 @@ module readside_tb;
   logic [2:0][3:0]        lane_first;
   logic [2:0][3:0]        desc_left;
   logic [2:0][9:0]        desc_seq;
+  logic [2:0][3:0]        desc_tag;
   logic [2:0]             desc_committed;
+  logic [2:0]             rewind_read;
   logic [2:0][2:0]        grant_count;
   logic [2:0][2:0]        forward_count;
   logic [2:0]             place_free;
@@ -61,6 +65,7 @@ module readside_tb;
   logic [2:0]             alloc_forward;
   logic [2:0][2:0]        alloc_count;
   logic [2:0][9:0]        alloc_seq;
+  logic [2:0][3:0]        alloc_tag;
   logic [2:0]             alloc_committed;
   logic [2:0]             forward_rest;
   logic [255:0]           fill_data_io;
@@ -103,14 +108,14 @@ module readside_tb;
     .piece_count     (piece_count),
     .piece_ptr       (piece_ptr),
     .piece_seq       (piece_seq),
+    .piece_tag       (piece_tag),
     .piece_committed (piece_committed),
     .piece_run_start (piece_run_start),
-    .rewind_valid    (rewind_valid),
-    .rewind_seq      (rewind_seq),
-    .rewind_mask     (rewind_mask),
+    .rewind_read     (rewind_read),
     .rewind_ptr      (rewind_ptr),
     .desc_left       (desc_left),
     .desc_seq        (desc_seq),
+    .desc_tag        (desc_tag),
     .desc_committed  (desc_committed),
     .grant_count     (grant_count),
     .forward_count   (forward_count),
@@ -119,6 +124,7 @@ module readside_tb;
     .alloc_forward   (alloc_forward),
     .alloc_count     (alloc_count),
     .alloc_seq       (alloc_seq),
+    .alloc_tag       (alloc_tag),
     .alloc_committed (alloc_committed),
     .forward_rest    (forward_rest),
     .bank_re         (bank_re),
@@ -145,6 +151,7 @@ module readside_tb;
     .alloc_forward      (alloc_forward[0]),
     .alloc_count        (alloc_count[0]),
     .alloc_seq          (alloc_seq[0]),
+    .alloc_tag          (alloc_tag[0]),
     .alloc_committed    (alloc_committed[0]),
     .place_free         (place_free[0]),
     .forward_rest       (forward_rest[0]),
@@ -153,6 +160,7 @@ module readside_tb;
     .fill_data          (fill_data_io),
     .flit_status_valid  (status_valid),
     .flit_status_seq    (status_seq),
+    .flit_status_tag    (status_tag),
     .flit_status_cancel (status_cancel),
     .valid              (out_valid[0]),
     .ready              (out_ready[0]),
@@ -173,6 +181,7 @@ module readside_tb;
     .alloc_forward      (alloc_forward[1]),
     .alloc_count        (alloc_count[1]),
     .alloc_seq          (alloc_seq[1]),
+    .alloc_tag          (alloc_tag[1]),
     .alloc_committed    (alloc_committed[1]),
     .place_free         (place_free[1]),
     .forward_rest       (forward_rest[1]),
@@ -181,6 +190,7 @@ module readside_tb;
     .fill_data          (fill_data_cache),
     .flit_status_valid  (status_valid),
     .flit_status_seq    (status_seq),
+    .flit_status_tag    (status_tag),
     .flit_status_cancel (status_cancel),
     .valid              (out_valid[1]),
     .ready              (out_ready[1]),
@@ -201,6 +211,7 @@ module readside_tb;
     .alloc_forward      (alloc_forward[2]),
     .alloc_count        (alloc_count[2]),
     .alloc_seq          (alloc_seq[2]),
+    .alloc_tag          (alloc_tag[2]),
     .alloc_committed    (alloc_committed[2]),
     .place_free         (place_free[2]),
     .forward_rest       (forward_rest[2]),
@@ -209,6 +220,7 @@ module readside_tb;
     .fill_data          (fill_data_mem),
     .flit_status_valid  (status_valid),
     .flit_status_seq    (status_seq),
+    .flit_status_tag    (status_tag),
     .flit_status_cancel (status_cancel),
     .valid              (out_valid[2]),
     .ready              (out_ready[2]),
@@ -234,6 +246,7 @@ module readside_tb;
     .piece_channel         (piece_channel),
     .piece_count           (piece_count),
     .piece_seq             (piece_seq),
+    .piece_tag             (piece_tag),
     .piece_committed       (piece_committed),
     .flit_done             (flit_done),
     .flit_done_seq         (flit_done_seq),
@@ -242,12 +255,15 @@ module readside_tb;
     .rewind_mask           (rewind_mask),
     .status_valid          (status_valid),
     .status_seq            (status_seq),
+    .status_tag            (status_tag),
     .status_cancel         (status_cancel),
     .grant_count           (grant_count),
     .forward_count         (forward_count),
     .desc_left             (desc_left),
     .desc_seq              (desc_seq),
+    .desc_tag              (desc_tag),
     .desc_committed        (desc_committed),
+    .rewind_read           (rewind_read),
     .tx_credit_io_slots    (credit_slots[0]),
     .tx_credit_io_flits    (credit_flits[0]),
     .tx_credit_cache_slots (credit_slots[1]),
@@ -267,6 +283,7 @@ module readside_tb;
   logic [2:0]            ev_piece_count [AHEAD];
   logic [11:0]           ev_piece_ptr [AHEAD];
   logic [9:0]            ev_piece_seq [AHEAD];
+  logic [3:0]            ev_piece_tag [AHEAD];
   logic                  ev_piece_committed [AHEAD];
   logic                  ev_piece_run_start [AHEAD];
   logic [3:0][127:0]     ev_piece_slots [AHEAD];
@@ -278,6 +295,7 @@ module readside_tb;
   logic [2:0][11:0]      ev_rewind_ptr [AHEAD];
   logic                  ev_status [AHEAD];
   logic [9:0]            ev_status_seq [AHEAD];
+  int unsigned           ev_status_instance [AHEAD];
   logic                  ev_status_cancel [AHEAD];
 
   int unsigned cycle;
@@ -314,6 +332,7 @@ module readside_tb;
     int           channel;
     logic [127:0] word;
     logic [9:0]   seq;
+    int unsigned  arrival;
     bit           committed;
     bit           dropped;
   } taken_t;
@@ -321,12 +340,23 @@ module readside_tb;
   expect_t expected [$];
   taken_t  taken [$];
 
-  // committed-flag reference: the status of a flit instance seen on the pins; a replayed
-  // flit is a new instance of its sequence number
+  // Committed-flag reference: the status of a flit instance seen on the pins. Every arrival
+  // is a new instance, a replay too, and its tag is the instance count modulo 16.
   int unsigned slot_instance [longint];
   bit          instance_seen [int unsigned];
-  int unsigned seq_instance [1024];
+  int unsigned instance_flit [int unsigned];
   int unsigned instances;
+  // arrival of the status at the inputs, and of the one on the output pins
+  int unsigned status_instance_driven;
+  int unsigned status_instance_pins;
+
+  // kept slots of each arrival and channel, and per channel those whose status has been seen
+  int          arrival_slots [longint];
+  longint      slots_decided [3];
+
+  function automatic longint arrival_key(input int unsigned arrival, input int channel);
+    return longint'(arrival) * 4 + longint'(channel);
+  endfunction
 
   // forward latency: run-start slot serial -> announce cycle
   int unsigned run_announce [longint];
@@ -383,6 +413,7 @@ module readside_tb;
     ev_piece_count[index] = '0;
     ev_piece_ptr[index] = '0;
     ev_piece_seq[index] = '0;
+    ev_piece_tag[index] = '0;
     ev_piece_committed[index] = 1'b0;
     ev_piece_run_start[index] = 1'b0;
     ev_piece_slots[index] = '0;
@@ -394,6 +425,7 @@ module readside_tb;
     ev_rewind_ptr[index] = '0;
     ev_status[index] = 1'b0;
     ev_status_seq[index] = '0;
+    ev_status_instance[index] = 0;
     ev_status_cancel[index] = 1'b0;
   endtask
 
@@ -414,7 +446,7 @@ module readside_tb;
   // one write cycle of n slots at a channel pointer, optionally announced next cycle
   task automatic schedule_write(input int unsigned at, input int channel, input longint index,
                                 input logic [127:0] words [4], input int count, input bit announce,
-                                input int seq, input bit committed, input bit run_start);
+                                input int seq, input int unsigned arrival, input bit committed, input bit run_start);
     int slot_index;
     slot_index = slot_of_cycle(at);
     if (ev_we[slot_index] != '0) begin
@@ -438,6 +470,7 @@ module readside_tb;
       ev_piece_count[next_index] = 3'(count);
       ev_piece_ptr[next_index] = slot_pointer(channel, index);
       ev_piece_seq[next_index] = 10'(seq);
+      ev_piece_tag[next_index] = 4'(arrival);
       ev_piece_committed[next_index] = committed;
       ev_piece_run_start[next_index] = run_start;
       for (int lane = 0; lane < 4; lane++) begin
@@ -605,19 +638,20 @@ module readside_tb;
 
   // a released half: writes at L+2 and L+3, pieces at L+3 and L+4
   task automatic release_half(input int unsigned last, input cycles_t cycles, input logic [127:0] words [2][4],
-                              input int seq, input bit committed);
+                              input int seq, input int unsigned arrival, input bit committed);
     for (int write = 0; write < 2; write++) begin
       if (cycles.count[write] > 0) begin
         int channel;
         channel = cycles.channel[write];
         schedule_write(last + 2 + write, channel, write_index[channel], words[write], cycles.count[write],
-                       1'b1, seq, committed, write == 0 || cycles.run[write] == 1);
+                       1'b1, seq, arrival, committed, write == 0 || cycles.run[write] == 1);
         write_index[channel] += cycles.count[write];
         for (int lane = 0; lane < cycles.count[write]; lane++) begin
           expect_t item;
           item.channel = channel;
           item.word = words[write][lane];
           expected.push_back(item);
+          arrival_slots[arrival_key(arrival, channel)]++;
         end
       end
     end
@@ -630,7 +664,7 @@ module readside_tb;
       for (int lane = 0; lane < 4; lane++) begin
         junk[lane] = {8'h5A, 24'd0, $urandom(), $urandom(), $urandom()};
       end
-      schedule_write(last + 2, cycles.channel[0], write_index[cycles.channel[0]], junk, cycles.count[0], 1'b0, 0, 1'b0, 1'b0);
+      schedule_write(last + 2, cycles.channel[0], write_index[cycles.channel[0]], junk, cycles.count[0], 1'b0, 0, 0, 1'b0, 1'b0);
     end
   endtask
 
@@ -640,6 +674,7 @@ module readside_tb;
   localparam int FLIT_RETRY = 2;
 
   int unsigned status_jitter;
+  int unsigned foreign_statuses;
   int unsigned last_status_at;
   int unsigned next_seq;
   int unsigned next_start;
@@ -653,6 +688,7 @@ module readside_tb;
   // schedule one flit whose beat 0 is on the pins at cycle start
   task automatic send_flit(input int unsigned start, input half_t halves [2], input int kind);
     int unsigned last_beat;
+    int unsigned arrival;
     int seq;
     cycles_t cycles [2];
     logic [127:0] words [2][2][4];
@@ -660,8 +696,8 @@ module readside_tb;
     seq = int'(next_seq);
     next_seq = (next_seq + 1) % 1024;
     instances++;
-    seq_instance[seq] = instances;
-    instance_seen[instances] = 1'b0;
+    arrival = instances;
+    instance_seen[arrival] = 1'b0;
     for (int half = 0; half < 2; half++) begin
       cycles[half] = split_half(halves[half]);
       make_words(cycles[half], seq, half, 1'b0, words[half]);
@@ -669,6 +705,7 @@ module readside_tb;
     spend(halves);
     flits_made++;
     seq_flit[seq] = flits_made;
+    instance_flit[arrival] = flits_made;
     flit_decided[flits_made] = 1'b0;
     flit_counted[flits_made] = 1'b0;
     flit_done_seen[flits_made] = 1'b0;
@@ -688,8 +725,8 @@ module readside_tb;
     retries += kind == FLIT_RETRY ? 1 : 0;
     if (kind == FLIT_CLEAN) begin
       int unsigned status_at;
-      release_half(last_beat - 2, cycles[0], words[0], seq, 1'b0);
-      release_half(last_beat, cycles[1], words[1], seq, 1'b0);
+      release_half(last_beat - 2, cycles[0], words[0], seq, arrival, 1'b0);
+      release_half(last_beat, cycles[1], words[1], seq, arrival, 1'b0);
       // a late status (up to three cycles) lets flit_done come first
       status_at = last_beat + 5 + $urandom_range(0, status_jitter);
       if (status_at <= last_status_at) begin
@@ -698,6 +735,7 @@ module readside_tb;
       last_status_at = status_at;
       ev_status[slot_of_cycle(status_at)] = 1'b1;
       ev_status_seq[slot_of_cycle(status_at)] = 10'(seq);
+      ev_status_instance[slot_of_cycle(status_at)] = arrival;
       ev_done[slot_of_cycle(last_beat + 6)] = 1'b1;
       ev_done_seq[slot_of_cycle(last_beat + 6)] = 10'(seq);
     end else if (kind == FLIT_CANCEL) begin
@@ -708,11 +746,12 @@ module readside_tb;
       for (int channel = 0; channel < 3; channel++) begin
         checkpoint[channel] = write_index[channel];
       end
-      release_half(last_beat - 2, cycles[0], words[0], seq, 1'b0);
+      release_half(last_beat - 2, cycles[0], words[0], seq, arrival, 1'b0);
       // the cancelled slots leave the expectation again
       for (int write = 1; write >= 0; write--) begin
         for (int lane = 0; lane < cycles[0].count[write]; lane++) begin
           void'(expected.pop_back());
+          arrival_slots[arrival_key(arrival, cycles[0].channel[write])]--;
         end
       end
       hold_half(last_beat, cycles[1]);
@@ -732,18 +771,20 @@ module readside_tb;
       end
       ev_status[slot_of_cycle(last_beat + 5)] = 1'b1;
       ev_status_seq[slot_of_cycle(last_beat + 5)] = 10'(seq);
+      ev_status_instance[slot_of_cycle(last_beat + 5)] = arrival;
       ev_status_cancel[slot_of_cycle(last_beat + 5)] = 1'b1;
       make_words(cycles[0], seq, 0, 1'b1, fixed);
-      release_half(last_beat + 2, cycles[0], fixed, seq, 1'b1);
-      release_half(last_beat + 4, cycles[1], words[1], seq, 1'b1);
+      release_half(last_beat + 2, cycles[0], fixed, seq, arrival, 1'b1);
+      release_half(last_beat + 4, cycles[1], words[1], seq, arrival, 1'b1);
       ev_done[slot_of_cycle(last_beat + 10)] = 1'b1;
       ev_done_seq[slot_of_cycle(last_beat + 10)] = 10'(seq);
     end else begin
       // uncorrectable: half 0 released and committed, half 1 held; the replay comes later
-      release_half(last_beat - 2, cycles[0], words[0], seq, 1'b0);
+      release_half(last_beat - 2, cycles[0], words[0], seq, arrival, 1'b0);
       hold_half(last_beat, cycles[1]);
       ev_status[slot_of_cycle(last_beat + 5)] = 1'b1;
       ev_status_seq[slot_of_cycle(last_beat + 5)] = 10'(seq);
+      ev_status_instance[slot_of_cycle(last_beat + 5)] = arrival;
       retry_pending = 1'b1;
       retry_seq = seq;
       retry_halves = halves;
@@ -761,21 +802,22 @@ module readside_tb;
       cycles[half] = split_half(retry_halves[half]);
     end
     instances++;
-    seq_instance[retry_seq] = instances;
     instance_seen[instances] = 1'b0;
+    instance_flit[instances] = seq_flit[retry_seq];
     for (int write = 0; write < 2; write++) begin
       for (int lane = 0; lane < cycles[1].count[write]; lane++) begin
         slot_instance[longint'(retry_words[write][lane][102:64])] = instances;
       end
     end
     hold_half(last_beat - 2, cycles[0]);
-    release_half(last_beat, cycles[1], retry_words, int'(retry_seq), 1'b0);
+    release_half(last_beat, cycles[1], retry_words, int'(retry_seq), instances, 1'b0);
     begin
       int unsigned status_at;
       status_at = last_beat + 5 + $urandom_range(0, status_jitter);
       last_status_at = status_at;
       ev_status[slot_of_cycle(status_at)] = 1'b1;
       ev_status_seq[slot_of_cycle(status_at)] = 10'(retry_seq);
+      ev_status_instance[slot_of_cycle(status_at)] = instances;
     end
     ev_done[slot_of_cycle(last_beat + 6)] = 1'b1;
     ev_done_seq[slot_of_cycle(last_beat + 6)] = 10'(retry_seq);
@@ -790,6 +832,7 @@ module readside_tb;
   logic [2:0][3:0]        last_keep;
   logic [2:0][9:0]        last_seq;
   logic [2:0]             last_committed;
+  int unsigned            last_instance [3];
   logic [2:0]             last_taken;
   int unsigned            offer_start [3];
   int unsigned            transfers [3];
@@ -898,12 +941,27 @@ module readside_tb;
           fail("status differs between channels");
         end
       end
-      instance_seen[seq_instance[out_status_seq[0]]] = 1'b1;
-      flit_decided[seq_flit[out_status_seq[0]]] = 1'b1;
-      count_eligible(seq_flit[out_status_seq[0]]);
-      // the status applies to transfers taken before this cycle
+      if (!instance_seen[status_instance_pins]) begin
+        for (int channel = 0; channel < 3; channel++) begin
+          if (arrival_slots.exists(arrival_key(status_instance_pins, channel))) begin
+            slots_decided[channel] += arrival_slots[arrival_key(status_instance_pins, channel)];
+          end
+        end
+      end
+      instance_seen[status_instance_pins] = 1'b1;
+      if (instance_flit.exists(status_instance_pins)) begin
+        flit_decided[instance_flit[status_instance_pins]] = 1'b1;
+        count_eligible(instance_flit[status_instance_pins]);
+      end
+      // The status applies to transfers taken before this cycle. The transaction layer
+      // matches by number alone, so an uncommitted transfer of another arrival of the
+      // number must not have been taken yet.
       for (int index = 0; index < taken.size(); index++) begin
         if (taken[index].seq == out_status_seq[0] && !taken[index].committed) begin
+          if (taken[index].arrival != status_instance_pins) begin
+            fail($sformatf("status of seq %0d (arrival %0d) meets a taken uncommitted transfer of arrival %0d",
+                           out_status_seq[0], status_instance_pins, taken[index].arrival));
+          end
           taken[index].committed = 1'b1;
           taken[index].dropped = out_status_cancel[0];
         end
@@ -912,7 +970,8 @@ module readside_tb;
     for (int channel = 0; channel < 3; channel++) begin
       bit withdrawn;
       withdrawn = out_status_valid[channel] && out_status_cancel[channel] && last_offered[channel] &&
-                  !last_committed[channel] && last_seq[channel] == out_status_seq[channel];
+                  !last_committed[channel] && last_seq[channel] == out_status_seq[channel] &&
+                  last_instance[channel] == status_instance_pins;
       if (withdrawn && !last_taken[channel]) begin
         withdrawals++;
       end
@@ -925,7 +984,8 @@ module readside_tb;
             out_seq[channel] != last_seq[channel]) begin
           fail($sformatf("channel %0d changed an offered transfer", channel));
         end
-        if (out_committed[channel] != last_committed[channel] && !(out_status_valid[channel] && out_status_seq[channel] == last_seq[channel])) begin
+        if (out_committed[channel] != last_committed[channel] &&
+            !(out_status_valid[channel] && out_status_seq[channel] == last_seq[channel] && last_instance[channel] == status_instance_pins)) begin
           fail($sformatf("channel %0d committed flag changed outside the status cycle", channel));
         end
       end
@@ -986,6 +1046,7 @@ module readside_tb;
             item.channel = channel;
             item.word = out_data[channel][slot*128 +: 128];
             item.seq = out_seq[channel];
+            item.arrival = slot_instance[longint'(item.word[102:64])];
             item.committed = out_committed[channel];
             item.dropped = 1'b0;
             taken.push_back(item);
@@ -1003,6 +1064,10 @@ module readside_tb;
       last_keep[channel] = out_keep[channel];
       last_seq[channel] = out_seq[channel];
       last_committed[channel] = out_committed[channel];
+      last_instance[channel] = 0;
+      if (out_valid[channel] && slot_instance.exists(longint'(out_data[channel][102:64]))) begin
+        last_instance[channel] = slot_instance[longint'(out_data[channel][102:64])];
+      end
       last_taken[channel] = out_valid[channel] & out_ready[channel];
       // credits never exceed the advertisement plus what was spent
       credit_slots_back[channel] += credit_slots[channel];
@@ -1012,6 +1077,10 @@ module readside_tb;
       end
       if (credit_flits_back[channel] > 64 + flits_spent[channel]) begin
         fail($sformatf("channel %0d returned %0d flit credits, spent %0d", channel, credit_flits_back[channel], flits_spent[channel]));
+      end
+      if (credit_slots_back[channel] > credit_slots_total[channel] + slots_decided[channel]) begin
+        fail($sformatf("channel %0d returned %0d slot credits, only %0d slots decided", channel,
+                       credit_slots_back[channel] - credit_slots_total[channel], slots_decided[channel]));
       end
       if (credit_flits_back[channel] > 64 + flits_eligible[channel]) begin
         fail($sformatf("channel %0d returned %0d flit credits, only %0d flits decided and complete", channel,
@@ -1080,6 +1149,49 @@ module readside_tb;
   int unsigned trace_from;
   int unsigned trace_to;
 
+  // rewind check: the read pointer expected in the next cycle, and the cases met
+  bit          rewind_watch [3];
+  longint      rewind_want [3];
+  int unsigned rewinds_in_half;
+  int unsigned rewinds_behind;
+  int unsigned rewinds_same_number;
+
+  // probe of a directed round: an uncommitted transfer of probe_seq waits or is allocated on
+  // probe_channel in probe_cycle
+  int unsigned probe_cycle;
+  int          probe_channel;
+  int          probe_seq;
+  bit          probe_hit;
+
+  function automatic logic [11:0] read_pointer(input int channel);
+    return {u_read_sched.ptr_row[channel], u_read_sched.ptr_bank[channel]};
+  endfunction
+
+  // slot index of a pointer within its channel's region
+  function automatic longint region_position(input int channel, input logic [11:0] pointer);
+    return longint'(int'(pointer[11:4]) - row_base(channel)) * NB + longint'(pointer[3:0]);
+  endfunction
+
+  function automatic bit uncommitted_waiting(input int channel, input int seq);
+    logic [3:0]       busy;
+    logic [3:0]       committed;
+    logic [3:0][9:0]  seqs;
+    case (channel)
+      0: begin busy = u_chan_io.busy; committed = u_chan_io.place_committed; seqs = u_chan_io.place_seq; end
+      1: begin busy = u_chan_cache.busy; committed = u_chan_cache.place_committed; seqs = u_chan_cache.place_seq; end
+      default: begin busy = u_chan_mem.busy; committed = u_chan_mem.place_committed; seqs = u_chan_mem.place_seq; end
+    endcase
+    if (alloc_valid[channel] && !alloc_committed[channel] && alloc_seq[channel] == 10'(seq)) begin
+      return 1'b1;
+    end
+    for (int place = 0; place < 4; place++) begin
+      if (busy[place] && !committed[place] && seqs[place] == 10'(seq)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic step();
     int index;
     index = slot_of_cycle(cycle);
@@ -1092,6 +1204,7 @@ module readside_tb;
     piece_count = ev_piece_count[index];
     piece_ptr = ev_piece_ptr[index];
     piece_seq = ev_piece_seq[index];
+    piece_tag = ev_piece_tag[index];
     piece_committed = ev_piece_committed[index];
     piece_run_start = ev_piece_run_start[index];
     piece_slots = ev_piece_slots[index];
@@ -1103,7 +1216,10 @@ module readside_tb;
     rewind_ptr = ev_rewind_ptr[index];
     status_valid = ev_status[index];
     status_seq = ev_status_seq[index];
+    status_tag = 4'(ev_status_instance[index]);
     status_cancel = ev_status_cancel[index];
+    status_instance_pins = status_instance_driven;
+    status_instance_driven = ev_status_instance[index];
     for (int channel = 0; channel < 3; channel++) begin
       out_ready[channel] = $urandom_range(1, 100) <= ready_percent && (channel != stall_channel || cycle >= stall_until);
     end
@@ -1123,9 +1239,46 @@ module readside_tb;
                u_credit_return.gen_channel[2].read_left, u_credit_return.gen_channel[2].occupancy, u_credit_return.gen_channel[2].tail_seq, desc_seq[2],
                u_credit_return.gen_channel[1].tail, u_credit_return.gen_channel[1].read_index, u_credit_return.gen_channel[1].read_left, desc_seq[1]);
     end
+    if (cycle == probe_cycle) begin
+      probe_hit = uncommitted_waiting(probe_channel, probe_seq);
+    end
+
+    // A rewind moves the read pointer back to the checkpoint only when the pointer stands in
+    // the dropped half. Behind the checkpoint it is in an older flit, which may have the same
+    // number, and it advances as in any other cycle.
+    for (int channel = 0; channel < 3; channel++) begin
+      rewind_watch[channel] = rewind_valid && rewind_mask[channel];
+      if (rewind_watch[channel]) begin
+        longint region;
+        longint here;
+        longint back;
+        longint behind;
+        region = longint'(region_rows(channel)) * NB;
+        here = region_position(channel, read_pointer(channel));
+        back = region_position(channel, rewind_ptr[channel]);
+        behind = (back - here + region) % region;
+        if (behind != 0 && behind < region / 2) begin
+          rewind_want[channel] = (here + longint'(u_read_sched.advance[channel])) % region;
+          rewinds_behind++;
+          if (desc_seq[channel] == rewind_seq) begin
+            rewinds_same_number++;
+          end
+        end else begin
+          rewind_want[channel] = back;
+          rewinds_in_half++;
+        end
+      end
+    end
+
     observe();
     @(posedge clk);
     #0.1;
+    for (int channel = 0; channel < 3; channel++) begin
+      if (rewind_watch[channel] && region_position(channel, read_pointer(channel)) != rewind_want[channel]) begin
+        fail($sformatf("channel %0d read pointer at slot %0d after the rewind of seq %0d, expected %0d", channel,
+                       region_position(channel, read_pointer(channel)), rewind_seq, rewind_want[channel]));
+      end
+    end
     clear_slot(index);
     cycle++;
   endtask
@@ -1148,6 +1301,90 @@ module readside_tb;
     for (int wait_cycle = 0; wait_cycle < 12; wait_cycle++) begin
       step();
     end
+  endtask
+
+  // An arrival that released nothing (one ahead of E, or an uncorrectable one) has a status
+  // of a number that another arrival released. Its own tag keeps it off those transfers.
+  task automatic foreign_status(input int unsigned at, input int seq, input bit cancel);
+    int index;
+    index = slot_of_cycle(at);
+    if (ev_status[index]) begin
+      fail("two statuses scheduled in one cycle");
+    end
+    instances++;
+    instance_seen[instances] = 1'b0;
+    ev_status[index] = 1'b1;
+    ev_status_seq[index] = 10'(seq);
+    ev_status_instance[index] = instances;
+    ev_status_cancel[index] = cancel;
+    foreign_statuses++;
+  endtask
+
+  // A flit of 14 slots on one channel meets a commit or cancel of its number from another
+  // arrival, either in the cycle of its first piece with the output ready, or while its
+  // transfers wait in a stalled output. Neither may commit or withdraw them.
+  task automatic foreign_status_round(input int channel, input bit stalled, input bit cancel);
+    half_t halves [2];
+    int unsigned start;
+    halves[0] = make_half(channel, 7, -1, 0);
+    halves[1] = make_half(channel, 7, -1, 0);
+    ready_percent = 100;
+    while (!credits_allow(halves)) begin
+      step();
+    end
+    start = cycle + 1;
+    stall_channel = stalled ? channel : -1;
+    stall_until = start + 24;
+    probe_cycle = start + (stalled ? 6 : 4);
+    probe_channel = channel;
+    probe_seq = int'(next_seq);
+    probe_hit = 1'b0;
+    send_flit(start, halves, FLIT_CLEAN);
+    foreign_status(probe_cycle, probe_seq, cancel);
+    for (int wait_cycle = 0; wait_cycle < 60; wait_cycle++) begin
+      step();
+    end
+    stall_channel = -1;
+    if (!probe_hit) begin
+      fail($sformatf("channel %0d: no uncommitted transfer of seq %0d at the other arrival's status", channel, probe_seq));
+    end
+    check_kept();
+    check_credits();
+  endtask
+
+  // Flit n, 14 slots on a stalled CXL.io or CXL.cache output, still has its entry being read
+  // when flit n+1024, of the same number, is cancelled after its half 0 wrote the channel. The
+  // rewind must leave the read pointer in flit n, whose slots all leave before the reissue. On
+  // CXL.mem the four places take all 14 slots, so the entry is no longer being read.
+  task automatic old_number_round(input int channel);
+    half_t halves [2];
+    half_t empty [2];
+    int unsigned begin_same;
+    stall_channel = channel;
+    stall_until = cycle + 100000;
+    ready_percent = 100;
+    halves[0] = make_half(channel, 7, -1, 0);
+    halves[1] = make_half(channel, 7, -1, 0);
+    directed_flit(halves, FLIT_CLEAN);
+    empty[0] = make_half(-1, 0, -1, 0);
+    empty[1] = empty[0];
+    for (int flit = 1; flit < 1024; flit++) begin
+      send_flit(cycle + 1, empty, FLIT_CLEAN);
+      repeat (4) step();
+    end
+    begin_same = rewinds_same_number;
+    halves[0] = make_half(channel, 3, -1, 0);
+    halves[1] = make_half(channel, 2, -1, 0);
+    directed_flit(halves, FLIT_CANCEL);
+    if (rewinds_same_number == begin_same) begin
+      fail($sformatf("channel %0d: the rewind did not meet an older entry of its number being read", channel));
+    end
+    stall_channel = -1;
+    for (int wait_cycle = 0; wait_cycle < 300; wait_cycle++) begin
+      step();
+    end
+    check_kept();
+    check_credits();
   endtask
 
   // run traffic of one kind for a number of flits, then drain
@@ -1235,6 +1472,16 @@ module readside_tb;
     stalled_cycles = 0;
     stall_channel = -1;
     instances = 0;
+    status_instance_driven = 0;
+    status_instance_pins = 0;
+    foreign_statuses = 0;
+    rewinds_in_half = 0;
+    rewinds_behind = 0;
+    rewinds_same_number = 0;
+    probe_cycle = 0;
+    probe_channel = 0;
+    probe_seq = 0;
+    probe_hit = 1'b0;
     status_jitter = 0;
     last_status_at = 0;
     withdrawals = 0;
@@ -1261,6 +1508,7 @@ module readside_tb;
       flits_spent[channel] = 0;
       credit_slots_total[channel] = (channel == 2 ? 128 : 64) * NB - 4;
       flits_eligible[channel] = 0;
+      slots_decided[channel] = 0;
       transfers[channel] = 0;
       announced_slots[channel] = 0;
       taken_slots[channel] = 0;
@@ -1359,6 +1607,16 @@ module readside_tb;
     status_jitter = 0;
     $display("phase partial entry: done, %0d cycles with held-back slots so far", hold_cycles);
 
+    // statuses of another arrival, and a rewind behind an older flit of the same number
+    for (int round = 0; round < 12; round++) begin
+      foreign_status_round(round % 3, round / 6 == 1, (round / 3) % 2 == 1);
+    end
+    $display("phase other arrival: %0d statuses of another arrival's number", foreign_statuses);
+    for (int channel = 0; channel < 2; channel++) begin
+      old_number_round(channel);
+    end
+    $display("phase old number rewind: done, sequence %0d", next_seq);
+
     // one output stalled until credits stop the sender, then released
     for (int channel = 0; channel < 3; channel++) begin
       int unsigned begin_stalls;
@@ -1440,6 +1698,8 @@ module readside_tb;
 
     $display("events: %0d cancels, %0d retries, %0d offered transfers withdrawn, %0d forwards, %0d cycles with held-back slots, %0d cycles with several channels granted",
              cancels, retries, withdrawals, forwards, hold_cycles, contended_cycles);
+    $display("rewinds: %0d with the read pointer in the dropped half, %0d with it behind (%0d in an older flit of the same number)",
+             rewinds_in_half, rewinds_behind, rewinds_same_number);
     $display("first-slot latency histogram (piece to output): 1:%0d 2:%0d 3:%0d 4:%0d 5:%0d 6:%0d 7+:%0d",
              latency_count[1], latency_count[2], latency_count[3], latency_count[4], latency_count[5],
              latency_count[6], latency_count[7]);

@@ -12,7 +12,7 @@ status=0
 
 for banks in $bank_counts; do
   mkdir -p "$out/nb$banks"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module readside_tb \
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module readside_tb \
     -GNUM_BANKS=$banks "${sources[@]}" --Mdir "$out/nb$banks/obj" -o ../readside_tb >"$out/nb$banks/build.log" 2>&1 \
     || { echo "build failed at NUM_BANKS=$banks"; tail -20 "$out/nb$banks/build.log"; exit 1; }
   for seed in $seeds; do
@@ -30,7 +30,7 @@ for banks in $bank_counts; do
   done
 done
 mkdir -p "$out/chan_out"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module chan_out_tb \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module chan_out_tb \
   rtl/clock_gate.sv rtl/chan_out.sv tests/unit/readside/chan_out_tb.sv --Mdir "$out/chan_out/obj" -o ../chan_out_tb \
   >"$out/chan_out/build.log" 2>&1 || { echo "build failed: chan_out_tb"; exit 1; }
 if timeout 60 "$out/chan_out/chan_out_tb" >"$out/chan_out/run.log" 2>&1 && grep -q "^CHAN_OUT PASS" "$out/chan_out/run.log"; then
