@@ -64,6 +64,11 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)     ovfl  
 2026-12-27  placement, repaired    -0.0022     n/a          not run       n/a    not run   80422  35134       2026-12-27_cell_access.rst
 2026-12-27  clock tree, GRT        -0.0628     -3.39        -0.0297       0      not run   80422  35134       2026-12-27_cell_access.rst
 2026-12-27  router pass 1, 50%     not run     not run      not run       0      10845     80422  35134       2026-12-27_cell_access.rst
+2026-12-27  placement, repaired    -0.0468     n/a          not run       n/a    not run   80803  35238       2026-12-27_arrival_status.rst
+2026-12-27  placement, repaired    -0.0408     n/a          not run       n/a    not run   79899  35145       2026-12-27_arrival_status.rst
+2026-12-27  clock tree, GRT        -0.0889     -21.3        -0.0171       0      not run   79899  35145       2026-12-27_arrival_status.rst
+2026-12-27  GRT, repaired          -0.1250     -8.97        -0.0872       0      not run   79899  35145       2026-12-27_arrival_status.rst
+2026-12-27  router pass 1          not run     not run      not run       0      29854     79899  35145       2026-12-27_arrival_status.rst
 ==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -147,3 +152,8 @@ its placement (the setup repair's own figure), tree and global route
 router's first pass at its halfway mark and at its end; then du2, the
 flow of b19ffe0 with all twenty-one masters left out, through the same
 stages and its router's first pass to its halfway mark.
+The rows of the arrival status record are the placement of 0b1945a (the
+setup repair's own figure; the run was stopped in its tree), then the
+flow of b19ffe0 on df2ebc3: placement, tree and global route as above,
+global route after the repair on its parasitics (setup with ``scan_en``
+held, hold on the same parasitics), and the router's first pass.

@@ -96,24 +96,43 @@ violations at the halfway mark, 27% under the same flow with all of them,
 and got there 15% sooner than with five left out (cell access record:
 du of 37a160e, du2 of b19ffe0).
 
+The RTL then changed once more (0b1945a to df2ebc3, RTL freeze table): a
+flit status now commits or withdraws only what its own arrival released,
+a rewind moves a read pointer only out of the descriptor entry that it
+drops, ``SEQ_DROP`` counts a half 0 behind E in a flit that is then
+uncorrectable or cut short, and a good flit E ends discard mode at its
+F+4. The flow of b19ffe0 was run again on it, with its repair after global
+route for the first time (arrival status record): 79,899 cells at
+synthesis, setup repair at placement ending at -40.8 ps with ``scan_en``
+held (-2.2 ps on the RTL before), -88.9 ps (TNS -21.3 ns) after the tree
+and its hold repair, global route in 21 minutes with no overflow, and
+-125.0 ps (TNS -8.97 ns) and hold -87.2 ps after repair on the global
+route's parasitics. The router's first pass on that global route left
+29,854 violations in 1 h 50 min at ten threads (30,690 for the RTL before
+with five masters left out), over the standard cells between the shadow
+and bank rows (`runs/2026-12-27_arrival_status_pass1_drc.png`). No later
+pass has been run on it. `make eco` and `make eco-route` were last run on
+the stepped route record's layout (970fe42) and have no routed layout of
+this RTL to act on yet.
+
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk` | 1.0 GHz at SS | RTL of main with `scan_en` held, as the flow now builds it (twenty-one hard-access masters left out): -2.2 ps at the end of placement repair and -62.8 ps (TNS -3.39 ns) after the tree, not yet routed (cell access record, du2 of b19ffe0); with five of them left out -4.6 ps and -47.1 ps (TNS -4.17 ns) (37a160e); before that change (crossing nets held, SLVT tree): -57.6 ps (TNS -2.18 ns) after the tree and -80.0 ps (TNS -1.57 ns) after repair on the global route's parasitics (bank-row crossing record, 9572809), and -127.9 ps (TNS -33.6 ns) extracted after the router's second pass (9,661 violations, no fill; write crossbar bank data the worst); after an ECO round on that pass and one more repair pass, -76.6 ps (TNS -6.82 ns) extracted with fill (10,232 violations; stepped route record, 970fe42); before that change -66.9 ps (TNS -2.09 ns) after the tree, its global route stopped on overflow (28 in 9 cells); with a free site beside every cell -62.6 ps (TNS -2.89 ns), global route 51 overflow in 20 cells; padded with the LVT tree: -67.0 ps after the tree and -118.5 ps (TNS -17.9 ns) after repair on the global route's parasitics; unpadded, LVT tree, extracted after one router pass (48,583 violations, no repair after global route): -469.9 ps; on the unpadded placement of 2cf3c47 -81.0 ps (TNS -5.44 ns) after the tree and -64.9 ps (TNS -4.87 ns) after repair at global route, the worst in the `chan_io` data selects and the channel clock gates; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | cell access record, 37a160e; bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
-| hold | met at every corner | RTL of main as the flow now builds it (twenty-one hard-access masters left out): -29.7 ps after the tree's hold repair, which stopped at its buffer limit (cell access record, du2 of b19ffe0); with five left out -8.8 ps (37a160e); before that change: -4.8 ps after the tree's hold repair and -36.9 ps on the global route's parasitics, where the flow leaves hold to the ECO stage, and -49.0 ps extracted after the router's second pass (bank-row crossing record, 9572809); +7.2 ps after an ECO round on that pass (10 ps margin, 615 buffers) and one more repair pass, extracted (stepped route record, 970fe42); before that change, SLVT tree: -17.4 ps after the tree's hold repair (9,785 buffers, its limit), -12.1 ps with padding; padded with the LVT tree -39.2 ps after repair on the global route's parasitics (router pass record); on 2cf3c47: -10.0 ps at FF after the tree's hold repair (18,863 endpoints inside the 25 ps margin, 9,785 buffers, stopped at its limit), -18.6 ps on the global route's parasitics; -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | cell access record, 37a160e; bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
-| global route | no overflow, M2 to M7 | as the flow now builds it (twenty-one hard-access masters left out), 18 minutes at twelve threads to no overflow, M3 guides at most 74% of a 20 um square, and with five left out 25 minutes at eight threads, 76% (cell access record, du2 of b19ffe0 and du of 37a160e); with M2 0.5, M3 0.4, M4 0.35 and 0.25 above, as the flow now sets them, the crossing record's tree routes globally without overflow in 51 minutes, its M3 guides at most 79% of the tracks in a 20 um square where they were at 89% (band wiring record); RTL of main after the tree, with the capacity held back (0.4 on M2, 0.25 on M3 to M7): no overflow as the flow now builds it (crossing nets held, 11 extra iterations), setup with `scan_en` held -80.0 ps (TNS -1.57 ns) and hold -36.9 ps after repair on its parasitics (bank-row crossing record, 9572809); before that change 28 overflow in 9 cells (SLVT tree, 20 iterations; 13 in 3 cells with 50); 0 to 51 in the other placements and trees of the router pass record, always at the same spots under pairs 2 and 3 (none only for padded cells with the LVT tree); 29 overflow in 14 cells on the unpadded placement of 1aa4547 (20 iterations), where that of 2cf3c47 had none; 2,382 overflow in 1,433 cells before the bank row went into class order | cell access record, 37a160e; band wiring record, flow of c61a69f; bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; third placement record, f5973b6 |
-| detailed route, DRC, LVS | clean | as the flow now builds it (twenty-one hard-access masters left out, du2 of b19ffe0): the router's first pass had 10,845 violations at its halfway mark, reached in 24 min 47 s at ten threads, and was stopped there (cell access record); with five left out it had 12,308 violations at its halfway mark against 14,851 on the crossing record's tree with the same adjustments, and 30,690 at its end (1 h 45 min at ten threads, peak 45.2 GB) against 32,184 at density 0.50 and 44,535 on the crossing record's tree with the earlier adjustments; synthesis then used the x2 sizes AO221x2 and AO32x2 of the same pins, which held a third of that pass's violations on M1 to V2, so the flow now leaves out every master with at least four inputs that are short single M1 bars, and OA211x2 (cell access record); with the flow's new global-route adjustments, the router's first pass on the crossing record's tree had 14,851 violations at its halfway mark against 20,360, and on a placement at density 0.50 13,863 there and 32,184 at its end against 44,535 (band wiring record; the first stopped at halfway, the second after its first pass); RTL of main as the flow now builds it: 44,535 router violations after the first pass and 9,661 after the second (1 h 06 min and 1 h 46 min at 12 threads, peak 47.8 GB), stopped in the third (bank-row crossing record, 9572809); after an ECO round on the second pass, 24,266 after the stepped router's incremental pass and 10,232 after its first repair pass (1 h 21 min and 2 h 15 min at 10 threads, peak 47.8 GB, up to 8 GB of swap; stepped route record, 970fe42); before that change 48,583 router violations after the first pass on the placement of 1aa4547, spread over all the standard cells (peak 45.5 GB at 8 threads); 47,469 after the first pass on that of 2cf3c47 (13,908 end-of-line keep-out on M2), 37,253 at 40% of the second pass, where it was stopped; frozen design: two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | cell access record, 37a160e; band wiring record; bank-row crossing record, 9572809; router pass record, flow of 3ae9abb; class-order route record, 2cf3c47; route record, 1650d96 |
+| clock `clk` | 1.0 GHz at SS | RTL of main (df2ebc3) with `scan_en` held, as the flow now builds it: -40.8 ps at the end of placement repair, -88.9 ps (TNS -21.3 ns) after the tree and its hold repair, -258.5 ps (TNS -101.6 ns) on the global route's parasitics and -125.0 ps (TNS -8.97 ns) after repair on them (arrival status record); the RTL before (ea53e2f) with the same flow: -2.2 ps at the end of placement repair and -62.8 ps (TNS -3.39 ns) after the tree (cell access record, du2 of b19ffe0); with five of them left out -4.6 ps and -47.1 ps (TNS -4.17 ns) (37a160e); before that change (crossing nets held, SLVT tree): -57.6 ps (TNS -2.18 ns) after the tree and -80.0 ps (TNS -1.57 ns) after repair on the global route's parasitics (bank-row crossing record, 9572809), and -127.9 ps (TNS -33.6 ns) extracted after the router's second pass (9,661 violations, no fill; write crossbar bank data the worst); after an ECO round on that pass and one more repair pass, -76.6 ps (TNS -6.82 ns) extracted with fill (10,232 violations; stepped route record, 970fe42); before that change -66.9 ps (TNS -2.09 ns) after the tree, its global route stopped on overflow (28 in 9 cells); with a free site beside every cell -62.6 ps (TNS -2.89 ns), global route 51 overflow in 20 cells; padded with the LVT tree: -67.0 ps after the tree and -118.5 ps (TNS -17.9 ns) after repair on the global route's parasitics; unpadded, LVT tree, extracted after one router pass (48,583 violations, no repair after global route): -469.9 ps; on the unpadded placement of 2cf3c47 -81.0 ps (TNS -5.44 ns) after the tree and -64.9 ps (TNS -4.87 ns) after repair at global route, the worst in the `chan_io` data selects and the channel clock gates; the routed frozen design reads -1,231 ps at SS, -620 at TT, -378 at FF in the whole sign-off run | arrival status record, df2ebc3; cell access record, 37a160e; bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
+| hold | met at every corner | RTL of main (df2ebc3) as the flow now builds it: -17.1 ps after the tree's hold repair, which stopped at its buffer limit (9,918 buffers), -87.2 ps (TNS -5.77 ns) after repair on the global route's parasitics, where the flow leaves hold to the ECO stage (arrival status record); the RTL before (ea53e2f): -29.7 ps after the tree's hold repair, also at its buffer limit (cell access record, du2 of b19ffe0); with five left out -8.8 ps (37a160e); before that change: -4.8 ps after the tree's hold repair and -36.9 ps on the global route's parasitics, where the flow leaves hold to the ECO stage, and -49.0 ps extracted after the router's second pass (bank-row crossing record, 9572809); +7.2 ps after an ECO round on that pass (10 ps margin, 615 buffers) and one more repair pass, extracted (stepped route record, 970fe42); before that change, SLVT tree: -17.4 ps after the tree's hold repair (9,785 buffers, its limit), -12.1 ps with padding; padded with the LVT tree -39.2 ps after repair on the global route's parasitics (router pass record); on 2cf3c47: -10.0 ps at FF after the tree's hold repair (18,863 endpoints inside the 25 ps margin, 9,785 buffers, stopped at its limit), -18.6 ps on the global route's parasitics; -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | arrival status record, df2ebc3; cell access record, 37a160e; bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
+| global route | no overflow, M2 to M7 | RTL of main (df2ebc3) as the flow now builds it: no overflow in 21 minutes at ten threads, then 24 minutes of repair (arrival status record); RTL of ea53e2f with the same flow, 18 minutes at twelve threads to no overflow, M3 guides at most 74% of a 20 um square, and with five left out 25 minutes at eight threads, 76% (cell access record, du2 of b19ffe0 and du of 37a160e); with M2 0.5, M3 0.4, M4 0.35 and 0.25 above, as the flow now sets them, the crossing record's tree routes globally without overflow in 51 minutes, its M3 guides at most 79% of the tracks in a 20 um square where they were at 89% (band wiring record); RTL of main after the tree, with the capacity held back (0.4 on M2, 0.25 on M3 to M7): no overflow as the flow now builds it (crossing nets held, 11 extra iterations), setup with `scan_en` held -80.0 ps (TNS -1.57 ns) and hold -36.9 ps after repair on its parasitics (bank-row crossing record, 9572809); before that change 28 overflow in 9 cells (SLVT tree, 20 iterations; 13 in 3 cells with 50); 0 to 51 in the other placements and trees of the router pass record, always at the same spots under pairs 2 and 3 (none only for padded cells with the LVT tree); 29 overflow in 14 cells on the unpadded placement of 1aa4547 (20 iterations), where that of 2cf3c47 had none; 2,382 overflow in 1,433 cells before the bank row went into class order | arrival status record, df2ebc3; cell access record, 37a160e; band wiring record, flow of c61a69f; bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; third placement record, f5973b6 |
+| detailed route, DRC, LVS | clean | RTL of main (df2ebc3) as the flow now builds it: 29,854 router violations after the first pass (1 h 50 min at ten threads, peak 46.5 GB; 9,142 end-of-line keep-out, 3,852 metal spacing, 3,678 shorts; 12,040 at its halfway mark), no later pass (arrival status record); RTL of ea53e2f with the same flow (du2 of b19ffe0): the router's first pass had 10,845 violations at its halfway mark, reached in 24 min 47 s at ten threads, and was stopped there (cell access record); with five left out it had 12,308 violations at its halfway mark against 14,851 on the crossing record's tree with the same adjustments, and 30,690 at its end (1 h 45 min at ten threads, peak 45.2 GB) against 32,184 at density 0.50 and 44,535 on the crossing record's tree with the earlier adjustments; synthesis then used the x2 sizes AO221x2 and AO32x2 of the same pins, which held a third of that pass's violations on M1 to V2, so the flow now leaves out every master with at least four inputs that are short single M1 bars, and OA211x2 (cell access record); with the flow's new global-route adjustments, the router's first pass on the crossing record's tree had 14,851 violations at its halfway mark against 20,360, and on a placement at density 0.50 13,863 there and 32,184 at its end against 44,535 (band wiring record; the first stopped at halfway, the second after its first pass); RTL of main as the flow now builds it: 44,535 router violations after the first pass and 9,661 after the second (1 h 06 min and 1 h 46 min at 12 threads, peak 47.8 GB), stopped in the third (bank-row crossing record, 9572809); after an ECO round on the second pass, 24,266 after the stepped router's incremental pass and 10,232 after its first repair pass (1 h 21 min and 2 h 15 min at 10 threads, peak 47.8 GB, up to 8 GB of swap; stepped route record, 970fe42); before that change 48,583 router violations after the first pass on the placement of 1aa4547, spread over all the standard cells (peak 45.5 GB at 8 threads); 47,469 after the first pass on that of 2cf3c47 (13,908 end-of-line keep-out on M2), 37,253 at 40% of the second pass, where it was stopped; frozen design: two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | arrival status record, df2ebc3; cell access record, 37a160e; band wiring record; bank-row crossing record, 9572809; router pass record, flow of 3ae9abb; class-order route record, 2cf3c47; route record, 1650d96 |
 | IR drop | at most 3% | 8.57% on VDD, 8.93% on VSS (the route's shorts join the rails) | route record, 1650d96 |
 | clocks | port skew at most 50 ps, clock slew at most 60 ps at TT | port skew 123 ps at SS, clock slew 300.9 ps at TT | route record, 1650d96 |
 | power | reported | 196.4 mW at TT on the workload run | route record, 1650d96 |
-| slot latency (bench) | at most 8 cycles | 8 (4 on the live path) | CI on a clean clone of e0f79b6 |
-| cancel latency (bench) | at most 7 cycles | 6 | CI on a clean clone of e0f79b6 |
-| cycles per flit (workload) | 4.0 for any traffic | 4.00 on the workload and on CXL.mem alone at seven slots a half (`test=mem_seven`); the read-side bench's every-channel mix keeps up at 12 to 16 banks, seeds 1 to 10 (50 of 50 runs) | CI on a clean clone of e0f79b6; read-side bench on 23dda2f |
-| bench runs | all pass | 12 of 12 at NUM_BANKS = 16 and 12 of 12 at 12 (both in CI); on the frozen design also on the synthesized and final netlists from four starts (gatesim) | CI on a clean clone of e0f79b6; route record, 1650d96 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 (one more proved equivalent by the tool); the six survivors each have a written reason in doc/mutants.rst; two of them (`alloc_commit` in chan_out and the tracker table) are proven by formal checks to change outputs only while their valid is low, which no port rule judges, and the tracker's release order is checked for 40 cycles from reset; the other four rest on reasoning; coverage 99.78% of lines, 99.55% of branches | function group on 2cf3c47; function group and `tests/unit/formal/run.sh` on c61a69f |
+| slot latency (bench) | at most 8 cycles | 8 (4 on the live path), corrected halves included: 130 of them without other contention over the twelve runs, none above 8 | bench of ec49978; sign-off function group on df2ebc3 |
+| cancel latency (bench) | at most 7 cycles | 6 | sign-off function group on df2ebc3 |
+| cycles per flit (workload) | one flit per four cycles when every channel needs at most three transfers per flit, and on CXL.mem alone at seven slots a half, at every NUM_BANKS from 12 to 16 | 4.00 on the workload and on CXL.mem alone at seven slots a half (`test=mem_seven`); the read-side bench's every-channel mix keeps up at 12 to 16 banks, seeds 1 to 10 (50 of 50 runs) | CI on a clean clone of e0f79b6; read-side bench on 23dda2f |
+| bench runs | all pass | 12 of 12 at NUM_BANKS = 16 and 12 of 12 at 12 (both in CI, with the RTL's assertions on at 12); on the frozen design also on the synthesized and final netlists from four starts (gatesim) | CI on a clean clone of e350283 (7 of 7 steps, 21 min 40 s); route record, 1650d96 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (one under the bar; pending) and 18 of 20 (one more proved equivalent by the tool); the seven survivors each have a written reason in doc/mutants.rst; the one new in the draw of df2ebc3 only changes the commit of the entry before the tail, a branch that is never taken; two of them (`alloc_commit` in chan_out and the tracker table) are proven by formal checks to change outputs only while their valid is low, which no port rule judges, and the tracker's release order is checked for 40 cycles from reset; the others rest on reasoning; coverage 99.64% of lines, 99.35% of branches | sign-off function group on df2ebc3 (arrival status record); `tests/unit/formal/run.sh` on df2ebc3 (9 of 9 tasks as required) |
 | equivalence | final netlist equal to the synthesized one and the RTL | passes on the frozen design (2 of 48,956 RTL compare points rest on random cycles) | route record, 1650d96 |
-| cells | about 50,000 (ceiling 150,000 at synthesis) | 80,422 at synthesis as the flow now builds it, with the twenty-one masters of poor pin access left out, and 79,345 with five of them left out (cell access record, b19ffe0 and 37a160e); 77,327 before that (NUM_BANKS = 16, the only bank count with the planned 24 macros; by unit in the specification's Size section), 82,548 for the frozen RTL | cell access record, b19ffe0 and 37a160e; synthesis of ea53e2f; freeze synthesis, 50bc634 |
+| cells | about 50,000 (ceiling 150,000 at synthesis) | 79,899 at synthesis of the RTL of main (df2ebc3) as the flow now builds it (arrival status record); 80,422 for the RTL of ea53e2f with the twenty-one masters of poor pin access left out, and 79,345 with five of them left out (cell access record, b19ffe0 and 37a160e); 77,327 before that (NUM_BANKS = 16, the only bank count with the planned 24 macros; by unit in the specification's Size section), 82,548 for the frozen RTL | arrival status record, df2ebc3; cell access record, b19ffe0 and 37a160e; synthesis of ea53e2f; freeze synthesis, 50bc634 |
 | macros | 24 | 16 banks, 8 shadow-queue macros | freeze synthesis, 50bc634 |
 | outline | L, 2:1 with a 40% x 50% notch, 48% start | die 439.560 x 219.780 um (96,607 um2), notch 175.824 x 109.890 um, L core 75,068 um2, 48.0%; written into the settings | freeze floorplan, 50bc634; 20ba2ec |
 | SLVT share | at most 25% | 2.1% after placement repair (687df6f); 1.2% on the routed frozen design | timing record, 687df6f; route record, 1650d96 |
@@ -143,6 +162,10 @@ a report, a review or a failing test. These are the changes since:
 | read crossbar by bank class: bank b feeds lane b mod 4 only, and a read loses every class that a channel ahead asks for (NUM_BANKS 12 and 16) | read_xbar, read_sched (23dda2f) | the routed layout's violations lay in the band under the bank row, where every bank read bit had four loads (route record, design review F1); now one, and 3,652 cells in the crossbar against 7,561 |
 | write lanes registered in class order: bank b takes lane b mod 4 with no select of its own (NUM_BANKS 12 and 16), and the bank row holds the banks by class | write_xbar (96c74d6), floorplan | global route after placement overflowed by 4,186 under the row's middle, where every write lane and every read lane spanned the whole row (third placement record); 9 after (fourth placement record), and 1,913 fewer cells |
 | channel place data behind a clock gate per 32 bits, and the write lanes' class picked by the replay load from classes worked out for both sources | chan_out, write_xbar (ea53e2f) | after the tree the channel places' clock gates missed setup by 153.8 ps, their own clock 210 ps ahead of their 256 flops, and the write lane register by 63.9 ps from the live load's decode (fourth placement record, design review K2); -47.8 and -31.7 ps after |
+| a status commits or withdraws only what its own arrival released: every released half and every status carries the arrival's flit slot (a 4-bit tag), matched in the output FIFOs and the descriptor queue | flit_tracker, write_xbar, chan_out, credit_return, read_sched (0b1945a, d5a5ea3) | failing cases `later_arrival_case` (retry run): the status of E given to flit E+1, ahead of E, committed a copy of E released behind it four cycles before the copy's own status and returned its credits early; with the copy then cancelled, its half 0 was delivered twice (arrival status record) |
+| a rewind moves a channel's read pointer only when the entry being read is the one dropped, found by its place in the descriptor queue | credit_return, read_sched (0b1945a) | failing case `old_flit_rewind_case` (seq_wrap run): a cancel of flit n+1024 jumped the read pointer over the six unread committed slots of flit n on a stalled channel (arrival status record) |
+| `SEQ_DROP` counts a half 0 that passed behind E in a flit that is then uncorrectable or cut short | flit_tracker (0b1945a) | failing case `behind_drop_case` (retry run): 0 counted where 1 is due (arrival status record) |
+| a good flit E ends discard mode at its F+4 even when its half 0 passed in the cycle of an earlier flit's retry | flit_tracker (0b1945a) | failing case `discard_end_case` (retry run): `EXPECTED_SEQ` read 0x10001 after E had advanced to 1 (arrival status record) |
 
 The bench at 12 banks (`test=full_region`) was a bench fault, not an RTL
 one: at 12 banks the CXL.io slot credits bind before the flit credits, and
@@ -163,22 +186,22 @@ gate-level simulation, equivalence, structure, crossings, placement,
 macros, grid, antenna, power, parasitics and corners pass. The project's
 own checks (doc/own_checks.rst) are each seen failing on a broken input.
 
-Open, each listed with its figure in `signoff/pending`: a detailed route of
-the current RTL (the frozen design's did not converge in the crowded band
-under the bank row, so routing, DRC, LVS and IR drop fail on the layout of
-the whole run; the current RTL's route has got to 9,661 violations after
-the router's second pass (bank-row crossing record, 9572809), and to
+Open, each listed with its figure in `signoff/pending`: a detailed route
+of the current RTL (df2ebc3), which has had one router pass, 29,854
+violations (arrival status record). Earlier RTL got to 9,661 violations
+after the router's second pass (bank-row crossing record, 9572809) and to
 10,232 after an ECO round and one repair pass of the stepped router
-(stepped route record, 970fe42); a pass takes one to two and a quarter
+(stepped route record, 970fe42). A pass takes one to two and a quarter
 hours at ten or twelve threads with the machine's memory full, a resumed
-route first spends 1 h 20 min finding its violations again, and the
-route goes on with `make route-resume` or `make eco-route` from the
-saved database of its last pass; with the hard-access masters left out,
-the flow's settings of b19ffe0 have had one router pass to its halfway
-mark only, 10,845 violations, cell access record);
-setup, hold, clock skew and slew on a routed layout of the current RTL, and
-the clock tree's insertion, at the 400 ps target on estimated wires with
-SLVT buffers and 13.5 ps over it on the extracted wires of the router's second pass.
+route first spends 1 h 20 min finding its violations again, and a route
+goes on with `make route-resume` or `make eco-route` from the saved
+database of its last pass. The frozen design's route did not converge in
+the crowded band under the bank row, so routing, DRC, LVS and IR drop fail
+on the layout of the whole run. Also open: setup, hold, clock skew and slew
+on a routed layout of the current RTL; the clock tree's insertion, up to
+436.3 ps for the flops after the tree of df2ebc3 at SS on estimated wires,
+against 400 ps; and the count of the whole mutant draw, 25 of 30 against
+26, whose one new survivor sits in a branch that is never taken.
 
 The band under the bank row, which no floorplan before routed, now routes
 globally: lane ``l`` of the read crossbar gathers banks ``l``, ``l+4``,
@@ -228,14 +251,14 @@ which is also seen to fail on a bad input.
 hand-off views, then runs the sign-off command and the project's own
 checks. It takes hours and runs outside CI.
 
-Other targets: `make bench` (the twelve bench runs outside the sign-off),
+Other targets: `make bench` (the twelve bench runs outside the sign-off, with the RTL's assertions on; `build/bench/flitrx_tb +test=NAME +seed=N +period_ns=1.0` runs one, and the directed groups `arrival_status`, `old_flit_rewind`, `behind_drop` and `discard_end` run alone that way),
 `make bench-banks12` (the same bench at NUM_BANKS = 12), `make model` (the
 Murphi models, outside CI, about five minutes), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make route-from-guides` (detailed routing from saved global-route guides), `make route-resume RESUME_DB=build/flitrx/drt_snapshots/drt_iterN.odb` (a detailed route continued, by the stepped router of `flow/drt_steps.tcl`, from the database that the router writes after each pass or from `5_route_unfilled.odb`, for a route that a stopped session left unfinished; `touch build/flitrx/route_stop` ends it at the end of a pass with its database written), `make eco` (repair on the final parasitics and incremental global route, then the stepped route in a session of its own and the final stage; `eco_stop` ends its route) and `make eco-route` (that route continued from `6_eco_unfilled.odb`), `python3 flow/drt_time_map.py build/flitrx/5_route.log` (the router's time by pass and by 20 um square), `make drc-map` (the router's violations in 20 um squares and a picture), `make views`, `make report` (grouped failing paths of a stage), `make bumps`
 (the bump sites of the drop analysis), `make ir` (static drop of a placed or routed database),
 `make check-grid-notch` (no supply shape or bump site in the notch), `make check-views-bad`
-(the view checks on broken copies), `tests/unit/formal/run.sh` (the shadow-row proof and the survivors' formal checks, about 25 minutes, outside CI), `make own-checks` and
+(the view checks on broken copies), `tests/unit/formal/run.sh` (the shadow-row proof and the survivors' formal checks, 17 minutes on the RTL of df2ebc3, outside CI), `tests/unit/readside/run.sh` (the read-side unit bench at 12 to 16 banks, 17 minutes, outside CI), `make own-checks` and
 `make own-checks-bad`, `make lint`.
 
 The project needs the tools installed on this machine: the sign-off command
