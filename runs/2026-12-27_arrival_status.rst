@@ -205,20 +205,68 @@ record, and the notch and the area east of the bank row are clear
 
 .. image:: 2026-12-27_arrival_status_pass1_drc.png
 
-No later pass, ECO, final stage, extraction or whole sign-off run was
-made on this layout in this session; its database after the first pass
-is kept in the build folder (``drt_snapshots/drt_iter0.odb`` and
-``5_route.odb`` with fill), from which ``make route-resume`` continues.
+No later pass or ECO was run on this layout. Its database after the
+first pass is kept in the build folder (``drt_snapshots/drt_iter0.odb``
+and ``5_route.odb`` with fill), from which ``make route-resume`` continues.
 The stage of the ECO scripts (``make eco``, ``make eco-route``) was last
-run on the stepped route record's layout (970fe42) and has nothing to act
-on here yet.
+run on the stepped route record's layout (970fe42) and was not run here.
+
+Sign-off on the first pass's layout
+-----------------------------------
+
+``make final DRT_END_ITERATION=0`` wrote ``final.odb``, the GDS and the
+extracted parasitics from that pass (6 min 14 s). Extracted, with no
+repair after the route: setup -149.5 ps with ``scan_en`` held (TNS
+-21.6 ns), hold -67.0 ps, 271 slew violations. The sign-off command then
+ran in two parts, each with its own folder: ``--only gatesim,equiv,rtl``
+and ``--only`` the layout, timing and structure checks (lock, placement,
+macros, grid, routing, antenna, drc, lvs, ir, power, corners, parasitics,
+slack, clocks, electrical, sdc, constrained, exceptions, size, structure,
+crossings, frozen).
+
+=============  ============================================================
+check          result
+=============  ============================================================
+gatesim        pass, 24 of 24 runs on the synthesised and final netlists
+equiv          pass (final netlist against the synthesised one)
+rtl            pass; 15,352 of 15,354 registers' next states proved, and no
+               difference from the RTL in 64 random runs of 20,000 cycles
+others         pass: size, structure, placement, crossings, grid, macros,
+               power, parasitics, corners
+antenna        n/a (the kit has no antenna rules)
+lvs            open: 1,721 shorts, VDD to VSS among them (the router's
+               3,678 shorts and the rest of its violations)
+slack          open: setup -149.5 ps at SS (835 of 33,840 endpoints, TNS
+               -22.0 ns; the tracker's ``replay5_valid`` into the write
+               crossbar's bank data the worst), -14.3 ps at TT, output setup
+               -18.3 ps (``cache_data[180]``); hold -31.6, -53.6 and
+               -67.0 ps at SS, TT and FF (scan inputs of the bank data
+               register), in both modes
+electrical     open: slew over on 271, 24 and 18 pins at SS, TT and FF
+               (worst 0.854 ns at a read crossbar lane register's D, at
+               most 0.32)
+clocks         open: port skew 84.4, 76.8 and 72.5 ps at SS, TT and FF (at
+               most 50; one of 1,737 port registers over), clock slew
+               209.3 ps at TT on 16 of 15,332 pins (at most 60)
+ir             open: static drop 3.29% on VDD and 3.33% on VSS (at most 3),
+               worst at (113.7, 31.1) um, by the shadow row
+constraints    pass: sdc, constrained, exceptions
+routing, drc   not finished: the run was stopped after 46 minutes with the
+               routing check at its eighth tile and the DRC deck at 92 of
+               194 windows, to end the session
+=============  ============================================================
+
+These stand against the frozen design's whole run (setup -1.231 ns, 1,162
+shorts, slew over on 1,695 pins at SS, static drop 8.57% and 8.93%).
 
 Not checked
 -----------
 
-- The whole sign-off run, gate-level simulation, equivalence and the
-  final-netlist latencies: there is no routed layout of df2ebc3 without
-  violations.
+- The sign-off's routing and drc checks on this layout (stopped before
+  they ended), and its rebuilt, levels, goals, faults and record checks,
+  which were not in either part; the project's own checks (make
+  own-checks), among them the final-netlist latencies and the clock tree's
+  skew. There is no routed layout of df2ebc3 without violations.
 - Whether the timing loss after the tree (TNS -21.3 ns against -3.39 ns on
   the RTL before) comes from this change or from the placement and repair
   varying between netlists: the worst groups after the tree lie in logic

@@ -69,6 +69,7 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)     ovfl  
 2026-12-27  clock tree, GRT        -0.0889     -21.3        -0.0171       0      not run   79899  35145       2026-12-27_arrival_status.rst
 2026-12-27  GRT, repaired          -0.1250     -8.97        -0.0872       0      not run   79899  35145       2026-12-27_arrival_status.rst
 2026-12-27  router pass 1          not run     not run      not run       0      29854     79899  35145       2026-12-27_arrival_status.rst
+2026-12-27  routed, extracted      -0.1495     -22.0        -0.0670 (FF)  0      29854     79899  35145       2026-12-27_arrival_status.rst
 ==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -156,4 +157,6 @@ The rows of the arrival status record are the placement of 0b1945a (the
 setup repair's own figure; the run was stopped in its tree), then the
 flow of b19ffe0 on df2ebc3: placement, tree and global route as above,
 global route after the repair on its parasitics (setup with ``scan_en``
-held, hold on the same parasitics), and the router's first pass.
+held, hold on the same parasitics), the router's first pass, and the
+sign-off's slack check on that pass's extracted layout (setup at SS with
+``scan_en`` held, hold the worst corner).

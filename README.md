@@ -111,9 +111,16 @@ route's parasitics. The router's first pass on that global route left
 29,854 violations in 1 h 50 min at ten threads (30,690 for the RTL before
 with five masters left out), over the standard cells between the shadow
 and bank rows (`runs/2026-12-27_arrival_status_pass1_drc.png`). No later
-pass has been run on it. `make eco` and `make eco-route` were last run on
-the stepped route record's layout (970fe42) and have no routed layout of
-this RTL to act on yet.
+pass has been run on it. The sign-off command ran again on that layout
+after `make final` (extracted setup -149.5 ps at SS with `scan_en` held):
+gate-level simulation (24 of 24 runs), equivalence and the netlist's match
+to the RTL pass, as do size, structure, placement, crossings, grid,
+macros, power, parasitics, corners, sdc, constrained and exceptions; lvs
+(1,721 shorts), slack (setup -149.5 ps at SS, hold -67.0 ps at FF),
+electrical, clocks and IR drop (3.29% and 3.33%) stay open; its routing
+and drc checks were stopped unfinished to end the session. `make eco` and
+`make eco-route` were last run on the stepped route record's layout
+(970fe42) and were not run on this one.
 
 ## Targets and results
 
@@ -123,15 +130,15 @@ this RTL to act on yet.
 | hold | met at every corner | RTL of main (df2ebc3) as the flow now builds it: -17.1 ps after the tree's hold repair, which stopped at its buffer limit (9,918 buffers), -87.2 ps (TNS -5.77 ns) after repair on the global route's parasitics, where the flow leaves hold to the ECO stage (arrival status record); the RTL before (ea53e2f): -29.7 ps after the tree's hold repair, also at its buffer limit (cell access record, du2 of b19ffe0); with five left out -8.8 ps (37a160e); before that change: -4.8 ps after the tree's hold repair and -36.9 ps on the global route's parasitics, where the flow leaves hold to the ECO stage, and -49.0 ps extracted after the router's second pass (bank-row crossing record, 9572809); +7.2 ps after an ECO round on that pass (10 ps margin, 615 buffers) and one more repair pass, extracted (stepped route record, 970fe42); before that change, SLVT tree: -17.4 ps after the tree's hold repair (9,785 buffers, its limit), -12.1 ps with padding; padded with the LVT tree -39.2 ps after repair on the global route's parasitics (router pass record); on 2cf3c47: -10.0 ps at FF after the tree's hold repair (18,863 endpoints inside the 25 ps margin, 9,785 buffers, stopped at its limit), -18.6 ps on the global route's parasitics; -119, -112 and -105 ps at SS, TT and FF on the routed frozen design | arrival status record, df2ebc3; cell access record, 37a160e; bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; route record, 1650d96 |
 | global route | no overflow, M2 to M7 | RTL of main (df2ebc3) as the flow now builds it: no overflow in 21 minutes at ten threads, then 24 minutes of repair (arrival status record); RTL of ea53e2f with the same flow, 18 minutes at twelve threads to no overflow, M3 guides at most 74% of a 20 um square, and with five left out 25 minutes at eight threads, 76% (cell access record, du2 of b19ffe0 and du of 37a160e); with M2 0.5, M3 0.4, M4 0.35 and 0.25 above, as the flow now sets them, the crossing record's tree routes globally without overflow in 51 minutes, its M3 guides at most 79% of the tracks in a 20 um square where they were at 89% (band wiring record); RTL of main after the tree, with the capacity held back (0.4 on M2, 0.25 on M3 to M7): no overflow as the flow now builds it (crossing nets held, 11 extra iterations), setup with `scan_en` held -80.0 ps (TNS -1.57 ns) and hold -36.9 ps after repair on its parasitics (bank-row crossing record, 9572809); before that change 28 overflow in 9 cells (SLVT tree, 20 iterations; 13 in 3 cells with 50); 0 to 51 in the other placements and trees of the router pass record, always at the same spots under pairs 2 and 3 (none only for padded cells with the LVT tree); 29 overflow in 14 cells on the unpadded placement of 1aa4547 (20 iterations), where that of 2cf3c47 had none; 2,382 overflow in 1,433 cells before the bank row went into class order | arrival status record, df2ebc3; cell access record, 37a160e; band wiring record, flow of c61a69f; bank-row crossing record, 9572809; router pass record; fourth placement record, 2cf3c47; third placement record, f5973b6 |
 | detailed route, DRC, LVS | clean | RTL of main (df2ebc3) as the flow now builds it: 29,854 router violations after the first pass (1 h 50 min at ten threads, peak 46.5 GB; 9,142 end-of-line keep-out, 3,852 metal spacing, 3,678 shorts; 12,040 at its halfway mark), no later pass (arrival status record); RTL of ea53e2f with the same flow (du2 of b19ffe0): the router's first pass had 10,845 violations at its halfway mark, reached in 24 min 47 s at ten threads, and was stopped there (cell access record); with five left out it had 12,308 violations at its halfway mark against 14,851 on the crossing record's tree with the same adjustments, and 30,690 at its end (1 h 45 min at ten threads, peak 45.2 GB) against 32,184 at density 0.50 and 44,535 on the crossing record's tree with the earlier adjustments; synthesis then used the x2 sizes AO221x2 and AO32x2 of the same pins, which held a third of that pass's violations on M1 to V2, so the flow now leaves out every master with at least four inputs that are short single M1 bars, and OA211x2 (cell access record); with the flow's new global-route adjustments, the router's first pass on the crossing record's tree had 14,851 violations at its halfway mark against 20,360, and on a placement at density 0.50 13,863 there and 32,184 at its end against 44,535 (band wiring record; the first stopped at halfway, the second after its first pass); RTL of main as the flow now builds it: 44,535 router violations after the first pass and 9,661 after the second (1 h 06 min and 1 h 46 min at 12 threads, peak 47.8 GB), stopped in the third (bank-row crossing record, 9572809); after an ECO round on the second pass, 24,266 after the stepped router's incremental pass and 10,232 after its first repair pass (1 h 21 min and 2 h 15 min at 10 threads, peak 47.8 GB, up to 8 GB of swap; stepped route record, 970fe42); before that change 48,583 router violations after the first pass on the placement of 1aa4547, spread over all the standard cells (peak 45.5 GB at 8 threads); 47,469 after the first pass on that of 2cf3c47 (13,908 end-of-line keep-out on M2), 37,253 at 40% of the second pass, where it was stopped; frozen design: two router passes leave 99,760 violations, nearly all in the band under the bank row; sign-off: 81,804 routing rule violations, 0 opens, 7,609 DRC markers on 194 of 968 windows, 1,162 LVS shorts | arrival status record, df2ebc3; cell access record, 37a160e; band wiring record; bank-row crossing record, 9572809; router pass record, flow of 3ae9abb; class-order route record, 2cf3c47; route record, 1650d96 |
-| IR drop | at most 3% | 8.57% on VDD, 8.93% on VSS (the route's shorts join the rails) | route record, 1650d96 |
-| clocks | port skew at most 50 ps, clock slew at most 60 ps at TT | port skew 123 ps at SS, clock slew 300.9 ps at TT | route record, 1650d96 |
+| IR drop | at most 3% | 3.29% on VDD and 3.33% on VSS on the first router pass of df2ebc3 (VDD still shorted to VSS there); 8.57% and 8.93% on the frozen design (the route's shorts join the rails) | arrival status record, df2ebc3; route record, 1650d96 |
+| clocks | port skew at most 50 ps, clock slew at most 60 ps at TT | port skew 84.4 ps at SS (one of 1,737 port registers over) and clock slew 209.3 ps at TT on 16 pins, on the first router pass of df2ebc3; port skew 123 ps at SS and clock slew 300.9 ps at TT on the frozen design | arrival status record, df2ebc3; route record, 1650d96 |
 | power | reported | 196.4 mW at TT on the workload run | route record, 1650d96 |
 | slot latency (bench) | at most 8 cycles | 8 (4 on the live path), corrected halves included: 130 of them without other contention over the twelve runs, none above 8 | bench of ec49978; sign-off function group on df2ebc3 |
 | cancel latency (bench) | at most 7 cycles | 6 | sign-off function group on df2ebc3 |
 | cycles per flit (workload) | one flit per four cycles when every channel needs at most three transfers per flit, and on CXL.mem alone at seven slots a half, at every NUM_BANKS from 12 to 16 | 4.00 on the workload and on CXL.mem alone at seven slots a half (`test=mem_seven`); the read-side bench's every-channel mix keeps up at 12 to 16 banks, seeds 1 to 10 (50 of 50 runs) | CI on a clean clone of e0f79b6; read-side bench on 23dda2f |
-| bench runs | all pass | 12 of 12 at NUM_BANKS = 16 and 12 of 12 at 12 (both in CI, with the RTL's assertions on at 12); on the frozen design also on the synthesized and final netlists from four starts (gatesim) | CI on a clean clone of e350283 (7 of 7 steps, 21 min 40 s); route record, 1650d96 |
+| bench runs | all pass | 12 of 12 at NUM_BANKS = 16 and 12 of 12 at 12 (both in CI, with the RTL's assertions on at 12); on the synthesized and final netlists of df2ebc3's first router pass (gatesim, 24 of 24), and on the frozen design's from four starts | CI on a clean clone of e350283 (7 of 7 steps, 21 min 40 s); arrival status record, df2ebc3; route record, 1650d96 |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30 (one under the bar; pending) and 18 of 20 (one more proved equivalent by the tool); the seven survivors each have a written reason in doc/mutants.rst; the one new in the draw of df2ebc3 only changes the commit of the entry before the tail, a branch that is never taken; two of them (`alloc_commit` in chan_out and the tracker table) are proven by formal checks to change outputs only while their valid is low, which no port rule judges, and the tracker's release order is checked for 40 cycles from reset; the others rest on reasoning; coverage 99.64% of lines, 99.35% of branches | sign-off function group on df2ebc3 (arrival status record); `tests/unit/formal/run.sh` on df2ebc3 (9 of 9 tasks as required) |
-| equivalence | final netlist equal to the synthesized one and the RTL | passes on the frozen design (2 of 48,956 RTL compare points rest on random cycles) | route record, 1650d96 |
+| equivalence | final netlist equal to the synthesized one and the RTL | passes on the first router pass of df2ebc3 (15,352 of 15,354 registers' next states proved against the RTL, the rest over 64 random runs of 20,000 cycles); passes on the frozen design (2 of 48,956 RTL compare points rest on random cycles) | arrival status record, df2ebc3; route record, 1650d96 |
 | cells | about 50,000 (ceiling 150,000 at synthesis) | 79,899 at synthesis of the RTL of main (df2ebc3) as the flow now builds it (arrival status record); 80,422 for the RTL of ea53e2f with the twenty-one masters of poor pin access left out, and 79,345 with five of them left out (cell access record, b19ffe0 and 37a160e); 77,327 before that (NUM_BANKS = 16, the only bank count with the planned 24 macros; by unit in the specification's Size section), 82,548 for the frozen RTL | arrival status record, df2ebc3; cell access record, b19ffe0 and 37a160e; synthesis of ea53e2f; freeze synthesis, 50bc634 |
 | macros | 24 | 16 banks, 8 shadow-queue macros | freeze synthesis, 50bc634 |
 | outline | L, 2:1 with a 40% x 50% notch, 48% start | die 439.560 x 219.780 um (96,607 um2), notch 175.824 x 109.890 um, L core 75,068 um2, 48.0%; written into the settings | freeze floorplan, 50bc634; 20ba2ec |
