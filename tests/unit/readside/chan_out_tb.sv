@@ -83,6 +83,24 @@ module chan_out_tb;
     idle();
   endtask
 
+  // drive, for the next edge, a forward of one arrival's transfer or a status
+  task automatic forward(input logic [9:0] seq, input logic [3:0] tag, input logic [2:0] count,
+                         input logic [31:0] word);
+    alloc_valid = 1'b1;
+    alloc_forward = 1'b1;
+    alloc_count = count;
+    alloc_seq = seq;
+    alloc_tag = tag;
+    forward_data = {8{word}};
+  endtask
+
+  task automatic status(input logic [9:0] seq, input logic [3:0] tag, input bit cancel);
+    flit_status_valid = 1'b1;
+    flit_status_seq = seq;
+    flit_status_tag = tag;
+    flit_status_cancel = cancel;
+  endtask
+
   task automatic expect_output(input bit want_valid, input logic [255:0] want_data, input bit want_committed, input string what);
     if (valid !== want_valid || (want_valid && (data !== want_data || committed !== want_committed))) begin
       errors++;
@@ -143,34 +161,17 @@ module chan_out_tb;
     // the commit and the cancel of another arrival of the number leave two queued transfers
     // alone, and their own arrival's commit marks both
     ready = 1'b0;
-    alloc_valid = 1'b1;
-    alloc_forward = 1'b1;
-    alloc_count = 3'd2;
-    alloc_seq = 10'd7;
-    alloc_tag = 4'd3;
-    forward_data = {8{32'h0000_0071}};
+    forward(10'd7, 4'd3, 3'd2, 32'h0000_0071);
     tick();
-    alloc_valid = 1'b1;
-    alloc_forward = 1'b1;
-    alloc_count = 3'd2;
-    alloc_seq = 10'd7;
-    alloc_tag = 4'd3;
-    forward_data = {8{32'h0000_0072}};
+    forward(10'd7, 4'd3, 3'd2, 32'h0000_0072);
     tick();
-    flit_status_valid = 1'b1;
-    flit_status_seq = 10'd7;
-    flit_status_tag = 4'd9;
+    status(10'd7, 4'd9, 1'b0);
     tick();
     expect_output(1'b1, {8{32'h0000_0071}}, 1'b0, "commit of another arrival");
-    flit_status_valid = 1'b1;
-    flit_status_seq = 10'd7;
-    flit_status_tag = 4'd9;
-    flit_status_cancel = 1'b1;
+    status(10'd7, 4'd9, 1'b1);
     tick();
     expect_output(1'b1, {8{32'h0000_0071}}, 1'b0, "cancel of another arrival");
-    flit_status_valid = 1'b1;
-    flit_status_seq = 10'd7;
-    flit_status_tag = 4'd3;
+    status(10'd7, 4'd3, 1'b0);
     tick();
     expect_output(1'b1, {8{32'h0000_0071}}, 1'b1, "commit of its own arrival");
     ready = 1'b1;
@@ -181,21 +182,11 @@ module chan_out_tb;
 
     // an allocation in the cycle of another arrival's cancel is taken and stays uncommitted
     ready = 1'b0;
-    alloc_valid = 1'b1;
-    alloc_forward = 1'b1;
-    alloc_count = 3'd1;
-    alloc_seq = 10'd8;
-    alloc_tag = 4'd5;
-    forward_data = {8{32'h0000_0008}};
-    flit_status_valid = 1'b1;
-    flit_status_seq = 10'd8;
-    flit_status_tag = 4'd6;
-    flit_status_cancel = 1'b1;
+    forward(10'd8, 4'd5, 3'd1, 32'h0000_0008);
+    status(10'd8, 4'd6, 1'b1);
     tick();
     expect_output(1'b1, {8{32'h0000_0008}}, 1'b0, "allocation in another arrival's cancel cycle");
-    flit_status_valid = 1'b1;
-    flit_status_seq = 10'd8;
-    flit_status_tag = 4'd5;
+    status(10'd8, 4'd5, 1'b0);
     tick();
     expect_output(1'b1, {8{32'h0000_0008}}, 1'b1, "allocation after its own commit");
     ready = 1'b1;
