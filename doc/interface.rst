@@ -198,7 +198,10 @@ unused bits of every register. Counter ``k`` sets ``IRQ_STATUS`` bit ``k``
 in the cycle in which an increment makes it equal to a non-zero
 ``THRESHOLD_k``. ``reg_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is
 non-zero, seen in the ``reg_clk`` domain two to three ``reg_clk`` cycles
-after the change.
+after the change. The interrupt level and the acknowledge leave the core at
+the same ``clk`` edge through equal synchronizers, so a write to
+``IRQ_ENABLE`` or ``IRQ_STATUS`` shows on ``reg_irq`` in the ``reg_clk``
+cycle in which ``reg_ack`` rises.
 
 ``EXPECTED_SEQ`` bit 16 is set at F+4 of a flit that raises a retry, and
 when a half ahead of ``E`` passes its CRC on the live path (at its L+2). It
@@ -274,8 +277,11 @@ offered and taken, credits returned), and from cycle j+3 the block ignores
 holds register requests. For an ``rst_n`` that is first high at the end of
 cycle k, the block takes ``phy_*`` and the ready inputs from cycle k+2, and
 the first initial credits are on the ports in cycle k+3. A register request
-made during the core reset is served after it. Sequence numbers restart at
-zero, and the transmitter is expected to be reset with the block.
+made during the core reset, or with ``reg_req`` already high when ``rst_n``
+falls, is served after the reset. This holds even for an access that was
+already acknowledged while ``reg_req`` is still high, so such a write lands
+after the reset's clearing. Sequence numbers restart at zero, and the
+transmitter is expected to be reset with the block.
 
 While ``reg_rst_n`` is low, and for two ``reg_clk`` cycles after it rises,
 ``reg_ack`` and ``reg_irq`` are low and ``reg_req`` is ignored. A request
