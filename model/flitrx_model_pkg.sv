@@ -45,7 +45,8 @@ package flitrx_model_pkg;
   localparam int ERROR_CUT_BEAT2 = 18;
   localparam int ERROR_CUT_BEAT3 = 19;
   localparam int ERROR_CUT_BEAT1 = 20;
-  localparam int ERROR_KINDS = 21;
+  localparam int ERROR_PATTERN = 21;
+  localparam int ERROR_KINDS = 22;
 
   function automatic string error_name(int kind);
     case (kind)
@@ -70,6 +71,7 @@ package flitrx_model_pkg;
       ERROR_CUT_BEAT2: return "cut_beat2";
       ERROR_CUT_BEAT3: return "cut_beat3";
       ERROR_CUT_BEAT1: return "cut_beat1";
+      ERROR_PATTERN: return "pattern";
       default: return "?";
     endcase
   endfunction
@@ -433,6 +435,7 @@ package flitrx_model_pkg;
     longint start_at;
     int error_kind[3];
     int error_channel;
+    flit_bits_t error_pattern;
 
     function new();
       descriptor = '0;
@@ -442,6 +445,7 @@ package flitrx_model_pkg;
       error_kind[1] = ERROR_NONE;
       error_kind[2] = ERROR_NONE;
       error_channel = CHANNEL_IO;
+      error_pattern = '0;
     endfunction
 
     function int slots(int channel);
@@ -569,7 +573,7 @@ package flitrx_model_pkg;
       return flit;
     endfunction
 
-    function flit_bits_t inject(flit_bits_t clean, int kind, int channel);
+    function flit_bits_t inject(flit_bits_t clean, int kind, int channel, flit_bits_t pattern);
       flit_bits_t damaged = clean;
       int third_code;
       int index;
@@ -647,6 +651,8 @@ package flitrx_model_pkg;
             report_error("model: no miscorrecting pattern found");
           end
         end
+        // bytes XORed as the plan gives them, judged by the test that sets them
+        ERROR_PATTERN: damaged = clean ^ pattern;
         default: report_error($sformatf("model: unknown error kind %0d", kind));
       endcase
       return damaged;
@@ -886,7 +892,7 @@ package flitrx_model_pkg;
         flit_index = duplicates.pop_front();
         current_kind = duplicate_kinds.pop_front();
         if (clean.exists(flit_index)) begin
-          current = injector.inject(clean[flit_index], current_kind, CHANNEL_IO);
+          current = injector.inject(clean[flit_index], current_kind, CHANNEL_IO, plan[flit_index].error_pattern);
           current_index = flit_index;
           case (current_kind)
             ERROR_CUT_BEAT2: cut_beat = 2;
@@ -951,7 +957,7 @@ package flitrx_model_pkg;
         idle_count++;
         return;
       end
-      current = injector.inject(clean[flit_index], current_kind, entry.error_channel);
+      current = injector.inject(clean[flit_index], current_kind, entry.error_channel, entry.error_pattern);
       case (current_kind)
         ERROR_CUT_BEAT1: cut_beat = 1;
         ERROR_CUT_BEAT2: cut_beat = 2;
@@ -1337,11 +1343,13 @@ package flitrx_model_pkg;
         end
         count(COUNTER_UNCORRECTABLE, 1, !known_other);
         count(COUNTER_RETRY, 1, !known_other);
-        // a half 0 that passed its CRC behind E is dropped for its number and counted
+        // A half 0 that passed its CRC behind E is dropped for its number and counted. Only
+        // that number counts, so a half 0 of E or ahead is not counted even when a rejected
+        // correction would have put it behind E, and a failed half 0 is never counted.
         if (crc_ok[0] && behind(live_seq[0])) begin
           count(COUNTER_SEQ_DROP, 1, 1);
           count(COUNTER_SEQ_DROP, 1, 0);
-        end else begin
+        end else if (known_other) begin
           count(COUNTER_SEQ_DROP, 2, 0);
         end
         result.status_valid = 1;

@@ -2,9 +2,12 @@
 // A flit's first piece on a channel opens its entry, later pieces add slots, the status
 // commits it and a rewind drops it. A status commits the uncommitted slots that its own arrival
 // released, found by the arrival's tag. Only the tail entry and the one before it can hold
-// uncommitted slots, each from one arrival, so those two keep a tag. Slot credits follow running totals of announced, read
-// and committed slots, and a flit credit goes back when the oldest entry is complete,
-// committed and read. The initial credits go out first, from the second cycle out of reset.
+// uncommitted slots, each from one arrival, so those two keep a tag. Slot credits follow running
+// totals of announced, read and committed slots, and a flit credit goes back when the oldest entry
+// is complete, committed and read. The initial credits go out first, from the second cycle out of
+// reset. The tag compares of a status and the read position's place against the tail are found a
+// cycle ahead and kept in registers, because a status, a rewind and the read pointers meet in one
+// cycle.
 module credit_return #(
   parameter int NUM_BANKS = 16
 ) (
@@ -17,8 +20,10 @@ module credit_return #(
   input  logic [1:0]                    piece_channel,
   input  logic [2:0]                    piece_count,
   input  logic [9:0]                    piece_seq,
+  input  logic [9:0]                    piece_seq_next,     // piece_seq of the next cycle
   input  logic [3:0]                    piece_tag,
   input  logic                          piece_committed,
+  input  logic                          piece_status_match, // piece_tag equals status_tag
 
   // tracker
   input  logic                          flit_done,
@@ -29,6 +34,7 @@ module credit_return #(
   input  logic                          status_valid,
   input  logic [9:0]                    status_seq,
   input  logic [3:0]                    status_tag,
+  input  logic [3:0]                    status_next_tag,    // status_tag of the next cycle
   input  logic                          status_cancel,
 
   // read side (index 0 io, 1 cache, 2 mem)
@@ -79,6 +85,9 @@ module credit_return #(
     logic [9:0]  prev_seq;
     logic [3:0]  prev_tag;
     logic        prev_valid;       // the entry before the tail still waits for its status
+    logic        tail_seq_match;   // tail_seq equals piece_seq
+    logic        tail_tag_match;   // tail_tag equals status_tag
+    logic        prev_tag_match;
 
     // The replay of a retried flit adds uncommitted slots to an entry whose first half is
     // already committed. That entry is partial: its committed slots are read first, with
@@ -92,6 +101,11 @@ module credit_return #(
     logic [5:0]  next_index;
     logic [3:0]  read_left;
     logic [3:0]  read_hold;
+    logic        read_in_tail;     // read_index equals tail
+    logic        read_at_prev;     // read_index equals prev_index
+    logic        read_at_open;
+    logic        read_at_prev2;
+    logic        read_at_prev3;
 
     // slot totals, modulo 8192
     logic [12:0] announced_total;
@@ -124,15 +138,15 @@ module credit_return #(
 
     assign my_piece = piece_valid & (piece_channel == 2'(channel + 1));
     assign empty = occupancy == 7'd0;
-    assign piece_commit = piece_committed | (status_commit & (status_tag == piece_tag));
+    assign piece_commit = piece_committed | (status_commit & piece_status_match);
     // A complete tail has seen every piece of its flit, so a piece of the same number comes
     // from the flit 1,024 numbers later and opens its own entry.
-    assign opens = my_piece & (empty | tail_complete | (tail_seq != piece_seq));
+    assign opens = my_piece & (empty | tail_complete | ~tail_seq_match);
     assign appends = my_piece & ~opens;
     assign starts_partial = appends & tail_committed & ~piece_commit;
     // Tags repeat every 16 flit slots, so only an entry that still waits for its status may match.
-    assign commit_tail = status_commit & ~empty & ~tail_committed & (tail_tag == status_tag);
-    assign commit_prev = status_commit & prev_valid & (prev_tag == status_tag);
+    assign commit_tail = status_commit & ~empty & ~tail_committed & tail_tag_match;
+    assign commit_prev = status_commit & prev_valid & prev_tag_match;
     // flit_done must not come before the flit's last piece, or that piece would open a
     // second entry after the first one had returned its flit credit. Matched by number alone:
     // E advances at flit_done's half 1, so no later arrival of the number releases anything,
@@ -144,12 +158,24 @@ module credit_return #(
     // its own before it. The read position is moved back only when it stands in the dropped
     // entry.
     assign drop = rewind_valid & rewind_mask[channel];
-    assign drop_read = drop & (read_index == tail);
+    assign drop_read = drop & read_in_tail;
     assign rewind_read[channel] = drop_read;
 
     assert property (@(posedge clk) disable iff (!rst_n) drop |-> ~empty & (tail_seq == rewind_seq) & ~tail_committed);
     assign open_index = tail + 6'd1;
     assign prev_index = tail - 6'd1;
+
+    // places of the read position against the tail
+    assign read_at_open = read_index == open_index;
+    assign read_at_prev2 = read_index == tail - 6'd2;
+    assign read_at_prev3 = read_index == tail - 6'd3;
+
+    assert property (@(posedge clk) disable iff (!rst_n) read_in_tail == (read_index == tail));
+    assert property (@(posedge clk) disable iff (!rst_n) read_at_prev == (read_index == prev_index));
+    assert property (@(posedge clk) disable iff (!rst_n) tail_seq_match == (tail_seq == piece_seq));
+    assert property (@(posedge clk) disable iff (!rst_n) tail_tag_match == (tail_tag == status_tag));
+    assert property (@(posedge clk) disable iff (!rst_n) prev_tag_match == (prev_tag == status_tag));
+    assert property (@(posedge clk) disable iff (!rst_n) piece_status_match == (piece_tag == status_tag));
 
     // array writes for a new entry or more slots on the tail. An append only reaches an
     // entry of the piece's own number, so the number written is always piece_seq.
@@ -176,6 +202,17 @@ module credit_return #(
 
       assign entry_seq[entry] = stored_seq;
       assign entry_count[entry] = stored_count;
+    end
+
+    // the entry after each index, so that the next entry is read at read_index without an adder
+    logic [9:0]  seq_after [64];
+    logic [3:0]  count_after [64];
+    logic [63:0] committed_after_entry;
+
+    for (genvar entry = 0; entry < 64; entry++) begin : gen_after
+      assign seq_after[entry] = entry_seq[(entry + 1) % 64];
+      assign count_after[entry] = entry_count[(entry + 1) % 64];
+      assign committed_after_entry[entry] = entry_committed[(entry + 1) % 64];
     end
 
     always_ff @(posedge clk) begin
@@ -225,7 +262,23 @@ module credit_return #(
         prev_seq <= '0;
         prev_tag <= '0;
         prev_valid <= 1'b0;
+        tail_seq_match <= piece_seq_next == 10'd0;
+        tail_tag_match <= status_next_tag == 4'd0;
+        prev_tag_match <= status_next_tag == 4'd0;
       end else begin
+        tail_seq_match <= piece_seq_next == (drop ? prev_seq : (opens ? piece_seq : tail_seq));
+        if (drop) begin
+          tail_tag_match <= prev_tag == status_next_tag;
+        end else if (my_piece) begin
+          tail_tag_match <= piece_tag == status_next_tag;
+        end else begin
+          tail_tag_match <= tail_tag == status_next_tag;
+        end
+        if (opens & ~drop) begin
+          prev_tag_match <= tail_tag == status_next_tag;
+        end else begin
+          prev_tag_match <= prev_tag == status_next_tag;
+        end
         head <= head + 6'(retire);
         occupancy <= occupancy_next;
         if (drop) begin
@@ -287,10 +340,10 @@ module credit_return #(
     logic [3:0] read_hold_next;
     logic [3:0] read_more_next;
 
-    assign read_is_tail = read_index == tail;
+    assign read_is_tail = read_in_tail;
     assign read_append = appends & read_is_tail;
-    assign next_exists = (~read_is_tail | opens) & ~(drop & (next_index == tail));
-    assign next_count = entry_count[next_index] + (((next_index == tail) & appends) ? {1'b0, piece_count} : 4'd0);
+    assign next_exists = (~read_is_tail | opens) & ~(drop & read_at_prev);
+    assign next_count = count_after[read_index] + ((read_at_prev & appends) ? {1'b0, piece_count} : 4'd0);
     assign forward_slots = {1'b0, forward_count[channel]};
 
     always_comb begin
@@ -302,7 +355,7 @@ module credit_return #(
         if (read_is_tail) begin
           next_left = {1'b0, piece_count};
           next_hold = 4'd0;
-        end else if ((next_index == tail) & partial) begin
+        end else if (read_at_prev & partial) begin
           next_left = tail_count;
           next_hold = {1'b0, piece_count};
         end else if (part_valid & (next_index == part_index)) begin
@@ -384,60 +437,81 @@ module credit_return #(
     // the scheduler does not wait for a 64-way read of the array. Each follows the array's
     // next state at the read position's next index.
     logic [9:0] read_seq;
-    logic [3:0] read_tag;
     logic       read_committed;
     logic [9:0] seq_at_read;
     logic [9:0] seq_at_next;
-    logic [3:0] tag_at_read;
-    logic [3:0] tag_at_next;
     logic       committed_at_read;
     logic       committed_at_next;
     logic       committed_at_prev;
 
-    function automatic logic committed_after(input logic [5:0] index, input logic current);
-      if (opens & (open_index == index)) begin
+    // an entry's committed flag after this cycle, by its place: the opened entry, the tail, the
+    // entry before it
+    function automatic logic committed_after(input logic at_open, input logic at_tail, input logic at_prev,
+                                             input logic current);
+      if (opens & at_open) begin
         return piece_commit;
-      end else if ((tail == index) & (commit_tail | (appends & piece_commit))) begin
+      end else if (at_tail & (commit_tail | (appends & piece_commit))) begin
         return 1'b1;
-      end else if ((tail == index) & starts_partial) begin
+      end else if (at_tail & starts_partial) begin
         return 1'b0;
-      end else if ((prev_index == index) & commit_prev) begin
+      end else if (at_prev & commit_prev) begin
         return 1'b1;
       end
       return current;
     endfunction
 
-    assign seq_at_read = (((opens & (open_index == read_index)) | (appends & read_is_tail))) ? piece_seq : read_seq;
-    assign seq_at_next = (((opens & (open_index == next_index)) | (appends & (tail == next_index)))) ? piece_seq : entry_seq[next_index];
-    // an entry that can still be committed is the tail or the one before it
-    assign tag_at_read = (((opens & (open_index == read_index)) | (appends & read_is_tail))) ? piece_tag : read_tag;
-    assign tag_at_next = (((opens & (open_index == next_index)) | (appends & (tail == next_index)))) ? piece_tag
-                         : ((next_index == tail) ? tail_tag : prev_tag);
-    assign committed_at_read = committed_after(read_index, read_committed);
-    assign committed_at_next = committed_after(next_index, entry_committed[next_index]);
+    assign seq_at_read = ((opens & read_at_open) | (appends & read_is_tail)) ? piece_seq : read_seq;
+    assign seq_at_next = ((opens & read_is_tail) | (appends & read_at_prev)) ? piece_seq : seq_after[read_index];
+    assign committed_at_read = committed_after(read_at_open, read_is_tail, read_at_prev, read_committed);
+    assign committed_at_next = committed_after(read_is_tail, read_at_prev, read_at_prev2, committed_after_entry[read_index]);
     assign committed_at_prev = entry_committed[prev_index] | commit_prev;
+
+    // the read position's place against next cycle's tail, for staying and for moving on
+    logic stay_in_tail;
+    logic stay_at_prev;
+    logic move_in_tail;
+    logic move_at_prev;
+
+    always_comb begin
+      if (drop) begin
+        stay_in_tail = read_at_prev;
+        stay_at_prev = read_at_prev2;
+        move_in_tail = read_at_prev2;
+        move_at_prev = read_at_prev3;
+      end else if (opens) begin
+        stay_in_tail = read_at_open;
+        stay_at_prev = read_is_tail;
+        move_in_tail = read_is_tail;
+        move_at_prev = read_at_prev;
+      end else begin
+        stay_in_tail = read_is_tail;
+        stay_at_prev = read_at_prev;
+        move_in_tail = read_at_prev;
+        move_at_prev = read_at_prev2;
+      end
+    end
 
     // A drop of the entry being read leaves the read position on the new tail, whose number
     // is prev_seq, as the tail register takes it. Reset and drop are folded into the
     // candidates, and each grant count gets its own, so that the count's bits pick last.
-    logic [20:0] position_stay;
-    logic [20:0] position_move;
+    logic [18:0] position_stay;
+    logic [18:0] position_move;
     logic [3:0]  read_more;
 
     assign next_index = read_index + 6'd1;
 
     always_comb begin
-      position_stay = {read_index, seq_at_read, tag_at_read, committed_at_read};
-      position_move = {next_index, seq_at_next, tag_at_next, committed_at_next};
+      position_stay = {read_index, seq_at_read, committed_at_read, stay_in_tail, stay_at_prev};
+      position_move = {next_index, seq_at_next, committed_at_next, move_in_tail, move_at_prev};
       if (!rst_n) begin
-        position_stay = {6'd63, 10'd0, 4'd0, 1'b0};
+        position_stay = {6'd63, 10'd0, 1'b0, 1'b1, 1'b0};
       end else if (drop_read) begin
-        position_stay = {prev_index, prev_seq, prev_tag, committed_at_prev};
+        position_stay = {prev_index, prev_seq, committed_at_prev, 1'b1, 1'b0};
       end
     end
 
-    (* keep *) logic [4:0][20:0] position_at;
-    (* keep *) logic [1:0][20:0] position_half;
+    (* keep *) logic [4:0][18:0] position_at;
+    (* keep *) logic [1:0][18:0] position_half;
 
     always_comb begin
       for (int slots = 0; slots < 5; slots++) begin
@@ -448,7 +522,7 @@ module credit_return #(
     end
 
     always_ff @(posedge clk) begin
-      {read_index, read_seq, read_tag, read_committed} <= count[0] ? position_half[1] : position_half[0];
+      {read_index, read_seq, read_committed, read_in_tail, read_at_prev} <= count[0] ? position_half[1] : position_half[0];
       read_left <= read_left_next;
       read_hold <= read_hold_next;
       read_more <= read_more_next;
@@ -456,7 +530,11 @@ module credit_return #(
 
     assign desc_left[channel] = read_more;
     assign desc_seq[channel] = read_seq;
-    assign desc_tag[channel] = read_tag;
+    // Only the tail and the entry before it can be uncommitted, and only an uncommitted
+    // transfer's tag is compared.
+    assign desc_tag[channel] = read_is_tail ? tail_tag : prev_tag;
+
+    assert property (@(posedge clk) disable iff (!rst_n) ~empty & ~read_committed & (read_hold == 4'd0) |-> read_in_tail | read_at_prev);
     assign desc_committed[channel] = (read_committed & ~empty) | (read_hold != 4'd0);
 
     // slot totals

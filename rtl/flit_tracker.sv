@@ -50,6 +50,7 @@ module flit_tracker
   output logic                 write_checkpoint,
   output logic [SEQ_BITS-1:0]  write_release_seq,
   output logic [3:0]           write_release_tag,
+  output logic                 write_release_match,   // write_release_tag equals status_next_tag
 
   output logic                 flit_done,
   output logic [SEQ_BITS-1:0]  flit_done_seq,
@@ -58,6 +59,7 @@ module flit_tracker
   output logic                 status_valid,
   output logic [SEQ_BITS-1:0]  status_seq,
   output logic [3:0]           status_tag,
+  output logic [3:0]           status_next_tag,
   output logic                 status_cancel,
 
   output logic                 tx_retry_valid,
@@ -271,6 +273,7 @@ module flit_tracker
   logic                flit4_decided1;
   logic                flit4_released0;
   logic [1:0]          flit4_class;
+  logic                flit4_live_behind0;
   logic [SEQ_BITS-1:0] flit4_seq;
   logic                flit4_desc_touched;
 
@@ -294,6 +297,10 @@ module flit_tracker
     flit4_decided1 <= table_decided1[replay5_slot];
     flit4_released0 <= table_released0[replay5_slot];
     flit4_class <= fec_class;
+    // A half 0 on the replay path is judged by the number it passed its CRC with, whatever the
+    // locator makes of it. One released on the live path keeps its class, as E has moved on.
+    flit4_live_behind0 <= table_decided0[replay5_slot] ? (table_class0[replay5_slot] == CLASS_DROP)
+                          : (classify(table_seq0[replay5_slot], expected, discard, committed_half0) == CLASS_DROP);
     flit4_seq <= fec_seq;
     flit4_desc_touched <= fec_desc_touched;
   end
@@ -337,9 +344,10 @@ module flit_tracker
   assign replay_release0 = flit4_valid && flit_good && need_replay0;
 
   // A committed half 0 is not counted as dropped when it was replayed and the flit is bad. A
-  // half 0 that passed its CRC behind E is counted whatever becomes of its flit.
+  // half 0 that passed its CRC behind E is counted whatever becomes of its flit, by the number
+  // it passed with: a correction of a bad flit is not applied.
   assign drop_half0 = flit4_valid && (flit_dropped || ((flit4_class == CLASS_COMMITTED) && (flit_good || flit4_decided0))
-                                      || (flit4_live_ok0 && (flit4_class == CLASS_DROP)));
+                                      || (flit4_live_ok0 && flit4_live_behind0));
 
   // status to the read side at F+5
   always_ff @(posedge clk) begin
@@ -440,7 +448,17 @@ module flit_tracker
   assign write_release_seq = expected;
   // A replayed half is released after its flit's status, so it is committed at release and
   // its tag only names the arrival.
-  assign write_release_tag = live_release ? live2_slot : (replay_release1 ? replay6_slot : flit4_slot);
+  // The tag is picked without the live CRC result, which arrives last: a half on the live path
+  // in the class to be released is never in a cycle of a replay release.
+  logic live_candidate;
+
+  assign live_candidate = live2_valid && live2_on_live && (live2_class == CLASS_MATCH);
+  assign write_release_tag = live_candidate ? live2_slot : (replay_release1 ? replay6_slot : flit4_slot);
+
+  // The read side compares tags one cycle ahead, so the status tag of the next cycle and its
+  // match with this release go out with the release.
+  assign status_next_tag = flit4_slot;
+  assign write_release_match = live_candidate ? (live2_slot == flit4_slot) : (!replay_release1 || (replay6_slot == flit4_slot));
 
   // ---------------------------------------------------------------------------------------
   // Tracker state
@@ -602,6 +620,7 @@ module flit_tracker
   assert property (@(posedge clk) disable iff (!rst_n) replay_release0 |-> replay6_loaded && !replay6_half1_due);
   assert property (@(posedge clk) disable iff (!rst_n) replay_release1 |-> replay6_loaded);
   assert property (@(posedge clk) disable iff (!rst_n) !(live_release && replay_release));
+  assert property (@(posedge clk) disable iff (!rst_n) !(live_candidate && replay_release));
   assert property (@(posedge clk) disable iff (!rst_n) cancel_now |-> write_replay_rewind);
   assert property (@(posedge clk) disable iff (!rst_n) !(fec_valid && cut_decide));
   assert property (@(posedge clk) disable iff (!rst_n) cut_decide |-> !cancel_armed);

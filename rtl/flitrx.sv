@@ -288,6 +288,7 @@ module flitrx
   logic                write_checkpoint;
   logic [SEQ_BITS-1:0] write_release_seq;
   logic [3:0]          write_release_tag;
+  logic                write_release_match;
   logic                flit_done;
   logic [SEQ_BITS-1:0] flit_done_seq;
   logic                rewind_valid;
@@ -295,6 +296,7 @@ module flitrx
   logic                status_valid;
   logic [SEQ_BITS-1:0] status_seq;
   logic [3:0]          status_tag;
+  logic [3:0]          status_next_tag;
   logic                status_cancel;
   logic                event_crc_fail;
   logic                event_corrected;
@@ -340,6 +342,7 @@ module flitrx
     .write_checkpoint     (write_checkpoint),
     .write_release_seq    (write_release_seq),
     .write_release_tag    (write_release_tag),
+    .write_release_match  (write_release_match),
     .flit_done            (flit_done),
     .flit_done_seq        (flit_done_seq),
     .rewind_valid         (rewind_valid),
@@ -347,6 +350,7 @@ module flitrx
     .status_valid         (status_valid),
     .status_seq           (status_seq),
     .status_tag           (status_tag),
+    .status_next_tag      (status_next_tag),
     .status_cancel        (status_cancel),
     .tx_retry_valid       (tx_retry_valid),
     .tx_retry_seq         (tx_retry_seq),
@@ -370,7 +374,9 @@ module flitrx
   logic [2:0]                          piece_count;
   logic [PTR_BITS-1:0]                 piece_ptr;
   logic [SEQ_BITS-1:0]                 piece_seq;
+  logic [SEQ_BITS-1:0]                 piece_seq_next;
   logic [3:0]                          piece_tag;
+  logic                                piece_status_match;
   logic                                piece_committed;
   logic                                piece_run_start;
   logic [3:0][SLOT_BITS-1:0]           piece_slots;
@@ -399,6 +405,8 @@ module flitrx
     .write_checkpoint     (write_checkpoint),
     .write_release_seq    (write_release_seq),
     .write_release_tag    (write_release_tag),
+    .write_release_match  (write_release_match),
+    .status_next_tag      (status_next_tag),
     .bank_we              (bank_we),
     .bank_waddr           (bank_waddr),
     .bank_wdata           (bank_wdata),
@@ -408,7 +416,9 @@ module flitrx
     .piece_count          (piece_count),
     .piece_ptr            (piece_ptr),
     .piece_seq            (piece_seq),
+    .piece_seq_next       (piece_seq_next),
     .piece_tag            (piece_tag),
+    .piece_status_match   (piece_status_match),
     .piece_committed      (piece_committed),
     .piece_run_start      (piece_run_start),
     .piece_slots          (piece_slots),
@@ -611,8 +621,10 @@ module flitrx
     .piece_channel         (piece_channel),
     .piece_count           (piece_count),
     .piece_seq             (piece_seq),
+    .piece_seq_next        (piece_seq_next),
     .piece_tag             (piece_tag),
     .piece_committed       (piece_committed),
+    .piece_status_match    (piece_status_match),
     .flit_done             (flit_done),
     .flit_done_seq         (flit_done_seq),
     .rewind_valid          (rewind_valid),
@@ -621,6 +633,7 @@ module flitrx
     .status_valid          (status_valid),
     .status_seq            (status_seq),
     .status_tag            (status_tag),
+    .status_next_tag       (status_next_tag),
     .status_cancel         (status_cancel),
     .grant_count           (grant_count),
     .forward_count         (forward_count),

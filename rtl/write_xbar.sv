@@ -33,6 +33,8 @@ module write_xbar
   input  logic                                 write_checkpoint,
   input  logic [SEQ_BITS-1:0]                  write_release_seq,
   input  logic [3:0]                           write_release_tag,
+  input  logic                                 write_release_match,
+  input  logic [3:0]                           status_next_tag,
 
   output logic [NUM_BANKS-1:0]                 bank_we,
   output logic [NUM_BANKS-1:0][7:0]            bank_waddr,
@@ -44,7 +46,9 @@ module write_xbar
   output logic [2:0]                           piece_count,
   output logic [PTR_BITS-1:0]                  piece_ptr,
   output logic [SEQ_BITS-1:0]                  piece_seq,
+  output logic [SEQ_BITS-1:0]                  piece_seq_next,
   output logic [3:0]                           piece_tag,
+  output logic                                 piece_status_match,   // piece_tag equals the status tag
   output logic                                 piece_committed,
   output logic                                 piece_run_start,
   output logic [3:0][SLOT_BITS-1:0]            piece_slots,
@@ -524,6 +528,19 @@ module write_xbar
     .test_enable (scan_en),
     .gated_clk   (piece_clk)
   );
+
+  assign piece_seq_next = !piece_load ? piece_seq : (decide ? write_release_seq : b_pending_seq);
+
+  // the piece's tag against the next cycle's status tag
+  always_ff @(posedge clk) begin
+    if (!piece_load) begin
+      piece_status_match <= piece_tag == status_next_tag;
+    end else if (decide) begin
+      piece_status_match <= write_release_match;
+    end else begin
+      piece_status_match <= b_pending_tag == status_next_tag;
+    end
+  end
 
   always_ff @(posedge piece_clk) begin
     if (decide) begin

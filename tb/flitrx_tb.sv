@@ -167,6 +167,8 @@ module flitrx_tb;
   longint arrival_end[$];
   logic [9:0] arrival_seq[$];
   string arrival_outcome[$];
+  logic [1:0] arrival_crc[$];
+  logic [1:0] arrival_path[$];
   int outcome_count[string];
 
   // register side state
@@ -441,6 +443,8 @@ module flitrx_tb;
     arrival_end.push_back(last_beat);
     arrival_seq.push_back(half_seq(sent[1023:0]));
     arrival_outcome.push_back(result.outcome);
+    arrival_crc.push_back(result.crc_ok);
+    arrival_path.push_back(result.replay_path);
     if (verbose) begin
       $display("ARRIVAL %0d F %0d seq %0d/%0d crc %b path %b %s expected %0d discard %0d kind %s", result.arrival, last_beat,
                half_seq(sent[1023:0]), half_seq(sent[2047:1024]), result.crc_ok, result.replay_path, result.outcome,
@@ -1411,6 +1415,108 @@ module flitrx_tb;
     tx.retry_delay_high = 24;
   endtask
 
+  // Flit A (number E, 12 idle cycles after the lead flits) fails half 1 and flit B (E+1)
+  // follows directly, so B is in replay mode. B's half 0 passes its CRC and half 1 carries two
+  // byte errors in code 1 (flit bytes 142 and 151) whose syndromes S0 = S1 = 0x02 point the
+  // locator at flit byte 1, which would put 512 on B's number. The corrected half 0 fails its
+  // check, so B is retried with the correction not applied, and its half 0 is not behind E:
+  // SEQ_DROP must not count it. With A corrected B's half 0 is numbered E once A is decided;
+  // with ahead, A is uncorrectable (two equal bytes of code 0 in half 0) and B is ahead of E.
+  // The counters are read while the transmitter pauses after B, and SEQ_DROP again once the
+  // resends are committed.
+  task automatic rejected_correction_case(bit ahead, int lead);
+    flit_plan entry;
+    flit_bits_t damage[2];
+    fec_outcome decoded[2];
+    int counters[4] = '{COUNTER_SEQ_DROP, COUNTER_UNCORRECTABLE, COUNTER_RETRY, COUNTER_CORRECTED};
+    int index;
+    int first;
+    int at[3];
+    string label = ahead ? "rejected correction ahead of E" : "rejected correction";
+    set_ready_all(READY_ALWAYS, 100);
+
+    // The patterns are checked on the all-zero flit, a code word whose CRCs pass, so they
+    // decode here as they will on any flit.
+    damage[0] = '0;
+    if (ahead) begin
+      damage[0][8*30 +: 8] = 8'h11;
+      damage[0][8*33 +: 8] = 8'h11;
+    end else begin
+      damage[0][8*200 +: 8] = 8'h5A;
+    end
+    damage[1] = '0;
+    damage[1][8*142 +: 8] = 8'h7D;
+    damage[1][8*151 +: 8] = 8'h7F;
+    foreach (damage[f]) begin
+      decoded[f] = fec_decode(damage[f]);
+    end
+    if (ahead ? (!decoded[0].uncorrectable || crc_remainder(damage[0][1023:0]) == 0
+                 || crc_remainder(damage[0][2047:1024]) != 0)
+              : (decoded[0].uncorrectable || decoded[0].located != 1 || decoded[0].corrected != '0
+                 || crc_remainder(damage[0][1023:0]) != 0 || crc_remainder(damage[0][2047:1024]) == 0)) begin
+      report_error($sformatf("%s: flit A's pattern does not decode as planned", label));
+    end
+    if (decoded[1].uncorrectable || decoded[1].located != 1 || decoded[1].located_byte[0] != 1
+        || decoded[1].located_value[0] != 8'h02 || crc_remainder(damage[1][1023:0]) != 0
+        || crc_remainder(damage[1][2047:1024]) == 0 || crc_remainder(decoded[1].corrected[1023:0]) == 0) begin
+      report_error($sformatf("%s: flit B's pattern does not decode as planned", label));
+    end
+
+    foreach (counters[k]) begin
+      regs.w(REG_COUNTER + 8'(4 * counters[k]), 32'h0);
+    end
+    reg_run();
+    for (int i = 0; i < lead; i++) begin
+      tx.add(plans.random(2));
+    end
+    index = tx.plan.size();
+    first = arrival_end.size();
+    entry = plans.make(make_descriptor(CHANNEL_IO, 2, 0, 0), make_descriptor(CHANNEL_MEM, 2, 0, 0), 12);
+    entry.error_kind[0] = ERROR_PATTERN;
+    entry.error_pattern = damage[0];
+    tx.add(entry);
+    entry = plans.make(make_descriptor(CHANNEL_IO, 3, 0, 0), make_descriptor(CHANNEL_CACHE, 1, 0, 0), 0);
+    entry.error_kind[0] = ERROR_PATTERN;
+    entry.error_pattern = damage[1];
+    tx.add(entry);
+
+    // counters after B's status and retry, before anything is sent again
+    wait_sends(index + 1, 1, 4000);
+    tx.hold_until = cycle + 400;
+    wait_cycles(16);
+    regs.e(REG_COUNTER + 8'(4 * COUNTER_SEQ_DROP), 32'h0, $sformatf("SEQ_DROP after %s", label));
+    regs.e(REG_COUNTER + 8'(4 * COUNTER_UNCORRECTABLE), ahead ? 32'd2 : 32'd1, $sformatf("UNCORRECTABLE after %s", label));
+    regs.e(REG_COUNTER + 8'(4 * COUNTER_RETRY), ahead ? 32'd2 : 32'd1, $sformatf("RETRY after %s", label));
+    regs.e(REG_COUNTER + 8'(4 * COUNTER_CORRECTED), ahead ? 32'd0 : 32'd1, $sformatf("CORRECTED after %s", label));
+    reg_run();
+    if (cycle >= tx.hold_until || tx.sends[index] != 1 || tx.sends[index + 1] != 1) begin
+      report_error($sformatf("%s: the counters were read after the transmitter's pause", label));
+    end
+    tx.hold_until = 0;
+    wait_drained(20000);
+    regs.e(REG_COUNTER + 8'(4 * COUNTER_SEQ_DROP), 32'h0, $sformatf("SEQ_DROP after the resends of %s", label));
+    reg_run();
+
+    // A, B directly behind it on the replay path, then B committed when sent again
+    at[0] = find_arrival(first, index);
+    at[1] = (at[0] < 0) ? -1 : find_arrival(at[0] + 1, index + 1);
+    at[2] = (at[1] < 0) ? -1 : find_arrival(at[1] + 1, index + 1);
+    if (at[2] < 0 || arrival_end[at[1]] != arrival_end[at[0]] + 4
+        || arrival_outcome[at[0]] != (ahead ? "uncorrectable" : "commit") || arrival_crc[at[0]] != (ahead ? 2'b10 : 2'b01)
+        || arrival_outcome[at[1]] != "recheck" || arrival_crc[at[1]] != 2'b01 || arrival_path[at[1]] != 2'b11
+        || arrival_outcome[at[2]] != "commit") begin
+      report_error($sformatf("%s: A, B at F+4 on the replay path and B's resend did not come out as planned (arrivals %0d %0d %0d)",
+                             label, at[0], at[1], at[2]));
+    end else if (lead > 0 && arrival_end[at[0]] != arrival_end[at[0] - 1] + 16) begin
+      report_error($sformatf("%s: flit A did not follow the lead flits after 12 idle cycles", label));
+    end else begin
+      $display("INFO %s: A (seq %0d) %s at F = %0d, B (seq %0d) %s at F+4 with paths %b, B sent again %s at F+%0d",
+               label, index % SEQ_MODULUS, arrival_outcome[at[0]], arrival_end[at[0]], (index + 1) % SEQ_MODULUS,
+               arrival_outcome[at[1]], arrival_path[at[1]], arrival_outcome[at[2]],
+               arrival_end[at[2]] - arrival_end[at[0]]);
+    end
+  endtask
+
   // the cases of one arrival against another of the same number, in the retry run
   task automatic arrival_cases();
     later_arrival_case(0);
@@ -1421,6 +1527,8 @@ module flitrx_tb;
     behind_drop_case(ERROR_NONE, 2);
     behind_drop_case(ERROR_HALF1, 2);
     discard_end_case();
+    rejected_correction_case(0, 0);
+    rejected_correction_case(1, 0);
   endtask
 
   task automatic test_arrival_status();
@@ -1451,6 +1559,13 @@ module flitrx_tb;
 
   task automatic test_discard_end();
     discard_end_case();
+    check_registers_end();
+  endtask
+
+  // five clean flits lead, so that A is number 5
+  task automatic test_rejected_correction();
+    rejected_correction_case(0, 5);
+    rejected_correction_case(1, 0);
     check_registers_end();
   endtask
 
@@ -2168,6 +2283,7 @@ module flitrx_tb;
       "stale_tag": test_stale_tag();
       "behind_drop": test_behind_drop();
       "discard_end": test_discard_end();
+      "rejected_correction": test_rejected_correction();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

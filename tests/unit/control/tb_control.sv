@@ -165,6 +165,7 @@ module tb_control;
   logic                write_checkpoint;
   logic [9:0]          write_release_seq;
   logic [3:0]          write_release_tag;
+  logic                write_release_match;
   logic                flit_done;
   logic [9:0]          flit_done_seq;
   logic                rewind_valid;
@@ -172,6 +173,7 @@ module tb_control;
   logic                status_valid;
   logic [9:0]          status_seq;
   logic [3:0]          status_tag;
+  logic [3:0]          status_next_tag;
   logic                status_cancel;
   logic                tx_retry_valid;
   logic [9:0]          tx_retry_seq;
@@ -195,6 +197,9 @@ module tb_control;
   logic [11:0]                   piece_ptr;
   logic [9:0]                    piece_seq;
   logic [3:0]                    piece_tag;
+  logic                          piece_status_match;
+  logic [9:0]                    piece_seq_next;
+  logic [9:0]                    piece_seq_ahead;
   logic                          piece_committed;
   logic                          piece_run_start;
   logic [3:0][127:0]             piece_slots;
@@ -225,6 +230,8 @@ module tb_control;
     .write_checkpoint     (write_checkpoint),
     .write_release_seq    (write_release_seq),
     .write_release_tag    (write_release_tag),
+    .write_release_match  (write_release_match),
+    .status_next_tag      (status_next_tag),
     .bank_we              (bank_we),
     .bank_waddr           (bank_waddr),
     .bank_wdata           (bank_wdata),
@@ -235,6 +242,8 @@ module tb_control;
     .piece_ptr            (piece_ptr),
     .piece_seq            (piece_seq),
     .piece_tag            (piece_tag),
+    .piece_status_match   (piece_status_match),
+    .piece_seq_next       (piece_seq_next),
     .piece_committed      (piece_committed),
     .piece_run_start      (piece_run_start),
     .piece_slots          (piece_slots),
@@ -1067,6 +1076,9 @@ module tb_control;
       if (int'(status_tag) != e_status_tag[cycle]) fail($sformatf("status tag %0d, expected %0d", status_tag, e_status_tag[cycle]));
       if (status_cancel != e_status_cancel[cycle]) fail($sformatf("status cancel %0d", status_cancel));
     end
+    if (piece_status_match != (piece_tag == status_tag)) fail("piece_status_match against piece_tag and status_tag");
+    if (cycle > 0 && piece_seq != piece_seq_ahead) fail("piece_seq_next against the next cycle's piece_seq");
+    piece_seq_ahead = piece_seq_next;
     if (tx_retry_valid != e_retry[cycle]) fail($sformatf("tx_retry_valid %0d", tx_retry_valid));
     if (tx_retry_valid && e_retry[cycle] && int'(tx_retry_seq) != e_retry_seq[cycle]) fail($sformatf("retry seq %0d", tx_retry_seq));
     if (flit_done != e_done[cycle]) fail($sformatf("flit_done %0d", flit_done));

@@ -56,7 +56,7 @@ module tracker_table
   );
 
   // both trackers, outputs packed side by side
-  localparam int OUT_BITS = 8 + 5 * SEQ_BITS + 2 * 4 + 4 + 7;
+  localparam int OUT_BITS = 8 + 5 * SEQ_BITS + 3 * 4 + 5 + 7;
 
   logic [OUT_BITS-1:0] outputs [2];
   logic                status_valid [2];
@@ -72,11 +72,13 @@ module tracker_table
     logic                write_checkpoint;
     logic [SEQ_BITS-1:0] write_release_seq;
     logic [3:0]          write_release_tag;
+    logic                write_release_match;
     logic                flit_done;
     logic [SEQ_BITS-1:0] flit_done_seq;
     logic                rewind_valid;
     logic [SEQ_BITS-1:0] rewind_seq;
     logic [3:0]          status_tag;
+    logic [3:0]          status_next_tag;
     logic                status_cancel;
     logic                tx_retry_valid;
     logic [SEQ_BITS-1:0] tx_retry_seq;
@@ -115,8 +117,8 @@ module tracker_table
 
     assign outputs[copy] = {write_live_load, write_replay_load, write_replay_rewind, write_cancel,
                             write_release, write_release_replay, write_checkpoint, flit_done,
-                            write_release_seq, write_release_tag, flit_done_seq, rewind_seq, rewind_valid,
-                            tx_retry_seq, tx_retry_valid, expected_seq, discard_mode, status_tag, status_cancel,
+                            write_release_seq, write_release_tag, write_release_match, flit_done_seq, rewind_seq, rewind_valid,
+                            tx_retry_seq, tx_retry_valid, expected_seq, discard_mode, status_tag, status_next_tag, status_cancel,
                             events};
   end
 

@@ -45,6 +45,8 @@ module readside_tb;
   logic                   status_valid;
   logic [9:0]             status_seq;
   logic [3:0]             status_tag;
+  logic [3:0]             status_next_tag;
+  logic [9:0]             piece_seq_next;
   logic                   status_cancel;
 
   // between the read-side units
@@ -246,8 +248,10 @@ module readside_tb;
     .piece_channel         (piece_channel),
     .piece_count           (piece_count),
     .piece_seq             (piece_seq),
+    .piece_seq_next        (piece_seq_next),
     .piece_tag             (piece_tag),
     .piece_committed       (piece_committed),
+    .piece_status_match    (piece_tag == status_tag),
     .flit_done             (flit_done),
     .flit_done_seq         (flit_done_seq),
     .rewind_valid          (rewind_valid),
@@ -256,6 +260,7 @@ module readside_tb;
     .status_valid          (status_valid),
     .status_seq            (status_seq),
     .status_tag            (status_tag),
+    .status_next_tag       (status_next_tag),
     .status_cancel         (status_cancel),
     .grant_count           (grant_count),
     .forward_count         (forward_count),
@@ -1204,6 +1209,7 @@ module readside_tb;
     piece_count = ev_piece_count[index];
     piece_ptr = ev_piece_ptr[index];
     piece_seq = ev_piece_seq[index];
+    piece_seq_next = ev_piece_seq[slot_of_cycle(cycle + 1)];
     piece_tag = ev_piece_tag[index];
     piece_committed = ev_piece_committed[index];
     piece_run_start = ev_piece_run_start[index];
@@ -1217,6 +1223,7 @@ module readside_tb;
     status_valid = ev_status[index];
     status_seq = ev_status_seq[index];
     status_tag = 4'(ev_status_instance[index]);
+    status_next_tag = 4'(ev_status_instance[slot_of_cycle(cycle + 1)]);
     status_cancel = ev_status_cancel[index];
     status_instance_pins = status_instance_driven;
     status_instance_driven = ev_status_instance[index];
