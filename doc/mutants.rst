@@ -21,26 +21,34 @@ checks under ``tests/unit/formal`` make their own mutated copy at run time
 Survivors
 ---------
 
+The table is of the draw on the RTL of 7405bda (sign-off function group):
+25 of 30 caught in the whole draw, with one more proved equivalent by the
+tool, and 17 of 20 in control.
+
 ======================================  =========  ==============================================
 mutant (file and line of the draw)      channel    outcome
 ======================================  =========  ==============================================
-``flit_tracker.sv:526``, the write      all        changes only ``*_status_seq`` while
+``flit_tracker.sv:544``, the write      all        changes only ``*_status_seq`` while
 condition of ``table_live_ok1``                    ``*_status_valid`` is low (formal check
 stuck at 1                                         ``tracker_table``)
 ``shadow_ram.sv:16``, write clock of    all        not visible at a port (formal check of the
 shadow macro 7 inverted                            rows, bench case, reasoning, probe)
-``credit_return.sv:270``, the clear     CXL.cache  changes only how committed slots are packed
+``credit_return.sv:323``, the clear     CXL.cache  changes only how committed slots are packed
 of ``part_valid`` inverted                         into transfers (reasoning, bounded formal
                                                    check ``tracker_order``, probe)
-``credit_return.sv:528``, bit 1 of      CXL.mem    not visible at 16 banks (arithmetic); caught
+``credit_return.sv:606``, bit 1 of      CXL.mem    not visible at 16 banks (arithmetic); caught
 the 7 in ``init_slots > 12'd7``                    by the bench at 12 banks
-``credit_return.sv:400``,               CXL.mem    not visible at a port (reasoning, bounded
-``tail == index`` stuck at 1 in                    formal check ``tracker_order``, coverage,
-``committed_at_next``                              probe)
-``credit_return.sv:403``, the value     CXL.io     not visible at a port: the ``commit_prev``
+``credit_return.sv:455``,               CXL.cache  not visible at a port (reasoning, bounded
+``read_at_prev`` stuck at 0 in                     formal check ``tracker_order``)
+``at_tail & starts_partial`` of
+``committed_at_next``
+``credit_return.sv:456``, the value     CXL.io     not visible at a port: the ``commit_prev``
 after ``return 1'b0`` stuck at 0 in                branch that it changes is never taken
 ``committed_at_read``                              (reasoning as for ``committed_at_next``,
                                                    coverage)
+``credit_return.sv:277``,               CXL.io     not visible at a port: ``prev_tag_match``
+``opens & ~drop`` inverted in                      only feeds ``commit_prev``, which is never
+``prev_tag_match``                                 true (reasoning, coverage)
 ``chan_out.sv:91``,                     CXL.cache  changes only ``cache_committed`` while
 ``~flit_status_cancel`` stuck at 1 in              ``cache_valid`` is low (formal check
 ``alloc_commit``                                   ``chan_out_commit``)
@@ -204,34 +212,50 @@ bench-banks12`` catches it.
 Next entry's committed flag, ``committed_at_next``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``tail == index`` stuck at 1, a commit of the tail (``commit_tail``, or
-an append of a committed piece) also sets the flag that the read position
-takes when it moves onto a next entry that is not the tail. That only matters
-if such an entry is uncommitted, so the question is whether an entry other
-than the tail is ever uncommitted.
+Only the tail entry is ever uncommitted, so the entry before it never
+waits for a status. An entry is uncommitted only if a piece of a live
+release opened it before its flit's status, because replayed pieces are
+announced as committed. The formal check ``tracker_order`` finds, in every
+input sequence of 40 cycles from reset, that while a flit released on the
+live path waits for its status, a release of another number comes at most
+one cycle before that status. Its first piece is announced a cycle after
+the release, so the entry of the waiting flit is committed, at the latest,
+in the cycle in which the next entry opens (``commit_tail`` still finds it
+as the tail then). For example, back-to-back flits on the live path have
+the next flit's half 0 released in its L+2, which is F+4 of the flit
+before, and announced in F+5, the status cycle. A cancel drops the tail,
+which leaves the entry before it, committed, as the new tail. So
+``prev_valid`` is never set and ``commit_prev`` is never true. The coverage
+check agrees, as no run reaches either ``commit_prev`` branch
+(``credit_return.sv:226`` and ``572``). The check holds for any channel,
+because it looks at releases of the tracker, not at channels. The steps
+from releases to entries are reasoning, as for ``part_valid``.
 
-An entry is uncommitted only if a piece of a live release opened it before
-its flit's status, because replayed pieces are announced as committed. The
-formal check ``tracker_order`` finds, in every input sequence of 40 cycles
-from reset, that while a flit released on the live path waits for its
-status, a release of another number comes at most one cycle before that
-status. Its first piece is announced a cycle after the
-release, so the entry of the waiting flit is committed, at the latest, in
-the cycle in which the next entry opens (``commit_tail`` still finds it as
-the tail then). For example, back-to-back flits on the live path have the
-next flit's half 0 released in its L+2, which is F+4 of the flit before, and
-announced in F+5, the status cycle. A cancel drops the tail, which leaves
-the entry before it, committed, as the new tail.
+The mutant sticks ``read_at_prev`` at 0 in the partial branch of the next
+entry's flag, so when the read position moves onto the tail in the cycle in
+which the tail turns partial, the flag it takes is the tail's old one, 1, in
+place of 0. That cycle is X or X+1 of the ``part_valid`` table above. The
+move takes the tail's committed prefix as the slots to read and the
+appended ones as held back, and ``desc_committed`` is 1 while any are held
+back, with or without the mutant. The held-back slots are read once the
+prefix is, at X+2 at the earliest, and the appended slots' commit comes in
+X+2, which sets the flag in both. So the flag differs only in cycles in
+which it is not read. This is reasoning from ``credit_return`` and the
+status timing of ``tracker_order``; no probe was run on this mutant.
 
-So only the tail is ever uncommitted, and ``commit_prev`` is never needed.
-The coverage check agrees, as no run reaches the ``commit_prev`` branch
-(``credit_return.sv:494``). The check holds for any channel, because it
-looks at releases of the tracker, not at channels. The steps from releases to
-entries are reasoning, as for ``part_valid``.
+Tag match of the entry before the tail, ``prev_tag_match``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A probe found the two values different in 4 to 70 cycles of eleven runs (none
-in ``test=mem_seven``), always with the read position staying where it was,
-so the value was not taken.
+``prev_tag_match`` keeps the compare of the previous entry's tag with the
+status tag, a cycle ahead. The mutant takes the tail's tag where the entry
+keeps its own and the reverse, so the kept match is wrong in most cycles.
+Its only use is ``commit_prev``, which also needs ``prev_valid`` and by the
+reasoning above is never true, so no output changes. The RTL's assertion
+that holds the register to the compare is not part of the sign-off's
+mutant bench. The read-side unit bench, whose inputs are freer than the
+block's, does reach ``commit_prev``: with it stuck at 0 that bench fails
+(``ERROR cycle 2013: channel 1 seq 94 slot 0 committed 0, status seen 1``),
+but it is not one of the sign-off's runs.
 
 Commit of the entry before the tail, in ``committed_at_read``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,15 +270,17 @@ turns the ``commit_prev`` branch from 1 to 0. ``prev_valid`` is set only
 when a new entry opens while the tail still waits for its status and is
 not committed in that cycle, which by the reasoning above never happens, so
 ``commit_prev`` is never true. The coverage check agrees (its branches are
-the ones not reached), and the mutant bench of the sign-off run passes
+the ones not reached). On the draw of df2ebc3, where the same mutant stood
+at line 403, the mutant bench of the sign-off run also passed
 ``test=arrival_status``, ``old_flit_rewind``, ``behind_drop``,
 ``discard_end``, ``stale_tag``, ``framing`` and ``seq_merge`` with it, seeds 1
-to 3. This mutant entered the draw with df2ebc3, whose netlist differs from
-the one before, and it takes the count of the whole draw to 25 of 30, one
-under the bar. That shortfall stands in ``signoff/pending``. Before df2ebc3
-the tag compare alone let ``commit_prev`` fire on an older committed entry of
-the same flit slot, which lost credits (``stale_tag_case``), and the same
-mutant was caught then.
+to 3; that was not run again on the current draw. The mutant entered the
+draw with df2ebc3 and is in the current one too, which again counts 25 of
+30 in the whole draw, one under the bar. That shortfall stands in
+``signoff/pending``. Before df2ebc3 the tag compare alone let
+``commit_prev`` fire on an older committed entry of the same flit slot,
+which lost credits (``stale_tag_case``), and the same mutant was caught
+then.
 
 Allocation that meets its cancel, ``alloc_commit``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,9 +331,10 @@ assertions in a small Verilog top. Every check starts all registers at zero
 (``setundef -init -zero``) and resets in the first cycle. On the RTL of
 df2ebc3 the run took 16 min 40 s, most of it in ``chan_out_commit``, and the
 times below are from that run. The arrival tags are free inputs to both
-copies in ``chan_out_commit``, ``tracker_table`` compares ``write_release_tag``
-and ``status_tag`` as well, and ``tracker_order`` needs each status to carry
-the number and tag of the release it commits.
+copies in ``chan_out_commit``, ``tracker_table`` compares ``write_release_tag``,
+``write_release_match``, ``status_tag`` and ``status_next_tag`` as well, and
+``tracker_order`` needs each status to carry the number and tag of the
+release it commits.
 
 ======================  ==============  =========================================  ============  =========
 check                   task            asserts                                    result        time

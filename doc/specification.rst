@@ -867,7 +867,9 @@ signal                         width                    meaning
 ``piece_count``                3                        1 to 4
 ``piece_ptr``                  12                       pointer of its first slot
 ``piece_seq``                  10                       flit sequence number
+``piece_seq_next``             10                       ``piece_seq`` of the next cycle
 ``piece_tag``                  4                        flit slot of the arrival that released the half
+``piece_status_match``         1                        ``piece_tag`` equals ``status_tag``
 ``piece_committed``            1                        the flit's status has already been decided
                                                         (a reissued half, or a late replayed half)
 ``piece_run_start``            1                        first piece of a run
@@ -882,6 +884,7 @@ signal                         width                    meaning
 ``status_valid``               1                        F+5
 ``status_seq``,                ``status_cancel`` 10, 1
 ``status_tag``                 4                        flit slot of the arrival that the status decides
+``status_next_tag``            4                        ``status_tag`` of the next cycle
 =============================  =======================  ====================================================
 
 The read side registers ``status_*`` into the channel outputs at the end of
@@ -890,6 +893,14 @@ transfers whose tag is the status's. It applies a rewind at the
 end of F+4, to the descriptor entry at the tail of each channel in
 ``rewind_mask`` and, where the read position stands in that entry, to the
 read pointer.
+
+A status, a rewind and the read position meet in one cycle in the
+descriptor queue, so its compares are made a cycle ahead and kept in
+registers: the tag of the tail and of the entry before it against
+``status_next_tag``, the tail's number against ``piece_seq_next``, and the
+read position's place against next cycle's tail. ``piece_status_match``
+comes the same way from the write crossbar, which the tracker gives each
+release's match with ``status_next_tag``.
 
 Events to the counters
 ~~~~~~~~~~~~~~~~~~~~~~
