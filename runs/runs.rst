@@ -70,6 +70,13 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)     ovfl  
 2026-12-27  GRT, repaired          -0.1250     -8.97        -0.0872       0      not run   79899  35145       2026-12-27_arrival_status.rst
 2026-12-27  router pass 1          not run     not run      not run       0      29854     79899  35145       2026-12-27_arrival_status.rst
 2026-12-27  routed, extracted      -0.1495     -22.0        -0.0670 (FF)  0      29854     79899  35145       2026-12-27_arrival_status.rst
+2026-12-28  placement, repaired    -0.0317     n/a          not run       n/a    not run   80617  35189       2026-12-28_compares_ahead.rst
+2026-12-28  placement, repaired    -0.0197     n/a          not run       n/a    not run   80573  35182       2026-12-28_compares_ahead.rst
+2026-12-28  clock tree, GRT        -0.0991     -10.06       -0.0145       0      not run   80573  35182       2026-12-28_compares_ahead.rst
+2026-12-28  clock tree             -0.0860     -4.60        -0.0158       n/a    not run   80573  35182       2026-12-28_compares_ahead.rst
+2026-12-28  GRT, repaired          -0.1689     -18.7        -0.0152       0      not run   80573  35182       2026-12-28_compares_ahead.rst
+2026-12-28  router pass 1          not run     not run      not run       0      28491     80573  35182       2026-12-28_compares_ahead.rst
+2026-12-28  routed, extracted      -0.2212     -36.6        -0.0188 (FF)  0      28491     80573  35182       2026-12-28_compares_ahead.rst
 ==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -160,3 +167,9 @@ global route after the repair on its parasitics (setup with ``scan_en``
 held, hold on the same parasitics), the router's first pass, and the
 sign-off's slack check on that pass's extracted layout (setup at SS with
 ``scan_en`` held, hold the worst corner).
+The rows of the compares-ahead record are the placement of the change's
+first version (the setup repair's own figure), then the flow of b19ffe0 on
+7405bda: placement, tree and global route, the tree stage again on the
+same placement with its hold repair kept from breaking setup (outside the
+repository), global route after the repair on its parasitics, the router's
+first pass, and the sign-off's slack check on that pass's extracted layout.
