@@ -18,6 +18,7 @@
     "rtl/rxbuf.sv",
     "rtl/read_sched.sv",
     "rtl/read_xbar.sv",
+    "rtl/chan_out_gate_enable.sv",
     "rtl/chan_out.sv",
     "rtl/credit_return.sv",
     "rtl/err_counters.sv",

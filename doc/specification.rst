@@ -131,34 +131,35 @@ legal and changes no data.
 Units and data flow
 -------------------
 
-======================  =================================================================
-unit                    job
-======================  =================================================================
-``rx_ingress``          PHY input register, beat index, flit index, framing
-``crc_check``           per-beat CRC contribution and per-half remainder, two stages
-``fec_syndrome``        S0 and S1 of the three codes, accumulated over four beats
-``fec_locator``         per code: error byte index, magnitude, uncorrectable
-``shadow_queue``        eight ``shadow_ram`` (``fakeregfile_64x64``), one 512-bit row a
-                        beat, 64 rows (16 flits)
-``replay_engine``       re-reads the beat stream from the shadow queue four cycles behind
-                        the live path, applies corrections, checks corrected halves
-``flit_tracker``        per-flit state of the 16-flit window, expected sequence number,
-                        release order, status, cancel and rewind, retry
-``write_xbar``          selects the live or replay half and writes up to four slots a
-                        cycle into NUM_BANKS banks
-``rxbuf``               NUM_BANKS ``rxbuf_bank`` (``fakeram_256x128``)
-``read_sched``          per-channel read pointers, flit boundaries, bank arbitration
-``read_xbar``           four 128-bit lanes, each selecting one bank, registered in the
-                        SRAM's own cycle
-``chan_out`` (x3)       transfer FIFO ending in the output register, forward path,
-                        committed flag, status, cancel withdrawal
-``credit_return``       flit descriptors, slot and flit credit returns, the guard
-``reg_port``            four-phase register port in the ``reg_clk`` domain
-``err_counters``        counters, thresholds and interrupt in the ``clk`` domain
-``clock_gate``          ICG, test enable on ``scan_en``
-``sync_2ff``            two-flop synchronizer
-``reset_sync``          reset synchronizer (synchronous reset out)
-======================  =================================================================
+=========================  =================================================================
+unit                       job
+=========================  =================================================================
+``rx_ingress``             PHY input register, beat index, flit index, framing
+``crc_check``              per-beat CRC contribution and per-half remainder, two stages
+``fec_syndrome``           S0 and S1 of the three codes, accumulated over four beats
+``fec_locator``            per code: error byte index, magnitude, uncorrectable
+``shadow_queue``           eight ``shadow_ram`` (``fakeregfile_64x64``), one 512-bit row a
+                           beat, 64 rows (16 flits)
+``replay_engine``          re-reads the beat stream from the shadow queue four cycles behind
+                           the live path, applies corrections, checks corrected halves
+``flit_tracker``           per-flit state of the 16-flit window, expected sequence number,
+                           release order, status, cancel and rewind, retry
+``write_xbar``             selects the live or replay half and writes up to four slots a
+                           cycle into NUM_BANKS banks
+``rxbuf``                  NUM_BANKS ``rxbuf_bank`` (``fakeram_256x128``)
+``read_sched``             per-channel read pointers, flit boundaries, bank arbitration
+``read_xbar``              four 128-bit lanes, each selecting one bank, registered in the
+                           SRAM's own cycle
+``chan_out`` (x3)          transfer FIFO ending in the output register, forward path,
+                           committed flag, status, cancel withdrawal
+``credit_return``          flit descriptors, slot and flit credit returns, the guard
+``reg_port``               four-phase register port in the ``reg_clk`` domain
+``err_counters``           counters, thresholds and interrupt in the ``clk`` domain
+``clock_gate``             ICG, test enable on ``scan_en``
+``chan_out_gate_enable``   enable of one head data gate of ``chan_out``: its load, or ready
+``sync_2ff``               two-flop synchronizer
+``reset_sync``             reset synchronizer (synchronous reset out)
+=========================  =================================================================
 
 Every beat is written to the shadow queue in the cycle after it is on the
 pins. On the live path a half whose CRC passes and whose sequence number is
@@ -479,7 +480,8 @@ rotated by the pointer's bank ahead of it, and bank ``b`` takes lane
 NUM_BANKS/4 banks of its class, which stand side by side in the bank row
 (see Floorplan). The rotation's class is worked out for the live and the
 replay source from their own registers and picked by the replay load, as
-the data is. With 13 to 15 banks the register holds the lanes as they come,
+the data is; so is the first slot of a half's second run, decoded with each
+descriptor into a one-hot register. With 13 to 15 banks the register holds the lanes as they come,
 with a one-hot lane select for every bank, and the rotation to the banks
 lies between that register and the macros. Either way the register holds a
 wrap flag for every bank and both rows, which keeps the pointer arithmetic
@@ -794,7 +796,10 @@ with an enable sit behind the ``clock_gate`` wrapper, whose test enable is
 it, and its enable loses that much of the cycle. So the channel FIFO places,
 whose enables come late from the ready inputs and the scheduler, have one
 gate for every 32 bits: behind a gate for the whole place the gate's clock
-came about 210 ps ahead of its 256 flops. In the RTL the scan outputs are
+came about 210 ps ahead of its 256 flops. The head place's gates open on
+ready through an OR of their own beside each gate
+(``chan_out_gate_enable``), so that ready reaches them on one strong net
+rather than behind a shared gate. In the RTL the scan outputs are
 tied low.
 
 Memories
@@ -900,7 +905,9 @@ registers: the tag of the tail and of the entry before it against
 ``status_next_tag``, the tail's number against ``piece_seq_next``, and the
 read position's place against next cycle's tail. ``piece_status_match``
 comes the same way from the write crossbar, which the tracker gives each
-release's match with ``status_next_tag``.
+release's match with ``status_next_tag``. The head of each channel's queue
+is also kept one-hot, for the select of its committed flag, and the
+occupancy's sums are made from its register before the retire picks one.
 
 Events to the counters
 ~~~~~~~~~~~~~~~~~~~~~~

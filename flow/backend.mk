@@ -35,6 +35,8 @@ export GRT_SETUP_PASSES ?= 5
 export GRT_HOLD_REPAIR ?= 0
 export HOLD_MARGIN_PS = 25
 export HOLD_BUFFER_PERCENT ?= 10
+# The tree's hold repair may not cost setup (0); with 1 it may (the flow before the compares-ahead record)
+export CTS_HOLD_ALLOW_SETUP ?= 0
 
 # Routing
 # The frozen design's global route showed no overflow at M2 0.2, M3 0.1 and 0.05 above, and its detailed route
@@ -70,7 +72,7 @@ BACKEND_TCL = flow/setup.tcl flow/libraries.tcl flow/config.mk constraints/func.
 # Clock tree
 CTS_INPUTS = $(RESULTS)/3_place.sha1 $(BACKEND_TCL) flow/clock.tcl
 CTS_SETTINGS = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(MACRO_CLOCK_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER_UM) $(CTS_REPAIR_TNS_PERCENT) \
-  $(CTS_SETUP_PASSES) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT)
+  $(CTS_SETUP_PASSES) $(HOLD_MARGIN_PS) $(HOLD_BUFFER_PERCENT) $(CTS_HOLD_ALLOW_SETUP)
 
 $(RESULTS)/4_cts.sha1: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,cts $(CTS_SETTINGS),$(CTS_INPUTS))

@@ -1,9 +1,16 @@
 # Reports and steps shared by the stages from the clock tree on
 
 # Hold repair within the buffer budget. Reaching the budget (RSZ-0060) ends the repair, not the stage.
-proc repair_hold {} {
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations \
-      -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)} message]} {
+# With allow_setup 0 no buffer goes where it would cost setup. After the tree that keeps the scan and
+# SRAM hold buffers off the nets that the long paths share: with setup misses allowed, four of them sat on
+# the net of one beat register ahead of the syndrome (-99.1 ps after the tree, against -86.0 ps without,
+# on the same placement; compares-ahead record).
+proc repair_hold {{allow_setup 1}} {
+  set options [list -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)]
+  if {$allow_setup} {
+    lappend options -allow_setup_violations
+  }
+  if {[catch {repair_timing {*}$options} message]} {
     puts "repair_hold: $message"
   }
 }

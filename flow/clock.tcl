@@ -204,14 +204,14 @@ report_tree "before repair"
 
 # Repair
 # Setup repair is bounded in passes, because the netlist still misses by about 2 ns and an open repair
-# runs for hours on it. Hold is repaired with setup misses allowed, since the short paths into the SRAMs
-# share endpoints with failing long paths.
+# runs for hours on it. Hold is repaired without setup misses allowed (CTS_HOLD_ALLOW_SETUP 0), so that
+# its buffers stay off the nets that failing long paths share.
 repair_design
 puts "cts: repair_design done after [expr {[clock seconds] - $stage_start}] s"
 trim_register_delay
 repair_setup -setup_margin 0 -repair_tns $::env(CTS_REPAIR_TNS_PERCENT) -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp
 puts "cts: setup repair done after [expr {[clock seconds] - $stage_start}] s"
-repair_hold
+repair_hold $::env(CTS_HOLD_ALLOW_SETUP)
 puts "cts: hold repair done after [expr {[clock seconds] - $stage_start}] s"
 
 # Legal placement

@@ -418,7 +418,7 @@ module chan_out #(
         data_next[0] = data_next[0] | place_data[place];
       end
     end
-    data_load[0] = ~(out_valid & ~ready & ~withdraw[0]);
+    data_load[0] = ~(out_valid & ~withdraw[0]);
     for (int place = 1; place < 4; place++) begin
       data_next[place] = fill_pick[place] ? fill_data : forward_word;
       data_load[place] = arrive_at[place] | (alloc_valid & alloc_forward & free_pick[place]);
@@ -430,14 +430,28 @@ module chan_out #(
   // lost the difference. Behind 32 flops the tree is two buffer levels deep.
   localparam int GATE_BITS = 32;
 
+  // The head's gates also open on ready, which arrives late: each gate takes it through an OR
+  // of its own (chan_out_gate_enable, a module of its own so that synthesis keeps one per gate),
+  // so that ready runs on a strong net to the gates rather than behind one shared gate.
   for (genvar place = 0; place < 4; place++) begin : gen_place
     for (genvar slice = 0; slice < DATA_BITS / GATE_BITS; slice++) begin : gen_slice
       logic                 data_clk;
+      logic                 slice_load;
       logic [GATE_BITS-1:0] stored;
+
+      if (place == 0) begin : gen_ready
+        chan_out_gate_enable u_enable (
+          .load   (data_load[0]),
+          .ready  (ready),
+          .enable (slice_load)
+        );
+      end else begin : gen_no_ready
+        assign slice_load = data_load[place];
+      end
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (data_load[place]),
+        .enable      (slice_load),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
       );
@@ -457,3 +471,4 @@ module chan_out #(
   assign committed = place_committed[0];
 
 endmodule
+

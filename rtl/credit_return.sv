@@ -75,6 +75,7 @@ module credit_return #(
 
     // queue pointers and the cached tail
     logic [5:0]  head;
+    logic [63:0] head_hot;         // head in one-hot form, for the select of its committed flag
     logic [5:0]  tail;
     logic [6:0]  occupancy;
     logic [9:0]  tail_seq;
@@ -232,19 +233,29 @@ module credit_return #(
     // flit credit of the oldest entry
     logic head_ready;
 
-    assign head_ready = ~empty & entry_committed[head] & ((head != tail) | tail_complete) &
+    assign head_ready = ~empty & |(entry_committed & head_hot) & ((head != tail) | tail_complete) &
                         ((head != read_index) | ((read_left == 4'd0) & (read_hold == 4'd0)));
     assign retire = head_ready & (init_flits == 7'd0);
 
-    // occupancy, the late retire and drop picking a prepared sum
-    logic [6:0] occupancy_next;
+    assert property (@(posedge clk) disable iff (!rst_n) head_hot == (64'd1 << head));
+
+    // occupancy, the late retire and drop picking a sum prepared from the register alone. The
+    // kept nets hold that form through synthesis, which otherwise adds after the select.
+    logic [6:0]            occupancy_next;
+    (* keep *) logic [6:0] occupancy_up;
+    (* keep *) logic [6:0] occupancy_down;
+    (* keep *) logic [6:0] occupancy_down2;
+
+    assign occupancy_up = occupancy + 7'd1;
+    assign occupancy_down = occupancy - 7'd1;
+    assign occupancy_down2 = occupancy - 7'd2;
 
     always_comb begin
       case ({opens, retire, drop})
-        3'b100: occupancy_next = occupancy + 7'd1;
+        3'b100: occupancy_next = occupancy_up;
         3'b110, 3'b101, 3'b000: occupancy_next = occupancy;
-        3'b111, 3'b010, 3'b001: occupancy_next = occupancy - 7'd1;
-        default: occupancy_next = occupancy - 7'd2;
+        3'b111, 3'b010, 3'b001: occupancy_next = occupancy_down;
+        default: occupancy_next = occupancy_down2;
       endcase
     end
 
@@ -252,6 +263,7 @@ module credit_return #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head <= 6'd0;
+        head_hot <= 64'd1;
         tail <= 6'd63;
         occupancy <= 7'd0;
         tail_seq <= '0;
@@ -280,6 +292,9 @@ module credit_return #(
           prev_tag_match <= prev_tag == status_next_tag;
         end
         head <= head + 6'(retire);
+        if (retire) begin
+          head_hot <= {head_hot[62:0], head_hot[63]};
+        end
         occupancy <= occupancy_next;
         if (drop) begin
           tail <= prev_index;

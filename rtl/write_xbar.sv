@@ -224,30 +224,61 @@ module write_xbar
   assign load_b_ptr = runs.two_runs ? view_ptr[load_b_index] : view_ptr_plus4[load_a_index];
   assign load_a_lanes = {source_slot[4], source_slot[3], source_slot[2], source_slot[1]};
 
-  // run B lanes
+  // run B lanes. The first slot of run B (5, 4, 3 or 2) is decoded with each descriptor into a
+  // one-hot register, and picked like the data on the replay load, so that the 512 lane selects
+  // do not wait on the live load and the runs' select behind it.
+  function automatic logic [3:0] b_first(input runs_t decoded);
+    if (decoded.one_run || (decoded.a_length == 3'd4)) begin
+      return 4'b0001;
+    end else if (decoded.a_length == 3'd3) begin
+      return 4'b0010;
+    end else if (decoded.a_length == 3'd2) begin
+      return 4'b0100;
+    end
+    return 4'b1000;
+  endfunction
+
+  logic [3:0] live_b_first;
+  logic [3:0] replay_b_first;
+  logic [3:0] b_first_pick;
+
+  always_ff @(posedge clk) begin
+    if (live_desc_early_valid) begin
+      live_b_first <= b_first(decode_runs(live_desc_early));
+    end
+    replay_b_first <= b_first(decode_runs(replay_desc_next));
+  end
+
+  assign b_first_pick = write_replay_load ? replay_b_first : live_b_first;
+
+  assert property (@(posedge clk) disable iff (!rst_n) load |-> (b_first_pick == b_first(runs)));
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       load_b_lanes[lane] = '0;
     end
-    if (runs.one_run || (runs.a_length == 3'd4)) begin
+    if (b_first_pick[0]) begin
       load_b_lanes[0] = source_slot[5];
       load_b_lanes[1] = source_slot[6];
       load_b_lanes[2] = source_slot[7];
-    end else if (runs.a_length == 3'd3) begin
-      load_b_lanes[0] = source_slot[4];
-      load_b_lanes[1] = source_slot[5];
-      load_b_lanes[2] = source_slot[6];
-      load_b_lanes[3] = source_slot[7];
-    end else if (runs.a_length == 3'd2) begin
-      load_b_lanes[0] = source_slot[3];
-      load_b_lanes[1] = source_slot[4];
-      load_b_lanes[2] = source_slot[5];
-      load_b_lanes[3] = source_slot[6];
-    end else begin
-      load_b_lanes[0] = source_slot[2];
-      load_b_lanes[1] = source_slot[3];
-      load_b_lanes[2] = source_slot[4];
-      load_b_lanes[3] = source_slot[5];
+    end
+    if (b_first_pick[1]) begin
+      load_b_lanes[0] = load_b_lanes[0] | source_slot[4];
+      load_b_lanes[1] = load_b_lanes[1] | source_slot[5];
+      load_b_lanes[2] = load_b_lanes[2] | source_slot[6];
+      load_b_lanes[3] = load_b_lanes[3] | source_slot[7];
+    end
+    if (b_first_pick[2]) begin
+      load_b_lanes[0] = load_b_lanes[0] | source_slot[3];
+      load_b_lanes[1] = load_b_lanes[1] | source_slot[4];
+      load_b_lanes[2] = load_b_lanes[2] | source_slot[5];
+      load_b_lanes[3] = load_b_lanes[3] | source_slot[6];
+    end
+    if (b_first_pick[3]) begin
+      load_b_lanes[0] = load_b_lanes[0] | source_slot[2];
+      load_b_lanes[1] = load_b_lanes[1] | source_slot[3];
+      load_b_lanes[2] = load_b_lanes[2] | source_slot[4];
+      load_b_lanes[3] = load_b_lanes[3] | source_slot[5];
     end
   end
 

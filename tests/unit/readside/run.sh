@@ -7,7 +7,7 @@ out="${1:-build/readside/unit}"
 seeds="${SEEDS:-1 2 3 4 5 6}"
 bank_counts="${BANKS:-16 15 14 13 12}"
 sources=(rtl/clock_gate.sv rtl/rxbuf_bank.sv rtl/rxbuf.sv rtl/read_sched.sv rtl/read_xbar.sv
-         rtl/chan_out.sv rtl/credit_return.sv tb/macros/fakeram_256x128.v tests/unit/readside/readside_tb.sv)
+         rtl/chan_out_gate_enable.sv rtl/chan_out.sv rtl/credit_return.sv tb/macros/fakeram_256x128.v tests/unit/readside/readside_tb.sv)
 status=0
 
 for banks in $bank_counts; do
@@ -31,7 +31,7 @@ for banks in $bank_counts; do
 done
 mkdir -p "$out/chan_out"
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module chan_out_tb \
-  rtl/clock_gate.sv rtl/chan_out.sv tests/unit/readside/chan_out_tb.sv --Mdir "$out/chan_out/obj" -o ../chan_out_tb \
+  rtl/clock_gate.sv rtl/chan_out_gate_enable.sv rtl/chan_out.sv tests/unit/readside/chan_out_tb.sv --Mdir "$out/chan_out/obj" -o ../chan_out_tb \
   >"$out/chan_out/build.log" 2>&1 || { echo "build failed: chan_out_tb"; exit 1; }
 if timeout 60 "$out/chan_out/chan_out_tb" >"$out/chan_out/run.log" 2>&1 && grep -q "^CHAN_OUT PASS" "$out/chan_out/run.log"; then
   grep "^CHAN_OUT" "$out/chan_out/run.log"
