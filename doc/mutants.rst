@@ -21,9 +21,9 @@ checks under ``tests/unit/formal`` make their own mutated copy at run time
 Survivors
 ---------
 
-The table is of the draw on the RTL of 7405bda (sign-off function group):
+The table is of the draw on the RTL of ce8daea (sign-off function group):
 25 of 30 caught in the whole draw, with one more proved equivalent by the
-tool, and 17 of 20 in control.
+tool, and 16 of 20 in control.
 
 ======================================  =========  ==============================================
 mutant (file and line of the draw)      channel    outcome
@@ -33,26 +33,49 @@ condition of ``table_live_ok1``                    ``*_status_valid`` is low (fo
 stuck at 1                                         ``tracker_table``)
 ``shadow_ram.sv:16``, write clock of    all        not visible at a port (formal check of the
 shadow macro 7 inverted                            rows, bench case, reasoning, probe)
-``credit_return.sv:323``, the clear     CXL.cache  changes only how committed slots are packed
+``credit_return.sv:338``, the clear     CXL.cache  changes only how committed slots are packed
 of ``part_valid`` inverted                         into transfers (reasoning, bounded formal
                                                    check ``tracker_order``, probe)
-``credit_return.sv:606``, bit 1 of      CXL.mem    not visible at 16 banks (arithmetic); caught
+``credit_return.sv:621``, bit 1 of      CXL.mem    not visible at 16 banks (arithmetic); caught
 the 7 in ``init_slots > 12'd7``                    by the bench at 12 banks
-``credit_return.sv:455``,               CXL.cache  not visible at a port (reasoning, bounded
+``credit_return.sv:470``,               CXL.cache  not visible at a port (reasoning, bounded
 ``read_at_prev`` stuck at 0 in                     formal check ``tracker_order``)
 ``at_tail & starts_partial`` of
 ``committed_at_next``
-``credit_return.sv:456``, the value     CXL.io     not visible at a port: the ``commit_prev``
+``credit_return.sv:471``, the value     CXL.io     not visible at a port: the ``commit_prev``
 after ``return 1'b0`` stuck at 0 in                branch that it changes is never taken
 ``committed_at_read``                              (reasoning as for ``committed_at_next``,
                                                    coverage)
-``credit_return.sv:277``,               CXL.io     not visible at a port: ``prev_tag_match``
+``credit_return.sv:289``,               CXL.io     not visible at a port: ``prev_tag_match``
 ``opens & ~drop`` inverted in                      only feeds ``commit_prev``, which is never
 ``prev_tag_match``                                 true (reasoning, coverage)
 ``chan_out.sv:91``,                     CXL.cache  changes only ``cache_committed`` while
 ``~flit_status_cancel`` stuck at 1 in              ``cache_valid`` is low (formal check
 ``alloc_commit``                                   ``chan_out_commit``)
+``credit_return.sv:263``, bit 34 of     CXL.io     no test yet: seen on a mutated copy in
+``head_hot`` read inverted                         ``clean_mix``, the CXL.io queue retired at
+                                                   the same 69 cycles as without it (see below)
 ======================================  =========  ==============================================
+
+Queue head in one-hot form, ``head_hot``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With bit 34 read inverted, the ring takes extra one bits as the head passes
+34, so the head's committed flag is ORed with those of other entries, most
+of which hold a stale 1 from an earlier flit; at head 34 its own flag is
+left out. The flit credit then can leave while the head entry still waits
+for its status, when that entry is complete and read: at most a cycle
+early, as far as the timing of ``flit_done`` (three cycles after the
+advance) and the status (F+5) was read, and with the same totals. The
+block bench checks the credit totals against the statuses seen up to the
+same cycle, so it cannot see a credit that comes one cycle early. A copy of
+the RTL with the mutant and a trace of each CXL.io retire, run with
+``clean_mix``, retired at the same 69 cycles as the RTL, so that run does
+not reach the window at all. A tighter credit check (a flit credit no
+earlier than the cycle after the status that commits its flit) was built
+outside the repository and not run before the end of the session. This
+survivor has no better test yet, and the RTL's assertion (``head_hot``
+equals ``1 << head``) is not part of the mutant runs.
 
 The interface gives ``committed`` no meaning while ``valid`` is low, and
 ``status_seq`` none while ``status_valid`` is low. The real RTL does not

@@ -77,6 +77,10 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)     ovfl  
 2026-12-28  GRT, repaired          -0.1689     -18.7        -0.0152       0      not run   80573  35182       2026-12-28_compares_ahead.rst
 2026-12-28  router pass 1          not run     not run      not run       0      28491     80573  35182       2026-12-28_compares_ahead.rst
 2026-12-28  routed, extracted      -0.2212     -36.6        -0.0188 (FF)  0      28491     80573  35182       2026-12-28_compares_ahead.rst
+2026-12-28  placement, repaired    0.0000      n/a          not run       n/a    not run   81490  35248       2026-12-28_late_selects.rst
+2026-12-28  clock tree             -0.0525     -1.72        -0.0106       n/a    not run   81490  35248       2026-12-28_late_selects.rst
+2026-12-28  clock tree             -0.0832     -4.30        -0.0107       n/a    not run   81490  35248       2026-12-28_late_selects.rst
+2026-12-28  clock tree, GRT        -0.2836     -51.3        -0.0568       0      not run   81490  35248       2026-12-28_late_selects.rst
 ==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -173,3 +177,7 @@ first version (the setup repair's own figure), then the flow of b19ffe0 on
 same placement with its hold repair kept from breaking setup (outside the
 repository), global route after the repair on its parasitics, the router's
 first pass, and the sign-off's slack check on that pass's extracted layout.
+The rows of the late selects record are the flow of ce8daea: the setup
+repair's own figure at placement, the tree, the tree stage again on the
+same placement with the flow of b19ffe0 (outside the repository), and the
+global route on its parasitics before its repair stopped on GRT-0183.
