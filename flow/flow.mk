@@ -88,12 +88,15 @@ check-floorplan: $(RESULTS)/3_1_global.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(RESULTS)/check_floorplan.log 2>&1; status=$$?; \
 	  grep "^check_floorplan:" $(RESULTS)/check_floorplan.log; exit $$status
 
-# Timing report of a stage's database as it stands (default: placement); it rebuilds nothing
+# Timing report of a stage's database as it stands (default: placement); it rebuilds nothing. A database
+# after placement (any but 3_*.odb) is timed with its propagated clock; SCAN_HELD=1 holds scan_en at 0.
 REPORT_DB ?= $(RESULTS)/3_place.odb
-report:
+REPORT_PROPAGATED ?= $(if $(filter 3_%,$(notdir $(REPORT_DB))),0,1)
+REPORT_LOG ?= $(RESULTS)/report.log
+report: | $(LIB_FILES)
 	test -f $(REPORT_DB)
-	INPUT_DB=$(abspath $(REPORT_DB)) $(OPENROAD) flow/report.tcl > $(RESULTS)/report.log 2>&1 || { tail -20 $(RESULTS)/report.log; exit 1; }
-	grep -A40 "^failing groups" $(RESULTS)/report.log | head -40
+	INPUT_DB=$(abspath $(REPORT_DB)) REPORT_PROPAGATED=$(REPORT_PROPAGATED) $(OPENROAD) flow/report.tcl > $(REPORT_LOG) 2>&1 || { tail -20 $(REPORT_LOG); exit 1; }
+	grep -A40 "^failing groups" $(REPORT_LOG) | head -40
 
 .PHONY: synth floorplan global-place place report ci-flow check-floorplan check-floorplan-bad FORCE
 FORCE:

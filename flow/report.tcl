@@ -7,6 +7,13 @@ if {[info exists ::env(SCAN_HELD)] && $::env(SCAN_HELD)} {
 }
 source $flow_dir/setup.tcl
 set block [ord::get_db_block]
+# A database with a clock tree (REPORT_PROPAGATED) is timed as the tree stage times it: the constraints
+# read again with the port budgets from the built tree, and the clocks propagated
+if {[info exists ::env(REPORT_PROPAGATED)] && $::env(REPORT_PROPAGATED)} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 report_worst_slack -max

@@ -84,6 +84,12 @@ date        stage reached          WNS (ns)    TNS (ns)     hold (ns)     ovfl  
 2026-12-28  clock tree, GRT        not read    not read     not read      18     not run   81490  35248       2026-12-28_unrepaired_route.rst
 2026-12-28  router pass 1          not run     not run      not run       0      26040     81490  35248       2026-12-28_unrepaired_route.rst
 2026-12-28  routed, extracted      -0.3423     -87.2        -0.0480 (FF)  0      26040     81490  35248       2026-12-28_unrepaired_route.rst
+2026-12-29  placement, repaired    -0.0022     n/a          not run       n/a    not run   80422  35134       2026-12-29_same_flow.rst
+2026-12-29  clock tree             -0.0600     -2.38        -0.0299       n/a    not run   80422  35134       2026-12-29_same_flow.rst
+2026-12-29  clock tree             -0.0628     -3.39        -0.0297       n/a    not run   80422  35134       2026-12-29_same_flow.rst
+2026-12-29  placement, repaired    0.0000      n/a          not run       n/a    not run   81490  35248       2026-12-29_same_flow.rst
+2026-12-29  clock tree             -0.0525     -1.72        -0.0106       n/a    not run   81490  35248       2026-12-29_same_flow.rst
+2026-12-29  clock tree             -0.0832     -4.30        -0.0107       n/a    not run   81490  35248       2026-12-29_same_flow.rst
 ==========  =====================  ==========  ===========  ============  =====  ========  =====  ==========  ==========================
 
 Cells and area are at synthesis (macros included in the area). WNS and TNS
@@ -188,3 +194,8 @@ The rows of the unrepaired route record are the same tree: a second global
 route (stopped on 18 congested cells), the router's first pass from the
 late selects record's stored route without repair, and the sign-off's slack
 check on that pass's extracted layout.
+The rows of the same flow record are the RTL of e9ed7ca and then the RTL
+of ce8daea, each with the flow of 86e4062 from a clean build folder: the
+setup repair's own figure at placement, the tree, and the tree stage again
+on the same placement with ``CTS_HOLD_ALLOW_SETUP=1`` (the tree stage of
+b19ffe0); setup with ``scan_en`` held, hold after the tree's repair.
